@@ -56,8 +56,9 @@ The cases:
    * - ``galois``
      - 4
      - 1
-     - 5^4 then 5^5, then two random elements that are not their own
-       inverse
+     - table entries g = 625 then 3125 (the entries themselves, not the
+       elements, are 5^4 and 5^5), then two random elements that are not
+       their own inverse
    * - ``drain_hazard``
      - 2
      - 1
