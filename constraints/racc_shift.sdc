@@ -1,0 +1,55 @@
+# racc scan shift mode (ps, fF)
+
+# Shift clock
+# The tester drives the same 100 MHz shift clock on both clock ports. We keep one clock per
+# port, with equal waveforms, so each domain's ports count from their own registers.
+set shift_period 10000
+create_clock -name clk -period $shift_period [get_ports clk]
+create_clock -name cfg_clk -period $shift_period [get_ports cfg_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Scan held on
+# Shift mode keeps every flop on its scan input and every clock gate open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM inside each lane has only a typical view, so its arcs get twice the margin.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+
+source /opt/signoff/sdc.tcl
+set port_budget [expr {0.4 * $shift_period}]
+
+# clk ports
+set outside [at_mean_arrival clk]
+set clk_in [get_ports {rst_n op_valid op_data[*] dr_ready scan_en scan_in[*]}]
+set clk_out [get_ports {op_ready dr_valid dr_data[*] scan_out[*]}]
+set_input_delay {*}$outside -max $port_budget $clk_in
+set_input_delay {*}$outside -min 0 $clk_in
+set_output_delay {*}$outside -max $port_budget $clk_out
+set_output_delay {*}$outside -min 0 $clk_out
+
+# cfg_clk ports
+set outside [at_mean_arrival cfg_clk]
+set cfg_in [get_ports {cfg_rst_n s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*]
+    s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set cfg_out [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready
+    s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid cfg_irq}]
+set_input_delay {*}$outside -max $port_budget $cfg_in
+set_input_delay {*}$outside -min 0 $cfg_in
+set_output_delay {*}$outside -max $port_budget $cfg_out
+set_output_delay {*}$outside -min 0 $cfg_out
