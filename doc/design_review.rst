@@ -1,0 +1,216 @@
+Design review
+=============
+
+Before any design work the architecture plan was read against the
+statement of work by reviewers who had no part in writing it. They worked
+concrete cases through it and reported only faults that they could show.
+Each row below gives such a case and the fix that went into
+``doc/plan.rst`` and ``doc/interface.rst``. Entries marked open stay open
+until the named run has been made and recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix (or reason for none)
+     - covered by
+   * - R1
+     - After a change of g a plain one-cycle hold can leave two beats
+       exactly two cycles apart. From then on every beat meets the
+       write-back of the beat two places before it in the same pass (same
+       parity). With entries 625 then 3125 the second pass issues every
+       other cycle and takes 2,048 cycles, and rotations 5^1 to 5^8 take
+       about 9,227 cycles a limb instead of about 8,200.
+     - high
+     - Beats are issued one cycle apart or at least three apart, never
+       two, and a beat waits while its bank in any partition equals that
+       of the beat issued three cycles earlier. A natural-order pass then
+       never stalls, and a change of g costs at most four cycles. The
+       model applies the same rules.
+     - testbench runs ``workload`` and ``galois`` (cycles within 1.01 of
+       the model's, with 5^4 then 5^5), model self-test
+   * - R2
+     - The scatter dest = (k * g + (g - 1) / 2) mod 8192 applies X to
+       X^(g^-1). With g = 5 position 1 goes to 7, while X to X^5 needs
+       output 7 to take input 37. A model built on the same formula agrees
+       with the RTL and hides the error, and elements that are their own
+       inverse (g^2 = 1 mod 16384, such as conjugation) pass either way.
+     - high
+     - The Galois table holds e^-1 mod 16384 for a rotation with Galois
+       element e. The model computes X to X^e as a gather and checks it
+       against the scatter.
+     - model self-test (small negacyclic NTT, scatter against gather),
+       elements that are not their own inverse in cases ``basic`` and
+       ``galois``
+   * - R3
+     - The drain could start while the last pass's write-backs are in
+       flight. With a last pass of g = 16383, beats 1,021 to 1,023 write
+       lane addresses 2, 1 and 0, which the drain reads first, so drain
+       beat 0 misses the last product, and a drain read can meet a
+       write-back in a single-port bank.
+     - high
+     - The sequencer waits a fixed flush (issue to E3 plus one, 11
+       cycles) after the last beat before the first drain read. Each lane
+       asserts that no drain read meets a write in flight. The model
+       counts the flush.
+     - testbench run ``drain_hazard``, lane assertion that no drain read
+       meets a write in flight
+   * - R4
+     - The parity schedule needs the address tag to step by one from beat
+       to beat. A stream in bit-reversed order takes 1,633 cycles a pass
+       for g = 5 and 1,668 for g = 125.
+     - medium
+     - The address tag must equal the beat's count in the pass. The unit
+       addresses by its beat count, checks the address and limb tags and
+       sets ADDR_TAG_ERR or LIMB_TAG_ERR on a mismatch.
+     - testbench run ``tags``
+   * - R5
+     - Neither domain sees the other's reset. A START written while only
+       ``rst_n`` is low is lost, or fires as the ``clk`` domain leaves
+       reset with the lanes still in reset. ``cfg_rst_n`` alone in mid-pass
+       sets g to 0 and sends all eight lanes to partition 7. A register
+       behind a closed clock gate never sees its synchronous reset and
+       leaves reset unknown.
+     - medium
+     - Each synchronized reset crosses to the other domain on a timed
+       path. ``cfg_rst_n`` aborts a running group, START during ``rst_n``
+       is refused with START_ERR, and GALOIS entries reset to 1 with bit 0
+       fixed at 1. No port accepts while the logic behind it is in reset,
+       and the lanes leave reset before the ports accept. Each clock gate
+       enable is ORed with its domain's reset. Each reset must last at
+       least 4 ``cfg_clk`` cycles.
+     - testbench runs ``reset_clk``, ``reset_cfg`` and ``reset_both``,
+       four-state simulation (planned, not built yet, open)
+   * - R6
+     - Declared as a generated clock on its own port, ``cfg_clk`` has no
+       netlist path from ``clk``, so the timer takes it as ideal at the pin
+       and never models the generator's offset. Without an insertion
+       target, a ``cfg_clk`` tree of about 100 ps against about 500 ps at
+       ``clk``'s top registers leaves every ``cfg_clk`` to ``clk`` path
+       about 400 ps short of hold.
+     - medium
+     - ``cfg_clk`` is a clock of 1,882 ps on its own port with the 0 to
+       20 ps pin offset as early and late source latency, ``clk`` and
+       ``cfg_clk`` are related clocks in the sign-off configuration, and
+       the ``cfg_clk`` tree gets the insertion target of ``clk``'s top
+       registers.
+     - sign-off timing and crossings in both modes, flat timing script
+       (open until that run is made)
+   * - R7
+     - A parity error on an accumulation read is lost. The adder uses the
+       bad value and the write-back stores it with fresh parity, so later
+       passes and the drain see clean parity and ModDown gets a wrong
+       residue that nothing flags.
+     - medium
+     - After a failed read check the sum is written back with bit 28
+       inverted, and every parity error sets the partition's sticky
+       PARITY_ERR bit, which can raise ``cfg_irq``. CTRL.PARITY_INVERT
+       inverts the written parity so that the checker can be exercised.
+     - testbench run ``parity``
+   * - R8
+     - No locked port budget matched ``scan_in`` and ``scan_out`` in func
+       mode, where the SI setup arc of SDFHx1 and the chain ends make them
+       timed ports, so the sdc check would fail on them.
+     - low
+     - The locked top limits give ``scan_*`` 40% of the period in both
+       modes.
+     - sign-off sdc check in func mode (open until that run is made)
+   * - R9
+     - With the crossbar selecting above each destination column, all 672
+       operand bits and the 56-bit modulus broadcast cross the middle of a
+       13 um north band, about 116% of its usable tracks. With partitions
+       in natural column order, g = 25 sends every lane across the middle
+       whichever side selects.
+     - high
+     - Columns hold partitions {0, 1}, {4, 5}, {2, 3}, {6, 7} while operand
+       lanes enter in natural order, so no column boundary carries more
+       than four lanes for any odd g. The crossbar selects on the input
+       side, and the north band grows to about 20 um, which makes the
+       outline about 476 x 238 um.
+     - top global route with no overflow in the north band, congestion map
+       in ``runs/`` (open)
+   * - R10
+     - At about 1.9 W/mm2 (the 64 SRAMs alone give 1.1) the top grid needs
+       about 3.2% with one feed point per bump, or about 1.55% with
+       pad-sized feeds, against a 2.0% share, while a lane needs about 0.3%
+       of its 1.0%.
+     - medium
+     - The split becomes 0.5% in a lane and 2.5% in the top, and the plan
+       states the feed model, pad-sized feeds on M9 at 50 um for each
+       rail.
+     - sign-off ir at both levels (open)
+   * - R11
+     - The drain round trip is about six cycles, so a full-rate skid FIFO
+       needs about 2,700 flops, and the tables and read-back bring the
+       register file to about 5,000 cells. Held to 2,800 cells the drain
+       runs at half rate, and an R = 4 limb takes 6,144 cycles instead of
+       5,120.
+     - medium
+     - The drain is planned at about 5,000 cells and the register file at
+       about 5,500, so the top at about 17,000. The planned size is
+       corrected if the first synthesis confirms it.
+     - first synthesis cell counts in ``runs/`` (open until synthesis is
+       recorded), gaps in the drain backpressure run
+   * - R12
+     - A lane tree through a clock gate and three or four buffer levels
+       over 100 um comes to 210 to 250 ps, over its 200 ps share, while
+       the top needs about 300 ps to reach the lane pins.
+     - low
+     - The split is 300 ps in the top and 250 ps in the lane, within the
+       595 ps cap, and the top tree is estimated with M6 and M7 wire.
+     - flat insertion delay and skew script (open)
+
+Later reading
+-------------
+
+A second reading of the revised plan raised four more cases. Each was
+resolved in the specification without a change to the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 40 20
+
+   * - id
+     - case
+     - resolution
+     - covered by
+   * - S1
+     - Behind a balanced tree of about 550 ps, ``dr_valid``, ``dr_data``
+       and ``op_ready`` seemed unable to meet their output delays, and the
+       operand inputs seemed to need 550 ps of hold delay.
+     - The port budgets count from the mean clock arrival at the port
+       registers, not from the clock pin. The SDC uses
+       ``at_mean_arrival``, sign-off judges against the same point, and
+       ``doc/integration.rst`` tells the chip team so. The case does not
+       arise as stated.
+     - sign-off timing at the top, sdc and slack checks (open until that
+       run is made)
+   * - S2
+     - The plaintext is multiplied before the rotation, so a ``pt``
+       stream in source order pairs each ciphertext residue with the wrong
+       diagonal value.
+     - ``doc/interface.rst`` now states that ``pt`` at source position k
+       carries the diagonal value of dest(k) in Montgomery form, permuted
+       by software when it encodes the diagonal. The model computes the
+       hoisted sum from unpermuted diagonals and rotated ciphertexts, and
+       builds the operand stream from them.
+     - model self-test, every testbench case
+   * - S3
+     - A ``cfg_clk`` reset alone during a group leaves the key-switch
+       stream and ModDown misaligned, and the drain carries no tag that
+       would show it.
+     - The specification requires both neighbours to be flushed or reset
+       before the next START. The abort stops accepting beats and issuing
+       drain reads, while drain beats already read are still delivered
+       under the normal handshake.
+     - testbench run ``reset_cfg``, with drivers that keep running
+   * - S4
+     - ``rst_n`` alone would withdraw a BVALID or RVALID that the master
+       has not yet taken.
+     - With ``rst_n`` alone only the AXI ready outputs drop. Pending
+       responses stay until taken, and a write whose address or data alone
+       was accepted still completes.
+     - testbench run ``reset_clk``
