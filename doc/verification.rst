@@ -57,8 +57,8 @@ The cases:
      - 4
      - 1
      - table entries g = 625 then 3125 (the entries themselves, not the
-       elements, are 5^4 and 5^5), then two random elements that are not
-       their own inverse
+       elements, are 5^4 and 5^5), then entries 8505 and 7879 (elements
+       5^6 and -5^6), across whose change every lane forwards
    * - ``drain_hazard``
      - 2
      - 1

@@ -34,7 +34,9 @@ def basic_entries(rng):
 def galois_entries(rng):
     # Entries 5^4 then 5^5 (Galois elements 5^-4 and 5^-5) lock the older
     # one-hold issue rule at half rate, so they are written as table entries.
-    return [625, 3125] + [model.galois_entry(random_element(rng)) for _ in range(2)]
+    # Entries 8505 then 7879 (elements 5^6 and -5^6) make all eight lanes
+    # forward across the change, which no other case does.
+    return [625, 3125, 8505, 7879]
 
 
 def drain_hazard_entries(rng):
