@@ -204,3 +204,218 @@ is not given inverted parity, the 4-cycle limit for PARITY_INVERT to take
 effect is only covered by waiting longer, and ``MULTIPLIERS_PER_LANE`` = 1
 is not run because the bench does not override parameters. The scan ports
 are held at 0.
+
+Pipeline model
+--------------
+
+The accumulation pipeline of a lane is model-checked with Rumur (Debian
+package ``rumur``). ``model/murphi/lane_pipeline.m`` follows one component
+of one lane cycle by cycle: the two issue rules of the top, the bank read
+at E0, the read data register at E1, the sum register at E2 with its
+forwarding select from the sum register and the write register, and the
+write at E3. It also covers the init pass, the parity rules, the flush, the
+drain and the start of the next limb. Each bank is single port, and a read
+and a write of one bank at the same edge is an error. The model has no
+other stall or bypass.
+
+``model/murphi/run.sh`` translates the model, compiles each checker with
+``gcc -O2 -mcx16`` into ``build/murphi/NAME/`` and runs it on two threads.
+It runs the model at the real rules and once with each rule or bypass
+taken out, and it fails on any error at the real rules, on a variant whose
+error is not found, and on any run over five minutes. The whole set takes
+about four minutes, so it is run outside CI.
+
+Size
+~~~~
+
+The model is cut to the smallest size at which every kind of collision
+still happens: two beats on one address, and two addresses in one bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - design
+     - model
+   * - lane addresses
+     - 1,024
+     - 8 (bit 0 parity, bit 1 word, bit 2 half)
+   * - banks of one component
+     - 4 of 256 words
+     - 4 of 2 words
+   * - residues
+     - 28 bits, modulo q
+     - modulo 3
+   * - passes of a limb
+     - 1 to 16 of 1,024 beats
+     - 3 of 8 beats
+   * - limbs
+     - 1 to 32
+     - any number
+   * - flush
+     - 11 cycles
+     - 11 cycles
+
+Two sources feed the lane. In pass order each pass starts at any address
+and steps by any odd stride, as a lane address steps by g modulo 1,024, and
+the first pass of a limb is the init pass. The other source offers any
+address in any cycle and may end the limb after any beat. Both issue a beat
+only where the rules allow it, and either may leave any cycle empty. In
+pass order the lane also sees the holds of the other seven partitions as
+extra waits. We allow them only while the beat issued three cycles earlier
+belongs to the previous pass, because within a pass that beat is an odd
+number of beats back in every partition.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - check
+   * - data
+     - Every write-back of the watched address equals the shadow sum as of
+       its issue. The parity check of each addend agrees with the shadow,
+       and the drain reads the shadow sum and parity.
+   * - order
+     - A watched word with no write in flight holds the shadow sum. An
+       older write-back that landed after a newer one would leave an older
+       sum.
+   * - ownership
+     - No beat read or drain read meets a write-back in one bank at one
+       edge, and no drain read meets a beat read.
+   * - drain
+     - No drain read comes before the write-back of its own address.
+   * - no deadlock
+     - From every state the source can issue again (a Rumur liveness
+       property), and every state has a successor.
+   * - throughput
+     - In pass order no beat after the third of a pass waits on rule 2. If
+       a beat is offered in every cycle after the last beat of a pass, the
+       change of g costs at most four cycles.
+
+Decisions
+~~~~~~~~~
+
+These choices were made in writing the model.
+
+* The seven edges from issue to E0 are left out, and a beat enters E0 when
+  it is issued. Every beat takes the same delay, so the rules still compare
+  the same times, and the banks of the beats issued in the last three
+  cycles are those in the E0, E1 and E2 registers.
+* Values are followed for one watched address, which is chosen freely at
+  the start, so every address is covered. Other beats carry only their
+  address, because bank use and forwarding look at nothing else. A sum
+  forwarded from a beat of another address would be undefined in the
+  model, and the checker reports a read of an undefined value as an error.
+* The flush is counted from the issue of the last beat to the issue of the
+  first drain request. Both leave the top one edge before the lane pins, so
+  the drain read reaches the SRAM 3 cycles after its issue.
+* The first beat of the next limb is issued no earlier than the cycle
+  after the last drain request, as in the reference model.
+* A failed parity check and the parity invert input each invert bit 28 of
+  the write. While PARITY_INVERT is 1, a word whose check failed is
+  therefore written back with good parity, and only PARITY_ERR records the
+  failure. The model applies the input when the sum is formed, one cycle
+  before the lane generates parity. The input may change in any cycle, so
+  the same words are written either way.
+* An init beat reads nothing, but the top applies rule 2 to it as to any
+  other beat. In the any-address source only the watched address gets init
+  beats, so every other beat reads its bank and is checked against the
+  write-backs.
+* With ``MULTIPLIERS_PER_LANE`` = 1, each component keeps the bank timing
+  given for two multipliers, and beats are issued at least two cycles
+  apart. ``doc/interface.rst`` gives no lane timing for one multiplier.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - expected
+     - result
+   * - ``pass_order``
+     - none
+     - no error
+     - no error, 2,983,476 states, 53 s
+   * - ``any_address``
+     - any address in any cycle
+     - no error
+     - no error, 2,026,800 states, 71 s
+   * - ``no_rule_one``
+     - rule 1 taken out
+     - error
+     - a beat past the third of a pass waits on rule 2
+   * - ``no_rule_two``
+     - rule 2 taken out
+     - error
+     - a beat read meets a write-back
+   * - ``no_sum_forwarding``
+     - no forwarding from the sum register
+     - error
+     - an addend is read before its word is written
+   * - ``no_write_forwarding``
+     - no forwarding from the write register
+     - error
+     - an addend is read before its word is written
+   * - ``shortest_flush``
+     - flush of 8
+     - no error
+     - no error, 2,983,332 states, 58 s
+   * - ``flush_too_short``
+     - flush of 7
+     - error
+     - a drain read meets a write-back
+   * - ``one_multiplier_no_rule_two``
+     - one multiplier, rule 2 dropped as in ``doc/interface.rst``
+     - error
+     - a beat read meets a write-back
+   * - ``one_multiplier``
+     - one multiplier, rule 2 kept
+     - no error
+     - no error, 1,057,876 states, 16 s
+
+At the real rules with two multipliers, no counterexample is found from
+either source. The other findings are these.
+
+* Rule 1 protects throughput and not data. With rule 1 taken out, the
+  any-address source still passes every check (2,285,744 states, run by
+  hand). In pass order the checker issues beats 0 to 2 of a pass in three
+  cycles, leaves one cycle empty, and then holds beat 3 (address 3) on the
+  write-back of beat 1 (address 1). That is how the half-rate pattern
+  starts.
+* The flush has 3 cycles of slack, because the drain request takes 3
+  cycles to reach the SRAM. Flushes of 10 (run by hand) and 8 hold. With 7,
+  a last pass that ends on address 0 writes it back in the cycle in which
+  the first drain read reaches the same bank. We keep 11, which the
+  reference model also counts.
+* The worst change of g costs three cycles, one less than the bound. With
+  the bound set to two by hand, the checker finds a hold by another
+  partition, a cycle barred by rule 1 and a second hold before beat 0 of
+  the new pass issues.
+* With one multiplier, rule 2 is needed. ``doc/interface.rst`` drops it,
+  but beats may then be three cycles apart. The checker issues pass 0 every
+  other cycle up to address 7 and beat 0 of the next pass (address 5) three
+  cycles later. Both addresses are in bank {1, 1}, so the read meets the
+  write-back. With rule 2 kept, no error is found. This is open in
+  ``doc/interface.rst``.
+* In pass order the sum register and the write register never hold the
+  address of the beat being added at the same time, since that needs one
+  address three times in three beats. Only the any-address source tests
+  the priority between them. With the priority reversed by hand, the
+  any-address source fails and pass order does not.
+
+The model leaves out the second component, which has its own banks and the
+same timing, and the multipliers and the edges before E0. It follows the
+values of one address in each run, and sees the other seven partitions
+only through their holds. It does not model the drain beyond the SRAM read
+(the return path, credits and ``dr_ready``), resets, a next limb that
+starts earlier than the reference model allows, or a bit that flips in a
+stored word, which a later read sees as a word written with inverted
+parity. A lane writes one sum per component in a cycle, so two write-backs
+to one bank in a cycle cannot occur, and the model does not check for
+them.
