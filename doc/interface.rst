@@ -421,7 +421,8 @@ three beats of the new pass can wait; a change costs at most four cycles.
 Two beats that reach the adder within two cycles of each other on the same
 address are forwarded, so the order of sums is kept. With
 ``MULTIPLIERS_PER_LANE`` = 1 a lane needs two cycles a beat: beats are
-issued at least two cycles apart and rule 2 is not needed.
+issued at least two cycles apart, and rule 2 still applies (beats three
+cycles apart across a change of g can otherwise meet a write-back).
 
 Before the first drain read of a limb, the unit waits 11 cycles after the
 issue of the limb's last beat, so that every write-back has landed. Each
@@ -442,7 +443,10 @@ XOR of bits 27:0); bits 31:29 are 0. An accumulation read whose parity
 fails sets PARITY_ERR of that partition, and its sum is written back with
 bit 28 inverted, so that the error stays with the word until it is drained.
 A value taken from the forwarding path counts as failed when the write it
-forwards was itself written with inverted parity. A drain read whose parity
+forwards was itself written with inverted parity. The two causes of
+inversion (a failed read and PARITY_INVERT) each invert bit 28, so a failed
+word written back while PARITY_INVERT is 1 has good parity again, and only
+PARITY_ERR records the failure. A drain read whose parity
 fails also sets PARITY_ERR of that partition. Data bits are passed on
 unchanged in both cases.
 
