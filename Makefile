@@ -1,0 +1,25 @@
+# Harlan-RACC build
+#
+#   make lane-synth       synthesis of racc_lane at SS
+#   make lane-floorplan   outline, SRAMs, pins, taps, supply grid and scan flops
+#   make lane-gp          global placement with the scan chains stitched
+#   make lane-place       detailed placement, exported to build/racc_lane/place/
+#   make lane-timing      timing of the placed lane at SS with OCV, both modes
+#   make lane-check       floorplan and scan targets on the placed lane
+#   make lane-ci          the CI gate through global placement
+#   make clean-lane
+#
+# Stages are redone when the content of their inputs changes. NUM_CORES caps every tool's threads.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(ROOT)/build
+NUM_CORES ?= 8
+export TMPDIR ?= /tmp
+
+include $(ROOT)/flow/common/stamps.mk
+include $(ROOT)/flow/common/orfs.mk
+include $(ROOT)/flow/racc_lane/lane.mk
