@@ -23,3 +23,4 @@ export TMPDIR ?= /tmp
 include $(ROOT)/flow/common/stamps.mk
 include $(ROOT)/flow/common/orfs.mk
 include $(ROOT)/flow/racc_lane/lane.mk
+include $(ROOT)/flow/racc/racc.mk

@@ -20,9 +20,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Scan held off
-# Functional mode keeps every scan mux and clock gate test enable at its functional value.
-set_case_analysis 0 [get_ports scan_en]
+# Scan enable
+if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE) eq "1"} {
+    # The flow leaves scan_en free, because repair skips a net held constant and the scan inputs
+    # would get no hold repair. It only switches in shift mode at 100 MHz, so its paths get ten
+    # clk cycles or five cfg_clk cycles for setup.
+    set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path -setup 5 -from [get_ports scan_en] -to [get_clocks cfg_clk]
+    set_multicycle_path -hold -end 4 -from [get_ports scan_en] -to [get_clocks cfg_clk]
+} else {
+    # Functional mode keeps every scan mux and clock gate test enable at its functional value.
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
