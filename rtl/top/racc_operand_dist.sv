@@ -1,0 +1,231 @@
+// Operand input stage, crossbar and issue
+//
+// Beats enter a two-entry skid buffer, so op_ready can come from a register. The head beat is
+// issued when the issue rules allow it, and then every partition's output registers capture
+// the input lane that maps to that partition, together with its lane address. The rules look
+// only at registered state (the banks of the next beat and those of the last three issue
+// slots), which keeps the decision short enough to drive all the output register gates.
+module racc_operand_dist
+  import racc_pkg::*;
+#(
+  localparam int ROTATION_BITS = $clog2(GALOIS_ENTRIES)
+) (
+  input  logic                                   clk,
+  input  logic                                   clk_reset,
+  input  logic                                   abort,
+  input  logic                                   port_enable,
+  input  logic                                   scan_en,
+
+  input  logic                                   op_valid,
+  input  logic [OP_BITS-1:0]                     op_data,
+  output logic                                   op_ready,
+
+  input  logic                                   accept_load,
+  input  logic [ROTATION_BITS-1:0]               rotations_m1,
+  input  logic                                   issue_enable,
+  input  logic                                   pass_ready,
+  input  logic                                   first_pass,
+  input  logic [LANES-1:0][LANES-1:0]            source_select,
+  input  logic [LANES-1:0][LANE_ADDR_BITS-1:0]   lane_addr,
+  output logic                                   issue,
+  output logic [LANE_ADDR_BITS-1:0]              head_address_tag,
+  output logic [LIMB_TAG_BITS-1:0]               head_limb_tag,
+
+  output logic [LANES-1:0]                       beat_valid,
+  output wire  [LANES-1:0]                       beat_init,
+  output wire  [LANES-1:0][LANE_ADDR_BITS-1:0]   beat_addr,
+  output wire  [LANES-1:0][RESIDUE_BITS-1:0]     beat_ct0,
+  output wire  [LANES-1:0][RESIDUE_BITS-1:0]     beat_ct1,
+  output wire  [LANES-1:0][RESIDUE_BITS-1:0]     beat_pt
+);
+
+  localparam int LANE_BITS = 3 * RESIDUE_BITS;
+  localparam int TAG_BITS = OP_BITS - LANES * LANE_BITS;
+  localparam int PASS_SHIFT = $clog2(BEATS_PER_PASS);
+  localparam int LEFT_BITS = ROTATION_BITS + 1 + PASS_SHIFT;
+
+  // Skid buffer
+  logic                   head_valid;
+  logic                   skid_valid;
+  logic                   push;
+  logic                   head_load;
+  logic                   skid_load;
+  logic                   skid_valid_next;
+  logic [ROTATION_BITS:0] rotations;
+  logic [LEFT_BITS-1:0]   beats_left;
+  logic                   beats_left_next_nonzero;
+  wire [OP_BITS-1:0]      head;
+
+  assign rotations = {1'b0, rotations_m1} + 1'b1;
+  assign push = op_valid & op_ready;
+  assign head_load = (issue & skid_valid) | (push & (~head_valid | issue));
+  assign skid_load = push & head_valid & (~issue | skid_valid);
+  assign skid_valid_next = skid_load | (skid_valid & ~issue);
+  assign beats_left_next_nonzero = (|beats_left[LEFT_BITS-1:1]) | (beats_left[0] & ~push);
+
+  always_ff @(posedge clk) begin
+    if (clk_reset | abort) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      op_ready <= 1'b0;
+    end else begin
+      head_valid <= (head_valid & ~issue) | skid_valid | push;
+      skid_valid <= skid_valid_next;
+      op_ready <= port_enable & ~skid_valid_next & (accept_load | beats_left_next_nonzero);
+    end
+  end
+
+  // Beats still to accept in this limb. The count sits behind a gate so that op_valid, which
+  // arrives late, reaches only the gate enable and not the decrement.
+  logic left_clk;
+
+  racc_clock_gate u_left_gate (
+    .clk         (clk),
+    .enable      (push | accept_load | clk_reset | abort),
+    .test_enable (scan_en),
+    .gated_clk   (left_clk)
+  );
+
+  always_ff @(posedge left_clk) begin
+    if (clk_reset | abort) begin
+      beats_left <= '0;
+    end else if (accept_load) begin
+      beats_left <= {rotations, PASS_SHIFT'(0)};
+    end else begin
+      beats_left <= beats_left - 1'b1;
+    end
+  end
+
+  // One gate per input lane for each of the two entries, plus one for the tags
+  for (genvar slice = 0; slice <= LANES; slice++) begin : g_entry
+    localparam int LOW = slice * LANE_BITS;
+    localparam int WIDTH = (slice == LANES) ? TAG_BITS : LANE_BITS;
+
+    logic             head_clk;
+    logic             skid_clk;
+    logic [WIDTH-1:0] head_bits;
+    logic [WIDTH-1:0] skid_bits;
+
+    racc_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_load | clk_reset),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    racc_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_load | clk_reset),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_bits <= skid_valid ? skid_bits : op_data[LOW +: WIDTH];
+    end
+
+    always_ff @(posedge skid_clk) begin
+      skid_bits <= op_data[LOW +: WIDTH];
+    end
+
+    assign head[LOW +: WIDTH] = head_bits;
+  end
+
+  assign head_limb_tag = head[LANES * LANE_BITS +: LIMB_TAG_BITS];
+  assign head_address_tag = head[LANES * LANE_BITS + LIMB_TAG_BITS +: LANE_ADDR_BITS];
+
+  // Issue rules
+  logic spacing_ok;
+  logic bank_ok;
+
+  if (MULTIPLIERS_PER_LANE == 1) begin : g_one_multiplier
+    logic issued;
+
+    always_ff @(posedge clk) begin
+      if (clk_reset) begin
+        issued <= 1'b0;
+      end else begin
+        issued <= issue;
+      end
+    end
+
+    assign spacing_ok = ~issued;
+    assign bank_ok = 1'b1;
+  end else begin : g_two_multipliers
+    // Issue slots and banks {A[0], A[9]} of the last three cycles, and the banks of the next beat
+    logic [3:1]            issued;
+    logic [LANES-1:0][1:0] bank_next;
+    logic [LANES-1:0][1:0] bank_1;
+    logic [LANES-1:0][1:0] bank_2;
+    logic [LANES-1:0][1:0] bank_3;
+    logic [LANES-1:0]      bank_hit;
+
+    for (genvar p = 0; p < LANES; p++) begin : g_bank
+      assign bank_next[p] = {lane_addr[p][0], lane_addr[p][LANE_ADDR_BITS-1]};
+      assign bank_hit[p] = bank_next[p] == bank_3[p];
+    end
+
+    always_ff @(posedge clk) begin
+      if (clk_reset) begin
+        issued <= '0;
+      end else begin
+        issued <= {issued[2:1], issue};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      bank_1 <= bank_next;
+      bank_2 <= bank_1;
+      bank_3 <= bank_2;
+    end
+
+    assign spacing_ok = ~(issued[2] & ~issued[1]);
+    assign bank_ok = ~(issued[3] & (|bank_hit));
+  end
+
+  assign issue = head_valid & issue_enable & pass_ready & spacing_ok & bank_ok;
+
+  // Crossbar and per-partition output registers
+  always_ff @(posedge clk) begin
+    if (clk_reset) begin
+      beat_valid <= '0;
+    end else begin
+      beat_valid <= {LANES{issue}};
+    end
+  end
+
+  for (genvar p = 0; p < LANES; p++) begin : g_partition
+    logic                      beat_clk;
+    logic [LANE_BITS-1:0]      selected;
+    logic                      init_bit;
+    logic [LANE_ADDR_BITS-1:0] address;
+    logic [LANE_BITS-1:0]      residues;
+
+    always_comb begin
+      selected = '0;
+      for (int l = 0; l < LANES; l++) begin
+        selected = selected | (head[l * LANE_BITS +: LANE_BITS] & {LANE_BITS{source_select[p][l]}});
+      end
+    end
+
+    racc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (issue | clk_reset),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      init_bit <= first_pass;
+      address <= lane_addr[p];
+      residues <= selected;
+    end
+
+    assign beat_init[p] = init_bit;
+    assign beat_addr[p] = address;
+    assign beat_ct0[p] = residues[0 +: RESIDUE_BITS];
+    assign beat_ct1[p] = residues[RESIDUE_BITS +: RESIDUE_BITS];
+    assign beat_pt[p] = residues[2 * RESIDUE_BITS +: RESIDUE_BITS];
+  end
+
+endmodule

@@ -1,0 +1,51 @@
+// Reset synchronizers, domain crossings and the lane reset pipeline
+module racc_reset
+  import racc_pkg::*;
+(
+  input  logic             clk,
+  input  logic             cfg_clk,
+  input  logic             rst_n,
+  input  logic             cfg_rst_n,
+  output logic             clk_reset,
+  output logic             cfg_reset_clk,
+  output logic [LANES-1:0] lane_rst_n,
+  output logic             port_enable,
+  output logic             cfg_reset,
+  output logic             cfg_reset_next,
+  output logic             clk_reset_cfg
+);
+
+  logic clk_sync_n;
+  logic cfg_sync_n;
+
+  // clk domain
+  racc_sync u_clk_sync (
+    .clk      (clk),
+    .async_in (rst_n),
+    .sync_out (clk_sync_n)
+  );
+
+  // One lane reset register per lane, so each can be placed by its lane. The ports open one
+  // cycle after the lanes leave reset.
+  always_ff @(posedge clk) begin
+    clk_reset <= ~clk_sync_n;
+    lane_rst_n <= {LANES{~clk_reset}};
+    port_enable <= ~clk_reset & lane_rst_n[0];
+    cfg_reset_clk <= ~cfg_sync_n;
+  end
+
+  // cfg_clk domain
+  racc_sync u_cfg_sync (
+    .clk      (cfg_clk),
+    .async_in (cfg_rst_n),
+    .sync_out (cfg_sync_n)
+  );
+
+  assign cfg_reset_next = ~cfg_sync_n;
+
+  always_ff @(posedge cfg_clk) begin
+    cfg_reset <= ~cfg_sync_n;
+    clk_reset_cfg <= clk_reset;
+  end
+
+endmodule
