@@ -135,52 +135,45 @@ module racc_operand_dist
   assign head_address_tag = head[LANES * LANE_BITS + LIMB_TAG_BITS +: LANE_ADDR_BITS];
 
   // Issue rules
-  logic spacing_ok;
-  logic bank_ok;
+  //
+  // We keep the issue slots and banks {A[0], A[9]} of the last three cycles. A beat waits while
+  // its bank in any partition equals that of the beat issued three cycles earlier.
+  logic                  spacing_ok;
+  logic                  bank_ok;
+  logic [3:1]            issued;
+  logic [LANES-1:0][1:0] bank_next;
+  logic [LANES-1:0][1:0] bank_1;
+  logic [LANES-1:0][1:0] bank_2;
+  logic [LANES-1:0][1:0] bank_3;
+  logic [LANES-1:0]      bank_hit;
 
+  for (genvar p = 0; p < LANES; p++) begin : g_bank
+    assign bank_next[p] = {lane_addr[p][0], lane_addr[p][LANE_ADDR_BITS-1]};
+    assign bank_hit[p] = bank_next[p] == bank_3[p];
+  end
+
+  always_ff @(posedge clk) begin
+    if (clk_reset) begin
+      issued <= '0;
+    end else begin
+      issued <= {issued[2:1], issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_1 <= bank_next;
+    bank_2 <= bank_1;
+    bank_3 <= bank_2;
+  end
+
+  assign bank_ok = ~(issued[3] & (|bank_hit));
+
+  // Two multipliers take a beat every cycle, but never two cycles apart; one multiplier needs
+  // two cycles a beat
   if (MULTIPLIERS_PER_LANE == 1) begin : g_one_multiplier
-    logic issued;
-
-    always_ff @(posedge clk) begin
-      if (clk_reset) begin
-        issued <= 1'b0;
-      end else begin
-        issued <= issue;
-      end
-    end
-
-    assign spacing_ok = ~issued;
-    assign bank_ok = 1'b1;
+    assign spacing_ok = ~issued[1];
   end else begin : g_two_multipliers
-    // Issue slots and banks {A[0], A[9]} of the last three cycles, and the banks of the next beat
-    logic [3:1]            issued;
-    logic [LANES-1:0][1:0] bank_next;
-    logic [LANES-1:0][1:0] bank_1;
-    logic [LANES-1:0][1:0] bank_2;
-    logic [LANES-1:0][1:0] bank_3;
-    logic [LANES-1:0]      bank_hit;
-
-    for (genvar p = 0; p < LANES; p++) begin : g_bank
-      assign bank_next[p] = {lane_addr[p][0], lane_addr[p][LANE_ADDR_BITS-1]};
-      assign bank_hit[p] = bank_next[p] == bank_3[p];
-    end
-
-    always_ff @(posedge clk) begin
-      if (clk_reset) begin
-        issued <= '0;
-      end else begin
-        issued <= {issued[2:1], issue};
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      bank_1 <= bank_next;
-      bank_2 <= bank_1;
-      bank_3 <= bank_2;
-    end
-
     assign spacing_ok = ~(issued[2] & ~issued[1]);
-    assign bank_ok = ~(issued[3] & (|bank_hit));
   end
 
   assign issue = head_valid & issue_enable & pass_ready & spacing_ok & bank_ok;
