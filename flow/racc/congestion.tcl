@@ -59,6 +59,30 @@ foreach x $cuts {
   puts $report $line
 }
 
+# Channels: vertical wires through each channel beside row 1, horizontal wires along the middle
+# channel at the centre of each column
+puts $report "Vertical channels, across the centre line of row 1: guides / tracks"
+for {set c 1} {$c < 4} {incr c} {
+  set x_from [expr {$column_x([expr {$c - 1}]) + $lane_width}]
+  set y [expr {$row_y(1) + $lane_height / 2}]
+  set line [format "  channel %d" $c]
+  foreach layer_name {M3 M5 M7} {
+    lassign [crossings $layer_name y $y $x_from $column_x($c)] count tracks
+    append line [format "   %s %4d / %4d" $layer_name $count $tracks]
+  }
+  puts $report $line
+}
+puts $report "Middle channel, across each column centre: guides / tracks"
+foreach c {0 1 2 3} {
+  set x [expr {$column_x($c) + $lane_width / 2}]
+  set line [format "  column %d" $c]
+  foreach layer_name {M2 M4 M6} {
+    lassign [crossings $layer_name x $x [expr {$row_y(0) + $lane_height}] $row_y(1)] count tracks
+    append line [format "   %s %4d / %4d" $layer_name $count $tracks]
+  }
+  puts $report $line
+}
+
 # Over the lanes: M7 wires across the middle of each lane
 puts $report "Over the lanes: M7 guides across the lane's horizontal centre line / tracks"
 foreach c {0 1 2 3} {
