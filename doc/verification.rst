@@ -86,7 +86,9 @@ Nothing is judged before the first reset has been released. A run prints
 of 60,000 ``clk`` cycles.
 
 Each run is one ``+test`` with a fixed ``+seed``. The sign-off command adds
-``+period_ns`` last.
+``+period_ns`` last. The twelve runs simulate about 100,000 ``clk`` cycles
+together (the workload run alone about 9,500), which takes about 5 s of CPU
+time on the RTL.
 
 .. list-table::
    :header-rows: 1
