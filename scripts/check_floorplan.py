@@ -12,6 +12,7 @@ UTILIZATION_TOLERANCE = 0.02
 KEEPOUT_UM = (4.0, 5.0)
 CHAINS = 4
 TOP_LAYER = "M6"
+SLVT_SHARE = 0.35
 
 # gen_bank[b] holds b = {A[0], A[9]}
 BANK_PATTERN = re.compile(r"gen_component\\?\[(\d)\\?\]\.u_bank_steer\.gen_bank\\?\[(\d)\\?\]")
@@ -241,6 +242,12 @@ def main():
     check.expect(supply_layers == {TOP_LAYER}, "supply pins are on %s, expected %s" % (sorted(supply_layers), TOP_LAYER))
     check.expect(all(layer_number(layer) <= layer_number(TOP_LAYER) for layer in design["special_layers"]),
                  "the supply grid reaches %s" % sorted(design["special_layers"]))
+
+    # Threshold mix
+    cells = [c[0] for c in design["components"].values() if "_ASAP7_75t_" in c[0]]
+    slvt = sum(1 for master in cells if master.endswith("_ASAP7_75t_SL"))
+    print("SLVT cells: %d of %d (%.1f%%)" % (slvt, len(cells), 100.0 * slvt / max(1, len(cells))))
+    check.expect(slvt <= SLVT_SHARE * len(cells), "more than %.0f%% of the cells are SLVT" % (100 * SLVT_SHARE))
 
     # Scan chains, traced through any buffers that repair put on them
     masters = {name: c[0] for name, c in design["components"].items()}

@@ -81,7 +81,8 @@ foreach inst [$block getInsts] {
 # Legality and grid, with only macros, taps and end caps left in this session.
 # Logic cells are not legalized before detailed placement.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE"} {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match *WELLTAP [$master getType]] && ![string match *ENDCAP* [$master getType]]} {
     odb::dbInst_destroy $inst
   }
 }

@@ -2,6 +2,9 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 read_sdc $::env(TIMING_SDC)
+if {[info exists ::env(GATES_HELD_OPEN)]} {
+  clock_through_gates
+}
 estimate_parasitics -placement
 
 set report $::env(TIMING_REPORT)

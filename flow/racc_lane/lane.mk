@@ -23,7 +23,7 @@ $(eval $(call content_stamp,$(LANE)/stamps/gp.hash,\
   $(LANE)/stamps/floorplan.hash $(LANE_FLOW)/scan_stitch.tcl,))
 
 $(eval $(call content_stamp,$(LANE)/stamps/place.hash,\
-  $(LANE)/stamps/gp.hash $(LANE_FLOW)/resize.tcl $(ROOT)/flow/common/export.tcl,))
+  $(LANE)/stamps/gp.hash $(LANE_FLOW)/resize_pre.tcl $(LANE_FLOW)/resize_post.tcl $(ROOT)/flow/common/export.tcl,))
 
 # Stages
 # ORFS remakes its clock period file by date only, so it goes first.
@@ -65,22 +65,24 @@ LANE_CI_RUN = $(LANE_RUN) run FLOW_DB=3_3_place_gp.odb
 lane-ci: $(LANE)/stamps/gp.done
 	mkdir -p $(LANE)/ci
 	$(LANE_CI_RUN) RUN_SCRIPT=$(ROOT)/flow/common/ci_layout.tcl RUN_LOG_NAME_STEM=ci_layout
-	for mode in func shift; do \
-	  $(LANE_CI_RUN) RUN_SCRIPT=$(ROOT)/flow/common/ci_constraints.tcl RUN_LOG_NAME_STEM=ci_$$mode \
-	    CI_SDC=$(ROOT)/constraints/racc_lane_$$mode.sdc CI_REPORT=$(LANE)/ci/check_setup_$$mode.txt; \
-	done
+	$(LANE_CI_RUN) RUN_SCRIPT=$(ROOT)/flow/common/ci_constraints.tcl RUN_LOG_NAME_STEM=ci_func \
+	  CI_SDC=$(ROOT)/constraints/racc_lane_func.sdc CI_REPORT=$(LANE)/ci/check_setup_func.txt
+	$(LANE_CI_RUN) RUN_SCRIPT=$(ROOT)/flow/common/ci_constraints.tcl RUN_LOG_NAME_STEM=ci_shift GATES_HELD_OPEN=1 \
+	  CI_SDC=$(ROOT)/constraints/racc_lane_shift.sdc CI_REPORT=$(LANE)/ci/check_setup_shift.txt
 	$(LANE_CI_RUN) RUN_SCRIPT=$(ROOT)/flow/common/export.tcl RUN_LOG_NAME_STEM=ci_export EXPORT_TO=$(LANE)/ci/racc_lane
 	python3 $(ROOT)/scripts/check_floorplan.py --def $(LANE)/ci/racc_lane.def --config $(LANE_FLOW)/config.mk \
 	  --synth-report $(LANE_REPORTS)/synth_stat.txt
 
 # Placed timing in both modes
+LANE_TIMING_RUN = $(LANE_RUN) run FLOW_DB=3_place.odb RUN_SCRIPT=$(ROOT)/flow/common/timing.tcl
+
 .PHONY: lane-timing
 lane-timing: $(LANE)/stamps/place.done
 	mkdir -p $(LANE)/timing
-	for mode in func shift; do \
-	  $(LANE_RUN) run FLOW_DB=3_place.odb RUN_SCRIPT=$(ROOT)/flow/common/timing.tcl RUN_LOG_NAME_STEM=timing_$$mode \
-	    TIMING_SDC=$(ROOT)/constraints/racc_lane_$$mode.sdc TIMING_REPORT=$(LANE)/timing/$$mode.txt; \
-	done
+	$(LANE_TIMING_RUN) RUN_LOG_NAME_STEM=timing_func \
+	  TIMING_SDC=$(ROOT)/constraints/racc_lane_func.sdc TIMING_REPORT=$(LANE)/timing/func.txt
+	$(LANE_TIMING_RUN) RUN_LOG_NAME_STEM=timing_shift GATES_HELD_OPEN=1 \
+	  TIMING_SDC=$(ROOT)/constraints/racc_lane_shift.sdc TIMING_REPORT=$(LANE)/timing/shift.txt
 
 # Floorplan and scan targets on the placed lane
 .PHONY: lane-check

@@ -72,3 +72,6 @@ for {set chain 0} {$chain < 4} {incr chain} {
   lappend lengths [llength $ordered]
 }
 utl::info FLW 930 "stitched $count scan flops into chains of $lengths"
+
+# Supply pins of the cells that this stage added
+global_connect
