@@ -3,6 +3,9 @@ include = "signoff/racc.limits.toml"
 design = "designs/racc.json"
 related_clocks = [["clk", "cfg_clk"]]
 
+[vars]
+lane_views = "build/racc/lane_views"
+
 [files]
 synth = "build/racc/synth/racc.v"
 odb = "build/racc/final/racc.odb"
@@ -13,9 +16,9 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "racc_lane"
-lef = "build/racc_lane/views/racc_lane.lef"
+lef = "$lane_views/racc_lane.lef"
 gds = "build/racc_lane/final/racc_lane.gds"
-lib = { slow = "build/racc_lane/views/racc_lane_slow.lib", fast = "build/racc_lane/views/racc_lane_fast.lib", typical = "build/racc_lane/views/racc_lane_typical.lib" }
+lib = { slow = "$lane_views/racc_lane_slow.lib", fast = "$lane_views/racc_lane_fast.lib", typical = "$lane_views/racc_lane_typical.lib" }
 
 [[mode]]
 name = "func"
