@@ -8,6 +8,12 @@
 #   make lane-check       floorplan and scan targets on the placed lane
 #   make lane-ci          the CI gate through global placement
 #   make clean-lane
+#   make check-xprop        four-state reset simulation of the RTL
+#   make check-xprop-fault  the same on RTL with a reset removed, passes when that fails
+#   make check-scan-lane    scan shift through every chain of the placed lane
+#   make check-scan-fault   the same with one chain cut, passes when that fails
+#   make check-vt           SLVT share of LEVEL (racc_lane) from NETLIST, .v or .odb
+#   make check-vt-fault     the same on a mostly SLVT netlist, passes when that fails
 #
 # Stages are redone when the content of their inputs changes. NUM_CORES caps every tool's threads.
 
@@ -24,3 +30,4 @@ include $(ROOT)/flow/common/stamps.mk
 include $(ROOT)/flow/common/orfs.mk
 include $(ROOT)/flow/racc_lane/lane.mk
 include $(ROOT)/flow/racc/racc.mk
+include $(ROOT)/flow/common/checks.mk

@@ -1,0 +1,58 @@
+# Project checks that sign-off does not cover
+
+CHECKS := $(BUILD)/checks
+FAULTS := $(ROOT)/tests/faults
+
+.PHONY: check-xprop check-xprop-fault check-scan-lane check-scan-fault check-vt check-vt-fault
+
+# Four-state reset simulation of the RTL
+XPROP_RTL ?= $(ROOT)/rtl
+
+check-xprop:
+	$(ROOT)/scripts/check_xprop.sh --rtl $(XPROP_RTL) --build $(CHECKS)/xprop
+
+# Each fault target passes only when its check fails for the planted reason.
+check-xprop-fault:
+	rm -rf $(CHECKS)/xprop_fault
+	mkdir -p $(CHECKS)/xprop_fault
+	cp -r $(XPROP_RTL) $(CHECKS)/xprop_fault/rtl
+	patch -p1 -d $(CHECKS)/xprop_fault < $(FAULTS)/regfile_aw_held_reset.patch
+	if $(ROOT)/scripts/check_xprop.sh --rtl $(CHECKS)/xprop_fault/rtl --build $(CHECKS)/xprop_fault/run \
+	  > $(CHECKS)/xprop_fault/check.log 2>&1; then \
+	  echo "check-xprop-fault: FAIL, the check passed on the patched RTL"; exit 1; fi
+	grep '^XPROP unknown s_axi_awready' $(CHECKS)/xprop_fault/check.log | head -n 2
+	@echo "check-xprop-fault: PASS, the check failed on the patched RTL"
+
+# Scan shift through every chain of the placed lane
+SCAN_LANE_NETLIST ?= $(BUILD)/racc_lane/place/racc_lane.v
+
+check-scan-lane:
+	python3 $(ROOT)/scripts/check_scan.py --design racc_lane --netlist $(SCAN_LANE_NETLIST) --clock clk \
+	  --build $(CHECKS)/scan_racc_lane
+
+check-scan-fault:
+	rm -rf $(CHECKS)/scan_fault
+	mkdir -p $(CHECKS)/scan_fault
+	sed -f $(FAULTS)/scan_chain_break.sed $(SCAN_LANE_NETLIST) > $(CHECKS)/scan_fault/racc_lane.v
+	! cmp -s $(SCAN_LANE_NETLIST) $(CHECKS)/scan_fault/racc_lane.v
+	if python3 $(ROOT)/scripts/check_scan.py --design racc_lane --netlist $(CHECKS)/scan_fault/racc_lane.v \
+	  --clock clk --build $(CHECKS)/scan_fault/run > $(CHECKS)/scan_fault/check.log 2>&1; then \
+	  echo "check-scan-fault: FAIL, the check passed on the broken chain"; exit 1; fi
+	grep -E '^FAIL .*(traces back|on no chain)' $(CHECKS)/scan_fault/check.log
+	@echo "check-scan-fault: PASS, the check failed on the broken chain"
+
+# SLVT share of one level, from its netlist or database
+LEVEL ?= racc_lane
+NETLIST ?= $(BUILD)/$(LEVEL)/place/$(LEVEL).v
+VT_LIMIT ?= 35
+
+check-vt:
+	python3 $(ROOT)/scripts/check_vt.py --level $(LEVEL) --limit $(VT_LIMIT) $(NETLIST)
+
+check-vt-fault:
+	mkdir -p $(CHECKS)
+	if python3 $(ROOT)/scripts/check_vt.py --level vt_mostly_slvt --limit $(VT_LIMIT) $(FAULTS)/vt_mostly_slvt.v \
+	  > $(CHECKS)/vt_fault.log 2>&1; then \
+	  echo "check-vt-fault: FAIL, the check passed on a mostly SLVT netlist"; exit 1; fi
+	grep '^check_vt: FAIL' $(CHECKS)/vt_fault.log
+	@echo "check-vt-fault: PASS, the check failed on a mostly SLVT netlist"
