@@ -31,3 +31,4 @@ include $(ROOT)/flow/common/orfs.mk
 include $(ROOT)/flow/racc_lane/lane.mk
 include $(ROOT)/flow/racc/racc.mk
 include $(ROOT)/flow/common/checks.mk
+include $(ROOT)/flow/common/ci.mk

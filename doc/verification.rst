@@ -11,8 +11,10 @@ that the testbench reads. Every lane is tested where it stands, inside
 Case files
 ----------
 
-Each case is a folder ``tests/cases/NAME/`` written by
-``model/gen_cases.py`` (the files say so in their first line). All files
+Each bench case is a folder ``tests/cases/NAME/`` written by
+``model/gen_cases.py`` (the files say so in their first line). The folder
+``tests/cases/vt_mostly_slvt/`` is different: it holds a small netlist,
+written by hand, on which the threshold-share check must fail. All files
 are read with ``$readmemh``, one value per line, and lines starting with
 ``//`` are comments.
 

@@ -132,8 +132,10 @@ def tree(folder):
 
 
 def differences(generated, committed):
+    # Other folders under tests/cases hold inputs written by hand for our own checks.
+    names = tuple(f"{name}{os.sep}" for name, *_ in CASES)
     mine = tree(generated)
-    theirs = tree(committed)
+    theirs = {path for path in tree(committed) if path.startswith(names)}
     found = [f"{path} (missing)" for path in sorted(mine - theirs)]
     found += [f"{path} (not generated)" for path in sorted(theirs - mine)]
     for path in sorted(mine & theirs):

@@ -51,7 +51,7 @@ check-vt:
 
 check-vt-fault:
 	mkdir -p $(CHECKS)
-	if python3 $(ROOT)/scripts/check_vt.py --level vt_mostly_slvt --limit $(VT_LIMIT) $(FAULTS)/vt_mostly_slvt.v \
+	if python3 $(ROOT)/scripts/check_vt.py --level vt_mostly_slvt --limit $(VT_LIMIT) $(ROOT)/tests/cases/vt_mostly_slvt/netlist.v \
 	  > $(CHECKS)/vt_fault.log 2>&1; then \
 	  echo "check-vt-fault: FAIL, the check passed on a mostly SLVT netlist"; exit 1; fi
 	grep '^check_vt: FAIL' $(CHECKS)/vt_fault.log
