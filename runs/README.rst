@@ -1,0 +1,66 @@
+Runs
+====
+
+One row for each run that decided something. Times are ps at SS with 5%
+OCV and 28 ps setup uncertainty, ideal clocks before the tree. Overflow is
+global-route overflow. Figures that involve the SRAMs rest on the abstract
+fakeram model with its single typical view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cells, area
+     - record
+   * - lane-p1
+     - racc_lane
+     - detailed placement, LVT only
+     - -129.7
+     - -5,494
+     - -1.9
+     - not run
+     - not run
+     - 23,376 synthesized
+     - `lane_placement.rst`
+   * - lane-p2
+     - racc_lane
+     - detailed placement, LVT and SLVT
+     - +59.4
+     - 0
+     - -4.1
+     - 0 (trial global route)
+     - not run
+     - 25,208 placed, 3,125.5 um2 of cells, 53.8%
+     - `lane_placement.rst`
+   * - top-s1
+     - racc
+     - first synthesis
+     -
+     -
+     -
+     -
+     -
+     - 28,866 (earlier register file), then 25,098
+     - `first_synthesis.rst`
+   * - top-p1
+     - racc
+     - detailed placement, lanes as placed abstracts
+     - -99.4
+     - -516.6
+     - +8.7
+     - 0
+     - not run
+     - 27,497 placed
+     - `top_placement.rst`
+
+Pictures: ``lane_place.png`` (run lane-p2) and ``top_place.png`` (run
+top-p1), made with ``scripts/layout_png.py``. SRAMs and lanes are blue;
+top cells are coloured by unit (register file red, operand distribution
+yellow, index generator cyan, sequencer violet, drain green).

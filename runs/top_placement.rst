@@ -1,0 +1,56 @@
+Top placement, run top-p1
+=========================
+
+The top was placed with the eight lanes as abstracts written from the
+placed lane (one corner per session, from an SDC without a driving cell).
+The outline is derived from the lane: west band 20 um, 12 um channels,
+south band 13 um, and the 2:1 ratio. With the 111.6 um lane of that day
+the die came to 522.18 x 261.09 um, which leaves a north band of 44 um
+instead of the planned 20 um.
+
+Setup missed by 99 ps at SS with ideal clocks, on 15 endpoints, all from
+the input ``dr_ready``::
+
+    clk    WNS -99.4 ps  TNS -516.6 ps  (15 endpoints)
+    start  dr_ready (input, 375 ps budget)
+    end    drain outstanding counter, drain address, sequencer state
+
+``dr_ready`` fanned out through the drain's credit logic to the read issue
+and the sequencer, about 400 um across the south band. Every other path had
+at least +20 ps, cfg_clk +153 ps, the reset bounds +898 ps, and shift mode
++5,220 ps. The fix belongs in the RTL: the drain output keeps ``dr_ready``
+local to the output registers and drives everything else from the take one
+cycle later.
+
+Global route of the placed top had no overflow. The north band carries
+the crossbar, which is a full 8:1 selection for each partition placed near
+the middle of the band, so the centre cut is the busiest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - M2
+     - M4
+     - M6
+   * - north band, centre (x = 261 um)
+     - 867 / 1,144
+     - 450 / 919
+     - 113 / 690
+   * - north band, x = 138 um
+     - 221 / 1,144
+     - 186 / 919
+     - 22 / 690
+   * - north band, x = 385 um
+     - 283 / 1,144
+     - 147 / 919
+     - 16 / 690
+
+No wire crosses a lane on M7. Review finding R9 asked for no more than four
+operand lanes across a column boundary and a 20 um north band. The column
+assignment is in place, but the crossbar as built gathers all eight input
+lanes at the middle of the band, so about 1,430 wires cross the centre.
+That fits the 44 um band that the 2:1 outline leaves, and would not fit
+20 um (about 940 usable tracks). We list this as open under R9.
+
+Not run: clock tree, routing, the fast corner and IR drop.
