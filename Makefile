@@ -14,6 +14,8 @@
 #   make check-scan-fault   the same with one chain cut, passes when that fails
 #   make check-vt           SLVT share of LEVEL (racc_lane) from NETLIST, .v or .odb
 #   make check-vt-fault     the same on a mostly SLVT netlist, passes when that fails
+#   make model            Murphi models of the lane pipeline (outside CI)
+#   make ci               the CI steps of scripts/ci_steps.txt
 #
 # Stages are redone when the content of their inputs changes. NUM_CORES caps every tool's threads.
 

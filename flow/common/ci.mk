@@ -17,3 +17,8 @@ lane-check-fault: $(BUILD)/racc_lane/stamps/gp.done
 	  > $(BUILD)/racc_lane/fault/check.log 2>&1; then \
 	  echo "check_floorplan.py passed a flipped SRAM"; exit 1; fi
 	grep -q "expected FN" $(BUILD)/racc_lane/fault/check.log
+
+# Murphi models of the lane pipeline, outside CI (needs Debian's rumur)
+.PHONY: model
+model:
+	bash $(ROOT)/model/murphi/run.sh
