@@ -116,8 +116,21 @@ module racc_bank_steer
   end
 
   // One access per bank and cycle
+  //
+  // The check waits for the first reset, because before it the registers hold whatever the
+  // simulation started with. reset_seen is only read by the assertion, so synthesis drops it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
       assert ((write_hit & (read_hit | drain_hit)) == '0)
         else $error("read and write meet in one bank");
     end

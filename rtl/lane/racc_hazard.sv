@@ -107,8 +107,21 @@ module racc_hazard
   end
 
   // Rules of the issue side
+  //
+  // The checks wait for the first reset, because before it the registers hold whatever the
+  // simulation started with. reset_seen is only read by the assertions, so synthesis drops it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
       assert (!(drain_valid && (beat_valid || (|valid[LAST_STAGE-1:1]))))
         else $error("drain read meets a write in flight");
     end
@@ -116,7 +129,7 @@ module racc_hazard
 
   if (MULTIPLIERS_PER_LANE == 1) begin : gen_spacing_check
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (reset_seen && !reset) begin
         assert (!(beat_valid && valid[1]))
           else $error("beats less than two cycles apart on a shared multiplier");
       end

@@ -1,10 +1,11 @@
 // Drain pipeline
 //
 // Drain reads go to all eight lanes at once, one a cycle while credits remain. Each credit is
-// one place in the output register or the skid FIFO, so a read issues only when its data is
-// sure to find room, and data coming back from the lanes is never held up. The credits cover
-// the round trip from a read to its beat being taken, so the drain runs one beat a cycle while
-// dr_ready is high.
+// one place in the two output registers or the skid FIFO, so data coming back from the lanes
+// always finds room. dr_data is a 2:1 select between the two output registers, and the select
+// moves on at each take. dr_ready reaches only the select and the take registers beside the
+// port, and everything else (credits, FIFO, reloads, reads and the sequencer) works from the
+// registered take one cycle later.
 module racc_drain
   import racc_pkg::*;
 (
@@ -22,7 +23,7 @@ module racc_drain
   input  logic [LANES-1:0]                     drain_out_parity_error,
   input  logic [LANES-1:0]                     acc_parity_error,
 
-  output logic                                 dr_valid,
+  output wire                                  dr_valid,
   output wire  [DRAIN_BITS-1:0]                dr_data,
   input  logic                                 dr_ready,
 
@@ -33,12 +34,34 @@ module racc_drain
 );
 
   // A read issued at edge t is captured by the lanes at t+1, leaves them at
-  // t+1+DRAIN_LATENCY and is registered here one edge later. A credit given back in the cycle
-  // of a take is used by the read at the next edge, so the loop holds DRAIN_LATENCY+3 reads.
-  localparam int CREDITS = DRAIN_LATENCY + 3;
-  localparam int FIFO_DEPTH = CREDITS - 1;
+  // t+1+DRAIN_LATENCY and is registered here one edge later. Its beat can be taken one edge
+  // after that, the take is registered, and the credit comes back for the read at the next
+  // edge, so the loop holds DRAIN_LATENCY+4 reads.
+  localparam int CREDITS = DRAIN_LATENCY + 4;
+  localparam int FIFO_DEPTH = CREDITS - 2;
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
   localparam int SLICE_BITS = 2 * RESIDUE_BITS;
+
+  // Port handshake
+  //
+  // The select is kept one-hot in two registers, so every dr_data bit is a single AND-OR of
+  // the two output registers.
+  logic [1:0] shown;
+  logic [1:0] output_valid;
+
+  assign dr_valid = |(shown & output_valid);
+
+  always_ff @(posedge clk) begin
+    if (clk_reset) begin
+      shown <= 2'b01;
+      beat_taken <= 1'b0;
+    end else begin
+      if (dr_valid & dr_ready) begin
+        shown <= {shown[0], shown[1]};
+      end
+      beat_taken <= dr_valid & dr_ready;
+    end
+  end
 
   // Read issue
   logic                   read_issue;
@@ -46,14 +69,12 @@ module racc_drain
   logic                   credit_free;
   logic [CREDIT_BITS-1:0] outstanding;
 
-  assign beat_taken = dr_valid & dr_ready;
   assign credit_free = (outstanding != CREDIT_BITS'(CREDITS)) | beat_taken;
   assign read_issue = drain_enable & ~read_done & credit_free;
   assign read_last = read_issue & (drain_addr == LANE_ADDR_BITS'(BEATS_PER_PASS - 2));
   assign outstanding_one = outstanding == CREDIT_BITS'(1);
 
-  // read_done comes from a register, which keeps dr_ready out of the sequencer's paths, and
-  // holds the reads until the sequencer leaves DRAIN.
+  // read_done holds the reads until the sequencer leaves DRAIN
   always_ff @(posedge clk) begin
     if (clk_reset) begin
       drain_valid <= 1'b0;
@@ -67,8 +88,7 @@ module racc_drain
   end
 
   // drain_addr holds the last address read and wraps back to all ones after address 1023, so
-  // the next limb starts again at 0. It sits behind a gate so that dr_ready reaches only the
-  // gate enable and not the increment.
+  // the next limb starts again at 0
   logic address_clk;
 
   racc_clock_gate u_address_gate (
@@ -86,13 +106,19 @@ module racc_drain
     end
   end
 
-  // Skid FIFO and output register
+  // Skid FIFO and output registers
+  //
+  // The two output registers are a ring of two, filled in turn and shown in turn. A taken
+  // register is released at the edge after the take, when the port already shows the other
+  // one, and it can be filled again at that same edge.
   logic                   arrival;
   logic                   fifo_empty;
-  logic                   dr_free;
-  logic                   dr_load;
   logic                   fifo_push;
   logic                   fifo_pop;
+  logic                   fill_slot;
+  logic                   fill;
+  logic [1:0]             fill_enable;
+  logic [1:0]             release_enable;
   logic [FIFO_DEPTH-1:0]  write_slot;
   logic [FIFO_DEPTH-1:0]  read_slot;
   logic [FIFO_DEPTH-1:0]  head_select;
@@ -100,20 +126,23 @@ module racc_drain
 
   assign arrival = &drain_out_valid;
   assign fifo_empty = fifo_count == '0;
-  assign dr_free = ~dr_valid | dr_ready;
-  assign dr_load = dr_free & (arrival | ~fifo_empty);
-  assign fifo_pop = dr_free & ~fifo_empty;
-  assign fifo_push = arrival & ~(dr_free & fifo_empty);
+  assign release_enable = {2{beat_taken}} & {shown[0], shown[1]};
+  assign fill = (~output_valid[fill_slot] | release_enable[fill_slot]) & (arrival | ~fifo_empty);
+  assign fill_enable = {fill & fill_slot, fill & ~fill_slot};
+  assign fifo_pop = fill & ~fifo_empty;
+  assign fifo_push = arrival & ~(fill & fifo_empty);
   assign head_select = read_slot & {FIFO_DEPTH{~fifo_empty}};
 
   always_ff @(posedge clk) begin
     if (clk_reset) begin
-      dr_valid <= 1'b0;
+      fill_slot <= 1'b0;
+      output_valid <= '0;
       write_slot <= FIFO_DEPTH'(1);
       read_slot <= FIFO_DEPTH'(1);
       fifo_count <= '0;
     end else begin
-      dr_valid <= dr_load | (dr_valid & ~dr_ready);
+      fill_slot <= fill_slot ^ fill;
+      output_valid <= fill_enable | (output_valid & ~release_enable);
       if (fifo_push) begin
         write_slot <= {write_slot[FIFO_DEPTH-2:0], write_slot[FIFO_DEPTH-1]};
       end
@@ -124,13 +153,12 @@ module racc_drain
     end
   end
 
-  // One column slice per lane, gated per FIFO entry
+  // One column slice per lane, gated per FIFO entry and per output register
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [SLICE_BITS-1:0]                 arrival_data;
     wire [FIFO_DEPTH-1:0][SLICE_BITS-1:0]  entries;
     logic [SLICE_BITS-1:0]                 output_next;
-    logic [SLICE_BITS-1:0]                 output_slice;
-    logic                                  output_clk;
+    wire [1:0][SLICE_BITS-1:0]             output_slices;
 
     assign arrival_data = {drain_out_c1[l], drain_out_c0[l]};
 
@@ -152,8 +180,8 @@ module racc_drain
       assign entries[slot] = entry;
     end
 
-    // The bypass from the lanes is one more term of the FIFO read, so the output register
-    // needs no separate 2:1 mux
+    // The bypass from the lanes is one more term of the FIFO read, so the output registers
+    // need no separate 2:1 mux
     always_comb begin
       output_next = arrival_data & {SLICE_BITS{fifo_empty}};
       for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
@@ -161,18 +189,26 @@ module racc_drain
       end
     end
 
-    racc_clock_gate u_output_gate (
-      .clk         (clk),
-      .enable      (dr_load | clk_reset),
-      .test_enable (scan_en),
-      .gated_clk   (output_clk)
-    );
+    for (genvar slot = 0; slot < 2; slot++) begin : g_output
+      logic                  output_clk;
+      logic [SLICE_BITS-1:0] output_slice;
 
-    always_ff @(posedge output_clk) begin
-      output_slice <= output_next;
+      racc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (fill_enable[slot] | clk_reset),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+      );
+
+      always_ff @(posedge output_clk) begin
+        output_slice <= output_next;
+      end
+
+      assign output_slices[slot] = output_slice;
     end
 
-    assign dr_data[l * SLICE_BITS +: SLICE_BITS] = output_slice;
+    assign dr_data[l * SLICE_BITS +: SLICE_BITS] = (output_slices[1] & {SLICE_BITS{shown[1]}})
+                                                  | (output_slices[0] & {SLICE_BITS{shown[0]}});
   end
 
   // Parity errors, held two cycles for cfg_clk

@@ -25,13 +25,20 @@ module racc_reset
     .sync_out (clk_sync_n)
   );
 
-  // One lane reset register per lane, so each can be placed by its lane. The ports open one
-  // cycle after the lanes leave reset.
+  // The ports open one cycle after the lanes leave reset
   always_ff @(posedge clk) begin
     clk_reset <= ~clk_sync_n;
-    lane_rst_n <= {LANES{~clk_reset}};
     port_enable <= ~clk_reset & lane_rst_n[0];
     cfg_reset_clk <= ~cfg_sync_n;
+  end
+
+  // One lane reset register per lane, so each can be placed by its lane. The keep attribute
+  // lands on each register and stops synthesis from merging the eight into one.
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_rst_n[l] <= ~clk_reset;
+    end
   end
 
   // cfg_clk domain

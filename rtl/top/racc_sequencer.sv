@@ -209,7 +209,6 @@ module racc_sequencer
   logic limb_tag_seen;
   logic limb_tag_held;
   logic done_seen;
-  logic done_held;
 
   always_ff @(posedge clk) begin
     if (clk_reset) begin
@@ -218,19 +217,20 @@ module racc_sequencer
       limb_tag_seen <= 1'b0;
       limb_tag_held <= 1'b0;
       done_seen <= 1'b0;
-      done_held <= 1'b0;
     end else begin
       addr_tag_seen <= issue & (head_address_tag != issue_beat);
       addr_tag_held <= addr_tag_seen;
       limb_tag_seen <= issue & (head_limb_tag != expected_tag);
       limb_tag_held <= limb_tag_seen;
       done_seen <= group_end;
-      done_held <= done_seen;
     end
   end
 
   assign addr_tag_event = addr_tag_seen | addr_tag_held;
   assign limb_tag_event = limb_tag_seen | limb_tag_held;
-  assign done_event = done_seen | done_held;
+  // drain_taken is registered one edge after the take at the port, so group_end opens the DONE
+  // event itself and done_seen holds it a second cycle. DONE then lands in the cfg_clk cycle
+  // after the take.
+  assign done_event = group_end | done_seen;
 
 endmodule
