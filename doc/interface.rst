@@ -89,9 +89,15 @@ first; the access then completes).
 Top ports
 ---------
 
-Every port is registered inside ``racc`` (input registers on inputs, output
-registers on outputs), with no combinational path from an input to an
-output.
+No combinational path runs from an input to an output. Every output comes
+from a register, except ``dr_valid`` and ``dr_data``, which are a 2:1 select
+between two output registers under a registered select. ``op_data`` goes
+straight into registers. ``op_valid`` and ``dr_ready`` each pass through a
+few gates into three registers and reach no other logic, so those registers
+can be placed beside their port. The AXI4-Lite inputs reach the register
+file's registers through its handshake and address decode within the same
+``cfg_clk`` cycle, and ``rst_n`` and ``cfg_rst_n`` go straight into their
+synchronizers.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,8 @@
 // Operand input stage, crossbar and issue
 //
-// Beats enter a two-entry skid buffer, so op_ready can come from a register. The head beat is
-// issued when the issue rules allow it, and then every partition's output registers capture
+// Beats are registered at the port and then move into a two-entry skid buffer, so op_ready can
+// come from a register and op_valid reaches only a few registers beside the port. The head beat
+// is issued when the issue rules allow it, and then every partition's output registers capture
 // the input lane that maps to that partition, together with its lane address. The rules look
 // only at registered state (the banks of the next beat and those of the last three issue
 // slots), which keeps the decision short enough to drive all the output register gates.
@@ -44,44 +45,68 @@ module racc_operand_dist
   localparam int PASS_SHIFT = $clog2(BEATS_PER_PASS);
   localparam int LEFT_BITS = ROTATION_BITS + 1 + PASS_SHIFT;
 
-  // Skid buffer
+  // Port register and skid buffer
+  //
+  // The port register, head and skid form a queue of three. op_ready is raised only when the
+  // port register will be free at the next edge or will move on at that edge, because the
+  // head or the skid has room whatever the issue does.
+  logic                   port_valid;
+  logic                   accepted;
   logic                   head_valid;
   logic                   skid_valid;
   logic                   push;
+  logic                   move;
   logic                   head_load;
   logic                   skid_load;
   logic                   skid_valid_next;
+  logic                   port_held;
+  logic                   ready_after_push;
+  logic                   ready_after_idle;
   logic [ROTATION_BITS:0] rotations;
   logic [LEFT_BITS-1:0]   beats_left;
-  logic                   beats_left_next_nonzero;
+  logic                   one_more_left;
+  logic                   two_more_left;
   wire [OP_BITS-1:0]      head;
 
   assign rotations = {1'b0, rotations_m1} + 1'b1;
   assign push = op_valid & op_ready;
-  assign head_load = (issue & skid_valid) | (push & (~head_valid | issue));
-  assign skid_load = push & head_valid & (~issue | skid_valid);
+  assign move = port_valid & (~skid_valid | issue);
+  assign head_load = (issue & skid_valid) | (move & (~head_valid | issue));
+  assign skid_load = move & head_valid & (~issue | skid_valid);
   assign skid_valid_next = skid_load | (skid_valid & ~issue);
-  assign beats_left_next_nonzero = (|beats_left[LEFT_BITS-1:1]) | (beats_left[0] & ~push);
+  assign port_held = port_valid & ~move;
 
+  // beats_left has not yet counted the beat in accepted, so the limit is checked against
+  // beats_left - accepted, and one more is needed when a beat is pushed at this edge
+  assign one_more_left = beats_left > LEFT_BITS'(accepted);
+  assign two_more_left = beats_left > LEFT_BITS'(accepted) + LEFT_BITS'(1);
+  assign ready_after_push = port_enable & ~skid_valid_next & (accept_load | two_more_left);
+  assign ready_after_idle = port_enable & (~port_held | ~skid_valid_next)
+                            & (accept_load | one_more_left);
+
+  // op_valid enters only port_valid, accepted and the last select of op_ready
   always_ff @(posedge clk) begin
     if (clk_reset | abort) begin
+      port_valid <= 1'b0;
+      accepted <= 1'b0;
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
       op_ready <= 1'b0;
     end else begin
-      head_valid <= (head_valid & ~issue) | skid_valid | push;
+      port_valid <= push | port_held;
+      accepted <= push;
+      head_valid <= (head_valid & ~issue) | skid_valid | move;
       skid_valid <= skid_valid_next;
-      op_ready <= port_enable & ~skid_valid_next & (accept_load | beats_left_next_nonzero);
+      op_ready <= push ? ready_after_push : ready_after_idle;
     end
   end
 
-  // Beats still to accept in this limb. The count sits behind a gate so that op_valid, which
-  // arrives late, reaches only the gate enable and not the decrement.
+  // Beats still to accept in this limb, counted one edge after each push
   logic left_clk;
 
   racc_clock_gate u_left_gate (
     .clk         (clk),
-    .enable      (push | accept_load | clk_reset | abort),
+    .enable      (accepted | accept_load | clk_reset | abort),
     .test_enable (scan_en),
     .gated_clk   (left_clk)
   );
@@ -96,15 +121,26 @@ module racc_operand_dist
     end
   end
 
-  // One gate per input lane for each of the two entries, plus one for the tags
+  // One gate per input lane for each of the three entries, plus one for the tags. The port
+  // register loads whenever op_ready is high, with or without a beat, which keeps op_valid off
+  // the gate enables.
   for (genvar slice = 0; slice <= LANES; slice++) begin : g_entry
     localparam int LOW = slice * LANE_BITS;
     localparam int WIDTH = (slice == LANES) ? TAG_BITS : LANE_BITS;
 
+    logic             port_clk;
     logic             head_clk;
     logic             skid_clk;
+    logic [WIDTH-1:0] port_bits;
     logic [WIDTH-1:0] head_bits;
     logic [WIDTH-1:0] skid_bits;
+
+    racc_clock_gate u_port_gate (
+      .clk         (clk),
+      .enable      (op_ready | clk_reset),
+      .test_enable (scan_en),
+      .gated_clk   (port_clk)
+    );
 
     racc_clock_gate u_head_gate (
       .clk         (clk),
@@ -120,12 +156,16 @@ module racc_operand_dist
       .gated_clk   (skid_clk)
     );
 
+    always_ff @(posedge port_clk) begin
+      port_bits <= op_data[LOW +: WIDTH];
+    end
+
     always_ff @(posedge head_clk) begin
-      head_bits <= skid_valid ? skid_bits : op_data[LOW +: WIDTH];
+      head_bits <= skid_valid ? skid_bits : port_bits;
     end
 
     always_ff @(posedge skid_clk) begin
-      skid_bits <= op_data[LOW +: WIDTH];
+      skid_bits <= port_bits;
     end
 
     assign head[LOW +: WIDTH] = head_bits;
