@@ -69,8 +69,10 @@ limb and address tags are at the west end of the north edge. ``dr_data``
 leaves in the same order along the south edge, with ``dr_valid`` and
 ``dr_ready`` at its west end. Exact pin positions are in the LEF view.
 
-All ports are registered inside the block, with no combinational path
-from an input to an output. The budgets assume a ``BUFx4_ASAP7_75t_L``
+No combinational path runs from an input to an output. Outputs come from
+registers, except ``dr_valid`` and ``dr_data``, which select between two
+output registers under a registered select (``doc/interface.rst`` gives
+the details). The budgets assume a ``BUFx4_ASAP7_75t_L``
 driving each input and 5 fF on each output.
 
 Clocks

@@ -123,7 +123,7 @@ Units
    * - ``racc``
      - drain pipeline
      - drain address counter, credits, skid FIFO of about 6 beats,
-       ``dr_data`` register
+       two ``dr_data`` output registers
      - 5,000
    * - ``racc_lane``
      - two Montgomery multipliers
@@ -472,7 +472,7 @@ and 1 (north). The outline follows from the lane size and the bands:
        output registers, modulus fan-out
    * - south band
      - about 13 um
-     - drain pipeline, skid FIFO, ``dr_data`` register
+     - drain pipeline, skid FIFO, two ``dr_data`` output registers
    * - west band
      - about 20 um
      - register file, sequencer, reset synchronizers, AXI pins, clock
