@@ -88,9 +88,9 @@ Nothing is judged before the first reset has been released. A run prints
 of 60,000 ``clk`` cycles.
 
 Each run is one ``+test`` with a fixed ``+seed``. The sign-off command adds
-``+period_ns`` last. The twelve runs simulate about 100,000 ``clk`` cycles
-together (the workload run alone about 9,500), which takes about 5 s of CPU
-time on the RTL.
+``+period_ns`` last. The twelve runs simulate about 136,000 ``clk`` cycles
+together (the workload run alone about 9,500, the galois run about 26,000),
+which takes about 6 s of CPU time on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -121,9 +121,11 @@ time on the RTL.
    * - galois
      - ``+test=galois +seed=3``
      - Case ``galois`` (entries 625 then 3125, then a change across which
-       every lane forwards) with both handshakes always high. Every beat,
-       and the same cycle bounds as ``workload`` against the case's own
-       reference, printed as ``galois_cycles`` and ``galois_ref_cycles``.
+       every lane forwards from its sum register) with both handshakes
+       always high. Every beat, and the same cycle bounds as ``workload``
+       against the case's own reference, printed as ``galois_cycles`` and
+       ``galois_ref_cycles``. Then the forwarding group below, with the
+       same handshakes and the same bound on each limb.
      - R1, R2
    * - drain_hazard
      - ``+test=drain_hazard +seed=4``
@@ -142,14 +144,18 @@ time on the RTL.
      - ``+test=axi +seed=6``
      - Reset value of every register, address bits 1:0 ignored, random
        data and byte strobes on every writable register, reserved bits,
-       read-only registers, SLVERR and zero data on unmapped addresses,
-       AW and W up to 3 cycles apart in either order, BVALID and RVALID in
-       the cycle after the access, a read and a write of one address in
-       the same cycle, no second access while a response waits. A short
-       group covers table and GROUP writes while BUSY (SLVERR, values and
-       data unchanged), START while BUSY (OKAY, START_ERR, PARITY_INVERT
-       taken), W1C with strobes, and the cycle in which ``cfg_irq``
-       changes after a write.
+       read-only registers, SLVERR and zero data on unmapped addresses.
+       Every table word is written in rising and then in falling address
+       order, and all registers are read back after each order, so a write
+       that also lands in another word is seen. AW and W up to 3 cycles
+       apart in either order, BVALID and RVALID in the cycle after the
+       access, a read and a write of one address in the same cycle, no
+       second access while a response waits. While the first half of a
+       write is held, the same half of a second write is offered and must
+       wait until the first response is taken. A short group covers table
+       and GROUP writes while BUSY (SLVERR, values and data unchanged),
+       START while BUSY (OKAY, START_ERR, PARITY_INVERT taken), W1C with
+       strobes, and the cycle in which ``cfg_irq`` changes after a write.
      -
    * - reset_clk
      - ``+test=reset_clk +seed=7``
@@ -185,9 +191,12 @@ time on the RTL.
      - ``+test=parity +seed=10``
      - Case ``basic`` with PARITY_INVERT during the first pass of the first
        limb. The second pass sets all eight PARITY_ERR bits and
-       ``cfg_irq``. They are cleared while the drain is held, and the
-       drain reads set them again. Every drain beat is correct and the
-       second limb sets nothing.
+       ``cfg_irq`` while its last beat is held back, so before any drain
+       read. They are cleared, set again by that last beat and the drain
+       reads that fill the drain buffer, and cleared again while the drain
+       is held. The drain reads then set them once more. Every drain beat
+       is correct and the second limb sets nothing. Then the forwarded
+       parity group below.
      - R7
    * - stall
      - ``+test=stall +seed=11``
@@ -201,13 +210,126 @@ time on the RTL.
        around the changes of g.
      - R1, R2
 
+Groups made by the bench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two runs add groups that the bench makes itself, with random residues from
+``+seed`` and no case file. Both use the table entries 5309, 3987, 10077,
+1789, 13917, 6525, 2803, 503 and 4375. At each of their eight changes of
+g, the last beat of the old pass and beats 0 and 1 of the new pass issue
+back to back, and beat 1 takes its addend from the write register (the
+beat two ahead) in exactly one partition. The changes reach partitions 5,
+4, 1, 2, 7, 0, 6 and 3 in that order. No case file does this. We searched
+every odd second entry after a few first entries, with the issue rules of
+the reference model and no gap on ``op_valid``, and no change made more
+than one partition forward this way.
+
+The forwarding group of the galois run has two limbs on these entries.
+On the last beat of every pass but the last, pt is the Montgomery form of
+1 and ct is chosen so that the sum left there is 0x5555555 or 0xAAAAAAA,
+alternating with pass and limb, and c1 gets the other one. Every
+partition therefore forwards both values in both components, and a wrong
+bit anywhere in the forwarded word changes a drained sum. Beats 16 to 79
+of every pass carry operands whose product ct * pt has its low 28 bits
+within 64 of 0 or of 2^28. Only such products carry an error in the low
+half of the m * q tree of a multiplier into its result, and random
+operands give one about once in two million products. The second limb
+uses an odd modulus with bits 6:0 set, drawn from ``+seed`` and printed
+by the run. An NTT-friendly prime has q = 1 mod 2^14, so bits 13:1 of q
+are zero and the tree columns that they feed never see a one. The case
+files use only such primes. ``doc/interface.rst`` asks only that every
+residue is below q and that q' = -q^-1 mod 2^28, so we take it to cover
+any odd q.
+
+The forwarded parity group of the parity run has one limb of ten passes,
+the last on 4375 again. At each change the stream pauses before the last
+beat of the old pass, and PARITY_INVERT is set for exactly that beat and
+beats 0 and 1 of the new pass. Because nothing was issued in the cycles
+before, the three issue back to back. Beat 1 then fails its check through
+the write register in one partition, and STATUS must show that
+partition's PARITY_ERR alone. The failed read and PARITY_INVERT each invert
+the parity that beat 1 writes, so that word has good parity again, and
+the beat of the next pass that reads it is issued alone and must leave
+that PARITY_ERR clear. The entries were chosen so that no beat inside a
+window reads a word inverted in an earlier window. Words inverted in the
+windows are read by later passes and by the drain, so all eight
+PARITY_ERR bits are set when the group ends. These checks rely on the
+unit issuing each beat as soon as the issue rules of ``doc/interface.rst``
+allow it.
+
+Known survivors
+~~~~~~~~~~~~~~~
+
+Three kinds of mutant are not caught, and no run tries.
+
+* A parity term of one component dropped from a flag, where the written
+  word is unchanged (``^read_word[1]`` removed from
+  ``drain_out_parity_error``, for example). Both components of a lane
+  address are written in the same cycle, with the same PARITY_INVERT and
+  the same forwarding select, and a failed read inverts the parity of
+  what it writes. From the first pass of a limb on, the two components of
+  a word therefore have good parity together or bad parity together. A
+  read fails in both or in neither, and the other component's term gives
+  the same flag.
+* A lane clock gate whose reset term is lost or inverted, on the read
+  register or on the drain output registers. These registers have no
+  reset of their own. Their gates are open during ``rst_n``, so they load
+  zeros, and ``dr_data`` reads 0 after the reset. With the fault they keep
+  the last drained word, which then shows on ``dr_data`` while
+  ``dr_valid`` is low. ``doc/interface.rst`` does not define ``dr_data``
+  then, so the bench does not judge it.
+* The reset of a lane's three drain stage valids. They shift from the
+  drain request register, which is reset. A reset of the minimum length
+  lasts at least 7 ``clk`` cycles at the lane, which shifts zeros through
+  all three before it ends, and ``drain_out_valid`` is held low while it
+  lasts. The fault would show only after a reset of fewer than 4 cycles
+  at the lane.
+
+The mutant and coverage checks of the sign-off command give these results
+on the current RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - bar
+     - not reached
+   * - ``racc`` mutants, all modules
+     - 30 of 30 caught
+     - 85%
+     -
+   * - ``racc`` mutants, control logic
+     - 19 of 20 caught
+     - 70%
+     - a read register gate with its reset term inverted (second kind above)
+   * - ``racc_lane`` mutants, all modules
+     - 30 of 30 caught
+     - 85%
+     -
+   * - ``racc_lane`` mutants, control logic
+     - 18 of 20 caught
+     - 70%
+     - the first and second kinds above
+   * - ``racc`` line coverage
+     - 99.6% (491 of 493)
+     - 90%
+     - the default arm of the sequencer's state case
+   * - ``racc`` branch coverage
+     - 99.4% (174 of 175)
+     - 90%
+     - the same arm
+
+The state register of the sequencer is reset to IDLE and every arm of its
+case assigns one of the six named states, so the two spare codes of its
+three bits never occur and the default arm cannot be reached.
+
 Some rules in ``doc/interface.rst`` are not checked by these runs. A W1C
 write that meets a set of the same bit cannot be placed in a chosen cycle
-from the ports, so "the bit stays set" is not tested. The forwarding path
-is not given inverted parity, the 4-cycle limit for PARITY_INVERT to take
-effect is only covered by waiting longer, and ``MULTIPLIERS_PER_LANE`` = 1
-is not run because the bench does not override parameters. The scan ports
-are held at 0.
+from the ports, so "the bit stays set" is not tested. The 4-cycle limit
+for PARITY_INVERT to take effect is only covered by waiting longer, and
+``MULTIPLIERS_PER_LANE`` = 1 is not run because the bench does not
+override parameters. The scan ports are held at 0.
 
 Pipeline model
 --------------

@@ -5,11 +5,18 @@ module racc_tb;
 
   localparam int PASS_BEATS = 1024;
   localparam int TILE_POSITIONS = 8192;
-  localparam int MAX_OPERAND_BEATS = 16384;
+  localparam int MAX_OPERAND_BEATS = 32768;
   localparam int MAX_DRAIN_BEATS = 4096;
   localparam int MAX_PASSES = 64;
   localparam int AXI_TIMEOUT = 2000;
   localparam int RESET_SETTLE = 9;
+
+  // Galois entries chosen so that at every change exactly one partition takes beat 1 of the new
+  // pass from its write register (the last beat of the pass before, two issue slots earlier).
+  // The changes reach partitions 5, 4, 1, 2, 7, 0, 6 and 3 in turn.
+  localparam int CHAIN_LENGTH = 9;
+  localparam int FORWARD_CHAIN [0:CHAIN_LENGTH-1] = '{5309, 3987, 10077, 1789, 13917, 6525, 2803, 503, 4375};
+  localparam logic [27:0] SUM_PATTERN = 28'h555_5555;
 
   // register map
   localparam logic [11:0] ID_ADDRESS = 12'h000;
@@ -125,6 +132,7 @@ module racc_tb;
   logic [689:0] case_operands [0:MAX_OPERAND_BEATS-1];
   logic [447:0] case_drain [0:MAX_DRAIN_BEATS-1];
   string case_name;
+  bit case_has_drain;
   int case_rotations;
   int case_limbs;
   int case_first_tag;
@@ -373,6 +381,7 @@ module racc_tb;
     int operand_beats;
     int drain_beats;
     case_name = name;
+    case_has_drain = 1;
     path = {"tests/cases/", name, "/config.hex"};
     handle = $fopen(path, "r");
     if (handle == 0) begin
@@ -499,13 +508,123 @@ module racc_tb;
     end
 
     // our own sums must agree with the case file wherever it covers the group
-    if (group_rotations == case_rotations)
+    if (case_has_drain && group_rotations == case_rotations)
       for (int d = 0; d < group_limbs * PASS_BEATS; d++)
         if (expected_drain[d] !== case_drain[d]) begin
           fail($sformatf("bench sums and drain.hex of case %s differ at drain beat %0d", case_name, d));
           $finish;
         end
   endtask
+
+  // Montgomery constants of an odd modulus, in 28-bit arithmetic
+  function automatic logic [27:0] inverse_mod_r(input logic [27:0] value);
+    logic [27:0] inverse;
+    inverse = value;
+    for (int i = 0; i < 4; i++)
+      inverse = inverse * (28'd2 - value * inverse);
+    return inverse;
+  endfunction
+
+  function automatic logic [27:0] modular_difference(input logic [27:0] a, input logic [27:0] b, input logic [27:0] q);
+    logic [28:0] total;
+    total = {1'b0, a} + {1'b0, q} - {1'b0, b};
+    if (total >= {1'b0, q})
+      total = total - {1'b0, q};
+    return total[27:0];
+  endfunction
+
+  // A product whose low 28 bits before reduction are within 64 of 0 or of 2^28. Only such
+  // products carry a fault in the low half of the m * q tree up into the result.
+  task automatic edge_operands(input logic [27:0] q, output logic [27:0] ct0, output logic [27:0] ct1,
+                               output logic [27:0] pt);
+    logic [27:0] inverse;
+    logic [27:0] low0;
+    logic [27:0] low1;
+    do begin
+      pt = 28'(random_word() % (q - 1)) | 28'd1;
+      inverse = inverse_mod_r(pt);
+      low0 = chance(50) ? 28'(random_range(1, 64)) : -28'(random_range(1, 64));
+      low1 = chance(50) ? 28'(random_range(1, 64)) : -28'(random_range(1, 64));
+      ct0 = low0 * inverse;
+      ct1 = low1 * inverse;
+    end while (ct0 >= q || ct1 >= q);
+  endtask
+
+  // Fills the case arrays with a group of our own from case_rotations, case_limbs, case_q and
+  // case_galois. Residues are random below q. With set_sums, beats 16 to 79 of every pass get
+  // edge_operands, and the last beat of every pass but the last leaves the sum SUM_PATTERN or
+  // its complement, alternating with pass and limb, where the next pass may forward it.
+  task automatic make_operands(input bit set_sums);
+    logic [689:0] data;
+    logic [27:0] q;
+    logic [27:0] one;
+    logic [27:0] ct0;
+    logic [27:0] ct1;
+    logic [27:0] pt;
+    logic [27:0] goal;
+    int galois;
+    int target;
+    case_name = "generated";
+    case_has_drain = 0;
+    for (int limb = 0; limb < case_limbs; limb++) begin
+      q = case_q[limb];
+      case_qinv[limb] = -inverse_mod_r(q);
+      one = 28'((64'd1 << 28) % {36'd0, q});
+      for (int pass = 0; pass < case_rotations; pass++) begin
+        galois = int'(case_galois[pass]);
+        for (int beat = 0; beat < PASS_BEATS; beat++) begin
+          data = '0;
+          for (int lane = 0; lane < 8; lane++) begin
+            target = destination(8 * beat + lane, galois);
+            if (set_sums && beat == PASS_BEATS - 1 && pass < case_rotations - 1) begin
+              goal = (limb + pass) % 2 == 0 ? SUM_PATTERN : ~SUM_PATTERN;
+              pt = one;
+              ct0 = pass == 0 ? goal : modular_difference(goal, sum_c0[target], q);
+              ct1 = pass == 0 ? ~goal : modular_difference(~goal, sum_c1[target], q);
+            end else if (set_sums && beat >= 16 && beat < 80) begin
+              edge_operands(q, ct0, ct1, pt);
+            end else begin
+              ct0 = 28'(random_word() % q);
+              ct1 = 28'(random_word() % q);
+              pt = 28'(random_word() % q);
+            end
+            if (pass == 0) begin
+              sum_c0[target] = montgomery_product(ct0, pt, q, case_qinv[limb]);
+              sum_c1[target] = montgomery_product(ct1, pt, q, case_qinv[limb]);
+            end else begin
+              sum_c0[target] = modular_sum(sum_c0[target], montgomery_product(ct0, pt, q, case_qinv[limb]), q);
+              sum_c1[target] = modular_sum(sum_c1[target], montgomery_product(ct1, pt, q, case_qinv[limb]), q);
+            end
+            data[84 * lane +: 84] = {pt, ct1, ct0};
+          end
+          case_operands[(limb * case_rotations + pass) * PASS_BEATS + beat] = data;
+        end
+      end
+    end
+  endtask
+
+  // A position that beat 0 or beat 1 of a pass on galois_after shares with the last beat of a
+  // pass on galois_before, or -1. When the three beats issue back to back, that position is
+  // forwarded from the sum or the write register.
+  function automatic int forwarded_position(input int galois_before, input int galois_after);
+    int position;
+    int found;
+    found = -1;
+    for (int i = 0; i < 8; i++) begin
+      position = destination(8 * (PASS_BEATS - 1) + i, galois_before);
+      for (int j = 0; j < 16; j++)
+        if (position == destination(j, galois_after))
+          found = position;
+    end
+    return found;
+  endfunction
+
+  function automatic int source_position(input int position, input int galois);
+    for (int k = 0; k < TILE_POSITIONS; k++)
+      if (destination(k, galois) == position)
+        return k;
+    return -1;
+  endfunction
 
   // Prepares both streams for a group. The drivers pick the change up at their next cycle.
   task automatic begin_stream();
@@ -1118,8 +1237,6 @@ module racc_tb;
   task automatic test_sustained(input string name, input string prefix);
     longint cycles;
     longint pass_cycles;
-    longint limb_cycles;
-    int changes;
     load_case(name);
     dr_ready = 1;
     op_linger = 1;
@@ -1138,8 +1255,13 @@ module racc_tb;
       fail($sformatf("%0d cycles is over 1.01 times the reference %0d", cycles, case_ref_cycles));
     if (pass_cycles > PASS_BEATS)
       fail($sformatf("the first pass took %0d cycles with no gap on op_valid", pass_cycles));
+    check_limb_cycles();
+  endtask
 
-    // every change of g may cost at most four cycles
+  // Every change of g may cost at most four cycles.
+  task automatic check_limb_cycles();
+    longint limb_cycles;
+    int changes;
     for (int limb = 0; limb < group_limbs; limb++) begin
       changes = 0;
       for (int pass = 1; pass < group_rotations; pass++)
@@ -1152,6 +1274,25 @@ module racc_tb;
         fail($sformatf("limb %0d took %0d cycles for %0d beats with %0d changes of g", limb, limb_cycles,
                        group_rotations * PASS_BEATS, changes));
     end
+  endtask
+
+  // A group of our own on FORWARD_CHAIN, with both handshakes still always high. Every partition
+  // forwards from its write register once in each limb, and the two limbs leave complementary
+  // sums there. The second limb uses an odd modulus that is not NTT-friendly (bits 6:0 set),
+  // because a prime with q = 1 mod 2^14 leaves many columns of the m * q tree at zero.
+  task automatic test_forwarding();
+    case_rotations = CHAIN_LENGTH;
+    case_limbs = 2;
+    for (int r = 0; r < 16; r++)
+      case_galois[r] = r < CHAIN_LENGTH ? 14'(FORWARD_CHAIN[r]) : 14'd1;
+    case_q[1] = {4'hf, 17'(random_word()), 7'h7f};
+    make_operands(1);
+    note($sformatf("forwarding group, moduli 0x%07h and 0x%07h", case_q[0], case_q[1]));
+    load_group(CHAIN_LENGTH, 2, random_range(0, 255));
+    begin_stream();
+    start_group(0);
+    finish_group(0, 40000);
+    check_limb_cycles();
   endtask
 
   // Random gaps on op_valid and backpressure on dr_ready, with a limb tag that wraps past 255.
@@ -1337,6 +1478,17 @@ module racc_tb;
     end
     check_registers();
 
+    // Every table word in rising and then in falling address order, each order checked in full,
+    // so that a write which also lands in another word is seen in one of them.
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      for (int i = 0; i < 80; i++) begin
+        pick = sweep == 0 ? i : 79 - i;
+        address = pick < 64 ? MOD_Q_BASE + 12'(4 * pick) : GALOIS_BASE + 12'(4 * (pick - 64));
+        write_register(address, random_word());
+      end
+      check_registers();
+    end
+
     // address and data in either order, with up to three cycles between them
     for (int lag = -3; lag <= 3; lag++) begin
       address = MOD_Q_BASE + 12'(8 * (lag + 3));
@@ -1416,6 +1568,13 @@ module racc_tb;
     axi_read_response(0, data, response);
     if (data !== ID_VALUE || response !== OKAY)
       fail($sformatf("held read of ID returned 0x%08h with response %0d", data, response));
+
+    // a second address or data offered while the first is held for its other half
+    for (int order = 0; order < 2; order++) begin
+      held_second_write(order == 0, MOD_Q_BASE + 12'(8 * (order + 20)), MOD_QINV_BASE + 12'(8 * (order + 20)));
+      expect_register(MOD_Q_BASE + 12'(8 * (order + 20)), shadow_value(MOD_Q_BASE + 12'(8 * (order + 20))), '1);
+      expect_register(MOD_QINV_BASE + 12'(8 * (order + 20)), shadow_value(MOD_QINV_BASE + 12'(8 * (order + 20))), '1);
+    end
     response_delay_max = 2;
 
     // a short group, for the rules that apply while BUSY
@@ -1476,6 +1635,94 @@ module racc_tb;
     write_checking_irq(STATUS_ADDRESS, 1 << DONE, 1, 0);
     expect_register(STATUS_ADDRESS, 32'h0, '1);
     check_registers();
+  endtask
+
+  // One half of a write is accepted and held. The same half of a second write to another address
+  // is then offered and must wait until the first write is answered and its response taken.
+  task automatic held_second_write(input bit address_first, input logic [11:0] first, input logic [11:0] second);
+    logic [31:0] first_data;
+    logic [31:0] second_data;
+    logic [1:0] response;
+    first_data = {4'd0, 28'(random_word())};
+    second_data = {4'd0, 28'(random_word())};
+    cfg_step();
+    if (address_first) begin
+      s_axi_awaddr = first;
+      s_axi_awvalid = 1;
+      while (!s_axi_awready)
+        cfg_step();
+      cfg_step();
+      s_axi_awaddr = second;
+    end else begin
+      s_axi_wdata = first_data;
+      s_axi_wstrb = 4'hf;
+      s_axi_wvalid = 1;
+      while (!s_axi_wready)
+        cfg_step();
+      cfg_step();
+      s_axi_wdata = second_data;
+    end
+    for (int i = 0; i < 6; i++) begin
+      if (address_first ? s_axi_awready : s_axi_wready)
+        fail($sformatf("a second write %s was accepted while the first is held", address_first ? "address" : "data"));
+      cfg_step();
+    end
+
+    // the other half of the first write
+    if (address_first) begin
+      s_axi_wdata = first_data;
+      s_axi_wstrb = 4'hf;
+      s_axi_wvalid = 1;
+      while (!s_axi_wready)
+        cfg_step();
+      cfg_step();
+      s_axi_wvalid = 0;
+    end else begin
+      s_axi_awaddr = first;
+      s_axi_awvalid = 1;
+      while (!s_axi_awready)
+        cfg_step();
+      cfg_step();
+      s_axi_awvalid = 0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (s_axi_awready || s_axi_wready)
+        fail("a second write was accepted while the first response waits");
+      cfg_step();
+    end
+    axi_write_response(0, response);
+    if (response !== OKAY)
+      fail($sformatf("first of two overlapping writes answered %0d", response));
+    shadow_write(first, first_data, 4'hf);
+
+    // the waiting half of the second write, then its other half
+    if (address_first) begin
+      while (!s_axi_awready)
+        cfg_step();
+      cfg_step();
+      s_axi_awvalid = 0;
+      s_axi_wdata = second_data;
+      s_axi_wvalid = 1;
+      while (!s_axi_wready)
+        cfg_step();
+      cfg_step();
+      s_axi_wvalid = 0;
+    end else begin
+      while (!s_axi_wready)
+        cfg_step();
+      cfg_step();
+      s_axi_wvalid = 0;
+      s_axi_awaddr = second;
+      s_axi_awvalid = 1;
+      while (!s_axi_awready)
+        cfg_step();
+      cfg_step();
+      s_axi_awvalid = 0;
+    end
+    axi_write_response(0, response);
+    if (response !== OKAY)
+      fail($sformatf("second of two overlapping writes answered %0d", response));
+    shadow_write(second, second_data, 4'hf);
   endtask
 
   // rst_n alone, once mid-pass and once mid-drain, with AXI traffic crossing the reset.
@@ -1855,12 +2102,21 @@ module racc_tb;
     write_register(CTRL_ADDRESS, 32'h0);
     clk_wait(10);
 
-    // second pass reads every word back
-    op_pause_at = group_rotations * PASS_BEATS;
+    // Second pass reads every word back. Its last beat waits, so that no drain read can
+    // have set a flag yet.
+    op_pause_at = group_rotations * PASS_BEATS - 1;
     wait_until_accepted(op_pause_at, 4000);
     clk_wait(60);
     expect_register(STATUS_ADDRESS, 32'h1 | PARITY_ERR_ALL, 32'h0000_ffff);
     expect_irq(1, "after failed accumulation reads");
+    write_checking_irq(STATUS_ADDRESS, PARITY_ERR_ALL, 1, 0);
+    expect_register(STATUS_ADDRESS, 32'h1, 32'h0000_ffff);
+
+    // the last beat, and the drain reads that fill the drain buffer
+    op_pause_at = group_rotations * PASS_BEATS;
+    wait_until_accepted(op_pause_at, 100);
+    clk_wait(60);
+    expect_register(STATUS_ADDRESS, 32'h1 | PARITY_ERR_ALL, 32'h0000_ffff);
     write_checking_irq(STATUS_ADDRESS, PARITY_ERR_ALL, 1, 0);
     clk_wait(40);
     expect_register(STATUS_ADDRESS, 32'h1, 32'h0000_ffff);
@@ -1876,6 +2132,77 @@ module racc_tb;
     // the second limb is clean
     op_pause_at = -1;
     finish_group(0, 20000);
+    test_forwarded_parity();
+  endtask
+
+  // PARITY_INVERT around each change of FORWARD_CHAIN, for the last beat of the old pass and
+  // the first two of the new, which issue back to back after a pause. Beat 1 takes its addend
+  // from the write register in one partition, and only that partition may flag a failed read.
+  // Its sum is then written with two inversions, so good parity, and the beat of the next pass
+  // that reads it must flag nothing there. A pass on the last entry again is added for the last
+  // change. The chain is chosen so that no beat in these windows reads a word inverted in an
+  // earlier one.
+  task automatic test_forwarded_parity();
+    int last;
+    int position;
+    int partition;
+    int reread;
+    case_rotations = CHAIN_LENGTH + 1;
+    case_limbs = 1;
+    for (int r = 0; r < 16; r++)
+      case_galois[r] = 14'(FORWARD_CHAIN[r < CHAIN_LENGTH ? r : CHAIN_LENGTH - 1]);
+    make_operands(0);
+    load_group(case_rotations, 1, random_range(0, 255));
+    dr_hold = 0;
+    op_pause_at = PASS_BEATS - 1;
+    begin_stream();
+    start_group(0);
+    partition = -1;
+    reread = -1;
+    for (int pass = 1; pass <= CHAIN_LENGTH; pass++) begin
+      // Words inverted in the last window are read during the pass, so their flags are
+      // cleared first.
+      if (pass < CHAIN_LENGTH) begin
+        last = pass * PASS_BEATS - 1;
+        op_pause_at = last;
+        wait_until_accepted(last, 3000);
+        clk_wait(40);
+        write_register(STATUS_ADDRESS, PARITY_ERR_ALL);
+        expect_register(STATUS_ADDRESS, 32'h1, 32'h0000_ffff);
+        write_register(CTRL_ADDRESS, 32'h2);
+        clk_wait(8);
+        op_pause_at = last + 3;
+        wait_until_accepted(last + 3, 100);
+        clk_wait(30);
+        write_register(CTRL_ADDRESS, 32'h0);
+        clk_wait(40);
+        position = forwarded_position(case_galois[pass - 1], case_galois[pass]);
+        if (position < 0)
+          fail($sformatf("no partition forwards across change %0d of the chain", pass));
+        expect_register(STATUS_ADDRESS, 32'h1 | (32'h100 << (position % 8)), 32'h0000_ffff);
+      end
+
+      // the next read of the last window's forwarded word, alone in its partition
+      if (reread >= 0) begin
+        op_pause_at = reread;
+        wait_until_accepted(reread, 3000);
+        clk_wait(40);
+        write_register(STATUS_ADDRESS, PARITY_ERR_ALL);
+        op_pause_at = reread + 1;
+        wait_until_accepted(reread + 1, 100);
+        clk_wait(40);
+        expect_register(STATUS_ADDRESS, 32'h1, 32'h1 | (32'h100 << partition));
+      end
+      if (pass < CHAIN_LENGTH && position >= 0) begin
+        partition = position % 8;
+        reread = (pass + 1) * PASS_BEATS + source_position(position, case_galois[pass + 1]) / 8;
+      end else
+        reread = -1;
+    end
+
+    // every partition holds inverted words, which the later passes and the drain read
+    op_pause_at = -1;
+    finish_group(PARITY_ERR_ALL, 20000);
   endtask
 
   // The last drain beat of a limb held back while the next limb streams in, with operands waiting too.
@@ -2027,7 +2354,10 @@ module racc_tb;
 
     case (test_name)
       "workload": test_sustained("workload", "");
-      "galois": test_sustained("galois", "galois_");
+      "galois": begin
+        test_sustained("galois", "galois_");
+        test_forwarding();
+      end
       "drain_hazard": test_sustained("drain_hazard", "drain_hazard_");
       "stress": test_stress(case_name);
       "tags": test_tags();
