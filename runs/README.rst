@@ -59,6 +59,16 @@ fakeram model with its single typical view and are estimates.
      - not run
      - 27,497 placed
      - `top_placement.rst`
+   * - top-p2
+     - racc
+     - detailed placement, drain output and operand input reworked
+     - -207.0
+     - -3,767
+     - +5.9
+     - 0
+     - not run
+     - die 527.6 x 263.8 um
+     - `top_placement.rst`
 
 Pictures: ``lane_place.png`` (run lane-p2) and ``top_place.png`` (run
 top-p1), made with ``scripts/layout_png.py``. SRAMs and lanes are blue;

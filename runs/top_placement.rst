@@ -53,4 +53,34 @@ lanes at the middle of the band, so about 1,430 wires cross the centre.
 That fits the 44 um band that the 2:1 outline leaves, and would not fit
 20 um (about 940 usable tracks). We list this as open under R9.
 
+
+Run top-p2
+----------
+
+The drain output was reworked so that ``dr_ready`` reaches only a select
+register and a take register beside the port, and everything else works
+from the take one cycle later. The operand input stage was treated the same
+way for ``op_valid``. The lane had grown to 112.9 um by then, so the die
+came to 527.6 x 263.8 um. Placed again, the ``dr_ready`` paths are gone but
+a new miss shows up in the drain::
+
+    clk  WNS -207.0 ps  TNS -3,767 ps
+    u_drain/read_slot[3] -> 6 buffers across the south band (670 ps)
+      -> head select -> u_drain/g_lane[3].g_output[0].output_slice[44]
+
+The drain's FIFO and output registers are sliced per lane column and placed
+along the south band, but their control (head and tail pointers, push and
+pop, and the valid of arrival, which gathered all eight lanes' valids into
+one gate) was single, so every control bit crossed the band. The fix gives
+each slice its own copy of the control, computed from its own lane's valid
+(the lanes answer a drain read in lockstep) and a local copy of the
+registered take.
+
+Two scan paths in functional mode also miss: ``scan_in`` of lane 1's chains
+0 and 1 (-30 ps) and ``scan_out[4]`` (-9 ps). The top's scan ports are on
+the east edge and lane column 0 is about 450 um away, which does not fit in
+the 60% of the period left inside the block. Global route again had no
+overflow (M2 27.6%, M7 1.0%), with 877 of 1,214 M2 tracks used across the
+centre of the north band.
+
 Not run: clock tree, routing, the fast corner and IR drop.
