@@ -130,8 +130,13 @@ until the named run has been made and recorded in ``runs/``.
        than four lanes for any odd g. The crossbar selects on the input
        side, and the north band grows to about 20 um, which makes the
        outline about 476 x 238 um.
-     - top global route with no overflow in the north band, congestion map
-       in ``runs/`` (open)
+     - top global route of runs top-p1 and top-p2 (``runs/top_placement.rst``):
+       no overflow, 877 of 1,214 M2 tracks across the centre of the north
+       band. Partly open: the column assignment is built, but the crossbar
+       is a full selection for each partition placed near the middle of
+       the band, so about 1,430 wires cross its centre. That fits the
+       44 um band that the 2:1 outline leaves with the 112.9 um lane, and
+       would not fit 20 um.
    * - R10
      - At about 1.9 W/mm2 (the 64 SRAMs alone give 1.1) the top grid needs
        about 3.2% with one feed point per bump, or about 1.55% with
@@ -152,8 +157,10 @@ until the named run has been made and recorded in ``runs/``.
      - The drain is planned at about 5,000 cells and the register file at
        about 5,500, so the top at about 17,000. The planned size is
        corrected if the first synthesis confirms it.
-     - first synthesis cell counts in ``runs/`` (open until synthesis is
-       recorded), gaps in the drain backpressure run
+     - first synthesis (run top-s1, ``runs/first_synthesis.rst``): drain
+       6,522 cells, register file 7,603, top 25,098, so the planned size
+       is to be corrected; testbench run ``stress`` (operand gaps and drain
+       backpressure)
    * - R12
      - A lane tree through a clock gate and three or four buffer levels
        over 100 um comes to 210 to 250 ps, over its 200 ps share, while
