@@ -7,9 +7,6 @@ set failures 0
 utl::teeStringBegin
 read_sdc $::env(CI_SDC)
 set messages [utl::teeStringEnd]
-if {[info exists ::env(GATES_HELD_OPEN)]} {
-  clock_through_gates
-}
 foreach line [split $messages "\n"] {
   if {[regexp {\[(WARNING|ERROR) STA-} $line]} {
     puts "FAIL sdc: $line"

@@ -26,8 +26,11 @@ set column(c1_inner) $middle
 set column(c1_outer) [expr {$core_ux - $sram_width}]
 
 # Both banks of a column sit on the core's south edge, leaving the operand channel in the north.
+# The northern bank stands four M4 tracks above the southern one. Its lowest read-data pin lies 48 nm
+# above its edge, and with the banks abutted that pin's wire breaks the M4 spacing to the southern
+# bank's obstruction.
 set bank_y(south) $core_ly
-set bank_y(north) [expr {$core_ly + $sram_height}]
+set bank_y(north) [expr {$core_ly + $sram_height + 0.192}]
 
 # Open regions, one for each component
 set region(c0) [list [expr {$column(c0_outer) + $sram_width}] $column(c0_inner)]
