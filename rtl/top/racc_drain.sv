@@ -1,11 +1,11 @@
 // Drain pipeline
 //
 // Drain reads go to all eight lanes at once, one a cycle while credits remain. Each credit is
-// one place in the two output registers or the skid FIFO, so data coming back from the lanes
-// always finds room. dr_data is a 2:1 select between the two output registers, and the select
-// moves on at each take. dr_ready reaches only the select and the take registers beside the
-// port, and everything else (credits, FIFO, reloads, reads and the sequencer) works from the
-// registered take one cycle later.
+// one place in the two output registers or the skid FIFO of every partition's slice, so data
+// coming back from the lanes always finds room. Every slice keeps its own copy of the FIFO and
+// output control, run from its own lane's valid, so no control bit crosses the south band.
+// dr_ready reaches only the select registers of the slices and the take register, and the
+// credits, reads and sequencer work from the take one cycle later.
 module racc_drain
   import racc_pkg::*;
 (
@@ -42,23 +42,19 @@ module racc_drain
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
   localparam int SLICE_BITS = 2 * RESIDUE_BITS;
 
-  // Port handshake
-  //
-  // The select is kept one-hot in two registers, so every dr_data bit is a single AND-OR of
-  // the two output registers.
-  logic [1:0] shown;
-  logic [1:0] output_valid;
+  // dr_valid comes from the slice of partition 5, because its dr_data pins end at the middle
+  // channel beside the dr_valid pin
+  localparam int PORT_SLICE = 5;
 
-  assign dr_valid = |(shown & output_valid);
+  // Port take
+  wire [LANES-1:0] slice_valid;
+
+  assign dr_valid = slice_valid[PORT_SLICE];
 
   always_ff @(posedge clk) begin
     if (clk_reset) begin
-      shown <= 2'b01;
       beat_taken <= 1'b0;
     end else begin
-      if (dr_valid & dr_ready) begin
-        shown <= {shown[0], shown[1]};
-      end
       beat_taken <= dr_valid & dr_ready;
     end
   end
@@ -106,62 +102,87 @@ module racc_drain
     end
   end
 
-  // Skid FIFO and output registers
+  // One slice per partition: skid FIFO, output registers and their control
   //
-  // The two output registers are a ring of two, filled in turn and shown in turn. A taken
-  // register is released at the edge after the take, when the port already shows the other
-  // one, and it can be filled again at that same edge.
-  logic                   arrival;
-  logic                   fifo_empty;
-  logic                   fifo_push;
-  logic                   fifo_pop;
-  logic                   fill_slot;
-  logic                   fill;
-  logic [1:0]             fill_enable;
-  logic [1:0]             release_enable;
-  logic [FIFO_DEPTH-1:0]  write_slot;
-  logic [FIFO_DEPTH-1:0]  read_slot;
-  logic [FIFO_DEPTH-1:0]  head_select;
-  logic [CREDIT_BITS-1:0] fifo_count;
-
-  assign arrival = &drain_out_valid;
-  assign fifo_empty = fifo_count == '0;
-  assign release_enable = {2{beat_taken}} & {shown[0], shown[1]};
-  assign fill = (~output_valid[fill_slot] | release_enable[fill_slot]) & (arrival | ~fifo_empty);
-  assign fill_enable = {fill & fill_slot, fill & ~fill_slot};
-  assign fifo_pop = fill & ~fifo_empty;
-  assign fifo_push = arrival & ~(fill & fifo_empty);
-  assign head_select = read_slot & {FIFO_DEPTH{~fifo_empty}};
-
-  always_ff @(posedge clk) begin
-    if (clk_reset) begin
-      fill_slot <= 1'b0;
-      output_valid <= '0;
-      write_slot <= FIFO_DEPTH'(1);
-      read_slot <= FIFO_DEPTH'(1);
-      fifo_count <= '0;
-    end else begin
-      fill_slot <= fill_slot ^ fill;
-      output_valid <= fill_enable | (output_valid & ~release_enable);
-      if (fifo_push) begin
-        write_slot <= {write_slot[FIFO_DEPTH-2:0], write_slot[FIFO_DEPTH-1]};
-      end
-      if (fifo_pop) begin
-        read_slot <= {read_slot[FIFO_DEPTH-2:0], read_slot[FIFO_DEPTH-1]};
-      end
-      fifo_count <= fifo_count + CREDIT_BITS'(fifo_push) - CREDIT_BITS'(fifo_pop);
-    end
-  end
-
-  // One column slice per lane, gated per FIFO entry and per output register
+  // The lanes get every drain read in the same cycle and answer DRAIN_LATENCY edges later, so
+  // the valids of all lanes are equal and the eight copies of the control step together. The
+  // two output registers are a ring of two, filled in turn and shown in turn. A taken register
+  // is released at the edge after the take, when the port already shows the other one, and it
+  // can be filled again at that same edge.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic                                  arrival;
+    logic [1:0]                            shown;
+    logic                                  shown_previous;
+    logic                                  fifo_empty;
+    logic                                  fifo_push;
+    logic                                  fifo_pop;
+    logic                                  fill_slot;
+    logic                                  fill;
+    logic [1:0]                            fill_enable;
+    logic [1:0]                            release_enable;
+    logic [1:0]                            output_valid;
+    logic [FIFO_DEPTH-1:0]                 write_slot;
+    logic [FIFO_DEPTH-1:0]                 read_slot;
+    logic [FIFO_DEPTH-1:0]                 head_select;
+    logic [CREDIT_BITS-1:0]                fifo_count;
     logic [SLICE_BITS-1:0]                 arrival_data;
     wire [FIFO_DEPTH-1:0][SLICE_BITS-1:0]  entries;
     logic [SLICE_BITS-1:0]                 output_next;
     wire [1:0][SLICE_BITS-1:0]             output_slices;
 
+    assign arrival = drain_out_valid[l];
     assign arrival_data = {drain_out_c1[l], drain_out_c0[l]};
 
+    // Port select
+    //
+    // shown is one-hot on the output register at the port and moves on at each take, so every
+    // dr_data bit is one AND-OR of the two output registers. The slice sees the take one edge
+    // later as a change of shown, which keeps dr_ready off every other register.
+    assign slice_valid[l] = |(shown & output_valid);
+
+    always_ff @(posedge clk) begin
+      if (clk_reset) begin
+        shown <= 2'b01;
+        shown_previous <= 1'b0;
+      end else begin
+        if (slice_valid[l] & dr_ready) begin
+          shown <= {shown[0], shown[1]};
+        end
+        shown_previous <= shown[1];
+      end
+    end
+
+    // FIFO and output control
+    assign fifo_empty = fifo_count == '0;
+    // The register shown at the last edge and no longer shown is the one taken
+    assign release_enable = {shown_previous & ~shown[1], shown[1] & ~shown_previous};
+    assign fill = (~output_valid[fill_slot] | release_enable[fill_slot]) & (arrival | ~fifo_empty);
+    assign fill_enable = {fill & fill_slot, fill & ~fill_slot};
+    assign fifo_pop = fill & ~fifo_empty;
+    assign fifo_push = arrival & ~(fill & fifo_empty);
+    assign head_select = read_slot & {FIFO_DEPTH{~fifo_empty}};
+
+    always_ff @(posedge clk) begin
+      if (clk_reset) begin
+        fill_slot <= 1'b0;
+        output_valid <= '0;
+        write_slot <= FIFO_DEPTH'(1);
+        read_slot <= FIFO_DEPTH'(1);
+        fifo_count <= '0;
+      end else begin
+        fill_slot <= fill_slot ^ fill;
+        output_valid <= fill_enable | (output_valid & ~release_enable);
+        if (fifo_push) begin
+          write_slot <= {write_slot[FIFO_DEPTH-2:0], write_slot[FIFO_DEPTH-1]};
+        end
+        if (fifo_pop) begin
+          read_slot <= {read_slot[FIFO_DEPTH-2:0], read_slot[FIFO_DEPTH-1]};
+        end
+        fifo_count <= fifo_count + CREDIT_BITS'(fifo_push) - CREDIT_BITS'(fifo_pop);
+      end
+    end
+
+    // FIFO entries, gated one by one
     for (genvar slot = 0; slot < FIFO_DEPTH; slot++) begin : g_slot
       logic                  entry_clk;
       logic [SLICE_BITS-1:0] entry;
@@ -189,6 +210,7 @@ module racc_drain
       end
     end
 
+    // Output registers
     for (genvar slot = 0; slot < 2; slot++) begin : g_output
       logic                  output_clk;
       logic [SLICE_BITS-1:0] output_slice;
