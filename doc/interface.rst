@@ -92,9 +92,10 @@ Top ports
 No combinational path runs from an input to an output. Every output comes
 from a register, except ``dr_valid`` and ``dr_data``, which are a 2:1 select
 between two output registers under a registered select. ``op_data`` goes
-straight into registers. ``op_valid`` and ``dr_ready`` each pass through a
-few gates into three registers and reach no other logic, so those registers
-can be placed beside their port. The AXI4-Lite inputs reach the register
+straight into registers. ``op_valid`` passes through a few gates into
+three registers beside its port. ``dr_ready`` reaches only the output
+select of each lane's drain slice (two registers a slice) and one take
+register, and no other logic. The AXI4-Lite inputs reach the register
 file's registers through its handshake and address decode within the same
 ``cfg_clk`` cycle, and ``rst_n`` and ``cfg_rst_n`` go straight into their
 synchronizers.
