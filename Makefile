@@ -14,6 +14,10 @@
 #   make check-scan-fault   the same with one chain cut, passes when that fails
 #   make check-vt           SLVT share of LEVEL (racc_lane) from NETLIST, .v or .odb
 #   make check-vt-fault     the same on a mostly SLVT netlist, passes when that fails
+#   make flat-timing        flat setup and hold of racc with its lanes, SS and FF, both modes
+#   make flat-timing-fault  the same with clk cut to 500 ps, passes when that fails
+#   make clock-flat         clk and cfg_clk insertion delay and skew over every sink, flat
+#   make clock-flat-fault   the same with the clk pin of u_lane5 open, passes when that fails
 #   make model            Murphi models of the lane pipeline (outside CI)
 #   make ci               the CI steps of scripts/ci_steps.txt
 #
@@ -34,3 +38,4 @@ include $(ROOT)/flow/racc_lane/lane.mk
 include $(ROOT)/flow/racc/racc.mk
 include $(ROOT)/flow/common/checks.mk
 include $(ROOT)/flow/common/ci.mk
+include $(ROOT)/flow/common/hierarchy.mk
