@@ -69,8 +69,18 @@ fakeram model with its single typical view and are estimates.
      - not run
      - die 527.6 x 263.8 um
      - `top_placement.rst`
+   * - top-p3
+     - racc
+     - detailed placement, drain control in every slice
+     - -89.7
+     - -687
+     - +6.3
+     - 0
+     - not run
+     - 28,402 synthesized
+     - `top_placement.rst`
 
 Pictures: ``lane_place.png`` (run lane-p2) and ``top_place.png`` (run
-top-p1), made with ``scripts/layout_png.py``. SRAMs and lanes are blue;
+top-p3), made with ``scripts/layout_png.py``. SRAMs and lanes are blue;
 top cells are coloured by unit (register file red, operand distribution
 yellow, index generator cyan, sequencer violet, drain green).

@@ -83,4 +83,49 @@ the 60% of the period left inside the block. Global route again had no
 overflow (M2 27.6%, M7 1.0%), with 877 of 1,214 M2 tracks used across the
 centre of the north band.
 
+Run top-p3
+----------
+
+With the drain control copied into every slice, the drain miss falls from
+-207 ps to -69 ps. What is left lies inside one slice, where the placer
+spread a 56-bit slice with its six entries and two output registers and
+the head select still crosses about 100 um through BUFx2 cells at 205 ps
+of slew; repair after the tree is expected to take it, and the next run
+will show it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-p2
+     - top-p3
+   * - setup WNS, func
+     - -207.0 ps
+     - -89.7 ps
+   * - setup TNS, func
+     - -3,767 ps
+     - -687 ps
+   * - worst drain endpoint
+     - -207.0 ps
+     - -68.7 ps
+   * - worst scan endpoint (``u_lane1/scan_in``)
+     - -30.5 ps
+     - -89.7 ps
+   * - hold WNS, func (ideal clocks)
+     - +5.9 ps
+     - +6.3 ps
+   * - global-route overflow
+     - 0
+     - 0
+   * - M2 tracks across the north band centre
+     - 877 / 1,214
+     - 913 / 1,214
+
+The worst endpoints are now the scan inputs of lane 1's chains in
+functional mode. Those chains run straight from the east edge to lane
+column 0, about 450 um, and cannot meet the 60% of the period left after
+the 40% scan budget. The fix we plan is one retiming flop for each lane
+chain beside the east-edge ports, at both ends of the chain, which the
+scan-shift simulation then counts as one more bit of chain length.
+
 Not run: clock tree, routing, the fast corner and IR drop.
