@@ -18,7 +18,7 @@ proc leaf_buffers {root} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]
-          || [string match sram_clkbuf_* [$inst getName]]} {
+          || [string match clock_twin_* [$inst getName]]} {
         continue
       }
       # The tree builder's dummy loads drive nothing.
@@ -41,14 +41,43 @@ proc leaf_buffers {root} {
   return $leaves
 }
 
+# A twin of a leaf buffer: the same master on the same input net, placed beside a clock pin that it
+# drives alone, so that the pin keeps the leaf's clock and about its arrival.
+proc twin {leaf pin index} {
+  set block [ord::get_db_block]
+  set master [$leaf getMaster]
+  set buffer [odb::dbInst_create $block $master clock_twin_$index]
+  set net [odb::dbNet_create $block clock_twin_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin disconnect
+  $pin connect $net
+
+  # An SRAM pin is on its edge, so the twin stands outside that edge.
+  set inst [$pin getInst]
+  lassign [centre [$pin getBBox]] pin_x pin_y
+  lassign [centre [$inst getBBox]] inst_x inst_y
+  set gap [expr {[$block getDbUnitsPerMicron] / 2}]
+  if {![[$inst getMaster] isBlock]} {
+    set x $pin_x
+  } elseif {$pin_x < $inst_x} {
+    set x [expr {$pin_x - [$master getWidth] - $gap}]
+  } else {
+    set x [expr {$pin_x + $gap}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+set twins 0
+
 # SRAM clocks
-# Each SRAM gets a buffer of its own beside its clock pin, a twin of the nearest leaf buffer fed from the
-# same net, so that it is clocked with the registers. Its clock pin loads 25 fF, which would slow a shared
-# leaf, and a twin beside the leaf would drive that load through the whole run (12 ps later at 55 um).
-set hung 0
+# Each SRAM gets a twin of the nearest leaf buffer, so that it is clocked with the registers. Its clock
+# pin loads 25 fF, which would slow a shared leaf, and a twin beside the leaf would drive that load
+# through the whole run (12 ps later at 55 um).
 foreach {name root_name} $::sram_clocks {
-  set sram [$block findInst $name]
-  set pin [$sram findITerm clk]
+  set pin [[$block findInst $name] findITerm clk]
   set root [$block findNet $root_name]
   lassign [centre [$pin getBBox]] pin_x pin_y
 
@@ -63,30 +92,36 @@ foreach {name root_name} $::sram_clocks {
     }
   }
   if {$nearest eq ""} {
-    $pin connect $root
-    utl::warn FLW 941 "no tree below $root_name, $name is clocked from it directly"
+    utl::error FLW 941 "no leaf buffer below $root_name for $name"
+  }
+  set buffer [twin $nearest $pin [incr twins]]
+  utl::info FLW 942 "$name clocked by [$buffer getName], a twin of [$nearest getName] [format %.1f [expr {$best / double($dbu)}]] um away"
+}
+
+# Far registers
+# The tree builder clusters sinks by load, and it left the output register of acc_parity_error on the
+# south edge on a leaf 95 um away, where its clock pin slew read 79 ps at TT against 60. The next
+# farthest register sat 58 um from its leaf, so one more than 70 um away gets a twin beside it.
+set far {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
     continue
   }
-
-  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clkbuf_$hung]
-  set net [odb::dbNet_create $block sram_clknet_$hung]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  lassign [centre [$sram getBBox]] sram_x sram_y
-  if {$pin_x < $sram_x} {
-    set x [expr {$pin_x - [[$nearest getMaster] getWidth] - round(0.5 * $dbu)}]
-  } else {
-    set x [expr {$pin_x + round(0.5 * $dbu)}]
+  set output [[$inst findITerm Y] getNet]
+  lassign [centre [$inst getBBox]] leaf_x leaf_y
+  foreach pin [$output getITerms] {
+    if {![string match SDFH* [[[$pin getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [centre [$pin getBBox]] x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > 70 * $dbu} {
+      lappend far $inst $pin
+    }
   }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 942 "$name clocked by [$buffer getName], a twin of [$nearest getName] [format %.1f [expr {$best / double($dbu)}]] um away"
-  incr hung
 }
-if {$hung != [llength $::sram_clocks] / 2} {
-  utl::error FLW 943 "hung $hung of [expr {[llength $::sram_clocks] / 2}] SRAM clocks on the register tree"
+foreach {leaf pin} $far {
+  set buffer [twin $leaf $pin [incr twins]]
+  utl::info FLW 945 "[[$pin getInst] getName] clocked by [$buffer getName], a twin of [$leaf getName]"
 }
 global_connect
 

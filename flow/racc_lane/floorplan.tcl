@@ -40,7 +40,10 @@ set region(c1) [list [expr {$column(c1_inner) + $sram_width}] $column(c1_outer)]
 set pin_keepout 4.5
 
 # Supply straps, shared with the pin script so that north and south pins stay clear of M5
+# M5 stands at half the M6 pitch. At 5.4 um on both, the lane's VSS dropped 0.54% against its 0.5%,
+# worst at the row ends beside the SRAMs, while signal wiring used 3% of M5.
 set strap_pitch 5.4
+set m5_strap_pitch [expr {$strap_pitch / 2}]
 set m5_strap_offset 0.3
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072

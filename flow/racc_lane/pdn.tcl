@@ -13,7 +13,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
-  -pitch $strap_pitch -offset $m5_strap_offset
+  -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
   -pitch $strap_pitch -offset $m6_strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
@@ -21,9 +21,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM grid
-# Straps at half the core pitch put at least two pairs over every 8.36 um SRAM, so each of its M4 supply pins gets vias.
+# Straps at 2.7 um put at least two pairs over every 8.36 um SRAM, so each of its M4 supply pins gets vias.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_256x32 -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
-  -pitch [expr {$strap_pitch / 2}] -offset 1.0
+  -pitch $m5_strap_pitch -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -54,7 +54,7 @@ proc spread_vertical {names centre x} {
   }
 }
 
-set straps [list [expr {$core_lx + $m5_strap_offset}] [expr {2 * $m5_strap_width + $m5_strap_spacing}] $strap_pitch]
+set straps [list [expr {$core_lx + $m5_strap_offset}] [expr {2 * $m5_strap_width + $m5_strap_spacing}] $m5_strap_pitch]
 set centre_half [expr {$sram_width + $pin_keepout}]
 set centre_west [expr {$middle - $centre_half}]
 set centre_east [expr {$middle + $centre_half}]

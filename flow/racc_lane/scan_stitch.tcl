@@ -24,6 +24,21 @@ foreach half [list $west $east] {
   lappend groups [lrange $by_y 0 [expr {$cut - 1}]] [lrange $by_y $cut end]
 }
 
+# Every scan port meets a buffer of its own beside its pin, as the functional ports got one from the
+# placer. The buffer joins the port's net to the inner net and is legalized with the rest.
+proc buffer_port {port outer inner name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set core [$block getCoreArea]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $outer
+  [$buffer findITerm Y] connect $inner
+  set pin [$port getBBox]
+  $buffer setLocation [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [$master getWidth]))}] \
+    [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [$master getHeight]))}]
+  $buffer setPlacementStatus PLACED
+}
+
 # Within a chain the flops are taken in rows of 5 um, alternating direction, so neighbours stay close.
 set row_height [expr {5 * $dbu}]
 set lengths {}
@@ -38,11 +53,13 @@ for {set chain 0} {$chain < 4} {incr chain} {
   set ordered [lsort -integer -index 2 $ordered]
 
   set port [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$port getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $port connect $previous
+  set outer [$port getNet]
+  if {$outer eq "NULL"} {
+    set outer [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $port connect $outer
   }
+  set previous [odb::dbNet_create $block "scan_chain_${chain}_in"]
+  buffer_port $port $outer $previous scan_in_${chain}_buffer
   foreach flop $ordered {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $previous
@@ -53,7 +70,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
     }
   }
 
-  # scan_out is tied low in the RTL. The tie cell goes and the port joins the last flop's output.
+  # scan_out is tied low in the RTL. The tie cell goes and the port's buffer takes the last flop's output.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$port getNet]
   $port disconnect
@@ -68,7 +85,9 @@ for {set chain 0} {$chain < 4} {incr chain} {
       odb::dbNet_destroy $tie_net
     }
   }
-  $port connect $previous
+  set outer [odb::dbNet_create $block "scan_chain_${chain}_out"]
+  $port connect $outer
+  buffer_port $port $previous $outer scan_out_${chain}_buffer
   lappend lengths [llength $ordered]
 }
 utl::info FLW 930 "stitched $count scan flops into chains of $lengths"
