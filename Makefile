@@ -20,6 +20,7 @@
 #   make clock-flat-fault   the same with the clk pin of u_lane5 open, passes when that fails
 #   make model            Murphi models of the lane pipeline (outside CI)
 #   make ci               the CI steps of scripts/ci_steps.txt
+#   make signoff          every level from a clean checkout to GDS, the sign-off command and our scripts
 #
 # Stages are redone when the content of their inputs changes. NUM_CORES caps every tool's threads.
 
