@@ -2,7 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. Times are ps at SS with 5%
-OCV and 28 ps setup uncertainty, ideal clocks before the tree. Overflow is
+OCV and 28 ps setup uncertainty, ideal clocks before the tree; for routed
+runs, setup is the sign-off command's worst slack at SS and hold its worst
+at FF, with extracted parasitics. Overflow is
 global-route overflow. Figures that involve the SRAMs rest on the abstract
 fakeram model with its single typical view and are estimates.
 
@@ -39,6 +41,26 @@ fakeram model with its single typical view and are estimates.
      - not run
      - 25,208 placed, 3,125.5 um2 of cells, 53.8%
      - `lane_placement.rst`
+   * - lane-r1
+     - racc_lane
+     - routed, GDS, whole sign-off run
+     - +32.6
+     - 0
+     - +16.5
+     - 0
+     - 0 (stock rules only)
+     - 25,177 placed, 3,445 um2
+     - `lane_signoff.rst`
+   * - lane-r3
+     - racc_lane
+     - routed, GDS, whole sign-off run
+     - +26.4
+     - 0
+     - +14.2
+     - 0
+     - 0 (stock rules only)
+     - 25,205 placed, 3,448 um2
+     - `lane_signoff.rst`
    * - top-s1
      - racc
      - first synthesis
@@ -80,7 +102,7 @@ fakeram model with its single typical view and are estimates.
      - 28,402 synthesized
      - `top_placement.rst`
 
-Pictures: ``lane_place.png`` (run lane-p2) and ``top_place.png`` (run
+Pictures: ``lane_final.png`` (run lane-r3), ``lane_place.png`` (run lane-p2) and ``top_place.png`` (run
 top-p3), made with ``scripts/layout_png.py``. SRAMs and lanes are blue;
 top cells are coloured by unit (register file red, operand distribution
 yellow, index generator cyan, sequencer violet, drain green).
