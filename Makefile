@@ -6,8 +6,18 @@
 #   make lane-place       detailed placement, exported to build/racc_lane/place/
 #   make lane-timing      timing of the placed lane at SS with OCV, both modes
 #   make lane-check       floorplan and scan targets on the placed lane
+#   make lane-cts         clock tree with repair at SS and FF
+#   make lane-grt         global route, stopping short of detailed routing on overflow or a far miss
+#   make lane-route       detailed route
+#   make lane-final       fill, GDS, final netlist and the timing views
+#   make lane-views       LEF and slow, typical and fast Liberty of the routed lane, a session each
 #   make lane-ci          the CI gate through global placement
 #   make clean-lane
+#   make top-synth        synthesis of racc with the lanes as black boxes
+#   make top-lane-views   lane LEF and Liberty for the top, a corner a session
+#   make top-place        the top through detailed placement with the lanes placed
+#   make top-timing       placed timing of the top, both modes
+#   make top-congestion   global route of the placed top, for the congestion report
 #   make check-xprop        four-state reset simulation of the RTL
 #   make check-xprop-fault  the same on RTL with a reset removed, passes when that fails
 #   make check-scan-lane    scan shift through every chain of the placed lane

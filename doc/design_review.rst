@@ -117,7 +117,8 @@ until the named run has been made and recorded in ``runs/``.
      - low
      - The locked top limits give ``scan_*`` 40% of the period in both
        modes.
-     - sign-off sdc check in func mode (open until that run is made)
+     - sign-off sdc check in func mode: passes in the early run of the top
+       in CI; open for the whole run
    * - R9
      - With the crossbar selecting above each destination column, all 672
        operand bits and the 56-bit modulus broadcast cross the middle of a
@@ -146,7 +147,8 @@ until the named run has been made and recorded in ``runs/``.
      - The split becomes 0.5% in a lane and 2.5% in the top, and the plan
        states the feed model, pad-sized feeds on M9 at 50 um for each
        rail.
-     - sign-off ir at both levels (open)
+     - sign-off ir at both levels: the lane drops 0.29% of its 0.5% (run
+       lane-r3); the top is open
    * - R11
      - The drain round trip is about six cycles, so a full-rate skid FIFO
        needs about 2,700 flops, and the tables and read-back bring the
@@ -168,7 +170,9 @@ until the named run has been made and recorded in ``runs/``.
      - low
      - The split is 300 ps in the top and 250 ps in the lane, within the
        595 ps cap, and the top tree is estimated with M6 and M7 wire.
-     - flat insertion delay and skew script (open)
+     - flat insertion delay and skew script (``make clock-flat``): the lane
+       tree alone is 176 to 219 ps at SS (run lane-r3); the flat figure is
+       open until the top has its tree
 
 Later reading
 -------------

@@ -9,45 +9,58 @@ sequencer, automorphism index generator and the operand and drain pipelines,
 and eight identical hardened lanes, `racc_lane`, each with two pipelined
 28-bit Montgomery multipliers and eight 256x32 SRAM banks.
 
-![Placed top, run top-p1](runs/top_place.png)
+![Placed top, run top-p3](runs/top_place.png)
 
-The design is **not signed off**. It is placed at both levels; clock
-trees, routing, GDS and the sign-off runs are the next work. The figures
-below come from commit `COMMIT` and the runs named in `runs/`.
+The design is **not signed off**. The lane `racc_lane` is routed to GDS
+and passes every check of the sign-off command but `record` (run lane-r3).
+The top `racc` is placed with the lanes as abstracts; its clock tree,
+routing, GDS and sign-off run are the next work. The figures below come
+from commit `COMMIT` and the runs named in `runs/`.
 
 | target (SS 0.63 V 100 C, 5% OCV) | limit | measured | run |
 |---|---|---|---|
-| clk period, setup WNS of the lane | 941 ps, WNS >= 0 | +59.4 ps placed, ideal clock | lane-p2 |
-| clk period, setup WNS of the top | 941 ps, WNS >= 0 | -99.4 ps placed (from `dr_ready`, RTL fix in) | top-p1 |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | not measured after a tree | |
-| clk insertion delay, skew | 595 ps, 100 ps | not measured | |
-| SLVT share of cells | <= 35% | 8.1% lane placed | lane-p2 |
+| lane setup slack, both modes, extracted | >= 0 at 941 ps | +26.4 ps | lane-r3 |
+| lane hold slack at FF, 8 ps uncertainty | >= 0 | +14.2 ps | lane-r3 |
+| lane clock insertion (share of the 595 ps cap), skew | 250 ps, 100 ps | 176 to 219 ps at SS, 36 ps | lane-r3 |
+| lane static IR drop (share of 3%) | 0.5% | 0.29% | lane-r3 |
+| lane DRC and LVS | clean | clean (stock rules only) | lane-r3 |
+| top setup WNS, placed, ideal clocks | >= 0 | -89.7 ps (lane scan inputs in func mode), drain -68.7 ps | top-p3 |
+| top hold, clock insertion, skew, IR drop, DRC, LVS | see `signoff/racc.limits.toml` | not measured | |
+| SLVT share of cells | <= 35% | 8.1% of the placed lane | lane-p2 |
 | lane starting utilization | 54% | 53.8% | lane-p2 |
-| top outline | 2:1, channels <= 12 um | 522.18 x 261.09 um, channels 11.976 um | top-p1 |
-| top global-route overflow | 0 | 0 | top-p1 |
-| static IR drop (lane 0.5%, top 2.5%) | 3% per rail | not measured | |
-| cycles against the reference model | <= 1.01 | 9,248 / 9,249 | bench workload |
+| top outline | 2:1, channels <= 12 um | 527.6 x 263.8 um, channels 11.976 um | top-p3 |
+| top global-route overflow | 0 | 0 | top-p3 |
+| cycles against the reference model | <= 1.01 | 9,249 / 9,249 | bench workload |
 | one pass with no input gap | 1,024 cycles | 1,024 | bench workload |
-| cells, lane | about 25,000 | 23,622 synthesized | top-s1 |
-| cells, top | about 13,000 (plan 17,000) | 25,098 synthesized | top-s1 |
+| line and branch coverage | 90% | 100% and 100% at the lane, 99.6% and 99.4% at the top | lane-r3, CI |
+| cells, lane | about 25,000 | 23,614 synthesized | lane-r3 |
+| cells, top | about 13,000 (plan 17,000) | 28,402 synthesized | top-p3 |
 
 ## Status
 
 Closed: the specification (`doc/`), the reference model and its case
-files, the RTL of both levels, the self-checking testbench (twelve runs, all
-passing on the RTL at both levels), mutants at both levels, the lane
-through detailed placement within its timing target, the top through
-detailed placement with the lanes as placed abstracts, and the CI gate.
+files, the Murphi model of the lane pipeline, the RTL of both levels, the
+self-checking testbench (twelve runs, passing at both levels), coverage and
+mutants in CI, the lane through routing and GDS with every sign-off check
+passing but `record`, the top through detailed placement with the lanes as
+placed abstracts, our own checks (four-state reset simulation, scan shift
+through every chain, SLVT share, floorplan and scan targets, flat timing,
+flat clock tree), each seen to fail on a bad input, and the CI gate.
 
-Open:
-- clock trees, routing, GDS, the hand-off views and every sign-off check
-  that needs them, at both levels;
-- the top's placed setup miss from `dr_ready` (the drain now keeps it
-  local; the top has not been placed again since);
-- the north band holds a central crossbar and is 44 um deep, not the
+Open, with the reasons in `signoff/pending` and `runs/`:
+- the lane's `record` check, which needs a run with `--record` and the
+  committed `runs/signoff.csv`;
+- the top's scan stitching, clock tree, routing, GDS, hand-off views and
+  sign-off run, and with them flat timing and the flat clock check, which
+  fail today because the top has no tree or parasitics;
+- the top's placed setup misses: lane scan inputs in functional mode
+  (about 450 um from the east-edge scan ports; retiming flops beside the
+  ports are planned) and one drain slice (-69 ps, expected to go in repair
+  after the tree);
+- the north band holds a central crossbar and is 47 um deep, not the
   planned 20 um (review finding R9);
-- coverage and RTL freeze;
-- flat timing, clock insertion and skew, and clock-slew scripts.
+- the top is 28,402 cells against the plan's 17,000 (`runs/first_synthesis.rst`);
+- RTL freeze is not declared.
 
 ## Building and testing
 
@@ -60,8 +73,9 @@ Debian's rumur. Build output goes to `build/`.
 | command | what it does |
 |---|---|
 | `make ci` | model self-test, case check, function checks and mutants at both levels, lane through global placement, early sign-off at both levels, floorplan, scan, four-state and threshold checks with their fault targets |
-| `make lane-place`, `make top-place` | each level through detailed placement |
-| `make check-xprop`, `make check-scan-lane`, `make check-vt` | our own checks |
+| `make lane-final`, `make top-place` | the lane to GDS and its views, the top through detailed placement |
+| `make signoff` | every level from a clean checkout and the sign-off command (fails at the top until its back end is in) |
+| `make check-xprop`, `make check-scan-lane`, `make check-vt`, `make flat-timing`, `make clock-flat` | our own checks |
 
 | folder | content |
 |---|---|
