@@ -61,6 +61,16 @@ fakeram model with its single typical view and are estimates.
      - 0 (stock rules only)
      - 25,205 placed, 3,448 um2
      - `lane_signoff.rst`
+   * - lane-r5
+     - racc_lane
+     - whole sign-off run, SIGNOFF PASS
+     - +26.4
+     - 0
+     - +14.2
+     - 0
+     - 0 (stock rules only)
+     - 25,205 placed, 3,448 um2
+     - `lane_signoff.rst`
    * - top-s1
      - racc
      - first synthesis

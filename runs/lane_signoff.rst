@@ -1,4 +1,4 @@
-Lane sign-off, runs lane-r1 to lane-r3
+Lane sign-off, runs lane-r1 to lane-r5
 ======================================
 
 The lane was taken from run lane-p2 through the clock tree, routing on M1
@@ -69,5 +69,15 @@ drc ran on 36 of the die's 120 windows, and its 15,038 markers lie in rules
 that stock blocks break too; lvs takes the SRAMs as black boxes; the rtl
 check rests on 20,000 random cycles for two compare points in the
 multiplier (``m_sum_3[27]``).
+
+Run lane-r4 repeated the whole run with ``--record`` on the same layout and
+wrote ``runs/signoff.csv``. It passed the same 27 checks and failed only
+``record``, on the pending row that had become stale. With the row removed,
+run lane-r5 on the same layout gave::
+
+    SIGNOFF PASS racc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The lane is signed off at its own level. The top's ``levels`` check will
+need this run again on the same GDS and RTL.
 
 Picture: ``lane_final.png`` (run lane-r3), placed cells of the routed lane.

@@ -12,13 +12,14 @@ and eight identical hardened lanes, `racc_lane`, each with two pipelined
 ![Placed top, run top-p3](runs/top_place.png)
 
 The design is **not signed off**. The lane `racc_lane` is routed to GDS
-and passes every check of the sign-off command but `record` (run lane-r3).
-The top `racc` is placed with the lanes as abstracts; its clock tree,
-routing, GDS and sign-off run are the next work. The figures below come
-from commit `COMMIT` and the runs named in `runs/`.
+and signed off at its own level (SIGNOFF PASS, run lane-r5). The top
+`racc` is placed with the lanes as abstracts; its clock tree, routing, GDS
+and sign-off run are the next work. The figures below come
+from commit `75542c4` and the runs named in `runs/`.
 
 | target (SS 0.63 V 100 C, 5% OCV) | limit | measured | run |
 |---|---|---|---|
+| lane sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane-r5 |
 | lane setup slack, both modes, extracted | >= 0 at 941 ps | +26.4 ps | lane-r3 |
 | lane hold slack at FF, 8 ps uncertainty | >= 0 | +14.2 ps | lane-r3 |
 | lane clock insertion (share of the 595 ps cap), skew | 250 ps, 100 ps | 176 to 219 ps at SS, 36 ps | lane-r3 |
@@ -41,15 +42,13 @@ from commit `COMMIT` and the runs named in `runs/`.
 Closed: the specification (`doc/`), the reference model and its case
 files, the Murphi model of the lane pipeline, the RTL of both levels, the
 self-checking testbench (twelve runs, passing at both levels), coverage and
-mutants in CI, the lane through routing and GDS with every sign-off check
-passing but `record`, the top through detailed placement with the lanes as
+mutants in CI, the lane through routing and GDS with SIGNOFF PASS at its
+own level, the top through detailed placement with the lanes as
 placed abstracts, our own checks (four-state reset simulation, scan shift
 through every chain, SLVT share, floorplan and scan targets, flat timing,
 flat clock tree), each seen to fail on a bad input, and the CI gate.
 
 Open, with the reasons in `signoff/pending` and `runs/`:
-- the lane's `record` check, which needs a run with `--record` and the
-  committed `runs/signoff.csv`;
 - the top's scan stitching, clock tree, routing, GDS, hand-off views and
   sign-off run, and with them flat timing and the flat clock check, which
   fail today because the top has no tree or parasitics;
