@@ -36,6 +36,7 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/racc_lane/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/lanes.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
@@ -43,4 +44,5 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.40
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/gp_post.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/supplies.tcl

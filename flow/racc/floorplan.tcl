@@ -8,8 +8,11 @@ set lane_width [expr {[$lane getWidth] / double($dbu)}]
 set lane_height [expr {[$lane getHeight] / double($dbu)}]
 
 # Bands and channels
+# The south band holds the whole drain, whose FIFO and output selects need more horizontal tracks
+# than 13 um of band gave (global route overflowed there). The 2:1 outline leaves the north band
+# far wider than it needs, so the south band takes 21 um at no cost in area.
 set west_band 20.0
-set south_band 13.0
+set south_band 21.0
 set channel 12.0
 set east_band_min 20.0
 set north_band_min 20.0
@@ -66,7 +69,9 @@ set m7_strap_offset 2.0
 set m7_strap_width 0.544
 set m7_strap_spacing 0.544
 set m7_strap_pitch 10.8
+# M8 and M9 carry a VDD and VSS pair every 8 um, so every 16 um supply pad on M9 covers two
+# straps of its own net wherever it lands.
 set top_strap_offset 4.0
 set top_strap_width 1.6
 set top_strap_spacing 1.6
-set top_strap_pitch 21.6
+set top_strap_pitch 8.0

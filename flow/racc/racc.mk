@@ -17,7 +17,16 @@ LANE_VIEW_RUN = $(call orfs,$(ROOT)/flow/racc_lane/config.mk,$(TOP)/lane_views) 
   RUN_SCRIPT=$(TOP_FLOW)/lane_views.tcl LANE_DB=$(BUILD)/racc_lane/place/racc_lane.odb \
   LANE_SDC=$(ROOT)/constraints/racc_lane_func.sdc VIEW_TO=$(LANE_VIEWS)
 
-TOP_PNR_RUN = $(TOP_RUN) LANE_LEF='$(LANE_VIEWS).lef' LANE_LIBS='$(LANE_VIEWS)_slow.lib'
+# The top takes the views of the routed lane once the lane flow has written them, else the views
+# of the placed lane.
+ROUTED_LANE_VIEWS := $(BUILD)/racc_lane/views/racc_lane
+TOP_LANE_VIEWS ?= $(if $(wildcard $(ROUTED_LANE_VIEWS)_slow.lib),$(ROUTED_LANE_VIEWS),$(LANE_VIEWS))
+
+TOP_PNR_RUN = $(TOP_RUN) LANE_LEF='$(TOP_LANE_VIEWS).lef' LANE_LIBS='$(TOP_LANE_VIEWS)_slow.lib'
+
+# Only the views of the placed lane are made here. Those of the routed lane are the lane flow's,
+# and the top never starts that flow.
+TOP_LANE_VIEWS_STAMP := $(if $(filter $(LANE_VIEWS),$(TOP_LANE_VIEWS)),$(TOP)/stamps/lane_views,)
 
 # Stage inputs
 $(eval $(call content_stamp,$(TOP)/stamps/synth.hash,\
@@ -29,11 +38,11 @@ $(eval $(call content_stamp,$(TOP)/stamps/lane_views.hash,\
 $(TOP)/stamps/lane_views.hash: $(BUILD)/racc_lane/stamps/place.hash
 
 $(eval $(call content_stamp,$(TOP)/stamps/floorplan.hash,\
-  $(TOP)/stamps/synth.hash $(TOP)/stamps/lane_views.hash \
-  $(addprefix $(TOP_FLOW)/,floorplan.tcl outline.tcl pins.tcl lanes.tcl pdn.tcl),))
+  $(TOP)/stamps/synth.hash $(TOP_LANE_VIEWS_STAMP:%=%.hash) $(TOP_LANE_VIEWS).lef \
+  $(addprefix $(TOP_FLOW)/,floorplan.tcl outline.tcl pins.tcl lanes.tcl pdn.tcl) $(ROOT)/flow/racc_lane/scan_swap.tcl,))
 
 $(eval $(call content_stamp,$(TOP)/stamps/gp.hash,\
-  $(TOP)/stamps/floorplan.hash,))
+  $(TOP)/stamps/floorplan.hash $(TOP_FLOW)/drain_band.tcl $(TOP_FLOW)/gates_to_sinks.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/gp_post.tcl,))
 
 $(eval $(call content_stamp,$(TOP)/stamps/place.hash,\
   $(TOP)/stamps/gp.hash $(TOP_FLOW)/supplies.tcl,))
@@ -51,7 +60,7 @@ $(TOP)/stamps/lane_views.done: $(TOP)/stamps/lane_views.hash $(BUILD)/racc_lane/
 	$(LANE_VIEW_RUN) CORNER=TC VIEW_CORNER=typical RUN_LOG_NAME_STEM=views_typical
 	touch $@
 
-$(TOP)/stamps/floorplan.done: $(TOP)/stamps/floorplan.hash $(TOP)/stamps/synth.done $(TOP)/stamps/lane_views.done
+$(TOP)/stamps/floorplan.done: $(TOP)/stamps/floorplan.hash $(TOP)/stamps/synth.done $(TOP_LANE_VIEWS_STAMP:%=%.done)
 	$(TOP_PNR_RUN) do-1_synth do-floorplan
 	touch $@
 
@@ -79,13 +88,90 @@ top-congestion: $(TOP)/stamps/place.done
 	$(TOP_PNR_RUN) run FLOW_DB=3_place.odb RUN_SCRIPT=$(TOP_FLOW)/congestion.tcl RUN_LOG_NAME_STEM=congestion \
 	  CONGESTION_REPORT=$(TOP)/congestion/place
 
-.PHONY: top-synth top-lane-views top-floorplan top-gp top-place clean-top
+# Back end
+TOP_BACK_RUN = $(call orfs,$(TOP_FLOW)/back.mk,$(TOP)) VERILOG_FILES='$(TOP_VERILOG)' \
+  LANE_LEF='$(TOP_LANE_VIEWS).lef' LANE_LIBS='$(TOP_LANE_VIEWS)_slow.lib' \
+  LANE_SLOW_LIB='$(TOP_LANE_VIEWS)_slow.lib' LANE_FAST_LIB='$(TOP_LANE_VIEWS)_fast.lib'
+TOP_ROUTE_RUN = $(call orfs,$(TOP_FLOW)/route.mk,$(TOP)) VERILOG_FILES='$(TOP_VERILOG)' \
+  LANE_LEF='$(TOP_LANE_VIEWS).lef' LANE_LIBS='$(TOP_LANE_VIEWS)_slow.lib' \
+  LANE_SLOW_LIB='$(TOP_LANE_VIEWS)_slow.lib' LANE_FAST_LIB='$(TOP_LANE_VIEWS)_fast.lib' LANE_GDS='$(LANE_GDS)'
+TOP_LOGS := $(TOP)/logs/asap7/racc/base
+LANE_GDS := $(BUILD)/racc_lane/final/racc_lane.gds
+
+$(eval $(call content_stamp,$(TOP)/stamps/cts.hash,\
+  $(TOP)/stamps/place.hash $(addprefix $(TOP_FLOW)/,back.mk wire_rc.tcl cts_pre.tcl clock_balance.tcl cts_post.tcl shift_hold.tcl) \
+  $(TOP_LANE_VIEWS)_slow.lib $(TOP_LANE_VIEWS)_fast.lib,))
+
+$(eval $(call content_stamp,$(TOP)/stamps/grt.hash,\
+  $(TOP)/stamps/cts.hash $(TOP_FLOW)/route.mk $(TOP_FLOW)/grt_post.tcl,))
+
+$(eval $(call content_stamp,$(TOP)/stamps/route.hash,\
+  $(TOP)/stamps/grt.hash,))
+
+$(eval $(call content_stamp,$(TOP)/stamps/final.hash,\
+  $(TOP)/stamps/route.hash $(LANE_GDS),))
+
+# Timing and clock arrival of a stage's database in both modes, one corner a session with the
+# lane view of that corner
+TOP_CORNERS := slow:WC fast:BC
+
+define top_corner_timing
+	mkdir -p $(TOP)/timing
+	for corner in $(TOP_CORNERS); do \
+	  for mode in func shift; do \
+	    $(TOP_BACK_RUN) CORNERS= CORNER=$${corner#*:} LANE_LIBS='$(TOP_LANE_VIEWS)_'$${corner%:*}.lib \
+	      run FLOW_DB=$(2) RUN_SCRIPT=$(ROOT)/flow/common/timing.tcl TREE_BUILT=1 $(3) \
+	      RUN_LOG_NAME_STEM=timing_$(1)_$${mode}_$${corner%:*} TIMING_SDC=$(ROOT)/constraints/racc_$${mode}.sdc \
+	      $$([ $$mode = shift ] && echo GATES_HELD_OPEN=1) \
+	      TIMING_REPORT=$(TOP)/timing/$(1)_$${mode}_$${corner%:*}.txt > /dev/null; \
+	  done; \
+	done
+	grep -H -E '^(worst slack|tns|insertion)' $(TOP)/timing/$(1)_*.txt
+endef
+
+# Clock tree: trunk and band trees, balance, timing repair at both corners, and hold in shift mode
+$(TOP)/stamps/cts.done: $(TOP)/stamps/cts.hash $(TOP)/stamps/place.done
+	$(TOP_BACK_RUN) do-4_1_cts do-4_cts
+	$(TOP_BACK_RUN) run FLOW_DB=4_cts.odb RUN_SCRIPT=$(TOP_FLOW)/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+	  GATES_HELD_OPEN=1 SHIFT_SDC=$(ROOT)/constraints/racc_shift.sdc
+	$(call top_corner_timing,cts,4_cts.odb)
+	touch $@
+
+# Global route with repair at both corners. It stops on overflow, and on timing too far off to be
+# worth a detailed route, which at this size gains 20 to 45 ps of setup over global route.
+$(TOP)/stamps/grt.done: $(TOP)/stamps/grt.hash $(TOP)/stamps/cts.done
+	$(TOP_ROUTE_RUN) do-5_1_grt
+	sed -n '/Final congestion report/,/^Total/p' $(TOP_LOGS)/5_1_grt.log | tail -n 12
+	head -n 4 $(TOP_REPORTS)/grt_timing.txt
+	awk '/worst slack max/ && $$4 < -80 { exit 1 } /worst slack min/ && $$4 < -15 { exit 1 }' $(TOP_REPORTS)/grt_timing.txt
+	touch $@
+
+# Detailed route and fill
+$(TOP)/stamps/route.done: $(TOP)/stamps/route.hash $(TOP)/stamps/grt.done
+	$(TOP_ROUTE_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Final database, parasitics, GDS with the lane GDS inside, netlist, timing at each corner and a picture
+$(TOP)/stamps/final.done: $(TOP)/stamps/final.hash $(TOP)/stamps/route.done
+	$(TOP_ROUTE_RUN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(TOP)/final
+	for kind in odb gds v def spef sdc; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP)/final/racc.$$kind; done
+	$(call top_corner_timing,final,6_final.odb,TIMING_SPEF=$(TOP)/final/racc.spef)
+	klayout -zz -r $(ROOT)/flow/common/picture.py -rd layout=$(TOP)/final/racc.gds \
+	  -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd layers=M2,M4,M5,M6,M7 -rd png=$(TOP)/final/racc.png
+	touch $@
+
+.PHONY: top-synth top-lane-views top-floorplan top-gp top-place top-cts top-grt top-route top-final clean-top
 top-synth: $(TOP)/stamps/synth.done
 top-lane-views: $(TOP)/stamps/lane_views.done
 top-floorplan: $(TOP)/stamps/floorplan.done
 top-gp: $(TOP)/stamps/gp.done
 top-place: $(TOP)/stamps/place.done
+top-cts: $(TOP)/stamps/cts.done
+top-grt: $(TOP)/stamps/grt.done
+top-route: $(TOP)/stamps/route.done
+top-final: $(TOP)/stamps/final.done
 
 clean-top:
 	rm -rf $(TOP)/results $(TOP)/logs $(TOP)/reports $(TOP)/objects $(TOP)/stamps $(TOP)/synth \
-	  $(TOP)/lane_views $(TOP)/timing $(TOP)/congestion
+	  $(TOP)/lane_views $(TOP)/timing $(TOP)/congestion $(TOP)/final

@@ -1,0 +1,6 @@
+# After global placement: the drain into the south band, clock gates to their registers, then the
+# top scan chains
+
+source [file join [file dirname [info script]] drain_band.tcl]
+source [file join [file dirname [info script]] gates_to_sinks.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]

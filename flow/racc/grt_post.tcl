@@ -1,0 +1,10 @@
+# Timing on global-route parasitics at both corners, to judge the layout before detailed routing
+
+set report $::env(REPORTS_DIR)/grt_timing.txt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_tns -min >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
