@@ -223,8 +223,11 @@ synchronizers.
      - in, out
      - clk
      - scan chains: chains 4l to 4l+3 belong to lane l, chains 32 to 34 to
-       the top's ``clk`` logic, chain 35 to its ``cfg_clk`` logic. In the RTL
-       ``scan_out`` of the top's own chains is 0.
+       the top's ``clk`` logic, chain 35 to its ``cfg_clk`` logic. A lane
+       chain passes one ``clk`` register of the top on the way in and one
+       on the way out, so ``scan_out[k]`` of a lane chain follows the lane's
+       ``scan_out`` by one cycle in every mode. In the RTL ``scan_out`` of
+       the top's own chains is 0.
 
 Operand beat (``op_data``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -748,8 +748,8 @@ Scan
 The design is full scan with synchronous reset. Modes are ``func``
 (``scan_en`` held at 0) and ``shift`` (``scan_en`` held at 1, 100 MHz on
 both clock ports). All clock gates have their test enable on ``scan_en``.
-Each lane has four chains, brought straight to top ports. The top logic has
-four chains of its own, kept apart by clock domain.
+Each lane has four chains, brought to top ports. The top logic has four
+chains of its own, kept apart by clock domain.
 
 .. list-table::
    :header-rows: 1
@@ -767,6 +767,18 @@ four chains of its own, kept apart by clock domain.
 That gives 36 ``scan_in`` and 36 ``scan_out`` ports on the east edge.
 Chains are stitched by location after placement, and none ends on the
 first stage of a synchronizer.
+
+A lane in column 0 is about 450 um from the east edge, and at the slow
+corner that wire alone took 420 ps of the 565 ps that a port budget of 40%
+leaves inside the block (run top-p3 and the first routed top). Each lane
+chain therefore starts on a register ``lane_scan_in[k]`` and ends on a
+register ``lane_scan_out_q[k]`` of the top, both on ``clk``. The long wire
+is then a register-to-register path of a full period in functional mode
+and of 10 ns in shift mode, and the ports keep their budget in both modes.
+These 64 registers are scan flops after the swap like every other, with
+their scan input on the same net as their data input, so they belong to
+no top chain and each lane chain is two stages longer at the top than in
+the lane.
 
 Power grid and IR drop
 ----------------------

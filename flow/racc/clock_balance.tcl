@@ -1,15 +1,13 @@
 # Lanes on the trunk and every register tree balanced to the lane registers
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] floorplan.tcl]
 set ::chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
 # Lanes
 foreach name $::lane_clock_pins {
   set lane [$block findInst $name]
   regexp {(\d)$} $name -> partition
-  set column [expr {[lsearch {0 1 4 5 2 3 6 7} $partition] / 2}]
-  [$lane findITerm clk] connect [$block findNet clk_trunk_column$column]
+  [$lane findITerm clk] connect [$block findNet clknet_trunk_column$lane_column($partition)]
 }
 
 # Constraints with the tree built
@@ -88,7 +86,7 @@ proc delay_chain {name count loads x y} {
   set net $::chain_source($name)
   for {set index 1} {$index <= $count} {incr index} {
     set inst [odb::dbInst_create $block $::chain_master ${name}_$index]
-    set output [odb::dbNet_create $block ${name}_$index]
+    set output [odb::dbNet_create $block [regsub {^clk_} ${name}_$index clknet_]]
     $output setSigType CLOCK
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $output
@@ -159,7 +157,7 @@ foreach name $::lane_clock_pins {
 set lane_pin_mean [mean_arrival $lane_pins]
 set target [expr {$lane_pin_mean + $lane_middle}]
 foreach band {west south north channel} {
-  set band_pins($band) [clock_sinks [$block findNet clk_band_$band]]
+  set band_pins($band) [clock_sinks [$block findNet clknet_band_$band]]
   if {[llength $band_pins($band)]} {
     set band_mean($band) [mean_arrival $band_pins($band)]
     utl::info FLW 965 [format "band %s: %d registers, mean %.1f ps with no chain" $band \
@@ -226,7 +224,7 @@ foreach iterm [$cfg_net getITerms] {
   }
 }
 set cfg_root [[lindex $cfg_loads 0] getInst]
-balance cfg_clk_delay $cfg_loads {*}[centre_of $cfg_root] $cfg_pins $clk_mean
+balance clk_cfg_delay $cfg_loads {*}[centre_of $cfg_root] $cfg_pins $clk_mean
 
 detailed_placement
 global_connect

@@ -6,16 +6,17 @@ set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set branch_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set tap_master [$db findMaster BUFx8_ASAP7_75t_L]
 
-# ORFS sources this inside a procedure, so what the procedures here and in the post hook share is global.
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# A buffer centred at x y (um), fed from a net, driving a new clock net of its own name
+# A buffer centred at x y (um), fed from a net, driving a new clock net. The net is named clknet_
+# and the rest of the buffer's name, because the SPEF reader drops the wire of a net that shares its
+# name with an instance.
 proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block [regsub {^clk_} $name clknet_]]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -26,7 +27,8 @@ proc clock_buffer {name master x y input} {
 
 # Lanes off the net
 # The tree builder would hang the eight lanes on a macro tree of its own and clock them apart from
-# the top's registers, so their pins wait for the trunk, and the post hook connects them.
+# the top's registers, so their pins wait for the trunk, and the post hook connects them. ORFS
+# sources hooks inside a procedure, so the list of lanes is global.
 set block [ord::get_db_block]
 set ::lane_clock_pins {}
 foreach inst [$block getInsts] {
@@ -49,7 +51,6 @@ set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set centre_x [expr {($column_x(0) + $column_x(1) + $column_x(2) + $column_x(3)) / 4}]
 set middle_y [expr {$row_y(0) + $lane_height + ($row_y(1) - $row_y(0) - $lane_height) / 2}]
 set south_y [expr {$core_ly + 0.6}]
-set north_y [expr {($array_uy + $die_uy) / 2}]
 
 set root_net [clock_buffer clk_trunk_root $trunk_master [expr {$port_x + 1.0}] [expr {$core_ly + 0.6}] \
   [$clock_port getNet]]

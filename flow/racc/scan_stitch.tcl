@@ -1,6 +1,6 @@
 # Top scan chains: clk flops on chains 32 to 34, cfg_clk flops on chain 35, stitched by location
 
-# The lane chains 0 to 31 pass straight through to the lanes in the netlist and are left alone.
+# The lane chains 0 to 31 run from their port register to the lane and back in the netlist.
 # ORFS sources this inside a procedure, so what the procedures below share is global.
 set block [ord::get_db_block]
 set ::scan_dbu [$block getDbUnitsPerMicron]
@@ -50,10 +50,19 @@ proc ring_position {x y} {
 }
 
 # Flops by domain
+# The port registers of the lane chains (lane_scan_in and lane_scan_out_q) are stages of the lane
+# chains, not of the top's own: their scan input takes the same net as their data input, so that
+# they pass the chain in either mode.
 set clk_flops {}
 set cfg_flops {}
+set port_registers 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[regexp {^lane_scan_(in|out_q)\W} [$inst getName]]} {
+    [$inst findITerm SI] connect [[$inst findITerm D] getNet]
+    incr port_registers
     continue
   }
   set box [$inst getBBox]
@@ -177,6 +186,10 @@ foreach {chain flops} $chains {
   lappend lengths $chain:[llength $flops]
 }
 utl::info FLW 950 "stitched the top scan chains: $lengths"
+if {$port_registers != 64} {
+  utl::error FLW 954 "found $port_registers port registers of the lane chains, expected 64"
+}
+utl::info FLW 955 "$port_registers port registers of the lane chains pass their data input in shift"
 
 # Supply pins of the cells that this stage added
 global_connect

@@ -259,6 +259,21 @@ module racc
     .parity_event           (parity_event)
   );
 
+  // Scan port registers of the lane chains. Each lane chain starts and ends on a register of the
+  // top, placed by the east edge, so that the wire to a far lane is a full clock period and the
+  // ports keep their budget in both modes. They are plain registers in the chain's path, not scan
+  // registers of the top's own chains, and they add one stage at each end of every lane chain.
+  logic [LANES*LANE_CHAINS-1:0] lane_scan_in;
+  logic [LANES*LANE_CHAINS-1:0] lane_scan_out;
+  logic [LANES*LANE_CHAINS-1:0] lane_scan_out_q;
+
+  always_ff @(posedge clk) begin
+    lane_scan_in <= scan_in[LANES*LANE_CHAINS-1:0];
+    lane_scan_out_q <= lane_scan_out;
+  end
+
+  assign scan_out[LANES*LANE_CHAINS-1:0] = lane_scan_out_q;
+
   // Lanes, partition P in u_laneP with scan chains 4P to 4P+3
   racc_lane u_lane0 (
     .clk                    (clk),
@@ -280,8 +295,8 @@ module racc
     .drain_out_parity_error (drain_out_parity_error[0]),
     .acc_parity_error       (acc_parity_error[0]),
     .scan_en                (scan_en),
-    .scan_in                (scan_in[3:0]),
-    .scan_out               (scan_out[3:0])
+    .scan_in                (lane_scan_in[3:0]),
+    .scan_out               (lane_scan_out[3:0])
   );
 
   racc_lane u_lane1 (
@@ -304,8 +319,8 @@ module racc
     .drain_out_parity_error (drain_out_parity_error[1]),
     .acc_parity_error       (acc_parity_error[1]),
     .scan_en                (scan_en),
-    .scan_in                (scan_in[7:4]),
-    .scan_out               (scan_out[7:4])
+    .scan_in                (lane_scan_in[7:4]),
+    .scan_out               (lane_scan_out[7:4])
   );
 
   racc_lane u_lane2 (
@@ -328,8 +343,8 @@ module racc
     .drain_out_parity_error (drain_out_parity_error[2]),
     .acc_parity_error       (acc_parity_error[2]),
     .scan_en                (scan_en),
-    .scan_in                (scan_in[11:8]),
-    .scan_out               (scan_out[11:8])
+    .scan_in                (lane_scan_in[11:8]),
+    .scan_out               (lane_scan_out[11:8])
   );
 
   racc_lane u_lane3 (
@@ -352,8 +367,8 @@ module racc
     .drain_out_parity_error (drain_out_parity_error[3]),
     .acc_parity_error       (acc_parity_error[3]),
     .scan_en                (scan_en),
-    .scan_in                (scan_in[15:12]),
-    .scan_out               (scan_out[15:12])
+    .scan_in                (lane_scan_in[15:12]),
+    .scan_out               (lane_scan_out[15:12])
   );
 
   racc_lane u_lane4 (
@@ -376,8 +391,8 @@ module racc
     .drain_out_parity_error (drain_out_parity_error[4]),
     .acc_parity_error       (acc_parity_error[4]),
     .scan_en                (scan_en),
-    .scan_in                (scan_in[19:16]),
-    .scan_out               (scan_out[19:16])
+    .scan_in                (lane_scan_in[19:16]),
+    .scan_out               (lane_scan_out[19:16])
   );
 
   racc_lane u_lane5 (
@@ -400,8 +415,8 @@ module racc
     .drain_out_parity_error (drain_out_parity_error[5]),
     .acc_parity_error       (acc_parity_error[5]),
     .scan_en                (scan_en),
-    .scan_in                (scan_in[23:20]),
-    .scan_out               (scan_out[23:20])
+    .scan_in                (lane_scan_in[23:20]),
+    .scan_out               (lane_scan_out[23:20])
   );
 
   racc_lane u_lane6 (
@@ -424,8 +439,8 @@ module racc
     .drain_out_parity_error (drain_out_parity_error[6]),
     .acc_parity_error       (acc_parity_error[6]),
     .scan_en                (scan_en),
-    .scan_in                (scan_in[27:24]),
-    .scan_out               (scan_out[27:24])
+    .scan_in                (lane_scan_in[27:24]),
+    .scan_out               (lane_scan_out[27:24])
   );
 
   racc_lane u_lane7 (
@@ -448,8 +463,8 @@ module racc
     .drain_out_parity_error (drain_out_parity_error[7]),
     .acc_parity_error       (acc_parity_error[7]),
     .scan_en                (scan_en),
-    .scan_in                (scan_in[31:28]),
-    .scan_out               (scan_out[31:28])
+    .scan_in                (lane_scan_in[31:28]),
+    .scan_out               (lane_scan_out[31:28])
   );
 
   assign scan_out[SCAN_CHAINS-1:LANES*LANE_CHAINS] = '0;
