@@ -4,7 +4,7 @@ design = "designs/racc.json"
 related_clocks = [["clk", "cfg_clk"]]
 
 [vars]
-lane_views = "build/racc/lane_views"
+lane_views = "build/racc_lane/views"
 
 [files]
 synth = "build/racc/synth/racc.v"
@@ -18,6 +18,7 @@ name = "fakeram7_256x32"
 name = "racc_lane"
 lef = "$lane_views/racc_lane.lef"
 gds = "build/racc_lane/final/racc_lane.gds"
+report = "build/racc_lane/signoff_full/report.json"
 lib = { slow = "$lane_views/racc_lane_slow.lib", fast = "$lane_views/racc_lane_fast.lib", typical = "$lane_views/racc_lane_typical.lib" }
 
 [[mode]]

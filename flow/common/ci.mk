@@ -23,19 +23,16 @@ lane-check-fault: $(BUILD)/racc_lane/stamps/gp.done
 model:
 	bash $(ROOT)/model/murphi/run.sh
 
-# Sign-off of every level from a clean checkout, with our own scripts. The
-# top's back end (tree, routing, GDS) is not in the flow yet, so the top
-# step fails until top-final exists.
+# Sign-off of every level from a clean checkout, with our own scripts
 .PHONY: signoff signoff-lane signoff-top
 signoff-lane: lane-final
-	signoff run signoff/racc_lane.toml -j $(NUM_CORES) --out $(BUILD)/signoff/racc_lane
-	$(MAKE) check-scan-lane check-vt LEVEL=racc_lane NETLIST=$(BUILD)/signoff/racc_lane/layout/final.v
+	signoff run signoff/racc_lane.toml -j $(NUM_CORES) --out $(LANE_SIGNOFF)
+	$(MAKE) check-scan-lane check-vt LEVEL=racc_lane NETLIST=$(LANE_SIGNOFF)/layout/final.v
 
 signoff-top: signoff-lane
-	@if ! $(MAKE) -n top-final >/dev/null 2>&1; then \
-	  echo "signoff-top: the top has no back-end target (top-final) yet"; exit 1; fi
 	$(MAKE) top-final
-	signoff run signoff/racc.toml -j $(NUM_CORES) --out $(BUILD)/signoff/racc
+	signoff run signoff/racc.toml -j $(NUM_CORES) --out $(TOP_SIGNOFF)
+	$(MAKE) check-scan-top check-vt LEVEL=racc NETLIST=$(TOP_SIGNOFF)/layout/final.v
 	$(MAKE) check-xprop flat-timing clock-flat
 
 signoff: signoff-lane signoff-top

@@ -156,13 +156,13 @@ foreach name $::lane_clock_pins {
 # stays 15 ps inside the 595 ps insertion limit.
 set lane_pin_mean [mean_arrival $lane_pins]
 set target [expr {$lane_pin_mean + $lane_middle}]
-foreach band {west south north channel} {
+foreach band {west south north channel east} {
   set band_pins($band) [clock_sinks [$block findNet clknet_band_$band]]
   if {[llength $band_pins($band)]} {
     set band_mean($band) [mean_arrival $band_pins($band)]
     utl::info FLW 965 [format "band %s: %d registers, mean %.1f ps with no chain" $band \
       [llength $band_pins($band)] $band_mean($band)]
-    if {$band ne "channel"} {
+    if {$band ni {channel east}} {
       set target [expr {max($target, $band_mean($band))}]
     }
   }
@@ -199,7 +199,7 @@ for {set round 0} {$round < 6} {incr round} {
 }
 
 # Band chains, in front of each band's tap
-foreach band {west south north channel} {
+foreach band {west south north channel east} {
   if {![llength $band_pins($band)]} {
     continue
   }
@@ -211,7 +211,7 @@ foreach band {west south north channel} {
 # The whole cfg_clk tree hangs behind a chain at the port, so its registers meet clk's top
 # registers and the paths between the two clocks hold without delay cells.
 set clk_pins {}
-foreach band {west south north channel} {
+foreach band {west south north channel east} {
   set clk_pins [concat $clk_pins $band_pins($band)]
 }
 set clk_mean [mean_arrival $clk_pins]

@@ -25,6 +25,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(LANE_LIB
 export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
 export ASAP7_USE_VT = LVT
+# The stock adder map builds counters from chains of half adders. The beat counter's carry, which
+# decides the last beat, went through ten of them (350 ps at SS) on its way to the operand clock
+# gates, and missed setup by 69 ps after the tree. Without the map, ABC shapes those carries.
+export ADDER_MAP_FILE =
 
 # Every module keeps its hierarchy, so cells can be counted and placed by unit. A size
 # threshold can't be used because the black box has no cost.

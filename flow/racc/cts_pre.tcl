@@ -72,14 +72,16 @@ for {set c 0} {$c < 4} {incr c} {
 # The north and south bands, the west band and the channels get a tree each. A tap buffer stands
 # beside a trunk buffer and keeps the wire to its band off the trunk. Every tap is fed as early as
 # its band allows, and the post hook puts a delay chain ahead of it to bring its registers to the
-# lane registers' arrival. The few sinks of the east band join the north or the south band.
+# lane registers' arrival. The east band holds the port registers of the lane chains, fed from the
+# riser, where the trunk turns north.
 set tap(west) [list $root_net [expr {$port_x + 1.0}] [expr {$south_y + 0.6}]]
 set tap(south) [list $root_net [expr {($port_x + $centre_x) / 2}] [expr {$south_y + 0.6}]]
 set tap(north) [list $riser_net [expr {$centre_x + 2.0}] $middle_y]
 set tap(channel) [list $centre_net $centre_x [expr {$middle_y - 1.0}]]
+set tap(east) [list $riser_net [expr {$centre_x + 2.0}] [expr {$south_y + 0.6}]]
 # The tree builder moves the driver of each clock net to its sinks, so the tap drives a band root
 # buffer that is free to move, and the tap itself stays by the trunk.
-foreach band {west south north channel} {
+foreach band {west south north channel east} {
   lassign $tap($band) feed x y
   set tap_net($band) [clock_buffer clk_band_$band $tap_master $x $y \
     [clock_buffer clk_tap_$band $tap_master $x $y $feed]]
@@ -95,7 +97,7 @@ proc band_of {x y edges} {
   } elseif {$x < $west} {
     return west
   } elseif {$x > $east} {
-    return [expr {$y > ($south + $north) / 2 ? "north" : "south"}]
+    return east
   }
   return channel
 }
@@ -120,7 +122,7 @@ utl::info FLW 961 "clk sinks moved to the band taps: $moved"
 # balance the gated branches. So for this step alone each tap is the source of a clock of its own,
 # and the trunk lies outside every clock. The post hook reads the SDC again.
 delete_clock -all
-foreach band {west south north channel} {
+foreach band {west south north channel east} {
   create_clock -name clk_band_$band -period 941 [get_pins clk_band_$band/Y]
 }
 create_clock -name cfg_clk -period 1882 [get_ports cfg_clk]

@@ -1,6 +1,7 @@
-# After global placement: the drain into the south band, clock gates to their registers, then the
-# top scan chains
+# After global placement: the drain into the south band, the lane chains' port registers into the
+# east band, clock gates to their registers, then the top scan chains
 
 source [file join [file dirname [info script]] drain_band.tcl]
+source [file join [file dirname [info script]] port_registers.tcl]
 source [file join [file dirname [info script]] gates_to_sinks.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]

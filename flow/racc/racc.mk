@@ -42,7 +42,7 @@ $(eval $(call content_stamp,$(TOP)/stamps/floorplan.hash,\
   $(addprefix $(TOP_FLOW)/,floorplan.tcl outline.tcl pins.tcl lanes.tcl pdn.tcl) $(ROOT)/flow/racc_lane/scan_swap.tcl,))
 
 $(eval $(call content_stamp,$(TOP)/stamps/gp.hash,\
-  $(TOP)/stamps/floorplan.hash $(TOP_FLOW)/drain_band.tcl $(TOP_FLOW)/gates_to_sinks.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/gp_post.tcl,))
+  $(TOP)/stamps/floorplan.hash $(addprefix $(TOP_FLOW)/,drain_band.tcl port_registers.tcl gates_to_sinks.tcl scan_stitch.tcl gp_post.tcl),))
 
 $(eval $(call content_stamp,$(TOP)/stamps/place.hash,\
   $(TOP)/stamps/gp.hash $(TOP_FLOW)/supplies.tcl,))
@@ -108,8 +108,11 @@ $(eval $(call content_stamp,$(TOP)/stamps/grt.hash,\
 $(eval $(call content_stamp,$(TOP)/stamps/route.hash,\
   $(TOP)/stamps/grt.hash,))
 
+$(eval $(call content_stamp,$(TOP)/stamps/eco.hash,\
+  $(TOP)/stamps/route.hash $(TOP_FLOW)/eco.tcl $(ROOT)/constraints/racc_func.sdc,))
+
 $(eval $(call content_stamp,$(TOP)/stamps/final.hash,\
-  $(TOP)/stamps/route.hash $(LANE_GDS),))
+  $(TOP)/stamps/eco.hash $(LANE_GDS),))
 
 # Timing and clock arrival of a stage's database in both modes, one corner a session with the
 # lane view of that corner
@@ -151,8 +154,14 @@ $(TOP)/stamps/route.done: $(TOP)/stamps/route.hash $(TOP)/stamps/grt.done
 	$(TOP_ROUTE_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# Routed ECO on extracted parasitics at both corners, from the filled route to 5_route.odb
+$(TOP)/stamps/eco.done: $(TOP)/stamps/eco.hash $(TOP)/stamps/route.done
+	$(TOP_ROUTE_RUN) run FLOW_DB=5_3_fillcell.odb RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SDC=$(ROOT)/constraints/racc_func.sdc
+	touch $@
+
 # Final database, parasitics, GDS with the lane GDS inside, netlist, timing at each corner and a picture
-$(TOP)/stamps/final.done: $(TOP)/stamps/final.hash $(TOP)/stamps/route.done
+$(TOP)/stamps/final.done: $(TOP)/stamps/final.hash $(TOP)/stamps/eco.done
 	$(TOP_ROUTE_RUN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(TOP)/final
 	for kind in odb gds v def spef sdc; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP)/final/racc.$$kind; done
@@ -161,7 +170,7 @@ $(TOP)/stamps/final.done: $(TOP)/stamps/final.hash $(TOP)/stamps/route.done
 	  -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd layers=M2,M4,M5,M6,M7 -rd png=$(TOP)/final/racc.png
 	touch $@
 
-.PHONY: top-synth top-lane-views top-floorplan top-gp top-place top-cts top-grt top-route top-final clean-top
+.PHONY: top-synth top-lane-views top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-final clean-top
 top-synth: $(TOP)/stamps/synth.done
 top-lane-views: $(TOP)/stamps/lane_views.done
 top-floorplan: $(TOP)/stamps/floorplan.done
@@ -170,6 +179,7 @@ top-place: $(TOP)/stamps/place.done
 top-cts: $(TOP)/stamps/cts.done
 top-grt: $(TOP)/stamps/grt.done
 top-route: $(TOP)/stamps/route.done
+top-eco: $(TOP)/stamps/eco.done
 top-final: $(TOP)/stamps/final.done
 
 clean-top:
