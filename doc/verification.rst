@@ -331,6 +331,61 @@ for PARITY_INVERT to take effect is only covered by waiting longer, and
 ``MULTIPLIERS_PER_LANE`` = 1 is not run because the bench does not
 override parameters. The scan ports are held at 0.
 
+Scan shift
+----------
+
+``make check-scan-top`` shifts random bits through every scan chain of
+``racc``. It reads the top netlist (``SCAN_TOP_NETLIST``, by default
+``build/racc/final/racc.v``) with the routed lane netlist
+(``SCAN_TOP_LANE_NETLIST``) and traces each chain from its ``scan_out`` bit
+back to its ``scan_in`` bit, through buffers and inverters and into the
+``racc_lane`` instances. Chains 0 to 31 run through the lanes, with
+``u_laneP`` carrying chains 4P to 4P+3 between a port register of the top
+at each end. Chains 32 to 34 hold the top's ``clk`` flops and chain 35 its
+``cfg_clk`` flops. The check fails when a chain does not reach its
+``scan_in`` bit, a flop is on no chain, a scan enable pin is not driven by
+``scan_en``, a chain ends on the first stage of a reset synchronizer
+(``u_reset/u_clk_sync/first_stage`` or ``u_reset/u_cfg_sync/first_stage``
+in the netlist), or a chain does not shift as traced.
+
+The top chains are about 2,400 flops long, and one Icarus run of all 36
+chains took 16 minutes even on their cone cells alone. So we simulate each
+chain by itself, on the cells that its ``scan_out`` bit depends on while
+``scan_en`` is high, with ``NUM_CORES`` runs at a time. D of every scan flop
+and ENA of every clock gate are left open, because the cells ignore them in
+shift. A cell that does not see ``scan_en`` high then drives X, and its
+chain fails. Each run drives random bits into every ``scan_in`` bit for
+twice its chain length plus 66 cycles at 100 MHz, with ``clk`` and
+``cfg_clk`` both toggling, and compares every bit that leaves the chain
+after its traced length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - chains (flops)
+     - result
+     - time
+   * - routed top before the lane port registers
+     - 32 lane chains of 381, then 2,380, 2,381, 2,381 and 2,132
+     - pass, all 21,466 flops on chains
+     - 74 s, 4 runs at a time
+   * - placed top with the lane port registers
+     - 32 lane chains of 383, then 2,380, 2,381, 2,381 and 2,132
+     - pass, all 21,530 flops on chains
+     - 102 s, 3 runs at a time
+   * - the same with ``scan_in[3]`` of ``u_lane5`` tied low
+       (``make check-scan-top-fault``)
+     - chain 23 reaches a constant after 382 flops
+     - fail as intended, chain 23 does not shift and ``lane_scan_in[23]``
+       is on no chain
+     - 99 s
+
+In the placed top the clk synchronizer's first stage is stage 1,656 of
+chain 33 and the cfg_clk one is stage 2,131 of chain 35, each followed by
+its second stage. The routed top with the port registers has not been
+checked yet.
+
 Pipeline model
 --------------
 

@@ -2,6 +2,7 @@
 """Trace and shift every scan chain of a gate-level netlist."""
 
 import argparse
+import concurrent.futures
 import os
 import random
 import re
@@ -19,6 +20,10 @@ LATCH = re.compile(r"^(DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^INV")
+
+# With scan_en high a scan flop ignores D and a clock gate ignores ENA, so the cone leaves them open.
+# A cell that does not see scan_en high then turns X and its chain fails.
+IGNORED_IN_SHIFT = ((SCAN_FLOP, "D"), (CLOCK_GATE, "ENA"))
 
 # Comments and attributes come out as tokens that start with / or (*, and are dropped
 TOKEN = re.compile(r"\\\S+|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_]+|[A-Za-z_][\w$]*|\d+|//[^\n]*|/\*.*?\*/|\(\*.*?\*\)|\S",
@@ -214,6 +219,7 @@ class Design:
         self.modules = modules
         self.cell_pins = cell_pins
         self.drivers = {}
+        self.every_driver = {}
         self.pins = {}
         for module in modules.values():
             self.index(module)
@@ -234,14 +240,17 @@ class Design:
 
     def index(self, module):
         drivers = {}
+        every_driver = {}
         pins = {}
         for port in module.ports:
             if module.directions.get(port) == "input":
                 for bit in port_bits(module, port):
                     drivers[bit] = ("port", bit)
+                    every_driver.setdefault(bit, []).append(drivers[bit])
         for left, right in module.assigns:
             for target, source in zip(bits_of(module, left), bits_of(module, right)):
                 drivers[target] = ("assign", source)
+                every_driver.setdefault(target, []).append(drivers[target])
         for cell, name, connections in module.instances:
             directions = self.directions(cell)
             if directions is None:
@@ -253,7 +262,9 @@ class Design:
                 if directions.get(pin) == "output":
                     for offset, bit in enumerate(bits):
                         drivers[bit] = ("cell", name, pin, offset)
+                        every_driver.setdefault(bit, []).append(drivers[bit])
         self.drivers[module.name] = drivers
+        self.every_driver[module.name] = every_driver
         self.pins[module.name] = pins
 
     def pin_bit(self, module_name, instance, pin, offset=0):
@@ -341,6 +352,42 @@ class Design:
         memo[key] = (chain, inversions, end)
         return memo[key]
 
+    def shift_cone(self, module_name, bits, memo, kept):
+        """Add every cell that bits depend on in shift to kept, and return the input port bits reached."""
+        cells = kept.setdefault(module_name, set())
+        inputs = set()
+        seen = set()
+        stack = list(bits)
+        while stack:
+            bit = stack.pop()
+            if bit is None or bit.startswith("const") or bit in seen:
+                continue
+            seen.add(bit)
+            for driver in self.every_driver[module_name].get(bit, []):
+                if driver[0] == "port":
+                    inputs.add(bit)
+                    continue
+                if driver[0] == "assign":
+                    stack.append(driver[1])
+                    continue
+                _, instance, pin, offset = driver
+                cells.add(instance)
+                cell, connections = self.pins[module_name][instance]
+                if cell in self.modules:
+                    inner = self.modules[cell]
+                    key = (cell, port_bits(inner, pin)[offset])
+                    if key not in memo:
+                        memo[key] = self.shift_cone(cell, [key[1]], memo, kept)
+                    for inner_bit in memo[key]:
+                        inner_port, inner_offset = split_bit(inner, inner_bit)
+                        stack.append(self.pin_bit(module_name, instance, inner_port, inner_offset))
+                    continue
+                directions = self.directions(cell)
+                for name, pin_bits in connections.items():
+                    if directions.get(name) != "output" and not ignored_in_shift(self.base(cell) or cell, name):
+                        stack.extend(pin_bits)
+        return inputs
+
 
 def describe(end):
     kind = end[0]
@@ -355,6 +402,52 @@ def describe(end):
     if kind == "loop":
         return f"a loop at {end[1]}"
     return end[1]
+
+
+def ignored_in_shift(base, pin):
+    return any(kind.match(base) and pin == ignored for kind, ignored in IGNORED_IN_SHIFT)
+
+
+def write_cone(design, kept, path):
+    """Write the modules of kept with their cone cells only."""
+    lines = []
+    for module_name, cells in kept.items():
+        module = design.modules[module_name]
+        lines.append(f"module {module_name} ({', '.join(port + ' ' for port in module.ports)});")
+        for port in module.ports:
+            span = module.ranges.get(port)
+            declared = f"[{span[0]}:{span[1]}] " if span else ""
+            lines.append(f"  {module.directions[port]} {declared}{port} ;")
+
+        # Nets used by the cone
+        expressions = {name: connections for _, name, connections in module.instances}
+        used = set()
+        connections = []
+        for name in sorted(cells):
+            cell = design.pins[module_name][name][0]
+            base = design.base(cell) or cell
+            pins = {pin: expression for pin, expression in expressions[name].items()
+                    if not ignored_in_shift(base, pin)}
+            connections.append((cell, name, pins))
+            for expression in pins.values():
+                used.update(token for token in expression if token[0].isalpha() or token[0] in "_\\")
+        for left, right in module.assigns:
+            used.update(token for token in left + right if token[0].isalpha() or token[0] in "_\\")
+        for name in sorted(used - set(module.ports)):
+            span = module.ranges.get(name)
+            lines.append(f"  wire {f'[{span[0]}:{span[1]}] ' if span else ''}{name} ;")
+        for left, right in module.assigns:
+            lines.append(f"  assign {' '.join(left)} = {' '.join(right)} ;")
+
+        # OpenROAD can give a cell the name of a net, which Icarus refuses, so such a cell is renamed
+        for cell, name, pins in connections:
+            instance = name + "_cell" if name in module.ranges else name
+            joined = ", ".join(f".{pin}({' '.join(expression)} )" for pin, expression in pins.items())
+            lines.append(f"  {cell} {instance} ({joined});")
+        lines.append("endmodule")
+        lines.append("")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
 
 
 def split_bit(module, bit):
@@ -460,6 +553,65 @@ def measure(pattern, trace, chain, length, inversion):
     return compared, wrong, None, None
 
 
+def shift(design, args, inputs, kit_files, numbers, kept, cycles, build):
+    """Shift random bits through one netlist. Returns the pattern, the scan outputs seen and any failure."""
+    cell_models, sram_text = kit_files
+    os.makedirs(build, exist_ok=True)
+    generator = random.Random(1)
+    pattern = ["".join(generator.choice("01") for _ in inputs) for _ in range(cycles)]
+    pattern_path = os.path.join(build, "pattern.txt")
+    trace_path = os.path.join(build, "scan_out.txt")
+    with open(pattern_path, "w") as handle:
+        # $readmemb puts the leftmost character in the top bit
+        handle.write("\n".join(bits[::-1] for bits in pattern) + "\n")
+
+    # The kit models carry only RVT names, which the flavour wrappers cannot reuse, so
+    # RVT instances take the LVT wrapper of the same cell.
+    sources = args.netlist
+    if kept is not None:
+        sources = [os.path.join(build, "cone.v")]
+        write_cone(design, kept, sources[0])
+    simulated = []
+    for index, path in enumerate(sources):
+        copy = os.path.join(build, f"netlist{index}.v")
+        with open(path) as source, open(copy, "w") as target:
+            target.write(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_L", source.read()))
+        simulated.append(copy)
+    sram_copy = os.path.join(build, "fakeram7_256x32.v")
+    with open(sram_copy, "w") as handle:
+        handle.write(re.sub(r"^\s*specify.*?endspecify", "", sram_text, flags=re.S | re.M))
+    bench = os.path.join(build, "scan_shift_tb.sv")
+    write_bench(bench, args.design, design, args.clock, args.scan_in, args.scan_out, args.scan_enable,
+                cycles, pattern_path, trace_path)
+
+    label = f"chain {numbers[0]}: " if len(numbers) == 1 else ""
+    binary = os.path.join(build, "scan_shift.vvp")
+    compile_log = os.path.join(build, "compile.log")
+    run_log = os.path.join(build, "run.log")
+    if os.path.exists(trace_path):
+        os.remove(trace_path)
+    with open(compile_log, "w") as log:
+        result = subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "scan_shift_tb", bench, *simulated,
+                                 os.path.join(args.build, "cell_flavours.v"), *cell_models, sram_copy],
+                                stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        return pattern, None, f"{label}iverilog failed, see {compile_log}"
+    with open(run_log, "w") as log:
+        try:
+            result = subprocess.run(["vvp", "-n", binary], stdout=log, stderr=subprocess.STDOUT, timeout=1800)
+        except subprocess.TimeoutExpired:
+            return pattern, None, f"{label}simulation timed out, see {run_log}"
+    with open(run_log) as log:
+        messages = [line.strip() for line in log if line.startswith(("ERROR", "FATAL"))]
+    if result.returncode != 0 or messages or not os.path.exists(trace_path):
+        return pattern, None, f"{label}simulation failed, see {run_log} " + " ".join(messages[:5])
+    with open(trace_path) as handle:
+        trace = [line.strip()[::-1] for line in handle if line.strip()]
+    if len(trace) != cycles - 1:
+        return pattern, None, f"{label}{len(trace)} cycles in {trace_path}, expected {cycles - 1}"
+    return pattern, trace, None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True, help="top module of the netlist")
@@ -469,6 +621,11 @@ def main():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--synchronizer",
+                        help="pattern of the first stage of a synchronizer, which must not end a chain")
+    parser.add_argument("--cone", action="store_true",
+                        help="simulate only the cells that the scan outputs depend on in shift")
+    parser.add_argument("--jobs", type=int, default=1, help="simulations at a time")
     parser.add_argument("--build", required=True)
     args = parser.parse_args()
 
@@ -529,6 +686,23 @@ def main():
     if orphans:
         errors.append(f"{len(orphans)} flops on no chain, for example {', '.join(orphans[:5])}")
 
+    # Chain ends at the synchronizers
+    if args.synchronizer:
+        first_stage = re.compile(args.synchronizer)
+        stages = [name for name, _ in every_flop if first_stage.search(name)]
+        if not stages:
+            errors.append(f"no flop matches {args.synchronizer}")
+        for name in stages:
+            if name not in placed:
+                continue
+            chain = placed[name]
+            flops = chains[chain][0]
+            index = flops.index(name)
+            after = flops[index - 1] if index else outputs[chain]
+            print(f"{name}: chain {chain}, stage {len(flops) - index} of {len(flops)}, followed by {after}")
+            if index == 0:
+                errors.append(f"chain {chain} ends on the synchronizer first stage {name}")
+
     enables = 0
     enable_errors = []
     checked = set()
@@ -548,72 +722,57 @@ def main():
           f"{enables} scan enable pins checked")
 
     # Shift simulation
-    longest = max([len(flops) for flops, _ in chains] + [1])
-    cycles = longest + EXTRA_BITS + longest + 2
-    generator = random.Random(1)
-    pattern = ["".join(generator.choice("01") for _ in inputs) for _ in range(cycles)]
-    pattern_path = os.path.join(args.build, "pattern.txt")
-    trace_path = os.path.join(args.build, "scan_out.txt")
-    with open(pattern_path, "w") as handle:
-        # $readmemb puts the leftmost character in the top bit
-        handle.write("\n".join(bits[::-1] for bits in pattern) + "\n")
-
-    # The kit models carry only RVT names, which the flavour wrappers cannot reuse, so
-    # RVT instances take the LVT wrapper of the same cell.
-    simulated = []
-    for index, path in enumerate(args.netlist):
-        copy = os.path.join(args.build, f"netlist{index}.v")
-        with open(path) as source, open(copy, "w") as target:
-            target.write(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_L", source.read()))
-        simulated.append(copy)
+    kit_files = (cell_models, sram_text)
     subprocess.run([sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "asap7_cell_models.py"),
                     *cell_models, "--output-delay", str(OUTPUT_DELAY_PS),
                     "--output", os.path.join(args.build, "cell_flavours.v")], check=True)
-    sram_copy = os.path.join(args.build, "fakeram7_256x32.v")
-    with open(sram_copy, "w") as handle:
-        handle.write(re.sub(r"^\s*specify.*?endspecify", "", sram_text, flags=re.S | re.M))
-    bench = os.path.join(args.build, "scan_shift_tb.sv")
-    write_bench(bench, args.design, design, args.clock, args.scan_in, args.scan_out, args.scan_enable,
-                cycles, pattern_path, trace_path)
+    if args.cone:
+        # A run per chain, on its own cone and for its own length, which is far quicker than
+        # shifting every chain for the length of the longest.
+        runs = []
+        for chain, (flops, _) in enumerate(chains):
+            kept = {}
+            design.shift_cone(args.design, [outputs[chain]], {}, kept)
+            runs.append(([chain], kept, 2 * len(flops) + EXTRA_BITS + 2, os.path.join(args.build, f"chain{chain}")))
+        print(f"shifted: each chain alone, on the cells that its {args.scan_out} bit depends on in shift, with D of "
+              f"scan flops and ENA of clock gates left open. Random bits (seed 1) go into every {args.scan_in} bit "
+              f"for twice the chain length plus {EXTRA_BITS + 2} cycles, at {1000 // SHIFT_PERIOD_NS} MHz on "
+              f"{', '.join(args.clock)} with {args.scan_enable} high, and every bit that leaves the chain after "
+              f"its traced length is compared.")
+    else:
+        longest = max([len(flops) for flops, _ in chains] + [1])
+        runs = [(list(range(len(chains))), None, longest + EXTRA_BITS + longest + 2, args.build)]
+        print(f"shifted: every chain at once with the whole netlist, {runs[0][2]} cycles of random bits (seed 1) "
+              f"at {1000 // SHIFT_PERIOD_NS} MHz on {', '.join(args.clock)} with {args.scan_enable} high, and every "
+              f"bit that leaves a chain after its traced length is compared.")
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda run: shift(design, args, inputs, kit_files, *run), runs))
 
-    binary = os.path.join(args.build, "scan_shift.vvp")
-    compile_log = os.path.join(args.build, "compile.log")
-    run_log = os.path.join(args.build, "run.log")
-    if os.path.exists(trace_path):
-        os.remove(trace_path)
-    with open(compile_log, "w") as log:
-        result = subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "scan_shift_tb", bench, *simulated,
-                                 os.path.join(args.build, "cell_flavours.v"), *cell_models, sram_copy],
-                                stdout=log, stderr=subprocess.STDOUT)
-    if result.returncode != 0:
-        sys.exit(f"error: iverilog failed, see {compile_log}")
-    with open(run_log, "w") as log:
-        try:
-            result = subprocess.run(["vvp", "-n", binary], stdout=log, stderr=subprocess.STDOUT, timeout=1800)
-        except subprocess.TimeoutExpired:
-            sys.exit(f"error: simulation timed out, see {run_log}")
-    with open(run_log) as log:
-        messages = [line.strip() for line in log if line.startswith(("ERROR", "FATAL"))]
-    if result.returncode != 0 or messages or not os.path.exists(trace_path):
-        sys.exit(f"error: simulation failed, see {run_log}\n" + "\n".join(messages[:5]))
-    with open(trace_path) as handle:
-        trace = [line.strip()[::-1] for line in handle if line.strip()]
-    if len(trace) != cycles - 1:
-        sys.exit(f"error: {len(trace)} cycles in {trace_path}, expected {cycles - 1}")
-
-    print(f"{'chain':>5} {'flops':>6} {'inversions':>10} {'compared':>8}  result")
-    for chain, (flops, inversions) in enumerate(chains):
-        compared, wrong, delay, flip = measure(pattern, trace, chain, len(flops), inversions % 2)
-        if wrong == 0:
-            result = "ok"
-        elif delay is None:
-            result = f"FAIL, {wrong} bits wrong and no delay matches"
-        else:
-            result = f"FAIL, {wrong} bits wrong, the pattern comes out after {delay} cycles" + \
-                     (" inverted" if flip else "")
-        if wrong:
-            errors.append(f"chain {chain}: shift simulation does not match the traced chain")
-        print(f"{chain:>5} {len(flops):>6} {inversions:>10} {compared:>8}  {result}")
+    if args.cone:
+        print(f"{'chain':>5} {'flops':>6} {'inversions':>10} {'cells':>6} {'cycles':>6} {'compared':>8}  result")
+    else:
+        print(f"{'chain':>5} {'flops':>6} {'inversions':>10} {'compared':>8}  result")
+    for (numbers, kept, cycles, _), (pattern, trace, failure) in zip(runs, results):
+        if failure:
+            errors.append(failure)
+            continue
+        for chain in numbers:
+            flops, inversions = chains[chain]
+            compared, wrong, delay, flip = measure(pattern, trace, chain, len(flops), inversions % 2)
+            if wrong == 0:
+                result = "ok"
+            elif delay is None:
+                result = f"FAIL, {wrong} bits wrong and no delay matches"
+            else:
+                result = f"FAIL, {wrong} bits wrong, the pattern comes out after {delay} cycles" + \
+                         (" inverted" if flip else "")
+            if wrong:
+                errors.append(f"chain {chain}: shift simulation does not match the traced chain")
+            if args.cone:
+                cells = sum(len(names) for names in kept.values())
+                print(f"{chain:>5} {len(flops):>6} {inversions:>10} {cells:>6} {cycles:>6} {compared:>8}  {result}")
+            else:
+                print(f"{chain:>5} {len(flops):>6} {inversions:>10} {compared:>8}  {result}")
 
     print(f"{time.time() - started:.0f} s")
     for error in errors:

@@ -3,7 +3,8 @@
 CHECKS := $(BUILD)/checks
 FAULTS := $(ROOT)/tests/faults
 
-.PHONY: check-xprop check-xprop-fault check-scan-lane check-scan-fault check-vt check-vt-fault
+.PHONY: check-xprop check-xprop-fault check-scan-lane check-scan-fault check-scan-top check-scan-top-fault \
+  check-vt check-vt-fault
 
 # Four-state reset simulation of the RTL
 XPROP_RTL ?= $(ROOT)/rtl
@@ -40,6 +41,29 @@ check-scan-fault:
 	  echo "check-scan-fault: FAIL, the check passed on the broken chain"; exit 1; fi
 	grep -E '^FAIL .*(traces back|on no chain)' $(CHECKS)/scan_fault/check.log
 	@echo "check-scan-fault: PASS, the check failed on the broken chain"
+
+# Scan shift through every chain of the top and down into its lanes
+SCAN_TOP_NETLIST ?= $(BUILD)/racc/final/racc.v
+SCAN_TOP_LANE_NETLIST ?= $(BUILD)/racc_lane/final/racc_lane.v
+SCAN_TOP_RUN = python3 $(ROOT)/scripts/check_scan.py --design racc --clock clk --clock cfg_clk \
+  --synchronizer 'u_(clk|cfg)_sync/first_stage' --cone --jobs $(NUM_CORES)
+
+check-scan-top:
+	$(SCAN_TOP_RUN) --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_TOP_LANE_NETLIST) --build $(CHECKS)/scan_top
+
+check-scan-top-fault:
+	rm -rf $(CHECKS)/scan_top_fault
+	mkdir -p $(CHECKS)/scan_top_fault
+	sed -f $(FAULTS)/scan_top_lane_link.sed $(SCAN_TOP_NETLIST) > $(CHECKS)/scan_top_fault/racc.v
+	! cmp -s $(SCAN_TOP_NETLIST) $(CHECKS)/scan_top_fault/racc.v
+	if $(SCAN_TOP_RUN) --netlist $(CHECKS)/scan_top_fault/racc.v --netlist $(SCAN_TOP_LANE_NETLIST) \
+	  --build $(CHECKS)/scan_top_fault/run \
+	  > $(CHECKS)/scan_top_fault/check.log 2>&1; then \
+	  echo "check-scan-top-fault: FAIL, the check passed with the link into u_lane5 cut"; exit 1; fi
+	grep -E '^FAIL chain 23: scan_out\[23\] traces back through [0-9]+ flops to constant 0, not to scan_in\[23\]' \
+	  $(CHECKS)/scan_top_fault/check.log
+	grep -E '^FAIL chain 23: shift simulation does not match the traced chain' $(CHECKS)/scan_top_fault/check.log
+	@echo "check-scan-top-fault: PASS, the check failed with the link into u_lane5 cut"
 
 # SLVT share of one level, from its netlist or database
 LEVEL ?= racc_lane
