@@ -719,6 +719,18 @@ all, within its 300 ps. The default wire would give about 0.85 ps/um and
 about 450 ps. These are hand estimates, and the flat insertion delay and
 skew script gives the real figures.
 
+As built, the trunk has six ``BUFx16f`` and ``BUFx12f`` stages from the
+pin to the four column buffers, each of which drives the clock pins of its
+two lanes. The top's registers are grouped by band (west, south, north,
+east, and the few in the channels), each band has a tap beside the trunk,
+and the tree builder gives each band and each clock gate a tree of its
+own. A script then measures the mean arrival of each band and of the lane
+registers (the lane's slow view gives their spread behind the pin) and
+puts a chain of ``BUFx4`` in front of each tap, and in front of the two
+halves of the H-tree, until every group meets the latest of them. The
+target is capped so that the latest lane register stays 15 ps inside the
+595 ps limit. Clock nets are routed on M6 and M7, as they were estimated.
+
 Balancing the top registers to the lane registers keeps the top-to-lane
 paths free of skew. The ``cfg_clk`` sinks all sit in the west band, so
 its tree is short and takes the delay at its root to meet the same target.

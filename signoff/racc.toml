@@ -2,6 +2,8 @@
 include = "signoff/racc.limits.toml"
 design = "designs/racc.json"
 related_clocks = [["clk", "cfg_clk"]]
+# The top holds eight lanes and 64 SRAMs, so every tool gets three times its usual time.
+patience = 3
 
 [vars]
 lane_views = "build/racc_lane/views"

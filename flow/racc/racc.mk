@@ -103,16 +103,13 @@ $(eval $(call content_stamp,$(TOP)/stamps/cts.hash,\
   $(TOP_LANE_VIEWS)_slow.lib $(TOP_LANE_VIEWS)_fast.lib,))
 
 $(eval $(call content_stamp,$(TOP)/stamps/grt.hash,\
-  $(TOP)/stamps/cts.hash $(TOP_FLOW)/route.mk $(TOP_FLOW)/grt_post.tcl,))
+  $(TOP)/stamps/cts.hash $(TOP_FLOW)/route.mk $(TOP_FLOW)/grt_pre.tcl $(TOP_FLOW)/grt_post.tcl,))
 
 $(eval $(call content_stamp,$(TOP)/stamps/route.hash,\
   $(TOP)/stamps/grt.hash,))
 
-$(eval $(call content_stamp,$(TOP)/stamps/eco.hash,\
-  $(TOP)/stamps/route.hash $(TOP_FLOW)/eco.tcl $(ROOT)/constraints/racc_func.sdc,))
-
 $(eval $(call content_stamp,$(TOP)/stamps/final.hash,\
-  $(TOP)/stamps/eco.hash $(LANE_GDS),))
+  $(TOP)/stamps/route.hash $(LANE_GDS),))
 
 # Timing and clock arrival of a stage's database in both modes, one corner a session with the
 # lane view of that corner
@@ -154,14 +151,8 @@ $(TOP)/stamps/route.done: $(TOP)/stamps/route.hash $(TOP)/stamps/grt.done
 	$(TOP_ROUTE_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Routed ECO on extracted parasitics at both corners, from the filled route to 5_route.odb
-$(TOP)/stamps/eco.done: $(TOP)/stamps/eco.hash $(TOP)/stamps/route.done
-	$(TOP_ROUTE_RUN) run FLOW_DB=5_3_fillcell.odb RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SDC=$(ROOT)/constraints/racc_func.sdc
-	touch $@
-
 # Final database, parasitics, GDS with the lane GDS inside, netlist, timing at each corner and a picture
-$(TOP)/stamps/final.done: $(TOP)/stamps/final.hash $(TOP)/stamps/eco.done
+$(TOP)/stamps/final.done: $(TOP)/stamps/final.hash $(TOP)/stamps/route.done
 	$(TOP_ROUTE_RUN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(TOP)/final
 	for kind in odb gds v def spef sdc; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP)/final/racc.$$kind; done
@@ -170,7 +161,7 @@ $(TOP)/stamps/final.done: $(TOP)/stamps/final.hash $(TOP)/stamps/eco.done
 	  -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd layers=M2,M4,M5,M6,M7 -rd png=$(TOP)/final/racc.png
 	touch $@
 
-.PHONY: top-synth top-lane-views top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-final clean-top
+.PHONY: top-synth top-lane-views top-floorplan top-gp top-place top-cts top-grt top-route top-final clean-top
 top-synth: $(TOP)/stamps/synth.done
 top-lane-views: $(TOP)/stamps/lane_views.done
 top-floorplan: $(TOP)/stamps/floorplan.done
@@ -179,7 +170,6 @@ top-place: $(TOP)/stamps/place.done
 top-cts: $(TOP)/stamps/cts.done
 top-grt: $(TOP)/stamps/grt.done
 top-route: $(TOP)/stamps/route.done
-top-eco: $(TOP)/stamps/eco.done
 top-final: $(TOP)/stamps/final.done
 
 clean-top:

@@ -5,10 +5,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))back.mk
 # Routing
 # Clock wires go on M6 and M7, as the tree was sized for them. That overflowed once, when 64 clock
 # gates of the modulus table stood in one pile with their trees at double spacing, and holds since
-# the gates stand by their registers. Long nets, the scan ports to the far lanes above all, are
-# routed on the low-resistance layers first.
+# the gates stand by their registers. Resistance-aware routing served the long scan port wires, which
+# the port registers have since cut, and its incremental reroute during repair stopped on a heap
+# underflow (GRT-0183), so it is off.
 export MIN_CLK_ROUTING_LAYER = M6
-export ENABLE_RESISTANCE_AWARE = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_post.tcl
 
 # GDS
