@@ -83,7 +83,7 @@ until the named run has been made and recorded in ``runs/``.
        enable is ORed with its domain's reset. Each reset must last at
        least 4 ``cfg_clk`` cycles.
      - testbench runs ``reset_clk``, ``reset_cfg`` and ``reset_both``,
-       four-state simulation (planned, not built yet, open)
+       four-state simulation (``make check-xprop``), which passes
    * - R6
      - Declared as a generated clock on its own port, ``cfg_clk`` has no
        netlist path from ``clk``, so the timer takes it as ideal at the pin
@@ -97,8 +97,12 @@ until the named run has been made and recorded in ``runs/``.
        ``cfg_clk`` are related clocks in the sign-off configuration, and
        the ``cfg_clk`` tree gets the insertion target of ``clk``'s top
        registers.
-     - sign-off timing and crossings in both modes, flat timing script
-       (open until that run is made)
+     - sign-off run top-r3: crossings pass in both modes. The flat clock
+       script puts the ``cfg_clk`` registers at 573 ps mean at SS (508 to
+       586 ps) against 580 ps for the ``clk`` top registers, and the worst
+       path between the two clocks holds by +10.5 ps at SS. Open: flat
+       timing still fails, with -49.9 ps of setup into the AXI read data
+       and -12.2 ps of hold at FF on a ``cfg_clk`` scan hop
    * - R7
      - A parity error on an accumulation read is lost. The adder uses the
        bad value and the write-back stores it with fresh parity, so later
@@ -118,7 +122,11 @@ until the named run has been made and recorded in ``runs/``.
      - The locked top limits give ``scan_*`` 40% of the period in both
        modes.
      - sign-off sdc check in func mode: passes in the early run of the top
-       in CI; open for the whole run
+       in CI, and the sdc check passes in the whole run top-r3. Once each
+       lane chain starts and ends on a port register of the top beside the
+       east edge, no ``scan_*`` path is among that run's worst setup paths,
+       which end at the AXI read data and at the modulus inputs of lanes
+       2, 6 and 7
    * - R9
      - With the crossbar selecting above each destination column, all 672
        operand bits and the 56-bit modulus broadcast cross the middle of a
@@ -137,7 +145,8 @@ until the named run has been made and recorded in ``runs/``.
        is a full selection for each partition placed near the middle of
        the band, so about 1,430 wires cross its centre. That fits the
        44 um band that the 2:1 outline leaves with the 112.9 um lane, and
-       would not fit 20 um.
+       would not fit 20 um. The routed top (run top-r3) had no global-route
+       overflow with the band at 47 um, and detailed routing ended clean.
    * - R10
      - At about 1.9 W/mm2 (the 64 SRAMs alone give 1.1) the top grid needs
        about 3.2% with one feed point per bump, or about 1.55% with
@@ -148,7 +157,10 @@ until the named run has been made and recorded in ``runs/``.
        states the feed model, pad-sized feeds on M9 at 50 um for each
        rail.
      - sign-off ir at both levels: the lane drops 0.29% of its 0.5% (run
-       lane-r3); the top is open
+       lane-r3). The top, fed at the 270 pad points that the plan states,
+       drops 4.06% on VDD against its 2.5% (run top-r3), with the peak
+       inside the lanes. Each lane draws 53.2 mW in its own run, about
+       twice the estimate behind the split, so the finding stays open
    * - R11
      - The drain round trip is about six cycles, so a full-rate skid FIFO
        needs about 2,700 flops, and the tables and read-back bring the
@@ -170,9 +182,11 @@ until the named run has been made and recorded in ``runs/``.
      - low
      - The split is 300 ps in the top and 250 ps in the lane, within the
        595 ps cap, and the top tree is estimated with M6 and M7 wire.
-     - flat insertion delay and skew script (``make clock-flat``): the lane
-       tree alone is 176 to 219 ps at SS (run lane-r3); the flat figure is
-       open until the top has its tree
+     - flat insertion delay and skew script (``make clock-flat``) on run
+       top-r3: the top tree reaches the lane pins in 364 to 389 ps at SS,
+       over its 300 ps, and the lane tree adds 162 to 207 ps. Over all
+       19,462 ``clk`` sinks the insertion is 452 to 769 ps (mean 568 ps),
+       against the 595 ps cap and 100 ps of skew, so the split is open
 
 Later reading
 -------------
@@ -197,8 +211,11 @@ resolved in the specification without a change to the architecture.
        ``at_mean_arrival``, sign-off judges against the same point, and
        ``doc/integration.rst`` tells the chip team so. The case does not
        arise as stated.
-     - sign-off timing at the top, sdc and slack checks (open until that
-       run is made)
+     - sign-off run top-r3: the sdc check passes. The slack check fails on
+       hold at the operand inputs, because after routing the north band's
+       port registers are clocked 110 to 170 ps after the mean arrival
+       that the budgets count from. The case as stated does not arise, but
+       the port skew it depends on is open
    * - S2
      - The plaintext is multiplied before the rotation, so a ``pt``
        stream in source order pairs each ciphertext residue with the wrong

@@ -377,17 +377,22 @@ after its traced length.
      - 32 lane chains of 383, then 2,380, 2,381, 2,381 and 2,132
      - pass, all 21,530 flops on chains
      - 102 s, 3 runs at a time
-   * - the same with ``scan_in[3]`` of ``u_lane5`` tied low
+   * - routed top with the lane port registers (run top-r3)
+     - 32 lane chains of 383, then 2,380, 2,381, 2,381 and 2,132
+     - pass, all 21,530 flops on chains
+     - 146 s, 3 runs at a time
+   * - the placed top with ``scan_in[3]`` of ``u_lane5`` tied low
        (``make check-scan-top-fault``)
      - chain 23 reaches a constant after 382 flops
      - fail as intended, chain 23 does not shift and ``lane_scan_in[23]``
        is on no chain
      - 99 s
 
-In the placed top the clk synchronizer's first stage is stage 1,656 of
-chain 33 and the cfg_clk one is stage 2,131 of chain 35, each followed by
-its second stage. The routed top with the port registers has not been
-checked yet.
+In the routed top of run top-r3 the clk synchronizer's first stage is
+stage 2,260 of chain 33 and the cfg_clk one is stage 2,131 of chain 35,
+each followed by its second stage. The simulation has no delays, so shift
+hold is left to the timing runs. Flat timing of that run misses it by 12.2
+ps at FF on one ``cfg_clk`` scan hop (``runs/top_route.rst``).
 
 Pipeline model
 --------------

@@ -71,6 +71,17 @@ fakeram model with its single typical view and are estimates.
      - 0 (stock rules only)
      - 25,205 placed, 3,448 um2
      - `lane_signoff.rst`
+   * - lane-r6
+     - racc_lane
+     - lane-r5 run again on the same database, into the folder that the
+       top's levels check reads
+     - +26.4
+     - 0
+     - +14.2
+     - 0
+     - 0 (stock rules only)
+     - 25,205 placed, 3,448 um2
+     - `lane_signoff.rst`, `lane_signoff_r6.txt`
    * - top-s1
      - racc
      - first synthesis
@@ -112,7 +123,39 @@ fakeram model with its single typical view and are estimates.
      - 28,402 synthesized
      - `top_placement.rst`
 
-Pictures: ``lane_final.png`` (run lane-r3), ``lane_place.png`` (run lane-p2) and ``top_place.png`` (run
-top-p3), made with ``scripts/layout_png.py``. SRAMs and lanes are blue;
+   * - top-r1
+     - racc
+     - routed, GDS (flow's own timing at each corner)
+     - -187.6
+     - -5,576
+     - -66.3 (FF)
+     - 0
+     - 0 (router)
+     -
+     - `top_route.rst`
+   * - top-r2
+     - racc
+     - two tries of the lane-chain port registers, stopped after the tree
+     - -285.2
+     -
+     -
+     - not run
+     - not run
+     -
+     - `top_route.rst`
+   * - top-r3
+     - racc
+     - routed, GDS, whole sign-off run (SIGNOFF FAIL, 24 checks passed)
+     - -49.9
+     - -299
+     - -91.3 (FF), -101.6 (SS)
+     - 0
+     - 0 (stock rules only)
+     - 42,031 placed cells, 6,380 of them hold buffers; die 527.6 x 263.8 um
+     - `top_route.rst`, `top_signoff_r3.txt`
+
+Pictures: ``lane_final.png`` (run lane-r3), ``lane_place.png`` (run lane-p2), ``top_place.png`` (run
+top-p3) and ``top_final_units.png`` (run top-r3), made with ``scripts/layout_png.py``, and
+``top_final.png``, the routed metal of run top-r3 from its GDS. SRAMs and lanes are blue;
 top cells are coloured by unit (register file red, operand distribution
 yellow, index generator cyan, sequencer violet, drain green).

@@ -31,6 +31,26 @@ sdc = ["constraints/racc_func.sdc"]
 name = "shift"
 sdc = ["constraints/racc_shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the register map ignores bits 1:0 of the byte address"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no writable field reaches above bit 27 (the widest are the 28-bit moduli), and reserved bits ignore writes"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the responses are OKAY (0) or SLVERR (2), so bit 0 is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "no readable field has bit 29 or 31, and reserved bits read 0"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
