@@ -153,6 +153,17 @@ fakeram model with its single typical view and are estimates.
      - 0 (stock rules only)
      - 42,031 placed cells, 6,380 of them hold buffers; die 527.6 x 263.8 um
      - `top_route.rst`, `top_signoff_r3.txt`
+   * - top-r4
+     - racc
+     - global route, stopped by the flow's gate; scan port buffers, east tap
+       repeaters and far-register twins
+     - -171.8 (a scan hop, shift only in sign-off)
+     - -293
+     - -8.0
+     - 0
+     - not run
+     - 10,869 hold buffers after the tree and at global route
+     - `top_route.rst`
 
 Pictures: ``lane_final.png`` (run lane-r3), ``lane_place.png`` (run lane-p2), ``top_place.png`` (run
 top-p3) and ``top_final_units.png`` (run top-r3), made with ``scripts/layout_png.py``, and

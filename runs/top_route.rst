@@ -136,3 +136,32 @@ from the sequencer in the west band to lane 6 in the east column (-166.6
 ps flat). The modulus registers change only one cycle after the limb index
 moves, with nothing of the next limb in flight, but no multicycle path is
 declared for them, so the miss stands.
+
+
+Run top-r4
+----------
+
+Three fixes for the items of run top-r3 that were plain faults went into
+the flow after commit 8d3ed6a: a buffer beside each scan port of the top's
+own chains (``port_buffers``), two repeaters on the east band's tap net,
+which one BUFx8 drove over about 420 um (451 ps of slew at global route),
+and a twin of the leaf buffer beside each of the 45 registers that the tree
+builder left more than 70 um from their leaf (the 465 ps clock pin). The
+run went from synthesis through global route and stopped at the flow's
+own gate after global route::
+
+    after the tree, SS       setup -3.2 ps     hold +10.6 ps
+    global route, repaired   setup -171.8 ps   hold -8.0 ps
+    max slew                 no clock pin over the limit; 13 signal pins,
+                             worst 406 ps at wire11414/A
+
+The setup figure that stopped it is a scan hop into
+``u_drain/g_lane[4].g_output[0].output_slice[49]/SI``, which the flow
+times at the functional period because it leaves ``scan_en`` free; sign-off
+times that hop only in shift mode. The real misses were -49.7 ps from the
+port register into ``u_lane1/scan_in[0]`` and -22.6 ps in the index
+generator. Hold repair took 6,528 buffers at global route on top of 4,341
+after the tree, more than in run top-r3, for the same reason as there:
+the bands move apart between the tree and global route. The clock fixes
+did what they were for, but the run was not routed, and the drift of the
+bands remains the first thing to solve.

@@ -80,11 +80,19 @@ set tap(north) [list $riser_net [expr {$centre_x + 2.0}] $middle_y]
 set tap(channel) [list $centre_net $centre_x [expr {$middle_y - 1.0}]]
 set tap(east) [list $riser_net [expr {$centre_x + 2.0}] [expr {$south_y + 0.6}]]
 # The tree builder moves the driver of each clock net to its sinks, so the tap drives a band root
-# buffer that is free to move, and the tap itself stays by the trunk.
+# buffer that is free to move, and the tap itself stays by the trunk. The east band's root lands
+# about 420 um from its tap, where one BUFx8 gave a 451 ps slew at global route, so that wire gets
+# two repeaters along the south band.
+set east_x [expr {$array_ux + $east_band / 2}]
 foreach band {west south north channel east} {
   lassign $tap($band) feed x y
-  set tap_net($band) [clock_buffer clk_band_$band $tap_master $x $y \
-    [clock_buffer clk_tap_$band $tap_master $x $y $feed]]
+  set net [clock_buffer clk_tap_$band $tap_master $x $y $feed]
+  if {$band eq "east"} {
+    set net [clock_buffer clk_tap_east_repeater_1 $tap_master [expr {($x + $east_x) / 2}] $y $net]
+    set x $east_x
+    set net [clock_buffer clk_tap_east_repeater_2 $tap_master $x $y $net]
+  }
+  set tap_net($band) [clock_buffer clk_band_$band $tap_master $x $y $net]
 }
 
 # Each sink on the port net goes to the tap of the band that holds it

@@ -75,6 +75,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Every scan port of the top's own chains meets a buffer of its own beside its pin, as the functional
+# ports got one from the placer
+proc buffer_port {port outer inner name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set core [$block getCoreArea]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $outer
+  [$buffer findITerm Y] connect $inner
+  set pin [$port getBBox]
+  $buffer setLocation [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [$master getWidth]))}] \
+    [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [$master getHeight]))}]
+  $buffer setPlacementStatus PLACED
+}
+
 # Order along the ring. The flops behind one clock gate stay together, in 5 um steps along the ring
 # that alternate inward and outward, because after the tree only a hop between two branches can be
 # short of hold. Each gate's group takes the ring position of its first flop.
@@ -150,11 +165,13 @@ lappend chains 35 $cfg_order
 set lengths {}
 foreach {chain flops} $chains {
   set port [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$port getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $port connect $previous
+  set outer [$port getNet]
+  if {$outer eq "NULL"} {
+    set outer [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $port connect $outer
   }
+  set previous [odb::dbNet_create $block "scan_chain_${chain}_in"]
+  buffer_port $port $outer $previous scan_in_${chain}_buffer
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
@@ -164,7 +181,7 @@ foreach {chain flops} $chains {
     }
   }
 
-  # scan_out is tied low in the RTL. The tie cell goes and the port joins the last flop's output.
+  # scan_out is tied low in the RTL. The tie cell goes and the port's buffer takes the last flop's output.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$port getNet]
   $port disconnect
@@ -179,7 +196,9 @@ foreach {chain flops} $chains {
       odb::dbNet_destroy $tie_net
     }
   }
-  $port connect $previous
+  set outer [odb::dbNet_create $block "scan_chain_${chain}_out"]
+  $port connect $outer
+  buffer_port $port $previous $outer scan_out_${chain}_buffer
   if {[regexp {first_stage} [[lindex $flops end] getName]]} {
     utl::error FLW 953 "chain $chain ends on a synchronizer first stage"
   }
@@ -189,7 +208,7 @@ utl::info FLW 950 "stitched the top scan chains: $lengths"
 if {$port_registers != 64} {
   utl::error FLW 954 "found $port_registers port registers of the lane chains, expected 64"
 }
-utl::info FLW 955 "$port_registers port registers of the lane chains pass their data input in shift"
+utl::info FLW 957 "$port_registers port registers of the lane chains pass their data input in shift"
 
 # Supply pins of the cells that this stage added
 global_connect

@@ -78,7 +78,9 @@ Open, with the figures in `signoff/pending` and `runs/top_route.rst`:
 - the top is 28,465 synthesized cells against the plan's 17,000;
 - the flow after commit `8d3ed6a` adds buffers at the top's own scan
   ports, repeaters on the east band's clock tap and a twin leaf buffer
-  beside registers far from their leaf; no routed run has used them yet.
+  beside registers far from their leaf. Run top-r4 took them through
+  global route, where no clock pin is over its slew limit any more, but
+  it stopped there and has not been routed or signed off.
 
 After RTL freeze an RTL change needs a reason from a report, a review or
 a failing test, given in its commit message.
