@@ -24,15 +24,24 @@ model:
 	bash $(ROOT)/model/murphi/run.sh
 
 # Sign-off of every level from a clean checkout, with our own scripts
+# Our scripts run even when the sign-off command fails, and the target fails if anything did. The
+# command has a line of its own, so that make -n only prints it.
+SIGNOFF_FAILED := $(BUILD)/signoff/failed
+
 .PHONY: signoff signoff-lane signoff-top
 signoff-lane: lane-final
-	signoff run signoff/racc_lane.toml -j $(NUM_CORES) --out $(LANE_SIGNOFF)
-	$(MAKE) check-scan-lane check-vt LEVEL=racc_lane NETLIST=$(LANE_SIGNOFF)/layout/final.v
+	mkdir -p $(BUILD)/signoff
+	rm -f $(SIGNOFF_FAILED).lane
+	signoff run signoff/racc_lane.toml -j $(NUM_CORES) --out $(LANE_SIGNOFF) || touch $(SIGNOFF_FAILED).lane
+	$(MAKE) -k check-scan-lane check-vt LEVEL=racc_lane NETLIST=$(LANE_SIGNOFF)/layout/final.v || touch $(SIGNOFF_FAILED).lane
+	! test -e $(SIGNOFF_FAILED).lane
 
 signoff-top: signoff-lane
 	$(MAKE) top-final
-	signoff run signoff/racc.toml -j $(NUM_CORES) --out $(TOP_SIGNOFF)
-	$(MAKE) check-scan-top check-vt LEVEL=racc NETLIST=$(TOP_SIGNOFF)/layout/final.v
-	$(MAKE) check-xprop flat-timing clock-flat
+	rm -f $(SIGNOFF_FAILED).top
+	signoff run signoff/racc.toml -j $(NUM_CORES) --out $(TOP_SIGNOFF) || touch $(SIGNOFF_FAILED).top
+	$(MAKE) -k check-scan-top check-vt LEVEL=racc NETLIST=$(TOP_SIGNOFF)/layout/final.v || touch $(SIGNOFF_FAILED).top
+	$(MAKE) -k check-xprop flat-timing clock-flat || touch $(SIGNOFF_FAILED).top
+	! test -e $(SIGNOFF_FAILED).top
 
 signoff: signoff-lane signoff-top
