@@ -99,10 +99,10 @@ until the named run has been made and recorded in ``runs/``.
        registers.
      - sign-off run top-r3: crossings pass in both modes. The flat clock
        script puts the ``cfg_clk`` registers at 573 ps mean at SS (508 to
-       586 ps) against 580 ps for the ``clk`` top registers, and the worst
-       path between the two clocks holds by +10.5 ps at SS. Open: flat
-       timing still fails, with -49.9 ps of setup into the AXI read data
-       and -12.2 ps of hold at FF on a ``cfg_clk`` scan hop
+       586 ps) against 580 ps for the ``clk`` top registers. Open: flat
+       timing of the ``cfg_clk`` endpoints fails, with -49.8 ps of setup
+       into the AXI read data at SS and -12.2 ps of hold at FF on a
+       ``cfg_clk`` scan hop
    * - R7
      - A parity error on an accumulation read is lost. The adder uses the
        bad value and the write-back stores it with fresh parity, so later
