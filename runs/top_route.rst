@@ -165,3 +165,15 @@ after the tree, more than in run top-r3, for the same reason as there:
 the bands move apart between the tree and global route. The clock fixes
 did what they were for, but the run was not routed, and the drift of the
 bands remains the first thing to solve.
+
+What comes next
+---------------
+
+The drift of the bands decides most of what is open at the top. The
+balance script measures the bands on placement estimates after the tree,
+and every later stage moves them again: the north band, whose registers
+hang behind clock gates two tree levels deep and up to 260 um from the
+band root, moved most. The next step is to balance once more on
+global-route parasitics, before hold repair, and to compare the
+tree's arrivals at global route with the extracted ones of run top-r3
+band by band, so that the estimate itself can be corrected.
