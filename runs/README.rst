@@ -145,14 +145,15 @@ fakeram model with its single typical view and are estimates.
      - `top_route.rst`
    * - top-r3
      - racc
-     - routed, GDS, whole sign-off run (SIGNOFF FAIL, 24 checks passed)
+     - routed, GDS, whole sign-off run (SIGNOFF FAIL, 24 checks passed;
+       run again with the allowed bits and pending rows, SIGNOFF OPEN)
      - -49.9
      - -299
      - -91.3 (FF), -101.6 (SS)
      - 0
      - 0 (stock rules only)
      - 42,031 placed cells, 6,380 of them hold buffers; die 527.6 x 263.8 um
-     - `top_route.rst`, `top_signoff_r3.txt`
+     - `top_route.rst`, `top_signoff_r3.txt`, `top_signoff_r3_open.txt`
    * - top-r4
      - racc
      - global route, stopped by the flow's gate; scan port buffers, east tap

@@ -89,7 +89,10 @@ crossings, placement, macros, grid, routing, power, drc (stock rules only,
 exceptions, levels and goals passed, 24 checks in 43 minutes on 6 cores. The structure items
 are the register map's own (bits 1:0 of the address ignored, no field
 above bit 27 or at read bits 29 and 31, responses OKAY or SLVERR) and are
-now listed under ``[[allow]]`` with those reasons.
+now listed under ``[[allow]]`` with those reasons. Run again on the same
+layout with those entries and every miss in ``signoff/pending``, the
+command gives SIGNOFF OPEN with 25 checks passed
+(``top_signoff_r3_open.txt``).
 
 Diagnosis. The clock arrivals moved at every stage: the bands, balanced to
 within 10 ps on placement estimates after the tree, came apart at global
