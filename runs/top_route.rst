@@ -176,7 +176,45 @@ The drift of the bands decides most of what is open at the top. The
 balance script measures the bands on placement estimates after the tree,
 and every later stage moves them again: the north band, whose registers
 hang behind clock gates two tree levels deep and up to 260 um from the
-band root, moved most. The next step is to balance once more on
-global-route parasitics, before hold repair, and to compare the
-tree's arrivals at global route with the extracted ones of run top-r3
-band by band, so that the estimate itself can be corrected.
+band root, moved most. Measured band by band on run top-r3 (mean clock arrival at SS,
+without derates, by a scratch session on the tree's database with
+placement estimates and on the final database with its extracted SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - after the tree (estimate)
+     - routed (extracted)
+   * - west band
+     - 58
+     - 564 ps
+     - 562 ps
+   * - south band
+     - 3,800
+     - 567 ps
+     - 518 ps
+   * - north band
+     - 3,284
+     - 598 ps (518 to 663)
+     - 718 ps (646 to 807)
+   * - east band
+     - 64
+     - 569 ps
+     - 524 ps
+   * - lane clock pins
+     - 8
+     - 390 ps
+     - 397 ps
+   * - ``cfg_clk`` registers
+     - 2,132
+     - 588 ps
+     - 621 ps
+
+The trunk and the west band keep their estimate, the south and east bands
+come out 45 to 50 ps early, and the north band 120 ps late. The north
+band's clock wires share M6 with the operand crossbar there, which is a
+likely cause to check first. The next step is to balance once more on
+global-route parasitics, before hold repair, and to find why the north
+band's routed clock differs so much from its estimate.
