@@ -77,6 +77,9 @@ Open, with the figures in `signoff/pending` and `runs/top_route.rst`:
 - the north band holds a central crossbar and is 47 um deep, not the
   planned 20 um (review finding R9);
 - the top is 28,465 synthesized cells against the plan's 17,000;
+- `make top-final` writes the top's GDS, DEF, netlist, SPEF and SDC, but
+  not yet an abstract LEF or Liberty views of the top for chip
+  integration;
 - the flow after commit `8d3ed6a` adds buffers at the top's own scan
   ports, repeaters on the east band's clock tap and a twin leaf buffer
   beside registers far from their leaf. Run top-r4 took them through
