@@ -73,3 +73,8 @@ max = 1.01
 [[goal]]
 figure = "bench_pass_cycles"
 max = 1024
+
+# Outline at RTL freeze: the 2:1 rectangle around the 4x2 lane array, 12 um channels and the bands
+[[goal]]
+figure = "die_area_um2"
+max = 139200

@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram7_256x32 = 1.8
+
+# Outline at RTL freeze: 54% starting utilization of the lane's standard cells beside its eight SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 10840
