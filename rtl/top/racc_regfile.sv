@@ -2,9 +2,11 @@
 //
 // We take one read and one write at a time. A write is performed in the cycle in which the
 // second of its address and data is accepted, and a read in the cycle in which its address is
-// accepted, so a read and a write performed together see the old value. The modulus and Galois
-// tables sit behind one clock gate per byte, and the clk domain reads them through its own
-// selects, which only move while the tables are frozen by BUSY.
+// accepted, so a read and a write performed together see the old value. ARREADY rises only
+// after ARVALID has been seen for a cycle, so the read decode starts from a registered copy of
+// ARADDR rather than from the port. The modulus and Galois tables sit behind one clock gate per
+// byte, and the clk domain reads them through its own selects, which only move while the tables
+// are frozen by BUSY.
 module racc_regfile
   import racc_pkg::*;
 #(
@@ -373,6 +375,7 @@ module racc_regfile
   // Read channel
   logic                       ar_fire;
   logic                       rvalid_next;
+  logic                       arready_next;
   logic [9:0]                 read_index;
   logic                       read_modulus;
   logic                       read_galois;
@@ -385,7 +388,15 @@ module racc_regfile
 
   assign ar_fire = s_axi_arvalid & s_axi_arready;
   assign rvalid_next = ar_fire | (s_axi_rvalid & ~s_axi_rready);
-  assign read_index = s_axi_araddr[11:2];
+  assign arready_next = s_axi_arvalid & ~s_axi_arready & ~rvalid_next & ~cfg_reset_next & ~clk_reset;
+
+  // ARADDR is sampled in every cycle. ARREADY is only high in the cycle after ARVALID was seen,
+  // and the master must hold ARADDR until the handshake, so the copy matches the port whenever
+  // a read is accepted. This keeps the table select out of the 940 ps input budget.
+  always_ff @(posedge cfg_clk) begin
+    read_index <= s_axi_araddr[11:2];
+  end
+
   assign read_modulus = read_index[9:6] == MODULUS_PAGE;
   assign read_galois = read_index[9:4] == GALOIS_PAGE;
 
@@ -425,22 +436,25 @@ module racc_regfile
     endcase
   end
 
+  // RDATA and RRESP load in every cycle in which ARREADY is high, which keeps ARVALID out of
+  // their enable. ARREADY is never high two cycles running nor while RVALID is, so they change
+  // only when a read is accepted or withdrawn, and never under a waiting RVALID.
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin
       s_axi_arready <= 1'b0;
       s_axi_rvalid <= 1'b0;
       s_axi_rresp <= OKAY;
     end else begin
-      s_axi_arready <= ~rvalid_next & ~cfg_reset_next & ~clk_reset;
+      s_axi_arready <= arready_next;
       s_axi_rvalid <= rvalid_next & ~cfg_reset_next;
-      if (ar_fire) begin
+      if (s_axi_arready) begin
         s_axi_rresp <= read_mapped ? OKAY : SLVERR;
       end
     end
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (ar_fire) begin
+    if (s_axi_arready) begin
       s_axi_rdata <= read_register | {4'b0000, read_table};
     end
   end
