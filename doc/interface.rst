@@ -95,9 +95,11 @@ between two output registers under a registered select. ``op_data`` goes
 straight into registers. ``op_valid`` passes through a few gates into
 three registers beside its port. ``dr_ready`` reaches only the output
 select of each lane's drain slice (two registers a slice) and one take
-register, and no other logic. The AXI4-Lite inputs reach the register
-file's registers through its handshake and address decode within the same
-``cfg_clk`` cycle, and ``rst_n`` and ``cfg_rst_n`` go straight into their
+register, and no other logic. The AXI4-Lite write inputs reach the
+register file's registers through its handshake and address decode within
+the same ``cfg_clk`` cycle. ``s_axi_araddr`` goes straight into a register,
+and ``s_axi_arvalid`` and ``s_axi_rready`` reach only the ARREADY and RVALID
+registers. ``rst_n`` and ``cfg_rst_n`` go straight into their
 synchronizers.
 
 .. list-table::
@@ -332,9 +334,53 @@ AXI4-Lite behaviour
 The port takes one read and one write at a time. A write address and its
 data may arrive in either order or together; each is accepted on its own
 handshake and the write is performed in the cycle in which the second of the
-two is accepted. BVALID rises in the next cycle. A read is performed in the
-cycle in which its address is accepted, and RVALID rises in the next cycle.
-A new write (read) is not accepted while its response is waiting.
+two is accepted. BVALID rises in the next cycle. A new write (read) is not
+accepted while its response is waiting.
+
+Outside reset, ARREADY waits for ARVALID. It rises in the cycle after one
+in which ARVALID is high, ARREADY is low and no read data is left waiting
+(RVALID low, or taken in that cycle), and it is never high for two cycles
+in a row. The register file copies ARADDR at the end of every cycle and
+decodes the read from that copy, so ARADDR must stay stable while ARVALID
+is high, as AXI requires of the master. A read is performed in the cycle in
+which its address is accepted, and RVALID rises in the next cycle. A read
+therefore takes two cycles from the first cycle of ARVALID to RVALID, and
+reads that follow each other with RREADY high complete one every two
+cycles, as in this example:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cfg_clk`` cycle
+     - ARVALID
+     - ARREADY
+     - RVALID
+     - at the end of the cycle
+   * - 0
+     - 1
+     - 0
+     - 0
+     - ARADDR (read A) is copied
+   * - 1
+     - 1
+     - 1
+     - 0
+     - read A is accepted and performed
+   * - 2
+     - 1
+     - 0
+     - 1
+     - data of A is taken, ARADDR (read B) is copied
+   * - 3
+     - 1
+     - 1
+     - 0
+     - read B is accepted and performed
+   * - 4
+     - 0
+     - 0
+     - 1
+     - data of B is taken
 
 .. list-table::
    :header-rows: 1
