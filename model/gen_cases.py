@@ -88,6 +88,7 @@ def build_case(name, seed, limbs, choose_entries):
         drained += model.drain_beats(model.unit_sums(beats, galois, q))
 
     cycles = model.reference_cycles(galois, limbs)
+    half_rate = model.reference_cycles(galois, limbs, multipliers=1)
     config = [
         model.ID_VALUE,
         rotations,
@@ -96,7 +97,7 @@ def build_case(name, seed, limbs, choose_entries):
         cycles.total,
         limbs * rotations * model.BEATS_PER_PASS,
         limbs * model.BEATS_PER_PASS,
-        0,
+        half_rate.total,
     ]
     config += moduli + [0] * (32 - limbs)
     config += [model.montgomery_inverse(q) for q in moduli] + [0] * (32 - limbs)
@@ -108,12 +109,12 @@ def build_case(name, seed, limbs, choose_entries):
         "operands.hex": [f"{word:0173x}" for word in operands],
         "drain.hex": [f"{word:0112x}" for word in drained],
     }
-    return files, cycles
+    return files, cycles, half_rate
 
 
 def write_cases(folder):
     for name, seed, limbs, choose_entries in CASES:
-        files, cycles = build_case(name, seed, limbs, choose_entries)
+        files, cycles, half_rate = build_case(name, seed, limbs, choose_entries)
         case_folder = os.path.join(folder, name)
         os.makedirs(case_folder, exist_ok=True)
         for file_name, lines in files.items():
@@ -121,7 +122,8 @@ def write_cases(folder):
                 handle.write(HEADER)
                 handle.write("\n".join(lines) + "\n")
         passes = " ".join(str(count) for count in cycles.passes)
-        print(f"{name}: reference cycles {cycles.total} (passes {passes})")
+        print(f"{name}: reference cycles {cycles.total} (passes {passes}), "
+              f"{half_rate.total} with one multiplier")
 
 
 def tree(folder):

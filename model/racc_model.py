@@ -222,13 +222,14 @@ def same_bank(first, second):
     return ~(difference | difference >> 1) & 0x5555 != 0
 
 
-def issue_cycles(galois, start, rule="current"):
+def issue_cycles(galois, start, rule="current", multipliers=2):
     """Issue cycle of every beat of one limb, with op_valid always high.
 
     rule "current" applies both issue rules. Rule "one_hold" is the older
     scheme without the never-two-apart rule, where a beat that meets the
     write-back of the beat three cycles earlier is held and tried again in
-    the next cycle.
+    the next cycle. With one multiplier a lane takes a beat every other
+    cycle at most, and rule 2 still applies.
     """
     issued = {}
     cycles = []
@@ -237,7 +238,10 @@ def issue_cycles(galois, start, rule="current"):
     for g in galois:
         for signature in bank_signatures(g):
             while True:
-                if rule == "current" and last is not None and cycle - last == 2:
+                if multipliers == 1 and last is not None and cycle - last < 2:
+                    cycle += 1
+                    continue
+                if multipliers == 2 and rule == "current" and last is not None and cycle - last == 2:
                     cycle += 1
                     continue
                 earlier = issued.get(cycle - 3)
@@ -269,11 +273,13 @@ class CycleCount:
     limb_period: int
 
 
-def reference_cycles(galois, limbs, rule="current"):
+def reference_cycles(galois, limbs, rule="current", multipliers=2):
     """Count from the first accepted beat of the group to its last drain beat taken, both included."""
+    if multipliers not in (1, 2):
+        raise ValueError(f"{multipliers} multipliers per lane")
     start = FIRST_ISSUE_DELAY
     for _ in range(limbs):
-        cycles = issue_cycles(galois, start, rule)
+        cycles = issue_cycles(galois, start, rule, multipliers)
         first_read = cycles[-1] + FLUSH_CYCLES
         last_read = first_read + BEATS_PER_PASS - 1
         last_taken = last_read + DRAIN_TAKE_DELAY

@@ -245,6 +245,25 @@ class Cycles(unittest.TestCase):
             self.assertEqual(count.total, 2 + (limbs - 1) * limb + limb - 1 + 7 + 1)
             self.assertEqual(count.passes, [1024] * rotations)
 
+    def test_one_multiplier(self):
+        # No beat is issued three cycles after another, so rule 2 never holds one.
+        rng = random.Random(9)
+        tables = [POWERS_OF_FIVE, [model.galois_entry(e) for e in POWERS_OF_FIVE], [625, 3125, 8505, 7879]]
+        tables += [[rng.randrange(1, model.GALOIS_MODULUS, 2) for _ in range(3)] for _ in range(20)]
+        for galois in tables:
+            cycles = model.issue_cycles(galois, 2, multipliers=1)
+            self.assertEqual(cycles, list(range(2, 2 + 2 * len(galois) * 1024, 2)), galois)
+
+        for rotations, limbs in ((1, 1), (2, 3), (8, 1)):
+            count = model.reference_cycles([3277] * rotations, limbs, multipliers=1)
+            limb = 2 * (rotations * 1024 - 1) + 11 + 1024
+            self.assertEqual(count.total, 2 + (limbs - 1) * limb + limb - 1 + 7 + 1)
+            self.assertEqual(count.passes, [2047] + [2048] * (rotations - 1))
+
+        workload = [model.galois_entry(e) for e in POWERS_OF_FIVE]
+        self.assertEqual(model.reference_cycles(workload, 1).total, 9249)
+        self.assertEqual(model.reference_cycles(workload, 1, multipliers=1).total, 17426)
+
 
 if __name__ == "__main__":
     unittest.main()
