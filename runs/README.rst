@@ -92,6 +92,16 @@ fakeram model with its single typical view and are estimates.
      -
      - 28,866 (earlier register file), then 25,098
      - `first_synthesis.rst`
+   * - lane-h1
+     - racc_lane
+     - synthesis with one multiplier
+     -
+     -
+     -
+     -
+     -
+     - 13,430 synthesized
+     - `first_synthesis.rst`
    * - top-p1
      - racc
      - detailed placement, lanes as placed abstracts

@@ -58,8 +58,7 @@ through a wide multiplexer, gave 28,866 cells; reading the tables as AND-OR
 over one-hot selects brought the top to 25,098. The lane is within 6% of
 the requirement's estimate of about 25,000 cells with
 ``MULTIPLIERS_PER_LANE`` = 2, so that value stays. With 1 the lane
-synthesized to 12,489 cells (a trial with the stock adder map), further
-from the estimate.
+synthesizes to 13,430 cells (run lane-h1 below), further from the estimate.
 
 The top is 48% over its planned 17,000 cells and the requirement's 13,000.
 The operand distribution is the largest excess: the eight 84-bit 8:1
@@ -69,3 +68,43 @@ register file and drain are near their review-corrected budgets (review
 finding R11). We record the figures here so that the planned size can be
 corrected. Both levels are within the sign-off bar of 1.5 times the
 locked cell counts (26,000 for the top, 50,000 for the lane).
+
+One multiplier, run lane-h1
+---------------------------
+
+We synthesized the lane again with ``MULTIPLIERS_PER_LANE`` = 1, using the
+flow's own settings (``make lane-synth``: SS, LVT and SLVT, no adder map,
+``-noabc``) on one thread in a build folder of its own. The value is a
+localparam of the package, so the run read a copy of the RTL with that one
+line changed, passed to the flow as ``LANE_VERILOG``. The RTL stays at 2.
+An earlier trial with the stock adder map had given 12,489 cells.
+
+::
+
+    make BUILD=<folder> lane-synth NUM_CORES=1 LANE_VERILOG='<copy>/racc_pkg.sv
+      <copy>/lib/racc_clock_gate.sv <copy>/lib/racc_sram_bank.sv <copy>/lane/*.sv'
+
+.. list-table::
+   :header-rows: 1
+
+   * - racc_lane
+     - 2 multipliers (table above)
+     - 1 multiplier (lane-h1)
+   * - cells, SRAMs included
+     - 23,622
+     - 13,430
+   * - flops
+     - 1,524
+     - 1,127
+   * - clock gates
+     - 30
+     - 24
+   * - cell area without the SRAMs
+     - 3,125.5 um2
+     - 1,793.1 um2
+
+Yosys reported 0 problems in its check. Sharing the multiplier removes
+10,192 cells and 397 flops, more than one multiplier's planned 8,000 cells,
+while the c1 operand hold registers and the extra c1 address stage add a
+few. This netlist was neither placed nor timed, and the top was not
+synthesized with one multiplier.
