@@ -491,6 +491,14 @@ A pass with no gap on ``op_valid`` takes 1,024 cycles from its first to its
 last accepted beat. A limb takes about (R + 1) * 1,024 cycles plus the
 flush and at most four cycles for each change of g.
 
+With ``MULTIPLIERS_PER_LANE`` = 1 and no gap on ``op_valid``, a beat is
+issued every other cycle. No beat is then issued three cycles after another,
+so rule 2 never holds one and a change of g costs nothing. Every pass of a
+limb after the first takes exactly 2,048 cycles, from the last accepted beat
+of the pass before to its own last accepted beat. The first pass of a group
+takes at most 2,047 cycles from its first to its last accepted beat, and a
+limb at most R * 2,048 - 1 cycles from its first to its last accepted beat.
+
 Parity
 ~~~~~~
 
@@ -519,8 +527,9 @@ group as issued 2 cycles after it is accepted, issues the first drain read
 of a limb 11 cycles after that limb's last beat, issues one drain read a
 cycle, takes each drain beat 7 cycles after its read is issued, and issues
 the next limb's first beat no earlier than the cycle after the last drain
-read of the limb before. The measured count must not exceed 1.01 times the
-model's.
+read of the limb before. With ``MULTIPLIERS_PER_LANE`` = 1 the model counts
+the same way, with beats issued at least two cycles apart. The measured count
+must not exceed 1.01 times the model's.
 
 Partition ports (``racc_lane``)
 -------------------------------

@@ -54,7 +54,10 @@ reference model's count for the ``workload`` case:
 
 ``MULTIPLIERS_PER_LANE`` in ``rtl/racc_pkg.sv`` is 2. With 1, both
 components share one multiplier, beats are issued at least two cycles
-apart and a group takes about twice as long.
+apart and a group takes about twice as long. The workload then takes
+17,426 cycles, because its 8,192 beats issue every other cycle over 16,383
+cycles with no wait at the changes of g, and the 2 and 1,041 cycles around
+them stay as they are.
 
 Automorphism
 ------------

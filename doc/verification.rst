@@ -28,7 +28,8 @@ are read with ``$readmemh``, one value per line, and lines starting with
      - 88 words of 32 bits
      - word 0 0x52414343; 1 rotations R; 2 limbs L; 3 first limb tag;
        4 reference cycle count; 5 operand beats (L * R * 1024); 6 drain
-       beats (L * 1024); 7 zero; 8 to 39 q of limbs 0 to 31 (0 past L);
+       beats (L * 1024); 7 reference cycle count with one multiplier;
+       8 to 39 q of limbs 0 to 31 (0 past L);
        40 to 71 q' of limbs 0 to 31; 72 to 87 GALOIS entries g of
        rotations 0 to 15 (1 past R)
    * - ``operands.hex``
@@ -327,9 +328,78 @@ three bits never occur and the default arm cannot be reached.
 Some rules in ``doc/interface.rst`` are not checked by these runs. A W1C
 write that meets a set of the same bit cannot be placed in a chosen cycle
 from the ports, so "the bit stays set" is not tested. The 4-cycle limit
-for PARITY_INVERT to take effect is only covered by waiting longer, and
-``MULTIPLIERS_PER_LANE`` = 1 is not run because the bench does not
-override parameters. The scan ports are held at 0.
+for PARITY_INVERT to take effect is only covered by waiting longer. The
+scan ports are held at 0.
+
+Half rate
+---------
+
+The requirements accept ``MULTIPLIERS_PER_LANE`` = 1 at half the
+throughput. ``make check-half-rate`` (``scripts/check_half_rate.sh``, run
+in CI) builds ``racc`` with that value and runs the testbench on it. The
+value is a localparam of ``racc_pkg``, which no ``-G`` or ``-P`` override
+reaches, so the script copies the RTL into its build folder and changes
+that one line there. It fails if the line is not found. The RTL in
+``rtl/`` stays at 2. Verilator builds the bench with the options that the
+sign-off command uses, on a copy of the kit's SRAM model that writes the
+word (the kit's model ORs it into the old one) and without its specify
+block, and on the kit's RVT sequential models for the clock gate. The
+build takes about 50 s on two threads and is skipped when none of its
+inputs has changed.
+
+Each run adds ``+multipliers=1``. The bench then takes its reference count
+from word 7 of ``config.hex`` and holds the run to the half-rate figures of
+``doc/interface.rst``: exactly 2,048 cycles for every pass of a limb after
+the first, at most 2,047 for the first pass and R * 2,048 - 1 for a limb.
+It prints ``FIGURE later_pass_cycles`` as well. Every drain beat is
+compared with the sums as in the other runs, and an RTL assertion stops a
+run, among them the lane's check that no two beats reach its shared
+multiplier less than two cycles apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - plusargs
+     - result
+   * - workload
+     - ``+test=workload +seed=1``
+     - 17,426 cycles against a reference of 17,426, first pass 2,044,
+       later passes 2,048
+   * - drain_hazard
+     - ``+test=drain_hazard +seed=4``
+     - 5,138 cycles against 5,138, first pass 2,044, second pass 2,048
+   * - stress_basic
+     - ``+test=stress +case=basic +seed=2``
+     - pass, 12,963 ``clk`` cycles
+   * - stress_galois
+     - ``+test=stress +case=galois +seed=12``
+     - pass, 13,212 ``clk`` cycles
+
+The first pass is shorter than 2,047 cycles because the operand input
+stage takes a few beats of a new group ahead of their issue. With one
+multiplier the lane writes c1 one cycle after c0, so the ``drain_hazard``
+run shows that the flush of 11 cycles still covers the last write-back.
+The stress runs put gaps on ``op_valid``, also around the changes of g,
+so that beats are issued three or more cycles apart as well.
+
+The other eight runs are not repeated at half rate. The forwarding group of
+``galois`` and the forwarded parity group of ``parity`` rely on beats
+issued back to back, which one multiplier never does. The AXI, tag, reset
+and stall runs exercise logic that does not depend on the multiplier
+count, but the reset runs have not been tried on a lane with one
+multiplier.
+
+``make check-half-rate-fault`` (in CI) uses the same build and passes only
+when the check fails on two bad inputs. With ``+multipliers=2`` the bench
+expects passes of 1,024 cycles and a count near 9,249, and the workload run
+fails with "the first pass took 2044 cycles with no gap on op_valid". With
+drain beat 300 of the workload case changed in a copy, the run stops with
+"bench sums and drain.hex of case workload differ at drain beat 300". Both
+take about 2 s.
+
+The lane with one multiplier synthesizes to 13,430 cells against 23,622
+with two (run lane-h1, in the record of the first synthesis).
 
 Scan shift
 ----------
@@ -560,7 +630,7 @@ Results
      - error
      - a drain read meets a write-back
    * - ``one_multiplier_no_rule_two``
-     - one multiplier, rule 2 dropped as in ``doc/interface.rst``
+     - one multiplier, rule 2 dropped
      - error
      - a beat read meets a write-back
    * - ``one_multiplier``
@@ -586,12 +656,12 @@ either source. The other findings are these.
   the bound set to two by hand, the checker finds a hold by another
   partition, a cycle barred by rule 1 and a second hold before beat 0 of
   the new pass issues.
-* With one multiplier, rule 2 is needed. ``doc/interface.rst`` drops it,
-  but beats may then be three cycles apart. The checker issues pass 0 every
+* With one multiplier, rule 2 is needed, because beats may be three
+  cycles apart. The checker issues pass 0 every
   other cycle up to address 7 and beat 0 of the next pass (address 5) three
   cycles later. Both addresses are in bank {1, 1}, so the read meets the
-  write-back. With rule 2 kept, no error is found. This is open in
-  ``doc/interface.rst``.
+  write-back. With rule 2 kept, no error is found, and
+  ``doc/interface.rst`` keeps it.
 * In pass order the sum register and the write register never hold the
   address of the beat being added at the same time, since that needs one
   address three times in three beats. Only the any-address source tests

@@ -109,6 +109,7 @@ module racc_tb;
   // run settings
   string test_name;
   int seed;
+  int multipliers;
   real period_ns;
   int period_ps;
   int clk_high_ps;
@@ -399,7 +400,7 @@ module racc_tb;
     case_rotations = case_config[1];
     case_limbs = case_config[2];
     case_first_tag = case_config[3];
-    case_ref_cycles = case_config[4];
+    case_ref_cycles = multipliers == 1 ? case_config[7] : case_config[4];
     operand_beats = case_config[5];
     drain_beats = case_config[6];
     if (case_rotations < 1 || case_rotations > 16 || case_limbs < 1
@@ -407,6 +408,10 @@ module racc_tb;
         || operand_beats > MAX_OPERAND_BEATS || drain_beats > MAX_DRAIN_BEATS) begin
       fail($sformatf("%s: R %0d, L %0d, %0d operand and %0d drain beats are not usable here",
                      path, case_rotations, case_limbs, operand_beats, drain_beats));
+      $finish;
+    end
+    if (case_ref_cycles == 0) begin
+      fail($sformatf("%s has no reference count for %0d multipliers", path, multipliers));
       $finish;
     end
     for (int i = 0; i < 32; i++) begin
@@ -1234,9 +1239,13 @@ module racc_tb;
   // tests
 
   // Sustained run with op_valid and dr_ready always high, against the reference cycle count.
+  // With one multiplier every pass after the first of a limb must take exactly 2,048 cycles.
   task automatic test_sustained(input string name, input string prefix);
     longint cycles;
     longint pass_cycles;
+    longint pass_limit;
+    longint interval;
+    longint later_cycles;
     load_case(name);
     dr_ready = 1;
     op_linger = 1;
@@ -1248,19 +1257,36 @@ module racc_tb;
 
     cycles = drain_last - accept_first + 1;
     pass_cycles = pass_last[0] - pass_first[0] + 1;
+    pass_limit = multipliers == 1 ? 2 * PASS_BEATS - 1 : PASS_BEATS;
     $display("FIGURE %scycles %0d", prefix, cycles);
     $display("FIGURE %sref_cycles %0d", prefix, case_ref_cycles);
     $display("FIGURE %spass_cycles %0d", prefix, pass_cycles);
     if (cycles * 100 > longint'(case_ref_cycles) * 101)
       fail($sformatf("%0d cycles is over 1.01 times the reference %0d", cycles, case_ref_cycles));
-    if (pass_cycles > PASS_BEATS)
+    if (pass_cycles > pass_limit)
       fail($sformatf("the first pass took %0d cycles with no gap on op_valid", pass_cycles));
+
+    if (multipliers == 1) begin
+      later_cycles = 0;
+      for (int p = 1; p < group_limbs * group_rotations; p++) begin
+        if (p % group_rotations == 0)
+          continue;
+        interval = pass_last[p] - pass_last[p - 1];
+        if (interval > later_cycles)
+          later_cycles = interval;
+        if (interval != 2 * PASS_BEATS)
+          fail($sformatf("pass %0d took %0d cycles after the pass before, expected %0d", p, interval,
+                         2 * PASS_BEATS));
+      end
+      $display("FIGURE %slater_pass_cycles %0d", prefix, later_cycles);
+    end
     check_limb_cycles();
   endtask
 
-  // Every change of g may cost at most four cycles.
+  // Every change of g may cost at most four cycles. One multiplier takes every other cycle.
   task automatic check_limb_cycles();
     longint limb_cycles;
+    longint limit;
     int changes;
     for (int limb = 0; limb < group_limbs; limb++) begin
       changes = 0;
@@ -1270,7 +1296,11 @@ module racc_tb;
       limb_cycles = pass_last[(limb + 1) * group_rotations - 1] - pass_first[limb * group_rotations] + 1;
       note($sformatf("limb %0d: %0d beats over %0d cycles, %0d changes of g", limb, group_rotations * PASS_BEATS,
                      limb_cycles, changes));
-      if (limb_cycles > group_rotations * PASS_BEATS + 4 * changes)
+      if (multipliers == 1)
+        limit = 2 * group_rotations * PASS_BEATS - 1;
+      else
+        limit = group_rotations * PASS_BEATS + 4 * changes;
+      if (limb_cycles > limit)
         fail($sformatf("limb %0d took %0d cycles for %0d beats with %0d changes of g", limb, limb_cycles,
                        group_rotations * PASS_BEATS, changes));
     end
@@ -2245,6 +2275,8 @@ module racc_tb;
       period_ns = 0.941;
     if (!$value$plusargs("case=%s", case_name))
       case_name = "basic";
+    if (!$value$plusargs("multipliers=%d", multipliers))
+      multipliers = 2;
     random_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0101);
     if (random_state == 0)
       random_state = 1;
@@ -2259,8 +2291,12 @@ module racc_tb;
     drive_skew_ps = period_ps / 8;
     test_skew_ps = period_ps * 3 / 8;
     cycle_limit = 60000;
-    note($sformatf("test %s, seed %0d, clk %0d ps, cfg_clk offset %0d ps, divider phase %0d",
-                   test_name, seed, period_ps, cfg_offset_ps, cfg_start_high));
+    note($sformatf("test %s, seed %0d, clk %0d ps, cfg_clk offset %0d ps, divider phase %0d, %0d multipliers",
+                   test_name, seed, period_ps, cfg_offset_ps, cfg_start_high, multipliers));
+    if (multipliers != 1 && multipliers != 2) begin
+      fail($sformatf("+multipliers=%0d: a lane has 1 or 2", multipliers));
+      $finish;
+    end
 
     // inputs and bench state
     clk = 0;

@@ -4,7 +4,7 @@ CHECKS := $(BUILD)/checks
 FAULTS := $(ROOT)/tests/faults
 
 .PHONY: check-xprop check-xprop-fault check-scan-lane check-scan-fault check-scan-top check-scan-top-fault \
-  check-vt check-vt-fault
+  check-vt check-vt-fault check-half-rate check-half-rate-fault
 
 # Four-state reset simulation of the RTL
 XPROP_RTL ?= $(ROOT)/rtl
@@ -80,3 +80,32 @@ check-vt-fault:
 	  echo "check-vt-fault: FAIL, the check passed on a mostly SLVT netlist"; exit 1; fi
 	grep '^check_vt: FAIL' $(CHECKS)/vt_fault.log
 	@echo "check-vt-fault: PASS, the check failed on a mostly SLVT netlist"
+
+# racc with MULTIPLIERS_PER_LANE = 1, every drain beat against the case files
+HALF_RATE_RTL ?= $(ROOT)/rtl
+HALF_RATE_RUN = $(ROOT)/scripts/check_half_rate.sh --rtl $(HALF_RATE_RTL) --build $(CHECKS)/half_rate --jobs $(NUM_CORES)
+
+check-half-rate:
+	$(HALF_RATE_RUN)
+
+# Two bad inputs on the same build: a bench told that the lanes have two multipliers, which then
+# expects passes of 1,024 cycles, and a workload case whose drain beat 300 is changed.
+HALF_RATE_FAULT := $(CHECKS)/half_rate_fault
+
+check-half-rate-fault:
+	rm -rf $(HALF_RATE_FAULT)
+	mkdir -p $(HALF_RATE_FAULT)/cases/workload
+	if $(HALF_RATE_RUN) --logs $(HALF_RATE_FAULT)/rate --bench-multipliers 2 --runs workload \
+	  > $(HALF_RATE_FAULT)/rate.log 2>&1; then \
+	  echo "check-half-rate-fault: FAIL, the check passed with passes of 1,024 cycles expected"; exit 1; fi
+	grep -E '^workload: BENCH FAIL the first pass took [0-9]+ cycles' $(HALF_RATE_FAULT)/rate.log
+	ln -s $(ROOT)/tests/cases/workload/config.hex $(ROOT)/tests/cases/workload/operands.hex \
+	  $(HALF_RATE_FAULT)/cases/workload/
+	sed -E '302y/0123456789abcdef/123456789abcdef0/' $(ROOT)/tests/cases/workload/drain.hex \
+	  > $(HALF_RATE_FAULT)/cases/workload/drain.hex
+	! cmp -s $(ROOT)/tests/cases/workload/drain.hex $(HALF_RATE_FAULT)/cases/workload/drain.hex
+	if $(HALF_RATE_RUN) --logs $(HALF_RATE_FAULT)/beat --cases $(HALF_RATE_FAULT)/cases --runs workload \
+	  > $(HALF_RATE_FAULT)/beat.log 2>&1; then \
+	  echo "check-half-rate-fault: FAIL, the check passed with drain beat 300 changed"; exit 1; fi
+	grep -E '^workload: BENCH FAIL .* differ at drain beat 300 ' $(HALF_RATE_FAULT)/beat.log
+	@echo "check-half-rate-fault: PASS, the check failed on both bad inputs"

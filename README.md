@@ -59,8 +59,9 @@ at both levels), coverage and mutants in CI, the lane through routing and
 GDS with SIGNOFF PASS, the top through routing and GDS with its whole
 sign-off run, and our own checks, each seen to fail on a bad input: scan
 shift through every chain at both levels, four-state reset simulation,
-SLVT share, floorplan and scan targets, flat timing and the flat clock
-tree.
+SLVT share, floorplan and scan targets, flat timing, the flat clock
+tree, and the half-rate build (`MULTIPLIERS_PER_LANE` = 1, 2,048 cycles a
+pass, every drain beat against the case files).
 
 Open, with the figures in `signoff/pending` and `runs/top_route.rst`:
 - the top's clock tree: the bands, balanced to within 10 ps on placement
@@ -99,10 +100,10 @@ Debian's rumur. Build output goes to `build/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | model self-test, case check, function checks and mutants at both levels, lane through global placement, early sign-off at both levels, floorplan, scan, four-state and threshold checks with their fault targets |
+| `make ci` | model self-test, case check, function checks and mutants at both levels, lane through global placement, early sign-off at both levels, floorplan, scan, four-state, threshold and half-rate checks with their fault targets |
 | `make lane-final`, `make top-final` | the lane to GDS and its views, the top to GDS with the lanes inside |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each, and our own checks |
-| `make check-xprop`, `make check-scan-lane`, `make check-scan-top`, `make check-vt`, `make flat-timing`, `make clock-flat` | our own checks; `check-xprop-fault`, `check-scan-fault`, `check-scan-top-fault`, `check-vt-fault`, `flat-timing-fault` and `clock-flat-fault` pass only when their check fails on a bad input |
+| `make check-xprop`, `make check-scan-lane`, `make check-scan-top`, `make check-vt`, `make flat-timing`, `make clock-flat`, `make check-half-rate` | our own checks; `check-xprop-fault`, `check-scan-fault`, `check-scan-top-fault`, `check-vt-fault`, `flat-timing-fault`, `clock-flat-fault` and `check-half-rate-fault` pass only when their check fails on a bad input |
 
 | folder | content |
 |---|---|
