@@ -84,12 +84,19 @@ stops at once if the two disagree, so ``drain.hex`` checks the bench as
 well as the design. Every drain beat taken is compared with these sums, and
 a beat that is offered must keep ``dr_data`` until it is taken. Register
 reads are compared with a copy of the register file kept by the bench.
-Nothing is judged before the first reset has been released. A run prints
+In every run the read channel is also judged cycle by cycle, on the values
+that each ``cfg_clk`` edge samples: ARREADY is high exactly in the cycles
+that follow one with ARVALID high, ARREADY low and no read data left
+waiting, RVALID rises in the cycle after a read is accepted and stays until
+taken, and RDATA and RRESP do not change while the data waits. The cycles
+from a reset until 4 ``cfg_clk`` cycles after both resets are high again
+are not judged there, because ready may be low for a few cycles after a
+reset. Nothing is judged before the first reset has been released. A run prints
 ``BENCH PASS`` last, or stops at its tenth error, or stops at its watchdog
 of 60,000 ``clk`` cycles.
 
 Each run is one ``+test`` with a fixed ``+seed``. The sign-off command adds
-``+period_ns`` last. The twelve runs simulate about 136,000 ``clk`` cycles
+``+period_ns`` last. The twelve runs simulate about 138,000 ``clk`` cycles
 together (the workload run alone about 9,500, the galois run about 26,000),
 which takes about 6 s of CPU time on the RTL.
 
@@ -151,7 +158,11 @@ which takes about 6 s of CPU time on the RTL.
        that also lands in another word is seen. AW and W up to 3 cycles
        apart in either order, BVALID and RVALID in the cycle after the
        access, a read and a write of one address in the same cycle, no
-       second access while a response waits. While the first half of a
+       second access while a response waits. Eight reads follow each
+       other with ARVALID held high: the first three with RREADY high,
+       accepted every two cycles, then with the data held 1 to 8 cycles,
+       where the next read must be accepted in the cycle after the data
+       is taken. One of them is unmapped. While the first half of a
        write is held, the same half of a second write is offered and must
        wait until the first response is taken. A short group covers table
        and GROUP writes while BUSY (SLVERR, values and data unchanged),
@@ -184,9 +195,10 @@ which takes about 6 s of CPU time on the RTL.
      - Both resets together for exactly 4 ``cfg_clk`` cycles: at power-on,
        in each of the 8 ``clk`` cycles after a START write, each of the 10
        after a beat with a wrong tag, and each of the 4 after the last
-       drain beat of a checked group. After each, no group starts, both
-       data ports stay idle, and the registers and ``cfg_irq`` are at
-       reset. A short group closes the run.
+       drain beat of a checked group. After each, ID is read in the first
+       ``cfg_clk`` cycle, no group starts, both data ports stay idle, and
+       the registers and ``cfg_irq`` are at reset. A short group closes the
+       run.
      - R5
    * - parity
      - ``+test=parity +seed=10``

@@ -10,6 +10,7 @@ module racc_tb;
   localparam int MAX_PASSES = 64;
   localparam int AXI_TIMEOUT = 2000;
   localparam int RESET_SETTLE = 9;
+  localparam int RESET_QUIET = 4;
 
   // Galois entries chosen so that at every change exactly one partition takes beat 1 of the new
   // pass from its write register (the last beat of the pass before, two issue slots earlier).
@@ -967,6 +968,57 @@ module racc_tb;
     s_axi_rready = 0;
   endtask
 
+  // The read channel outside reset, judged on the values that each cfg_clk edge samples. ARREADY
+  // is high only in the cycle after one with ARVALID high, ARREADY low and no read data left
+  // waiting, RVALID rises in the cycle after a read is accepted and stays until taken, and
+  // waiting data does not change. The cycles from a reset until RESET_QUIET cycles after both
+  // resets are high again are not judged, because ready may be low for a few cycles there.
+  task automatic monitor_reads();
+    bit arvalid_before;
+    bit arready_before;
+    bit rvalid_before;
+    bit rready_before;
+    logic [31:0] rdata_before;
+    logic [1:0] rresp_before;
+    bit expected;
+    int quiet;
+    quiet = 0;
+    forever begin
+      @(posedge cfg_clk);
+      #((2 * period_ps - 2) * 1ps);
+      if (!checking || !rst_n || !cfg_rst_n)
+        quiet = 0;
+      else
+        quiet++;
+
+      if (quiet > RESET_QUIET) begin
+        expected = arvalid_before && !arready_before && (!rvalid_before || rready_before);
+        if (s_axi_arready !== expected) begin
+          if (!s_axi_arready)
+            fail("ARREADY did not rise in the cycle after ARVALID with no read data waiting");
+          else if (arready_before)
+            fail("ARREADY is high for two cycles in a row");
+          else
+            fail("ARREADY rose without ARVALID in the cycle before, or while read data waited");
+        end
+        expected = (arvalid_before && arready_before) || (rvalid_before && !rready_before);
+        if (s_axi_rvalid !== expected)
+          fail(s_axi_rvalid ? "RVALID rose with no read accepted in the cycle before"
+                            : "RVALID did not rise after a read, or fell before it was taken");
+        if (rvalid_before && !rready_before && (s_axi_rdata !== rdata_before || s_axi_rresp !== rresp_before))
+          fail($sformatf("RDATA or RRESP changed while the read data waited (0x%08h to 0x%08h)", rdata_before,
+                         s_axi_rdata));
+      end
+
+      arvalid_before = s_axi_arvalid;
+      arready_before = s_axi_arready;
+      rvalid_before = s_axi_rvalid;
+      rready_before = s_axi_rready;
+      rdata_before = s_axi_rdata;
+      rresp_before = s_axi_rresp;
+    end
+  endtask
+
   // One process serves each channel, so that the handshake code is not copied into every caller.
   task automatic serve_writes();
     forever begin
@@ -1431,6 +1483,101 @@ module racc_tb;
                      irq_at_write, irq_after_write, data, address, irq_before, irq_after));
   endtask
 
+  // Reads with ARVALID held high from one to the next. With RREADY high, each is accepted two
+  // cycles after the one before, and data held back moves the next acceptance to the cycle after
+  // the data is taken. One read is unmapped, and one holds its data for 8 cycles.
+  task automatic back_to_back_reads();
+    localparam int READS = 8;
+    logic [11:0] addresses [0:READS-1];
+    int stall [0:READS-1];
+    longint accept_step [0:READS-1];
+    longint take_step [0:READS-1];
+    logic [31:0] expected;
+    logic [1:0] expected_response;
+    bit address_fire;
+    bit data_fire;
+    int accepted;
+    int taken;
+    int waited;
+    int step;
+
+    for (int i = 0; i < READS; i++) begin
+      case (random_range(0, 3))
+        0: addresses[i] = MOD_Q_BASE + 12'(8 * random_range(0, 31));
+        1: addresses[i] = MOD_QINV_BASE + 12'(8 * random_range(0, 31));
+        2: addresses[i] = GALOIS_BASE + 12'(4 * random_range(0, 15));
+        default: addresses[i] = GROUP_ADDRESS;
+      endcase
+      stall[i] = i < 3 ? 0 : random_range(1, 3);
+    end
+    addresses[0] = ID_ADDRESS;
+    addresses[4] = 12'h014;
+    stall[5] = 8;
+
+    while (read_lock)
+      @(posedge cfg_clk);
+    read_lock = 1;
+    cfg_step();
+    accepted = 0;
+    taken = 0;
+    waited = 0;
+    step = 0;
+    s_axi_araddr = addresses[0];
+    s_axi_arvalid = 1;
+    while (taken < READS) begin
+      s_axi_rready = s_axi_rvalid && waited >= stall[taken];
+      address_fire = s_axi_arvalid && s_axi_arready;
+      data_fire = s_axi_rvalid && s_axi_rready;
+      if (s_axi_rvalid && !data_fire && s_axi_arready)
+        fail("a new read was accepted while the last read data waits");
+      if (data_fire) begin
+        expected = shadow_value(addresses[taken]);
+        expected_response = addresses[taken] == 12'h014 ? SLVERR : OKAY;
+        if (s_axi_rdata !== expected || s_axi_rresp !== expected_response)
+          fail($sformatf("back-to-back read %0d of 0x%03h returned 0x%08h with response %0d, expected 0x%08h and %0d",
+                         taken, addresses[taken], s_axi_rdata, s_axi_rresp, expected, expected_response));
+        take_step[taken] = step;
+        taken++;
+        waited = 0;
+      end else if (s_axi_rvalid)
+        waited++;
+      if (address_fire) begin
+        accept_step[accepted] = step;
+        accepted++;
+      end
+      cfg_step();
+      step++;
+      if (address_fire) begin
+        if (accepted < READS)
+          s_axi_araddr = addresses[accepted];
+        else
+          s_axi_arvalid = 0;
+      end
+      if (step > 30 * READS) begin
+        fail($sformatf("back-to-back reads: %0d accepted and %0d taken after %0d cycles", accepted, taken, step));
+        break;
+      end
+    end
+    s_axi_rready = 0;
+    s_axi_arvalid = 0;
+    read_lock = 0;
+
+    // cycles as in the read timing table, counted from the first cycle of ARVALID
+    if (accepted == READS && taken == READS) begin
+      if (accept_step[0] != 1)
+        fail($sformatf("the first of the back-to-back reads was accepted in cycle %0d of ARVALID, expected 1",
+                       accept_step[0]));
+      for (int i = 0; i < READS; i++) begin
+        if (take_step[i] != accept_step[i] + 1 + stall[i])
+          fail($sformatf("back-to-back read %0d accepted in cycle %0d and taken in %0d with %0d cycles held",
+                         i, accept_step[i], take_step[i], stall[i]));
+        if (i + 1 < READS && accept_step[i + 1] != take_step[i] + 1)
+          fail($sformatf("back-to-back read %0d accepted in cycle %0d, expected %0d, after the data before it",
+                         i + 1, accept_step[i + 1], take_step[i] + 1));
+      end
+    end
+  endtask
+
   // Register access, errors, W1C, write order and requests that meet.
   task automatic test_axi();
     logic [31:0] data;
@@ -1584,20 +1731,7 @@ module racc_tb;
       fail("write before a waiting response answered an error");
     expect_register(MOD_Q_BASE + 12'h48, shadow_value(MOD_Q_BASE + 12'h48), '1);
 
-    axi_read_request(ID_ADDRESS);
-    s_axi_araddr = MOD_Q_BASE + 12'h40;
-    s_axi_arvalid = 1;
-    for (int i = 0; i < 8; i++) begin
-      if (!s_axi_rvalid)
-        fail("RVALID fell before it was taken");
-      if (s_axi_arready)
-        fail("a new read was accepted while the last read data waits");
-      cfg_step();
-    end
-    s_axi_arvalid = 0;
-    axi_read_response(0, data, response);
-    if (data !== ID_VALUE || response !== OKAY)
-      fail($sformatf("held read of ID returned 0x%08h with response %0d", data, response));
+    back_to_back_reads();
 
     // a second address or data offered while the first is held for its other half
     for (int order = 0; order < 2; order++) begin
@@ -2041,6 +2175,10 @@ module racc_tb;
   endtask
 
   task automatic after_both_resets();
+    // a read in the first cfg_clk cycle after the resets
+    fork
+      expect_register(ID_ADDRESS, ID_VALUE, '1);
+    join_none
     op_enable = 0;
     op_forbidden = 1;
     op_ready_forbidden = 1;
@@ -2386,6 +2524,7 @@ module racc_tb;
       serve_writes();
       serve_reads();
       serve_sums();
+      monitor_reads();
     join_none
 
     case (test_name)
