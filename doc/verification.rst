@@ -352,12 +352,12 @@ in CI) builds ``racc`` with that value and runs the testbench on it. The
 value is a localparam of ``racc_pkg``, which no ``-G`` or ``-P`` override
 reaches, so the script copies the RTL into its build folder and changes
 that one line there. It fails if the line is not found. The RTL in
-``rtl/`` stays at 2. Verilator builds the bench with the options that the
-sign-off command uses, on a copy of the kit's SRAM model that writes the
-word (the kit's model ORs it into the old one) and without its specify
-block, and on the kit's RVT sequential models for the clock gate. The
-build takes about 50 s on two threads and is skipped when none of its
-inputs has changed.
+``rtl/`` stays at 2. Verilator builds the bench (``--binary --timing``)
+on a copy of the kit's SRAM model that writes the word (the kit's model ORs
+it into the old one) and has no specify block, and on the kit's RVT
+sequential models for the clock gate. The build took 50 to 90 s on two
+threads of a shared machine, and it is skipped when none of its inputs has
+changed.
 
 Each run adds ``+multipliers=1``. The bench then takes its reference count
 from word 7 of ``config.hex`` and holds the run to the half-rate figures of
