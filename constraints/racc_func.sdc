@@ -65,10 +65,10 @@ set drain_out [get_ports {dr_valid dr_data[*]}]
 set_output_delay {*}$outside -max 375 $drain_out
 set_output_delay {*}$outside -min 0 $drain_out
 
-# Scan ports of the lanes and of the top clk chains
+# Scan ports of the lane chains, which also carry the top's clk flops
 set scan_in_clk {scan_en}
 set scan_out_clk {}
-for {set chain 0} {$chain < 35} {incr chain} {
+for {set chain 0} {$chain < 32} {incr chain} {
     lappend scan_in_clk "scan_in\[$chain\]"
     lappend scan_out_clk "scan_out\[$chain\]"
 }
@@ -89,12 +89,14 @@ set_input_delay {*}$outside -min 0 $axi_in
 set_output_delay {*}$outside -max 940 $axi_out
 set_output_delay {*}$outside -min 0 $axi_out
 
-# Scan chain 35 runs on cfg_clk
+# Scan chains 32 to 35 run on cfg_clk
+set scan_in_cfg [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
+set scan_out_cfg [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
 set scan_budget [expr {0.4 * $cfg_period}]
-set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[35]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[35]}]
-set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[35]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[35]}]
+set_input_delay {*}$outside -max $scan_budget $scan_in_cfg
+set_input_delay {*}$outside -min 0 $scan_in_cfg
+set_output_delay {*}$outside -max $scan_budget $scan_out_cfg
+set_output_delay {*}$outside -min 0 $scan_out_cfg
 
 # Resets
 # rst_n and cfg_rst_n are asynchronous at the pins and each enters its own two-flop

@@ -34,21 +34,29 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 source /opt/signoff/sdc.tcl
 set port_budget [expr {0.4 * $shift_period}]
 
-# clk ports
+# clk ports, with scan chains 0 to 31
+set clk_in {rst_n op_valid op_data[*] dr_ready scan_en}
+set clk_out {op_ready dr_valid dr_data[*]}
+for {set chain 0} {$chain < 32} {incr chain} {
+    lappend clk_in "scan_in\[$chain\]"
+    lappend clk_out "scan_out\[$chain\]"
+}
+set clk_in [get_ports $clk_in]
+set clk_out [get_ports $clk_out]
 set outside [at_mean_arrival clk]
-set clk_in [get_ports {rst_n op_valid op_data[*] dr_ready scan_en scan_in[*]}]
-set clk_out [get_ports {op_ready dr_valid dr_data[*] scan_out[*]}]
 set_input_delay {*}$outside -max $port_budget $clk_in
 set_input_delay {*}$outside -min 0 $clk_in
 set_output_delay {*}$outside -max $port_budget $clk_out
 set_output_delay {*}$outside -min 0 $clk_out
 
-# cfg_clk ports
+# cfg_clk ports, with scan chains 32 to 35
 set outside [at_mean_arrival cfg_clk]
 set cfg_in [get_ports {cfg_rst_n s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*]
-    s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+    s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready
+    scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
 set cfg_out [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready
-    s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid cfg_irq}]
+    s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid cfg_irq
+    scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
 set_input_delay {*}$outside -max $port_budget $cfg_in
 set_input_delay {*}$outside -min 0 $cfg_in
 set_output_delay {*}$outside -max $port_budget $cfg_out

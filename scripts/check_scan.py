@@ -774,6 +774,9 @@ def main():
             else:
                 print(f"{chain:>5} {len(flops):>6} {inversions:>10} {compared:>8}  {result}")
 
+    longest = max(range(len(chains)), key=lambda chain: len(chains[chain][0]))
+    print(f"longest chain: {longest} with {len(chains[longest][0])} flops, {len(chains[longest][0])} shift cycles "
+          f"a pattern")
     print(f"{time.time() - started:.0f} s")
     for error in errors:
         print("FAIL " + error)

@@ -42,16 +42,27 @@ check-scan-fault:
 	grep -E '^FAIL .*(traces back|on no chain)' $(CHECKS)/scan_fault/check.log
 	@echo "check-scan-fault: PASS, the check failed on the broken chain"
 
-# Scan shift through every chain of the top and down into its lanes
-SCAN_TOP_NETLIST ?= $(BUILD)/racc/final/racc.v
+# Scan shift through every chain of the top and down into its lanes. SCAN_TOP_DB names a database
+# of the top, a placed one for example, whose netlist then stands in for the final netlist.
+SCAN_TOP_DB ?=
+SCAN_TOP_DB_NETLIST := $(CHECKS)/scan_top_db/racc.v
+SCAN_TOP_NETLIST ?= $(if $(SCAN_TOP_DB),$(SCAN_TOP_DB_NETLIST),$(BUILD)/racc/final/racc.v)
 SCAN_TOP_LANE_NETLIST ?= $(BUILD)/racc_lane/final/racc_lane.v
 SCAN_TOP_RUN = python3 $(ROOT)/scripts/check_scan.py --design racc --clock clk --clock cfg_clk \
   --synchronizer 'u_(clk|cfg)_sync/first_stage' --cone --jobs $(NUM_CORES)
 
-check-scan-top:
+# Written on every run, since the database named may change between runs
+$(SCAN_TOP_DB_NETLIST): FORCE
+	test -f '$(SCAN_TOP_DB)'
+	mkdir -p $(@D)
+	echo 'read_db $(SCAN_TOP_DB)' > $(@D)/write_netlist.tcl
+	echo 'write_verilog $@' >> $(@D)/write_netlist.tcl
+	openroad -threads $(NUM_CORES) -no_splash -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+check-scan-top: $(if $(SCAN_TOP_DB),$(SCAN_TOP_DB_NETLIST))
 	$(SCAN_TOP_RUN) --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_TOP_LANE_NETLIST) --build $(CHECKS)/scan_top
 
-check-scan-top-fault:
+check-scan-top-fault: $(if $(SCAN_TOP_DB),$(SCAN_TOP_DB_NETLIST))
 	rm -rf $(CHECKS)/scan_top_fault
 	mkdir -p $(CHECKS)/scan_top_fault
 	sed -f $(FAULTS)/scan_top_lane_link.sed $(SCAN_TOP_NETLIST) > $(CHECKS)/scan_top_fault/racc.v
