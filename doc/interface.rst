@@ -223,13 +223,15 @@ synchronizers.
    * - ``scan_in``, ``scan_out``
      - 36 each
      - in, out
-     - clk
-     - scan chains: chains 4l to 4l+3 belong to lane l, chains 32 to 34 to
-       the top's ``clk`` logic, chain 35 to its ``cfg_clk`` logic. A lane
-       chain passes one ``clk`` register of the top on the way in and one
-       on the way out, so ``scan_out[k]`` of a lane chain follows the lane's
-       ``scan_out`` by one cycle in every mode. In the RTL ``scan_out`` of
-       the top's own chains is 0.
+     - clk, cfg_clk for bits 35:32
+     - scan chains: chains 4l to 4l+3 run through lane l, chains 32 to 35
+       hold the top's ``cfg_clk`` logic. In shift mode a lane chain passes
+       about 223 of the top's ``clk`` flops and one ``clk`` register of the
+       top before the lane, and one ``clk`` register after it. In
+       functional mode that first register takes ``scan_in[k]``, so
+       ``scan_out[k]`` of a lane chain follows the lane's ``scan_out`` by
+       one cycle in every mode. Which top flops a chain holds is decided by
+       placement. In the RTL ``scan_out`` of chains 32 to 35 is 0.
 
 Operand beat (``op_data``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

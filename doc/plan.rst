@@ -626,7 +626,7 @@ from the mean clock arrival at the port registers of that interface.
      - 940 ps
      - 914 ps
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - ``clk`` (chain 35 on ``cfg_clk``)
+     - ``clk`` (chains 32 to 35 on ``cfg_clk``)
      - 40% of the period, in both modes
      - 537 ps in func
    * - ``rst_n``, ``cfg_rst_n``
@@ -763,8 +763,10 @@ Scan
 The design is full scan with synchronous reset. Modes are ``func``
 (``scan_en`` held at 0) and ``shift`` (``scan_en`` held at 1, 100 MHz on
 both clock ports). All clock gates have their test enable on ``scan_en``.
-Each lane has four chains, brought to top ports. The top logic has four
-chains of its own, kept apart by clock domain.
+Each lane has four chains, brought to top ports. The top's ``clk`` flops
+are shared out over those 32 chains, and its ``cfg_clk`` flops fill the
+four remaining chains, so that no chain mixes the two clocks and no lockup
+latch is needed.
 
 .. list-table::
    :header-rows: 1
@@ -772,15 +774,15 @@ chains of its own, kept apart by clock domain.
    * - chains
      - logic
    * - 4p to 4p+3
-     - lane p (chains 0 and 1 of a lane on its west edge, 2 and 3 on its
-       east edge)
-   * - 32 to 34
-     - top ``clk`` logic
-   * - 35
-     - top ``cfg_clk`` logic
+     - about 223 top ``clk`` flops, then lane p (chains 0 and 1 of a lane
+       on its west edge, 2 and 3 on its east edge)
+   * - 32 to 35
+     - top ``cfg_clk`` logic, about 535 flops each
 
-That gives 36 ``scan_in`` and 36 ``scan_out`` ports on the east edge.
-Chains are stitched by location after placement, and none ends on the
+That gives 36 ``scan_in`` and 36 ``scan_out`` ports on the east edge. With
+381 flops of the lane and two port registers, a lane chain holds about 606
+flops, and the longest chain sets the shift cycles of a pattern. Chains
+are stitched by location after global placement, and none ends on the
 first stage of a synchronizer.
 
 A lane in column 0 is about 450 um from the east edge, and at the slow
@@ -790,10 +792,23 @@ chain therefore starts on a register ``lane_scan_in[k]`` and ends on a
 register ``lane_scan_out_q[k]`` of the top, both on ``clk``. The long wire
 is then a register-to-register path of a full period in functional mode
 and of 10 ns in shift mode, and the ports keep their budget in both modes.
-These 64 registers are scan flops after the swap like every other, with
-their scan input on the same net as their data input, so they belong to
-no top chain and each lane chain is two stages longer at the top than in
-the lane.
+These 64 registers are scan flops after the swap like every other.
+``lane_scan_out_q[k]`` takes its scan input from its data input, so it
+passes the chain in either mode and ``scan_out[k]`` follows the lane by one
+cycle. ``lane_scan_in[k]`` takes its data input from ``scan_in[k]`` and its
+scan input from the last top flop of chain k.
+
+The top flops of chain k run from ``scan_in[k]`` to ``lane_scan_in[k]``.
+The first of them is the free ``clk`` flop nearest to the port, which
+keeps the port path short, mostly a flop at the east end of the south or
+north band. From there the chain hops out to its piece of the ring of
+bands and comes back to ``lane_scan_in[k]``, both hops being register
+paths of a full period. The pieces are equal runs of the ring, with the
+flops behind one clock gate kept together, and the piece farthest from
+the ports is given its chain first. Putting the top flops after
+``lane_scan_out_q[k]`` instead would save no wire, since both port
+registers stand beside the port pair, and ``scan_out[k]`` would then no
+longer follow the lane in functional mode.
 
 Power grid and IR drop
 ----------------------

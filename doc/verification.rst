@@ -418,20 +418,23 @@ Scan shift
 
 ``make check-scan-top`` shifts random bits through every scan chain of
 ``racc``. It reads the top netlist (``SCAN_TOP_NETLIST``, by default
-``build/racc/final/racc.v``) with the routed lane netlist
+``build/racc/final/racc.v``, or the netlist of the database that
+``SCAN_TOP_DB`` names, such as a placed one) with the routed lane netlist
 (``SCAN_TOP_LANE_NETLIST``) and traces each chain from its ``scan_out`` bit
 back to its ``scan_in`` bit, through buffers and inverters and into the
 ``racc_lane`` instances. Chains 0 to 31 run through the lanes, with
-``u_laneP`` carrying chains 4P to 4P+3 between a port register of the top
-at each end. Chains 32 to 34 hold the top's ``clk`` flops and chain 35 its
-``cfg_clk`` flops. The check fails when a chain does not reach its
+``u_laneP`` carrying chains 4P to 4P+3, each behind its share of the top's
+``clk`` flops and between a port register of the top at each end. Chains
+32 to 35 hold the top's ``cfg_clk`` flops. The check prints the longest
+chain, whose length is the number of shift cycles a pattern takes, and it
+fails when a chain does not reach its
 ``scan_in`` bit, a flop is on no chain, a scan enable pin is not driven by
 ``scan_en``, a chain ends on the first stage of a reset synchronizer
 (``u_reset/u_clk_sync/first_stage`` or ``u_reset/u_cfg_sync/first_stage``
 in the netlist), or a chain does not shift as traced.
 
-The top chains are about 2,400 flops long, and one Icarus run of all 36
-chains took 16 minutes even on their cone cells alone. So we simulate each
+The top chains were once about 2,400 flops long, and one Icarus run of all
+36 chains took 16 minutes even on their cone cells alone. So we simulate each
 chain by itself, on the cells that its ``scan_out`` bit depends on while
 ``scan_en`` is high, with ``NUM_CORES`` runs at a time. D of every scan flop
 and ENA of every clock gate are left open, because the cells ignore them in
@@ -469,10 +472,21 @@ after its traced length.
      - fail as intended, chain 23 does not shift and ``lane_scan_in[23]``
        is on no chain
      - 99 s
+   * - globally placed top with the top's ``clk`` flops on the lane chains
+       (run top-p4)
+     - 26 lane chains of 606 and 6 of 607, then 536, 535, 535 and 536
+     - pass, all 21,540 flops on chains, longest chain 607
+     - 50 s, 2 runs at a time
+   * - the same with ``scan_in[3]`` of ``u_lane5`` tied low
+     - chain 23 reaches a constant after 382 flops
+     - fail as intended, chain 23 does not shift, and its 224 top flops
+       and ``lane_scan_in[23]`` are on no chain
+     - 50 s
 
 In the routed top of run top-r3 the clk synchronizer's first stage is
 stage 2,260 of chain 33 and the cfg_clk one is stage 2,131 of chain 35,
-each followed by its second stage. The simulation has no delays, so shift
+each followed by its second stage. In run top-p4 they are stage 207 of
+chain 17 and stage 535 of chain 32. The simulation has no delays, so shift
 hold is left to the timing runs. Flat timing of that run misses it by 12.2
 ps at FF on one ``cfg_clk`` scan hop (``runs/top_route.rst``).
 

@@ -175,6 +175,17 @@ fakeram model with its single typical view and are estimates.
      - not run
      - 10,869 hold buffers after the tree and at global route
      - `top_route.rst`
+   * - top-p4
+     - racc
+     - global placement, the top's ``clk`` flops shared out over the lane
+       chains, longest chain 607 flops against 2,381
+     -
+     -
+     -
+     - not run
+     - not run
+     - 21,540 flops on 36 chains
+     - `top_scan.rst`
 
 Pictures: ``lane_final.png`` (run lane-r3), ``lane_place.png`` (run lane-p2), ``top_place.png`` (run
 top-p3) and ``top_final_units.png`` (run top-r3), made with ``scripts/layout_png.py``, and
