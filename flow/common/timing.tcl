@@ -2,10 +2,13 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# Parasitics from the routed layout when TIMING_SPEF names them, else from placement
+# Parasitics from the routed layout when TIMING_SPEF names them, from the global route when
+# TIMING_PARASITICS is global_routing, else from placement
 proc load_parasitics {} {
   if {[info exists ::env(TIMING_SPEF)]} {
     read_spef $::env(TIMING_SPEF)
+  } elseif {[info exists ::env(TIMING_PARASITICS)] && $::env(TIMING_PARASITICS) eq "global_routing"} {
+    estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
   }

@@ -49,4 +49,8 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/gp_post.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW)/resize_post.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/supplies.tcl
+# Every later repair keeps the same margins as the repeaters at placement.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20

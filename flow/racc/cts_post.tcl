@@ -48,14 +48,14 @@ utl::info FLW 969 "$twins registers far from their leaf got a twin of it"
 source [file join [file dirname [info script]] clock_balance.tcl]
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
 
-# Timing repair
-# Hold at the fast corner takes a few thousand buffers, mostly on the scan hops between branches,
-# more than the default limit of a fifth of the instances allows.
+# Setup repair
+# Hold waits for the global route, where the taps are balanced once more on its parasitics.
 estimate_parasitics -placement
-repair_timing_helper -max_buffer_percent 40
+repair_timing_helper -setup -max_buffer_percent 40
 detailed_placement
 global_connect
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+report_taps $::env(REPORTS_DIR)/clock_taps_cts.txt

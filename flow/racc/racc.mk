@@ -45,7 +45,7 @@ $(eval $(call content_stamp,$(TOP)/stamps/gp.hash,\
   $(TOP)/stamps/floorplan.hash $(addprefix $(TOP_FLOW)/,drain_band.tcl port_registers.tcl gates_to_sinks.tcl scan_stitch.tcl gp_post.tcl),))
 
 $(eval $(call content_stamp,$(TOP)/stamps/place.hash,\
-  $(TOP)/stamps/gp.hash $(TOP_FLOW)/supplies.tcl,))
+  $(TOP)/stamps/gp.hash $(TOP_FLOW)/supplies.tcl $(TOP_FLOW)/resize_post.tcl $(TOP_FLOW)/config.mk,))
 
 # Stages
 $(TOP)/stamps/synth.done: $(TOP)/stamps/synth.hash
@@ -99,11 +99,12 @@ TOP_LOGS := $(TOP)/logs/asap7/racc/base
 LANE_GDS := $(BUILD)/racc_lane/final/racc_lane.gds
 
 $(eval $(call content_stamp,$(TOP)/stamps/cts.hash,\
-  $(TOP)/stamps/place.hash $(addprefix $(TOP_FLOW)/,back.mk wire_rc.tcl cts_pre.tcl clock_balance.tcl cts_post.tcl shift_hold.tcl) \
+  $(TOP)/stamps/place.hash $(addprefix $(TOP_FLOW)/,back.mk wire_rc.tcl cts_pre.tcl clock_procs.tcl clock_balance.tcl cts_post.tcl shift_hold.tcl) \
   $(TOP_LANE_VIEWS)_slow.lib $(TOP_LANE_VIEWS)_fast.lib,))
 
 $(eval $(call content_stamp,$(TOP)/stamps/grt.hash,\
-  $(TOP)/stamps/cts.hash $(TOP_FLOW)/route.mk $(TOP_FLOW)/grt_pre.tcl $(TOP_FLOW)/grt_post.tcl,))
+  $(TOP)/stamps/cts.hash $(TOP_FLOW)/route.mk $(TOP_FLOW)/grt_pre.tcl $(TOP_FLOW)/grt_post.tcl \
+  $(TOP_FLOW)/clock_procs.tcl $(TOP_FLOW)/clock_balance.tcl,))
 
 $(eval $(call content_stamp,$(TOP)/stamps/route.hash,\
   $(TOP)/stamps/grt.hash,))
@@ -137,13 +138,18 @@ $(TOP)/stamps/cts.done: $(TOP)/stamps/cts.hash $(TOP)/stamps/place.done
 	$(call top_corner_timing,cts,4_cts.odb)
 	touch $@
 
-# Global route with repair at both corners. It stops on overflow, and on timing too far off to be
-# worth a detailed route, which at this size gains 20 to 45 ps of setup over global route.
+# Global route, the taps balanced again and repair at both corners. It stops on overflow, and on
+# timing in the sign-off modes too far off to be worth a detailed route, which at this size gains 20
+# to 45 ps of setup over global route. The flow's own SDC leaves scan_en free and times the scan
+# hops at the functional period, so the stop reads the modes as sign-off holds them.
 $(TOP)/stamps/grt.done: $(TOP)/stamps/grt.hash $(TOP)/stamps/cts.done
 	$(TOP_ROUTE_RUN) do-5_1_grt
 	sed -n '/Final congestion report/,/^Total/p' $(TOP_LOGS)/5_1_grt.log | tail -n 12
-	head -n 4 $(TOP_REPORTS)/grt_timing.txt
-	awk '/worst slack max/ && $$4 < -80 { exit 1 } /worst slack min/ && $$4 < -15 { exit 1 }' $(TOP_REPORTS)/grt_timing.txt
+	cat $(TOP_REPORTS)/clock_taps_grt_before.txt $(TOP_REPORTS)/clock_taps_grt.txt
+	tail -n 1 $(TOP_REPORTS)/grt_timing.txt
+	$(call top_corner_timing,grt,5_1_grt.odb,TIMING_PARASITICS=global_routing)
+	cat $(TOP)/timing/grt_*.txt | awk '/^worst slack max/ && $$4 < -80 { bad = 1 } /^worst slack min/ && $$4 < -15 { bad = 1 } \
+	  END { exit bad }'
 	touch $@
 
 # Detailed route and fill
