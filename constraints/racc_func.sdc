@@ -35,7 +35,10 @@ if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE) eq "1"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views are written with TOP_VIEWS set, because write_timing_model would count the driver into every arc.
+if {![info exists ::env(TOP_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Derates
