@@ -50,3 +50,4 @@ include $(ROOT)/flow/racc/racc.mk
 include $(ROOT)/flow/common/checks.mk
 include $(ROOT)/flow/common/ci.mk
 include $(ROOT)/flow/common/hierarchy.mk
+include $(ROOT)/flow/common/handoff.mk
