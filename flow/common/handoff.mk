@@ -115,3 +115,30 @@ handoff: $(HANDOFF_TOP)/SHA256SUMS $(HANDOFF_LANE)/SHA256SUMS
 clean-handoff:
 	rm -rf $(HANDOFF)
 
+# Integrator's view check: the top's LEF against the plan's pin edges, its Liberty against the flat
+# layout, port by port at each corner
+VIEWS_CHECK := $(BUILD)/checks/views
+HANDOFF_THREADS ?= 2
+VIEWS_RUN = python3 $(ROOT)/scripts/check_views.py --lane-handoff $(HANDOFF_LANE) --threads $(HANDOFF_THREADS)
+
+.PHONY: check-views check-views-fault
+check-views: $(HANDOFF_TOP)/SHA256SUMS $(HANDOFF_LANE)/SHA256SUMS
+	mkdir -p $(VIEWS_CHECK)
+	$(VIEWS_RUN) --handoff $(HANDOFF_TOP) --build $(VIEWS_CHECK)/run 2>&1 | tee $(VIEWS_CHECK).log
+
+# The same on a copy of the top's views with op_ready moved to the south edge and the setup arcs of
+# op_valid 50 ps late, at the slow corner. It passes only when the check fails on both.
+check-views-fault: $(HANDOFF_TOP)/SHA256SUMS $(HANDOFF_LANE)/SHA256SUMS
+	rm -rf $(VIEWS_CHECK)_fault
+	mkdir -p $(VIEWS_CHECK)_fault/racc
+	ln -s $(filter-out %/racc.lef %/racc_slow.lib,$(wildcard $(HANDOFF_TOP)/*)) $(VIEWS_CHECK)_fault/racc/
+	sed -E -f $(FAULTS)/views_pin_moved.sed $(HANDOFF_TOP)/racc.lef > $(VIEWS_CHECK)_fault/racc/racc.lef
+	awk -f $(FAULTS)/views_arc_shifted.awk $(HANDOFF_TOP)/racc_slow.lib > $(VIEWS_CHECK)_fault/racc/racc_slow.lib
+	! cmp -s $(HANDOFF_TOP)/racc.lef $(VIEWS_CHECK)_fault/racc/racc.lef
+	! cmp -s $(HANDOFF_TOP)/racc_slow.lib $(VIEWS_CHECK)_fault/racc/racc_slow.lib
+	if $(VIEWS_RUN) --handoff $(VIEWS_CHECK)_fault/racc --corners slow --build $(VIEWS_CHECK)_fault/run \
+	  > $(VIEWS_CHECK)_fault/check.log 2>&1; then \
+	  echo "check-views-fault: FAIL, the check passed on the faulty views"; exit 1; fi
+	grep -E '^FAIL LEF: pin op_ready is on the south edge, the plan puts it on the north edge$$' $(VIEWS_CHECK)_fault/check.log
+	grep -E '^FAIL slow: setup at op_valid is -?[0-9.]+ ps in the Liberty and -?[0-9.]+ ps flat \(\+50\.0 ps' $(VIEWS_CHECK)_fault/check.log
+	@echo "check-views-fault: PASS, the check failed on the moved pin and on the shifted arc"
