@@ -189,34 +189,158 @@ each.
 Hand-off views
 --------------
 
-The Makefile will build these views from a clean checkout. None has been
-built yet.
+``make handoff`` builds the views of both levels from their final
+databases, into ``build/handoff/racc`` and ``build/handoff/racc_lane``.
+Stages are redone when the content of their inputs changes. The layout,
+netlist and parasitics are the final stage's own files, and the views and
+constraints are written from the final database by the targets below.
+``HANDOFF_TOP_FINAL``, ``HANDOFF_LANE_FINAL`` and ``HANDOFF_LANE_VIEWS``
+point the target at other inputs, such as the final folder of an earlier
+run. From run top-r3 with the lane's final views, on two threads, ``make
+handoff`` took 4.5 minutes, ``make check-views`` 5 and ``make
+check-views-fault`` 1.5.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - content
-     - status
-   * - GDS
-     - routed layout with both levels
-     - to be built
-   * - LEF
-     - outline, pins and obstructions
-     - to be built
-   * - Liberty
-     - timing model at the slow, fast and typical corners
-     - to be built
-   * - netlist
-     - final Verilog netlist
-     - to be built
-   * - SPEF
-     - extracted parasitics
-     - to be built
-   * - SDC
-     - constraints for the func and shift modes
-     - to be built
+     - written by
+   * - ``racc.gds``
+     - routed layout with the eight lane layouts inside
+     - ``make top-final``, copied by ``make handoff``
+   * - ``racc.lef``
+     - outline, signal pins on M4 and M5, VDD and VSS on the M9 straps,
+       obstructions on every layer the block uses
+     - ``make handoff``
+   * - ``racc_slow.lib``, ``racc_typical.lib``, ``racc_fast.lib``
+     - timing model at SS, TT and FF
+     - ``make handoff``
+   * - ``racc.v``
+     - gate-level netlist, lanes as ``racc_lane`` instances
+     - ``make top-final``, copied by ``make handoff``
+   * - ``racc_slow.spef``, ``racc_typical.spef``, ``racc_fast.spef``
+     - parasitics of the top, lanes excluded
+     - ``make top-final``, copied by ``make handoff``
+   * - ``racc_func.sdc``, ``racc_shift.sdc``
+     - constraints of each mode as sign-off reads them
+     - ``make handoff``
+   * - ``racc_lane.gds``, ``racc_lane.v``, ``racc_lane_*.spef``
+     - layout, netlist and parasitics of one lane
+     - ``make lane-final``, copied by ``make handoff``
+   * - ``racc_lane.lef``, ``racc_lane_*.lib``
+     - abstract and timing model of one lane, as the top uses them
+     - ``make lane-views``, copied by ``make handoff``
+   * - ``racc_lane_func.sdc``, ``racc_lane_shift.sdc``
+     - constraints of each mode of the lane
+     - ``make handoff``
+   * - ``SHA256SUMS``
+     - checksums of the files beside it
+     - ``make handoff``
+
+Each Liberty view is written in a session of its own, with the kit's
+libraries and the lanes' views of that corner only, the final SPEF and the
+functional SDC. Clocks are propagated, so every arc counts from the
+``clk`` or ``cfg_clk`` pin and includes the clock tree, and the clock pins
+carry the tree's shortest and longest insertion. The views leave out what
+the chip supplies itself. The SDC drops the port driver when ``TOP_VIEWS``
+is set, the 0 to 20 ps offset of ``cfg_clk`` is set to zero, and the model
+holds no derate or clock uncertainty. ``scan_en`` is held at 0, so it has
+no arc, and neither have the address and data bits that the register map
+ignores.
+
+The ASAP7 platform has one set of extraction rules with a single process
+corner, and the flow extracts once, as the stock final report does. The
+three SPEF files of a level are therefore the same nominal extraction under
+each corner's name. Parasitics at minimum and maximum RC are not available,
+which stays open.
+
+The SDC files are written from the final database with the mode's own
+SDC, which places each port budget at the register nearest the mean clock
+arrival. They are resolved at SS. Sign-off picks that register at every
+corner, so at TT and FF it can name another one (run top-r3:
+``u_reset/lane_rst_n[0]`` for ``clk`` at SS, ``u_sequencer/mod_q[0]`` at
+TT, ``lane_scan_in[0]`` at FF).
+
+A Liberty arc holds one clock-to-output delay, the late path's. Where an
+earlier path reaches the same port, the view cannot show it. In run top-r3
+``dr_data`` changes up to 205 ps (SS) earlier than its view says, because
+the late path starts at the registered output select and the early one at
+a data register behind the select. Hold at the registers that take our
+outputs must therefore be checked flat, with the netlists and SPEF, or
+against the port budgets of the plan.
 
 The SRAM model inside each lane is abstract and has a typical view only,
 so any timing figure in these views that passes through an SRAM is an
 estimate.
+
+View check
+~~~~~~~~~~
+
+``make check-views`` reads ``racc.lef`` and each corner's Liberty into
+OpenROAD under a small wrapper that instantiates ``racc``, as the chip
+netlist would. Every pin must lie on the edge that the plan's pin table
+gives (Top floorplan, Routing and pins) and on the layer that the pin
+script uses for that edge, VDD and VSS must be on M9, and every pin layer
+must carry an obstruction. The check then times every port in the view
+and in the flat layout, both netlists with their SPEF in OpenSTA, under the
+same conditions: both clocks propagated from their pins, each port against
+``clk`` with no external delay, no input slew, 5 fF on each output, no
+derate or uncertainty, and ``scan_en`` at 0. It compares setup and hold at
+each input and the late clock-to-output at each output. The margin is 5 ps
+at every corner.
+
+The view comes from the same timer and the same parasitics as the flat
+figures, so setup and hold should agree exactly. A clock-to-output differs
+by the part of the last wire to the pin that the view leaves out, which is
+under 1 ps where the driver stands near its pin. The margin is kept below
+the 8 ps hold uncertainty, so an error that passes stays within it, and
+far below the errors that views are known for, 25 ps with the port driver
+counted into every arc and over 100 ps with another corner's
+clock-to-output. ``make check-views-fault`` runs the check at SS on a copy of the views with ``op_ready`` moved to the
+south edge and the setup arcs of ``op_valid`` 50 ps late, and passes only
+when the check reports both. The check covers the top's views. The lane's
+views are the ones the top was built and timed with, and they are not
+compared with the lane's flat figures here. The check judges the edge and
+layer of each pin, not its place along the edge. In run top-r3 the
+``dr_data`` bits of lanes 2 and 3 lie above column 2 and those of lanes 4
+and 5 above column 1, because the pin script places each lane's bits by
+the column that holds that partition, while the plan's table puts lane l
+below column l / 2.
+
+On run top-r3 the pins and layers pass, and the check fails on the
+clock-to-output of five ports (six at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup and hold, largest difference
+     - clock-to-output, largest difference
+     - ports over 5 ps
+     - earliest clock-to-output below the view
+   * - SS
+     - 0.0 ps
+     - -22.9 ps (``scan_out[33]``)
+     - 5
+     - 205.5 ps (``dr_data[1]``)
+   * - TT
+     - 0.0 ps
+     - -23.1 ps (``scan_out[33]``)
+     - 5
+     - 168.0 ps (``dr_data[1]``)
+   * - FF
+     - 0.0 ps
+     - -23.2 ps (``scan_out[33]``)
+     - 6
+     - 148.0 ps (``dr_data[1]``)
+
+The ports are ``scan_out[32]`` to ``scan_out[35]`` and
+``s_axi_rdata[26]``, and ``s_axi_rresp[1]`` at FF. Each is driven over a
+long wire to its pin (112 ps of wire delay and 356 ps of slew at
+``scan_out[33]`` at SS), and the view gives 7 to 23 ps less than the flat
+layout because ``write_timing_model`` leaves part of that last wire out of
+the arc. The view is then optimistic for setup at the chip. At SS 492 of
+the 524 outputs agree within 1 ps. A driver beside each of the five pins
+should bring them within the margin, since the view keeps every wire but
+the last.
