@@ -192,3 +192,8 @@ top-p3) and ``top_final_units.png`` (run top-r3), made with ``scripts/layout_png
 ``top_final.png``, the routed metal of run top-r3 from its GDS. SRAMs and lanes are blue;
 top cells are coloured by unit (register file red, operand distribution
 yellow, index generator cyan, sequencer violet, drain green).
+
+``top_r3_clock.png`` is the clock tree of run top-r3, drawn by ``make top-clock-picture`` from
+its final database and SPEF. Each line runs from a clock driver to one of its loads and is
+coloured by the load's latest rising arrival at SS with OCV in functional mode, in 100 ps bands.
+The north band's registers arrive after 600 ps, the south band's between 400 and 600 ps.
