@@ -196,4 +196,5 @@ yellow, index generator cyan, sequencer violet, drain green).
 ``top_r3_clock.png`` is the clock tree of run top-r3, drawn by ``make top-clock-picture`` from
 its final database and SPEF. Each line runs from a clock driver to one of its loads and is
 coloured by the load's latest rising arrival at SS with OCV in functional mode, in 100 ps bands.
-The north band's registers arrive after 600 ps, the south band's between 400 and 600 ps.
+Of the 3,876 registers placed above the lane array, 3,830 arrive after 600 ps, and the 3,800
+below it arrive between 475 and 581 ps.
