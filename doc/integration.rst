@@ -1,79 +1,243 @@
 Integration notes
 =================
 
-``racc`` is the rotation accumulator of one compute cluster. It is a hard
-block of 476 x 238 um on ASAP7, routed on M1 to M7 with its supply on M8
-and M9, and it holds eight hardened ``racc_lane`` partitions. It takes
+``racc`` is the rotation accumulator of one compute cluster. It takes
 operands from the key-switch units on its north edge and hands finished
-sums to ModDown on its south edge. Software reaches it over AXI4-Lite on
-the west edge. Port behaviour and registers are specified in
-``doc/interface.rst``, and the floorplan and clocking are derived in
-``doc/plan.rst``. The block is not signed off yet, and the figures below
-marked as estimates rest on the plan.
+sums to ModDown on its south edge, and software reaches it over AXI4-Lite
+on the west edge. It is a hard block of 527.56 x 263.78 um (139,160 um2,
+within the locked die area of 139,200 um2) on ASAP7. Signals are routed on
+M1 to M7 and the supply grid is on M8 and M9. Inside are eight hardened
+``racc_lane`` partitions in a 4 x 2 array, with 64 SRAMs between them. The
+block runs at 1.063 GHz (941 ps) on ``clk``, and its register file runs on
+``cfg_clk`` at half that rate.
 
-Ports and edges
----------------
+Port behaviour and the register map are specified in the interface
+specification (Rotation accumulator interface), and the floorplan and
+clocking are derived in the plan (Rotation accumulator plan). The block is
+not signed off. Layout figures come from run top-r3, the last routed top,
+unless a row names another run. Figures at SS are at 0.63 V and 100 C.
+Figures that rest on the SRAM model are estimates (What was not checked).
+
+Ports
+-----
+
+Signal pins are on M5 along the north and south edges and on M4 along the
+west and east edges. The supply pins are the M9 straps (Supply). Places are
+pin centres in the LEF of run top-r3, measured from the southwest corner of
+the die, and the LEF holds the exact ones. On that LEF ``make
+check-views`` found all 1,326 signal pins on the edge that the plan's pin
+table gives and on the layer that the pin script uses (View check).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - width
+     - dir
+     - edge, layer
+     - place (um)
+   * - operand input
+     - ``op_data`` input lanes 0 to 3 (bits 84l+83:84l)
+     - 4 x 84
+     - in
+     - north, M5
+     - x = 20.3 to 257.4, a quarter for each lane in lane order from the
+       west
+   * -
+     - ``op_data`` input lanes 4 to 7
+     - 4 x 84
+     - in
+     - north, M5
+     - x = 270.0 to 507.2, likewise
+   * -
+     - ``op_valid``, ``op_ready``, ``op_data[689:672]`` (limb and address
+       tags)
+     - 1, 1, 18
+     - in, out, in
+     - north, M5
+     - x = 258.0 to 269.5, over the middle channel
+   * - drain output
+     - ``dr_data`` of partition p (bits 56p+55:56p)
+     - 8 x 56
+     - out
+     - south, M5
+     - below the lane column that holds partition p (next table)
+   * -
+     - ``dr_valid``, ``dr_ready``
+     - 1, 1
+     - out, in
+     - south, M5
+     - x = 260.5 and 267.0, under the middle channel
+   * - AXI4-Lite
+     - ``s_axi_*`` (AW, W, B, AR and R channels, 12-bit address, 32-bit
+       data), ``cfg_irq``
+     - 107 pins
+     - in and out
+     - west, M4
+     - y = 21.9 to 224.0, AW at the north end, then W, B, AR, R, and
+       ``cfg_irq`` at the south end
+   * - clocks
+     - ``clk``, ``cfg_clk``
+     - 1, 1
+     - in
+     - south, M5
+     - x = 3.76 and 5.24, at the southwest corner
+   * - resets
+     - ``rst_n``, ``cfg_rst_n``
+     - 1, 1
+     - in
+     - west, M4
+     - y = 5.77 and 7.26, at the south end
+   * - scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 36, 36
+     - in, in, out
+     - east, M4
+     - y = 22.4 to 223.6, ``scan_en`` at the south end, then
+       ``scan_in[k]`` and ``scan_out[k]`` in pairs from k = 0
+   * - supply
+     - ``VDD``, ``VSS``
+     - 65 and 66 straps
+     - inout
+     - M9, over the whole block
+     - see Supply
+
+Drain beat d carries position 8d + p from partition p, and each
+partition's pins sit below the column that holds it, with the row 0
+partition on the west half of the column. The drain bits therefore do not
+run in bit order along the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane column
+     - partitions
+     - ``dr_data`` bits
+     - place (um)
+   * - 0
+     - 0, 1
+     - 55:0, 111:56
+     - x = 21.4 to 75.0, 78.0 to 130.9
+   * - 1
+     - 4, 5
+     - 279:224, 335:280
+     - x = 146.3 to 199.9, 202.8 to 256.3
+   * - 2
+     - 2, 3
+     - 167:112, 223:168
+     - x = 271.2 to 324.8, 327.6 to 381.2
+   * - 3
+     - 6, 7
+     - 391:336, 447:392
+     - x = 396.6 to 449.2, 452.5 to 506.1
+
+The handshake and tag pins sit over the middle channel, while the plan's
+pin table puts them at the west ends of the north and south edges. The
+view check judges edges only, so it sees neither this nor the order of
+the drain bits (View check).
+
+No combinational path runs from an input to an output. Every output comes
+from a register, except ``dr_valid`` and ``dr_data``, which select between
+two output registers under a registered select. ``op_data`` goes straight
+into registers, and ``op_valid`` and ``dr_ready`` pass a few gates on the
+way. The AXI write inputs pass the register file's handshake and address
+decode within one ``cfg_clk`` cycle. ``rst_n`` and ``cfg_rst_n`` go
+straight into their synchronizers.
+
+Port budgets
+------------
+
+Each budget is the delay allowed outside ``racc``. It counts from one
+clock point for each clock, the mean clock arrival at the block's
+registers, and not from the clock pin. The SDC of each mode computes that
+point at every corner as the mean latency over all of the top's registers
+of the clock, each taken midway between its early and late arrival with
+OCV. The registers inside the lanes do not count. The SDC then hangs every
+port delay of that clock on the clock pin of the register nearest the mean
+(``at_mean_arrival``). Sign-off also requires every port register to lie
+within 5% of the period of that mean (47 ps for ``clk``), so the same point
+serves as the mean arrival at the port registers.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - width
-     - edge
      - clock
-     - budget outside the block
-   * - ``op_valid``, ``op_data``
-     - 1, 690
-     - north
+     - outside, max
+     - outside, min
+     - left inside
+   * - ``op_valid``, ``op_data``, ``op_ready``
      - ``clk``
-     - 420 ps input delay
-   * - ``op_ready``
-     - 1
-     - north
+     - 420 ps
+     - 0 ps
+     - 493 ps
+   * - ``dr_ready``, ``dr_valid``, ``dr_data``
      - ``clk``
-     - 420 ps output delay
-   * - ``dr_valid``, ``dr_data``
-     - 1, 448
-     - south
-     - ``clk``
-     - 375 ps output delay
-   * - ``dr_ready``
-     - 1
-     - south
-     - ``clk``
-     - 375 ps input delay
+     - 375 ps
+     - 0 ps
+     - 538 ps
    * - ``s_axi_*``, ``cfg_irq``
-     - 12-bit address, 32-bit data
-     - west
      - ``cfg_clk``
-     - 940 ps in and out
+     - 940 ps
+     - 0 ps
+     - 914 ps
+   * - ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``
+     - ``clk``
+     - 376.4 ps (40%)
+     - 0 ps
+     - 536.6 ps
+   * - ``scan_in[35:32]``, ``scan_out[35:32]``
+     - ``cfg_clk``
+     - 752.8 ps (40%)
+     - 0 ps
+     - 1,101.2 ps
    * - ``rst_n``, ``cfg_rst_n``
-     - 1 each
-     - west, south end
+     - none
      - asynchronous
-     - 941 ps to the first synchronizer stage
-   * - ``clk``, ``cfg_clk``
-     - 1 each
-     - southwest corner
-     -
-     -
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - 1, 36, 36
-     - east
-     - ``clk`` (chain 35 on ``cfg_clk``)
-     - 40% of the period, in both modes
+     - no hold check
+     - at most 941 ps from the pin to the first synchronizer stage
+   * - every port in shift mode
+     - ``clk`` or ``cfg_clk`` of its domain, 10 ns
+     - 4,000 ps (40%)
+     - 0 ps
+     - 5,972 ps
 
-``op_data`` enters in natural order from the west, input lane l (bits
-84l+83:84l) above lane column l / 2. ``op_valid``, ``op_ready`` and the
-limb and address tags are at the west end of the north edge. ``dr_data``
-leaves in the same order along the south edge, with ``dr_valid`` and
-``dr_ready`` at its west end. Exact pin positions are in the LEF view.
+The inside figure is the period less the outside budget and the 28 ps
+setup uncertainty. For an input, the neighbour's clock-to-output and the
+wire to our pin may take up to the max figure after the clock point, and
+the bit must not change before the clock point. For an output, the max
+figure is what the neighbour gets for the wire and its setup, and it may
+ask for no hold time beyond the clock point. Each input, clock pins
+included, is assumed to be driven by a ``BUFx4_ASAP7_75t_L``, and each
+output to see 5 fF.
 
-No combinational path runs from an input to an output. Outputs come from
-registers, except ``dr_valid`` and ``dr_data``, which select between two
-output registers under a registered select (``doc/interface.rst`` gives
-the details). The budgets assume a ``BUFx4_ASAP7_75t_L``
-driving each input and 5 fF on each output.
+In shift mode ``rst_n`` counts as a ``clk`` port and ``cfg_rst_n`` as a
+``cfg_clk`` port, like the other ports of their domains, and chains 32 to
+35 count from ``cfg_clk``. In functional mode sign-off holds ``scan_en``
+at 0.
+
+The clock point of run top-r3, in functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 571.8 ps
+     - 438.3 ps
+     - 360.8 ps
+   * - ``cfg_clk``
+     - 575.0 ps
+     - 434.2 ps
+     - 351.2 ps
+
+The ``cfg_clk`` figures hold 10 ps of the generator's offset, the midpoint
+of its 0 to 20 ps. In shift mode, which has no offset, ``cfg_clk`` gives
+565.0 ps at SS.
 
 Clocks
 ------
@@ -81,43 +245,168 @@ Clocks
 ``clk`` (941 ps) and ``cfg_clk`` (1,882 ps) must come from the same
 generator, with ``cfg_clk`` divided by two from ``clk``. Each rising edge
 of ``cfg_clk`` must reach its pin 0 to 20 ps after a rising edge of
-``clk`` reaches its own. Either phase of the divider is allowed. All
-paths between the two clocks are timed as synchronous paths, so a larger
-offset or a separate source is not allowed. In shift mode both pins
-carry the 100 MHz shift clock.
+``clk`` reaches its own. Either phase of the divider is allowed. All paths
+between the two clocks are timed as single-cycle synchronous paths, with
+no synchronizer, so a larger offset or a separate source is not allowed.
+The SDC gives the offset as 0 ps early and 20 ps late source latency on
+``cfg_clk``, and sign-off lists the two as related clocks. In shift mode
+both pins carry the same 100 MHz shift clock, in phase.
 
-Port budgets count from the mean clock arrival at the block's port
-registers of each interface, not from the clock pin. Inside the block the
-tree is planned to reach the lane registers in at most 550 ps (top tree at
-most 300 ps to the lane pins, lane tree at most 250 ps), and every top
-register,
-including the port registers and the whole ``cfg_clk`` tree, is balanced
-to that point. The cluster's tree must therefore deliver the key-switch,
-ModDown and AXI master registers at the same time as our port registers.
-The planned figure is about 500 to 550 ps after the ``clk`` pin (an
-estimate). The Liberty view will carry the measured one. Seen from the
-pins, ``clk`` insertion is held to 595 ps at every sink, with at most
-100 ps of skew inside the block.
+Because the port budgets count from the clock point, the cluster's tree
+must clock the key-switch, ModDown and AXI master registers at that point.
+It should treat our ``clk`` and ``cfg_clk`` pins as sinks that already
+carry the clock point as insertion (571.8 ps for ``clk`` at SS in run
+top-r3), and balance the neighbours' registers to the end of it. Both
+clocks are built to the same window, so one figure serves both pins. The
+Liberty views carry the tree's shortest and longest insertion on each
+clock pin, and every arc counts from the pin, so a chip timed with the
+views accounts for the tree without this figure.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The budget below holds at SS on routed parasitics, for the tree alone,
+without OCV and without the generator's offset.
+
+* ``clk`` insertion at most 595 ps from the pin to every sink, lanes
+  included, with at most 100 ps of skew over all of them
+* at most 380 ps from the ``clk`` pin to every lane clock pin
+* the lane tree as signed off, at most 210 ps from the lane clock pin to
+  its registers and SRAMs
+* every top register of ``clk`` and every ``cfg_clk`` register balanced
+  into a window of 495 to 590 ps
+
+With 380 ps to the lane pins and the lane tree behind them, lane sinks
+fall between about 540 and 590 ps, and the top's registers share their
+window.
+
+``make clock-flat`` gives these figures from the routed netlists and
+SPEF of both levels. It judges the 595 ps cap and the 100 ps skew, but it
+still holds the lane pins and the lane tree to the plan's first split of
+300 ps and 250 ps, so the 380 ps budget and the window are read from its
+figures. The port register row comes from the sign-off clocks check,
+which works with OCV. Rows for the next routed run stay empty until that
+run is measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - budget
+     - run
+     - measured at SS
+   * - ``clk`` insertion over all 19,462 sinks
+     - at most 595 ps
+     - top-r3
+     - 452.4 to 768.9 ps, mean 567.7 ps
+   * -
+     -
+     - next routed run
+     - not measured yet
+   * - ``clk`` skew over all sinks
+     - at most 100 ps
+     - top-r3
+     - 316.5 ps
+   * -
+     -
+     - next routed run
+     - not measured yet
+   * - ``clk`` pin to the lane clock pins
+     - at most 380 ps
+     - top-r3
+     - 363.9 to 389.0 ps, over in lanes 2, 3, 6 and 7
+   * -
+     -
+     - next routed run
+     - not measured yet
+   * - lane tree, lane clock pin to its sinks
+     - at most 210 ps
+     - top-r3
+     - 161.7 to 206.8 ps
+   * -
+     -
+     - next routed run
+     - not measured yet
+   * - top ``clk`` registers (7,206)
+     - 495 to 590 ps
+     - top-r3
+     - 452.4 to 768.9 ps, mean 580.4 ps
+   * -
+     -
+     - next routed run
+     - not measured yet
+   * - ``cfg_clk`` registers (2,132)
+     - 495 to 590 ps
+     - top-r3
+     - 507.6 to 586.3 ps, mean 572.5 ps
+   * -
+     -
+     - next routed run
+     - not measured yet
+   * - port registers within 47 ps of the clock point
+     - all 1,676
+     - top-r3
+     - 45, the worst 166 ps late in the north band
+   * -
+     -
+     - next routed run
+     - not measured yet
+
+In run top-r3 the earliest ``clk`` sink is in the drain pipeline in the
+south band and the latest in the operand distribution in the north band,
+whose clock came out about 120 ps later after routing than its estimate
+(Top routing, run top-r3).
 
 Resets
 ------
 
 ``rst_n`` (``clk`` domain) and ``cfg_rst_n`` (``cfg_clk`` domain) are
-active low and may be asserted and released asynchronously, in any order.
+active low. They may be asserted and released asynchronously, in any
+order and in any cycle. Each passes a two-flop synchronizer and then acts
+as a synchronous reset, so both clocks must run while a reset is held.
 Each must be held low for at least 4 ``cfg_clk`` cycles (8 ``clk``
-cycles). What each does alone is given in ``doc/interface.rst`` (Clocks
-and resets). In short, ``rst_n`` alone loses a running group but keeps the
-registers, and ``cfg_rst_n`` alone resets the registers and aborts the
-group. ``op_ready`` rises no earlier than 4 ``clk`` cycles after the
-synchronizer sees ``rst_n`` high.
+cycles), which covers the synchronizer, the two pipeline stages to the
+lanes and the one-stage crossing of each synchronized reset into the
+other domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - clears
+     - keeps
+   * - ``rst_n`` alone
+     - the sequencer, the operand distribution, the drain pipeline and
+       all eight lanes. A running group is lost and BUSY clears.
+       ``op_ready`` and ``dr_valid`` are low until the reset ends.
+     - the register file, its tables and status, and the SRAM contents,
+       which are never read before they are written again. A BVALID or
+       RVALID that is already high stays high until taken.
+   * - ``cfg_rst_n`` alone
+     - the register file, the AXI state, status and tables, to the values
+       in the register map. A running group is aborted.
+     - drain beats already read from the lanes, which are still delivered
+       under the normal handshake
+   * - both
+     - everything
+     -
+
+No port accepts a transfer while the logic behind it is in reset. While
+``cfg_rst_n`` is low every AXI valid and ready output is low. During
+``rst_n`` alone ARREADY, AWREADY and WREADY are low, except that the
+second half of a write whose first half was already accepted is still
+taken, and a START written then is answered with SLVERR. ``op_ready``
+rises no earlier than 4 ``clk`` cycles after the synchronizer sees
+``rst_n`` high. An AXI access in the first ``cfg_clk`` cycle after either
+reset ends is answered normally. The interface specification (Clocks and
+resets) gives the full rules.
 
 After an abort by ``cfg_rst_n`` alone, no further operand beat is
-accepted and no further drain read is issued. Beats already read from the
-lanes are still delivered on ``dr_data`` under the normal handshake. The
-key-switch units and ModDown are then part-way through the old group, and
-nothing on the data ports marks where it ended. Both must be flushed or
-reset before the next START, because the drain carries no tag and an
-unflushed stream stays misaligned.
+accepted and no further drain read is issued. The key-switch units and
+ModDown are then part-way through the old group, and nothing on the data
+ports marks where it ended. Both must be flushed or reset before the next
+START, because the drain carries no tag and an unflushed stream stays
+misaligned.
 
 Software
 --------
@@ -177,14 +466,128 @@ changed while BUSY is set, and such a write is answered with SLVERR.
 Supply
 ------
 
-VDD and VSS enter as pad-sized pins of 16 x 16 um on M9, at a pitch of
-50 um for each rail, with the VSS pins offset by 25 um from the VDD pins.
-The chip grid must feed all of them. The block's IR drop is
-analysed with these pins as the feed points and is held to 2.5% in the
-top grid and 0.5% inside a lane. The chip's drop above M9 is not part
-of that figure. The plan estimates about 215 mW for the block at the
-sustained workload, of which 115 mW comes from the 64 SRAMs at 1.8 mW
-each.
+``VDD`` and ``VSS`` are the block's M9 straps. Each strap is 1.6 um wide
+and runs north to south over the whole height (y = 2.15 to 261.37 um), and
+a VDD and VSS pair repeats every 8 um, with VDD centred at x = 8.496 + 8k
+um (65 straps) and VSS at x = 5.296 + 8k um (66 straps). M8 carries the
+same mesh east to west, and M7 straps of 0.544 um every 10.8 um take it
+down to the lanes' M6 supply pins and the cells in the bands. The LEF
+obstructs M1 to M9 over the whole block, so no chip wiring may cross it,
+and the chip feeds the straps from above M9.
+
+The block was analysed with the feeds that the chip is expected to give,
+and the chip must feed each rail at least this densely:
+
+* a 16 x 16 um feed on M9 for each rail every 50 um in both directions
+* VDD feeds centred at (50i, 50j) um for i = 1 to 10 and j = 1 to 5
+* VSS feeds 25 um off the VDD feeds in both directions, centred at
+  (50i - 25, 50j - 25) um
+
+Each feed lands on one or two straps of its own net. The sign-off
+configuration of the top gives each feed as three points along every
+strap of its net that lies under it, 270 points for each rail. A sparser
+feed raises the drop fast. The plan estimates the mesh alone at about
+0.25% between feeds 50 um apart, about 1.8% at 100 um and about 5% at
+150 um.
+
+The requirement allows a static drop of 3% of the 0.7 V supply on each
+rail. The drop inside a lane adds to the drop in the top grid above it,
+so the 3% is shared out between the two levels as locked limits. The
+chip's own drop down to the feeds is outside these figures and belongs to
+the chip's budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the 3%
+     - measured
+     - run
+   * - ``racc_lane``, from its M6 pins
+     - 0.5%
+     - 0.29%
+     - lane-r3
+   * - ``racc``, from the feeds
+     - 2.5%
+     - 4.06% on VDD, 4.05% on VSS, worst inside lanes 0 and 7
+     - top-r3
+
+Each SRAM counts at 1.8 mW in the analysis. Each lane draws 53.2 mW in
+its own run by the fakeram power view, about twice the plan's estimate,
+and the block comes to 446.6 mW at the sustained workload at the typical
+corner in run top-r3, against the plan's 215 mW. These power figures are
+estimates, and the top's drop is open.
+
+Scan
+----
+
+The design is full scan with synchronous reset. Every flop of both levels
+is an ``SDFHx1_ASAP7_75t_L`` scan flop, and every clock gate has its test
+enable on ``scan_en``. In functional mode ``scan_en`` must be held at 0.
+In shift mode it is held at 1. No chain mixes the two clocks, and no
+lockup latch is used. The chains below are those of commit 5f48051, which
+shares the top's ``clk`` flops out over the lane chains. Run top-p4 placed
+them, and no routed run has them yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - from ``scan_in[k]`` to ``scan_out[k]``
+     - flops in run top-p4
+   * - k = 4p to 4p + 3, p = 0 to 7
+     - ``clk``
+     - 223 or 224 top ``clk`` flops, the port register
+       ``lane_scan_in[k]``, chain k mod 4 of lane p (381 flops), the port
+       register ``lane_scan_out_q[k]``
+     - 606 (26 chains) or 607 (chains 5, 10, 15, 17, 23 and 28)
+   * - 32 to 35
+     - ``cfg_clk``
+     - top ``cfg_clk`` flops
+     - 536, 535, 535, 536
+
+A pattern takes as many shift cycles as the longest chain, 607 in run
+top-p4 (6.07 us at 100 MHz). Run top-r3, from which the hand-off views
+below were built, still has the earlier chains. Its lane chains hold 383
+flops, chains 32 to 34 the top's ``clk`` flops (2,380, 2,381 and 2,381)
+and chain 35 its ``cfg_clk`` flops (2,132).
+
+A scan shift runs as follows:
+
+1. Hold ``scan_en`` at 1. Every scan flop then takes its scan input, and
+   every clock gate is open.
+2. Drive the same 100 MHz clock into ``clk`` and ``cfg_clk``, in phase.
+   The resets may be at either level, since every reset inside is
+   synchronous. ``make check-scan-top`` holds them low, with every other
+   input.
+3. Apply one bit to each ``scan_in`` bit every cycle, within the shift
+   budget of the port table, and read ``scan_out``. A bit comes out of
+   chain k after as many rising edges as the chain holds flops.
+4. Before functional use, set ``scan_en`` to 0 and hold both resets for
+   their minimum length, because shifting leaves every register at a
+   random value.
+
+Chains invert. The ASAP7 scan flop has only a QN output, so every flop
+passes its bit on inverted, and a chain also passes inverters. ``make
+check-scan-top`` traces each chain from its ``scan_out`` back to its
+``scan_in`` through buffers, inverters and the lane instances. It counts
+one inversion for each QN and each inverter, and then compares the
+simulated ``scan_out`` with ``scan_in`` delayed by the chain's length and
+inverted when that count is odd. In run top-p4 each lane chain passed two
+inversions more than it held flops and each ``cfg_clk`` chain exactly as
+many. A chain therefore returned its bits inverted when it held an odd
+number of flops (chains 5, 10, 15, 17, 23, 28, 33 and 34). Pattern tools
+must take each chain's length and inversion from the final netlist, for
+which the check prints both.
+
+In functional mode ``lane_scan_in[k]`` takes ``scan_in[k]`` at its data
+input, so ``scan_out[k]`` of a lane chain follows the lane's own scan
+output one cycle later. These ports are then timed like the other
+``clk`` ports. The testbench holds ``scan_en`` and ``scan_in`` at 0 in
+functional mode.
+The record of run top-p4 (Top scan chains, run top-p4) gives the chain
+lengths and the stitching.
 
 Hand-off views
 --------------
@@ -297,9 +700,10 @@ under 1 ps where the driver stands near its pin. The margin is kept below
 the 8 ps hold uncertainty, so an error that passes stays within it, and
 far below the errors that views are known for, 25 ps with the port driver
 counted into every arc and over 100 ps with another corner's
-clock-to-output. ``make check-views-fault`` runs the check at SS on a copy of the views with ``op_ready`` moved to the
-south edge and the setup arcs of ``op_valid`` 50 ps late, and passes only
-when the check reports both. The check covers the top's views. The lane's
+clock-to-output. ``make check-views-fault`` runs the check at SS on a
+copy of the views with ``op_ready`` moved to the south edge and the setup
+arcs of ``op_valid`` 50 ps late, and passes only when the check reports
+both. The check covers the top's views. The lane's
 views are the ones the top was built and timed with, and they are not
 compared with the lane's flat figures here. The check judges the edge and
 layer of each pin, not its place along the edge. In run top-r3 the
@@ -344,3 +748,85 @@ the arc. The view is then optimistic for setup at the chip. At SS 492 of
 the 524 outputs agree within 1 ps. A driver beside each of the five pins
 should bring them within the margin, since the view keeps every wire but
 the last.
+
+What was not checked
+--------------------
+
+The block is not signed off. Run top-r3 gives SIGNOFF OPEN, and every
+miss stands in ``signoff/pending`` with its
+figure. Besides the clock and IR figures above, the misses that reach the
+chip are hold at the operand inputs (-101.6 ps at SS and -91.3 ps at FF,
+because the north band's port registers are clocked 110 to 170 ps after
+the clock point), setup on the AXI read data (-49.9 ps on ``cfg_clk``),
+output hold at ``s_axi_wready`` (-7.0 ps at FF), and 308 signal pins and
+87 register clock pins over their slew limits. Flat timing of both
+levels' netlists fails as well, with -166.6 ps of setup on the modulus
+broadcast into lane 6 at SS.
+
+The following were not checked at all, or only in part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - reason
+     - what it leaves open
+   * - SRAM timing, power and IR drop
+     - ``fakeram7_256x32`` is an abstract model with one typical timing
+       view and its own power view
+     - Paths through an SRAM are timed with the typical view under a 10%
+       derate. The lane power, the block power and both IR figures are
+       estimates, and so is every figure that rests on them.
+   * - parasitics at each corner
+     - the ASAP7 platform has one set of extraction rules with one process
+       corner
+     - The SPEF of SS, TT and FF is one nominal extraction (Hand-off
+       views). Minimum and maximum RC were never extracted.
+   * - earliest clock-to-output in the views
+     - a Liberty arc holds one clock-to-output, the late one
+     - Hold at the chip's registers that take our outputs must be checked
+       flat or against the port budgets (Hand-off views).
+   * - OCV, clock uncertainty and the ``cfg_clk`` offset in the views
+     - the chip supplies them
+     - The chip's timing must apply its own derates, uncertainty and the
+       0 to 20 ps offset.
+   * - the lane's views against the lane's flat timing
+     - ``make check-views`` compares the top's views only
+     - see View check
+   * - antennas
+     - the kit has no antenna rules
+     - not checked at either level
+   * - DRC
+     - the stock deck runs on a sample of windows
+     - 287 of the top's 1,431 windows in run top-r3. Its 211,129 markers
+       lie in 18 rules that stock blocks break too, and are not judged.
+   * - LVS
+     - ASAP7 has no LVS deck
+     - Metal and vias are traced to the cells' pins, and no device is
+       extracted. At the top the lanes are traced to their pins, and in
+       the lane the SRAMs are black boxes.
+   * - electromigration
+     - the kit gives no current limits
+     - not checked
+   * - dynamic IR drop and glitch power
+     - sign-off analyses static drop, with activity from a simulation
+       without cell delays
+     - Only static drop at the feeds above is known.
+   * - scan capture, fault coverage and memory test
+     - only shifting is simulated
+     - No capture pattern or fault coverage exists, and the SRAMs have no
+       test of their own. Equivalence and the RTL check compare the
+       netlists with ``scan_en`` at 0 and leave ``scan_out`` out, and the
+       crossing check does not search shift mode.
+   * - the chains of commit 5f48051
+     - run top-p4 stopped at global placement
+     - ``make check-scan-top`` passed on the placed netlist, but the long
+       scan hops, shift-mode hold and the port skew of the new port flops
+       have not been routed or signed off.
+   * - the revised clock budget
+     - ``make clock-flat`` judges the plan's first split
+     - The 380 ps to the lane pins and the 495 to 590 ps window are read
+       from its figures by hand.
+   * - fanout
+     - neither Liberty nor the SDC limits it
+     - not judged
