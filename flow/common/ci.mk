@@ -41,7 +41,7 @@ signoff-top: signoff-lane
 	rm -f $(SIGNOFF_FAILED).top
 	signoff run signoff/racc.toml -j $(NUM_CORES) --out $(TOP_SIGNOFF) || touch $(SIGNOFF_FAILED).top
 	$(MAKE) -k check-scan-top check-vt LEVEL=racc NETLIST=$(TOP_SIGNOFF)/layout/final.v || touch $(SIGNOFF_FAILED).top
-	$(MAKE) -k check-xprop flat-timing clock-flat || touch $(SIGNOFF_FAILED).top
+	$(MAKE) -k check-xprop flat-timing clock-flat check-views || touch $(SIGNOFF_FAILED).top
 	! test -e $(SIGNOFF_FAILED).top
 
 signoff: signoff-lane signoff-top

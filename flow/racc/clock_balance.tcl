@@ -2,9 +2,7 @@
 
 source [file join [file dirname [info script]] floorplan.tcl]
 source [file join [file dirname [info script]] clock_procs.tcl]
-if {![info exists ::balance_parasitics]} {
-  set ::balance_parasitics placement
-}
+set ::balance_parasitics placement
 
 # Lanes
 # After the tree the lane pins wait on their own, off the net. A later stage finds them connected.
@@ -23,7 +21,13 @@ foreach lane $lane_insts {
 }
 
 # Constraints with the tree built
-delete_clock -all
+# Only the tree builder's clocks go. Deleting the SDC's own clocks left the port delays' reference
+# pins dangling (ORD-2018) once the SDC was read again.
+foreach clock [all_clocks] {
+  if {[string match clk_band_* [get_name $clock]]} {
+    delete_clock $clock
+  }
+}
 set ::clock_tree_built 1
 load_clock_parasitics
 source $::env(TOP_TREE_SDC)
@@ -77,13 +81,8 @@ foreach tap $taps {
 }
 set target [expr {min($target, 375.0 + $lane_middle, 580.0 - ($lane_path(max) - $lane_middle))}]
 
-# After the global route the target stays where the tree step put it.
-set stored [odb::dbDoubleProperty_find $block clock_target]
-if {$stored eq "NULL"} {
-  odb::dbDoubleProperty_create $block clock_target $target
-} else {
-  set target [$stored getValue]
-}
+# The balance on the global route reads the target from the block.
+odb::dbDoubleProperty_create $block clock_target $target
 utl::info FLW 966 [format "lane pins %.1f ps, lane registers %.1f to %.1f ps behind them, target %.1f ps" \
   $lane_pin_mean $lane_path(min) $lane_path(max) $target]
 
@@ -151,10 +150,8 @@ balance clk_cfg_delay [[lindex $cfg_loads 0] getInst] [list mean_arrival $cfg_pi
 utl::info FLW 967 [format "balanced: lane pins %.1f ps, clk registers %.1f ps, cfg_clk registers %.1f ps" \
   [mean_arrival $lane_pins] [mean_arrival $clk_pins] [mean_arrival $cfg_pins]]
 
-if {$::balance_parasitics eq "placement"} {
-  detailed_placement
-  global_connect
-}
+detailed_placement
+global_connect
 
 # Constraints once more
 # The port delays count from the register nearest the mean clock arrival, which the chains have

@@ -67,14 +67,9 @@ proc centre_of {inst} {
 }
 
 # Chain of delay buffers name_1 .. name_count in front of a buffer's input pin. Each call rebuilds the
-# chain, found by name, so a later session can change it too. After the global route the change is
-# routed at once, because estimates read while the router is in incremental mode miss it.
+# chain, found by name, so a later session can change it too.
 proc delay_chain {name count load x y} {
   set block [ord::get_db_block]
-  set routed [expr {$::balance_parasitics eq "global_routing"}]
-  if {$routed} {
-    global_route -start_incremental
-  }
   set dbu [$block getDbUnitsPerMicron]
   set first [$block findInst ${name}_1]
   if {$first ne "NULL"} {
@@ -102,10 +97,6 @@ proc delay_chain {name count load x y} {
   }
   $load disconnect
   $load connect $net
-  if {$routed} {
-    detailed_placement
-    global_route -end_incremental
-  }
 }
 
 proc chain_length {name} {

@@ -78,8 +78,10 @@ for {set c 0} {$c < 4} {incr c} {
 # tree's estimate and the routed clock in run top-r3. Each spine runs along its band's middle on M6
 # as a binary tree from the band's centre, so every leaf tap sees the same wire and the same number
 # of buffers, and each tap's registers lie within half a tap pitch of it. The south spine hangs on
-# the foot of the riser, and the north spine on its head, with a feed up the same channel.
+# the foot of the riser, and the north spine on its head, with a feed up the same channel. The root
+# and the first level drive 130 um of wire each and are the largest buffers.
 set spine_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set spine_root_master [$db findMaster BUFx24_ASAP7_75t_L]
 set leaf_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set spine_levels 3
 set spine_x [expr {($core_lx + $core_ux) / 2}]
@@ -91,7 +93,7 @@ set feed(north) $channel_net
 
 set ::spine_nets {}
 foreach band {south north} {
-  set level_nets [list [clock_buffer clk_spine_${band}_root $spine_master $spine_x $spine_y($band) $feed($band)]]
+  set level_nets [list [clock_buffer clk_spine_${band}_root $spine_root_master $spine_x $spine_y($band) $feed($band)]]
   lappend ::spine_nets [lindex $level_nets 0]
   for {set level 1} {$level <= $spine_levels} {incr level} {
     set span [expr {$spine_pitch * (1 << ($spine_levels - $level))}]
@@ -103,7 +105,8 @@ foreach band {south north} {
         set net [clock_buffer clk_band_${band}_$index $leaf_master $x $spine_y($band) $parent]
         set tap_net(${band}_$index) $net
       } else {
-        set net [clock_buffer clk_spine_${band}_${level}_$index $spine_master $x $spine_y($band) $parent]
+        set master [expr {$level == 1 ? $spine_root_master : $spine_master}]
+        set net [clock_buffer clk_spine_${band}_${level}_$index $master $x $spine_y($band) $parent]
         lappend ::spine_nets $net
       }
       lappend next $net

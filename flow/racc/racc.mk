@@ -100,11 +100,11 @@ LANE_GDS := $(BUILD)/racc_lane/final/racc_lane.gds
 
 $(eval $(call content_stamp,$(TOP)/stamps/cts.hash,\
   $(TOP)/stamps/place.hash $(addprefix $(TOP_FLOW)/,back.mk wire_rc.tcl cts_pre.tcl clock_procs.tcl clock_balance.tcl cts_post.tcl shift_hold.tcl) \
+  $(addprefix $(TOP_FLOW)/,route.mk grt_pre.tcl grt_balance.tcl) \
   $(TOP_LANE_VIEWS)_slow.lib $(TOP_LANE_VIEWS)_fast.lib,))
 
 $(eval $(call content_stamp,$(TOP)/stamps/grt.hash,\
-  $(TOP)/stamps/cts.hash $(TOP_FLOW)/route.mk $(TOP_FLOW)/grt_pre.tcl $(TOP_FLOW)/grt_post.tcl \
-  $(TOP_FLOW)/clock_procs.tcl $(TOP_FLOW)/clock_balance.tcl,))
+  $(TOP)/stamps/cts.hash $(TOP_FLOW)/route.mk $(TOP_FLOW)/grt_pre.tcl $(TOP_FLOW)/grt_post.tcl,))
 
 $(eval $(call content_stamp,$(TOP)/stamps/route.hash,\
   $(TOP)/stamps/grt.hash,))
@@ -130,11 +130,15 @@ define top_corner_timing
 	grep -H -E '^(worst slack|tns|insertion)' $(TOP)/timing/$(1)_*.txt
 endef
 
-# Clock tree: trunk and band trees, balance, timing repair at both corners, and hold in shift mode
+# Clock tree: trunk, spines and tap trees, balance, setup repair and hold in shift mode, then the taps
+# balanced again on a trial global route, whose repair waits for the stage after
 $(TOP)/stamps/cts.done: $(TOP)/stamps/cts.hash $(TOP)/stamps/place.done
 	$(TOP_BACK_RUN) do-4_1_cts do-4_cts
 	$(TOP_BACK_RUN) run FLOW_DB=4_cts.odb RUN_SCRIPT=$(TOP_FLOW)/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
 	  GATES_HELD_OPEN=1 SHIFT_SDC=$(ROOT)/constraints/racc_shift.sdc
+	cp $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_2_cts_tree.odb
+	$(TOP_ROUTE_RUN) run FLOW_DB=4_cts.odb RUN_SCRIPT=$(TOP_FLOW)/grt_balance.tcl RUN_LOG_NAME_STEM=4_3_grt_balance
+	cat $(TOP_REPORTS)/clock_taps_cts.txt $(TOP_REPORTS)/clock_taps_grt_before.txt $(TOP_REPORTS)/clock_taps_grt.txt
 	$(call top_corner_timing,cts,4_cts.odb)
 	touch $@
 
@@ -144,8 +148,7 @@ $(TOP)/stamps/cts.done: $(TOP)/stamps/cts.hash $(TOP)/stamps/place.done
 # hops at the functional period, so the stop reads the modes as sign-off holds them.
 $(TOP)/stamps/grt.done: $(TOP)/stamps/grt.hash $(TOP)/stamps/cts.done
 	$(TOP_ROUTE_RUN) do-5_1_grt
-	sed -n '/Final congestion report/,/^Total/p' $(TOP_LOGS)/5_1_grt.log | tail -n 12
-	cat $(TOP_REPORTS)/clock_taps_grt_before.txt $(TOP_REPORTS)/clock_taps_grt.txt
+	sed -n '/Final congestion report/,/^Total/p' $(TOP_LOGS)/5_1_grt.log | head -n 12
 	tail -n 1 $(TOP_REPORTS)/grt_timing.txt
 	$(call top_corner_timing,grt,5_1_grt.odb,TIMING_PARASITICS=global_routing)
 	cat $(TOP)/timing/grt_*.txt | awk '/^worst slack max/ && $$4 < -80 { bad = 1 } /^worst slack min/ && $$4 < -15 { bad = 1 } \
@@ -181,3 +184,5 @@ top-final: $(TOP)/stamps/final.done
 clean-top:
 	rm -rf $(TOP)/results $(TOP)/logs $(TOP)/reports $(TOP)/objects $(TOP)/stamps $(TOP)/synth \
 	  $(TOP)/lane_views $(TOP)/timing $(TOP)/congestion $(TOP)/final
+
+include $(TOP_FLOW)/clock_picture.mk

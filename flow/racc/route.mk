@@ -11,8 +11,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))back.mk
 export MIN_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_post.tcl
-# The post hook balances the taps on the routed clock and then repairs, so the stock repair is off.
-export SKIP_INCREMENTAL_REPAIR = 1
 
 # GDS
 # The lanes come in as the routed lane's own GDS. The SRAMs inside it are abstracts and stay empty.
