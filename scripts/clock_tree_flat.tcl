@@ -98,6 +98,20 @@ foreach clock [all_clocks] {
         set top_arrivals [lmap entry $top { lindex $entry 1 }]
         puts "flat $tag: $clock_name top registers [llength $top], insertion min [ps [lindex $top_arrivals 0]]\
             max [ps [lindex $top_arrivals end]] mean [ps [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top]}]] ps"
+
+        # Every top register and cfg_clk register within the window
+        set early 0
+        set late 0
+        foreach arrival $top_arrivals {
+            if {$arrival < $flat(window_min)} { incr early }
+            if {$arrival > $flat(window_max)} { incr late }
+        }
+        if {$judged && $early} {
+            fail "$clock_name: $early top registers before $flat(window_min) ps, the earliest [lindex $top 0 0] at [ps [lindex $top 0 1]] ps"
+        }
+        if {$judged && $late} {
+            fail "$clock_name: $late top registers after $flat(window_max) ps, the latest [lindex $top end 0] at [ps [lindex $top end 1]] ps"
+        }
     }
 }
 

@@ -60,6 +60,7 @@ def session_script(args, corner, mode, sdc, lanes, bare):
                 "reports": os.path.join(args.build, f"{corner}_{mode}"),
                 "max_insertion": args.max_insertion, "max_skew": args.max_skew,
                 "max_top_tree": args.max_top_tree, "max_lane_tree": args.max_lane_tree,
+                "window_min": args.window[0], "window_max": args.window[1],
                 "judged_corner": args.judged_corner}
     for key, value in settings.items():
         lines.append(f"set flat({key}) {tcl_word(str(value))}")
@@ -88,8 +89,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per session")
     parser.add_argument("--max-insertion", type=float, default=595.0)
     parser.add_argument("--max-skew", type=float, default=100.0)
-    parser.add_argument("--max-top-tree", type=float, default=300.0)
-    parser.add_argument("--max-lane-tree", type=float, default=250.0)
+    parser.add_argument("--max-top-tree", type=float, default=380.0, help="clk pin to every lane clock pin (ps)")
+    parser.add_argument("--max-lane-tree", type=float, default=210.0, help="lane clock pin to its latest sink (ps)")
+    parser.add_argument("--window", type=float, nargs=2, default=[495.0, 590.0], metavar=("MIN", "MAX"),
+                        help="insertion window of every top register and cfg_clk register (ps)")
     parser.add_argument("--judged-corner", default="SS", help="corner that the insertion and tree budgets apply to")
     args = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
