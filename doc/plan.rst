@@ -689,50 +689,68 @@ early and 20 ps late source latency, and the sign-off configuration lists
 ordinary timed paths, with no synchronizer and no exception.
 
 Insertion delay of ``clk`` must stay within 595 ps from the pin to every
-sink, with 100 ps of skew. We split it as follows:
+sink, with 100 ps of skew. The first split gave the top tree 300 ps and the
+lane tree 250 ps. Run top-r3 took 364 to 389 ps from the pin to the lane
+clock pins, and the signed-off lane tree takes 144 to 191 ps at SS behind
+its pin by the lane's slow view (162 to 207 ps in flat timing), so the
+budget was revised:
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - target
+     - target at SS
    * - top tree, ``clk`` pin to each lane's clock pin
-     - at most 300 ps
+     - at most 380 ps
    * - lane tree, lane clock pin to its registers and SRAMs
-     - at most 250 ps
-   * - top registers
-     - balanced to the lane registers, at most 550 ps
-   * - ``cfg_clk`` tree
-     - the insertion of ``clk``'s top registers
-   * - margin to the 595 ps cap
-     - 45 ps
+     - the signed-off tree, at most 210 ps
+   * - top registers and ``cfg_clk`` registers
+     - every one inside 495 to 590 ps on routed parasitics
+   * - operand and drain port registers
+     - within 47 ps of the mean arrival that the port budgets count from
 
-A lane tree through a clock gate and three or four buffer levels over
-100 um comes to 210 to 250 ps. The top tree runs from the corner east
-along the south band to x = 188 um (the middle of the four lane clock pin
-positions at x = 20, 132, 244 and 356 um), north on M7 to the middle
-channel, then as an H-tree along the middle channel (112 um, then 56 um)
-and 54 um up or down to the lane clock pins at mid-height of each lane's
-west edge. Each branch is about 525 um long. We estimate it with M6 and M7
-wire (about 12 ohm/um and 0.15 fF/um) rather than the platform's default
-clock wire (51 ohm/um). A ``BUFx12f_ASAP7_75t_R`` at the slow corner drives
-150 um of M7 and the next buffer (about 24 fF) in about 44 ps, and the
-wire adds about 21 ps, so the tree costs about 0.43 ps/um, about 230 ps in
-all, within its 300 ps. The default wire would give about 0.85 ps/um and
-about 450 ps. These are hand estimates, and the flat insertion delay and
-skew script gives the real figures.
+With the lane pins at 360 to 375 ps the lane sinks fall between about 505
+and 565 ps, the top registers are balanced to their middle, and the skew
+stays inside 100 ps and the latest sink inside 595 ps as long as every top
+register keeps to the window.
 
-As built, the trunk has six ``BUFx16f`` and ``BUFx12f`` stages from the
-pin to the four column buffers, each of which drives the clock pins of its
-two lanes. The top's registers are grouped by band (west, south, north,
-east, and the few in the channels), each band has a tap beside the trunk,
-and the tree builder gives each band and each clock gate a tree of its
-own. A script then measures the mean arrival of each band and of the lane
+The trunk runs from the corner east along the south band to the channel
+between columns 1 and 2, north up that channel to the middle channel, then
+as an H-tree along the middle channel from x = 207 um (the middle of the
+four lane clock pin positions) to a buffer beside each column, which drives
+the clock pins of its two lanes at mid-height of their west edges. An
+earlier trunk rose over a lane at x = 207 um, and the global router took
+it up the channel anyway, 100 um longer than estimated, because the lanes'
+operand and drain wires fill M7 over the lanes. We estimate the top tree
+with M6 and M7 wire (about 12 ohm/um and 0.15 fF/um) rather than the
+platform's default clock wire (51 ohm/um), and route it on those layers.
+
+The north and south bands, which hold 3,300 and 3,800 registers, each get
+a spine: a binary tree of buffers along the middle of the band from the
+band's centre, on M6 at double width and spacing, with three levels
+(``BUFx24`` for the root and the first level, which drive 130 um each, and
+``BUFx16f`` below) and eight leaf taps 65.6 um apart. Every tap sees the
+same wire and the same number of buffers, and every register lies within
+half a tap pitch of its tap in x. The south spine hangs on the foot of the
+trunk's riser and the north spine on its head, with a feed up the same
+channel. The west band, the channels and the east band hold about 60
+registers each and keep a tap of their own beside the trunk. The tree
+builder then gives each tap, and each clock gate below it, a short tree. A
+clock gate whose registers spread over more than one tap pitch gets a copy
+beside each further group, with the same clock and enables; the row-0
+lanes' operand registers, which spread over 200 um between the crossbar
+and their lanes, are the main case.
+
+A script measures the mean arrival at each tap's registers and at the lane
 registers (the lane's slow view gives their spread behind the pin) and
-puts a chain of ``BUFx4`` in front of each tap, and in front of the two
-halves of the H-tree, until every group meets the latest of them. The
-target is capped so that the latest lane register stays 15 ps inside the
-595 ps limit. Clock nets are routed on M6 and M7, as they were estimated.
+puts a chain of ``BUFx4`` in front of each spine's root, each tap and each
+half of the H-tree, until every group meets one target: at least 542 ps,
+raised to the slowest tap as far as the lane pins may wait (375 ps, 5 ps
+inside their budget). The lane chains stop at or before the target. A
+trial global route at the end of the tree stage measures every group
+again on its parasitics, and the chains are changed once more, all at once
+in each round, before the global-route stage repairs hold. Clock nets are
+routed on M6 and M7, as they were estimated.
 
 Balancing the top registers to the lane registers keeps the top-to-lane
 paths free of skew. The ``cfg_clk`` sinks all sit in the west band, so
