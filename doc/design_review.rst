@@ -5,7 +5,7 @@ Before any design work the architecture plan was read against the
 statement of work by reviewers who had no part in writing it. They worked
 concrete cases through it and reported only faults that they could show.
 Each row below gives such a case and the fix that went into
-``doc/plan.rst`` and ``doc/interface.rst``. Entries marked open stay open
+the plan and the interface specification. Entries marked open stay open
 until the named run has been made and recorded in ``runs/``.
 
 .. list-table::
@@ -139,7 +139,7 @@ until the named run has been made and recorded in ``runs/``.
        than four lanes for any odd g. The crossbar selects on the input
        side, and the north band grows to about 20 um, which makes the
        outline about 476 x 238 um.
-     - top global route of runs top-p1 and top-p2 (``runs/top_placement.rst``):
+     - top global route of runs top-p1 and top-p2 (the run record Top placement):
        no overflow, 877 of 1,214 M2 tracks across the centre of the north
        band. Partly open: the column assignment is built, but the crossbar
        is a full selection for each partition placed near the middle of
@@ -171,7 +171,7 @@ until the named run has been made and recorded in ``runs/``.
      - The drain is planned at about 5,000 cells and the register file at
        about 5,500, so the top at about 17,000. The planned size is
        corrected if the first synthesis confirms it.
-     - first synthesis (run top-s1, ``runs/first_synthesis.rst``): drain
+     - first synthesis (run top-s1, the run record First synthesis): drain
        6,522 cells, register file 7,603, top 25,098, so the planned size
        is to be corrected; testbench run ``stress`` (operand gaps and drain
        backpressure)
@@ -209,7 +209,7 @@ resolved in the specification without a change to the architecture.
      - The port budgets count from the mean clock arrival at the port
        registers, not from the clock pin. The SDC uses
        ``at_mean_arrival``, sign-off judges against the same point, and
-       ``doc/integration.rst`` tells the chip team so. The case does not
+       the integration notes tell the chip team so. The case does not
        arise as stated.
      - sign-off run top-r3: the sdc check passes. The slack check fails on
        hold at the operand inputs, because after routing the north band's
@@ -220,7 +220,7 @@ resolved in the specification without a change to the architecture.
      - The plaintext is multiplied before the rotation, so a ``pt``
        stream in source order pairs each ciphertext residue with the wrong
        diagonal value.
-     - ``doc/interface.rst`` now states that ``pt`` at source position k
+     - the interface specification now states that ``pt`` at source position k
        carries the diagonal value of dest(k) in Montgomery form, permuted
        by software when it encodes the diagonal. The model computes the
        hoisted sum from unpermuted diagonals and rotated ciphertexts, and

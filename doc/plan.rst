@@ -12,7 +12,7 @@ hardened lanes, ``racc_lane``.
 
 This plan refines the architecture plan (Rotation accumulator: architecture
 plan). Ports, registers and everything seen at them are specified in
-``doc/interface.rst``, which holds wherever the two differ.
+the interface specification, which holds wherever the two differ.
 
 Operation
 ---------
@@ -168,7 +168,7 @@ Lane pipeline
 Edges are counted in ``clk`` cycles from the edge at which a beat is
 captured at the lane pins (edge 0). The top issues the beat from its
 per-partition output register one edge earlier. Only the product at edge 7
-and the bank edges E0 to E3 are fixed by ``doc/interface.rst``. The split
+and the bank edges E0 to E3 are fixed by the interface specification. The split
 of the multiplier stages is the planned one.
 
 .. list-table::
@@ -235,7 +235,7 @@ bank means the pair {A[0], A[9]}.
 A bank can either read or write in a cycle. A beat issued in cycle t reads
 in cycle t + 7 and writes in cycle t + 10, so its write meets the read of
 a beat issued three cycles later. The operand distribution issues under
-the two rules of ``doc/interface.rst`` (Issue rules and bank schedule):
+the two rules of the interface specification (Issue rules and bank schedule):
 beats go one cycle apart or at least three apart, and a beat waits while
 its bank in any partition equals that of the beat issued three cycles
 earlier. With gaps of 1 or of 3 and more, the beat three cycles back is
@@ -454,14 +454,20 @@ this and all other SRAM-based figures are estimates.
 Top floorplan
 -------------
 
-The top is a 2:1 rectangle of 476 x 238 um with the lanes in a 4 x 2 array,
-all in R0. Columns are numbered 0 to 3 from the west and rows 0 (south)
-and 1 (north). The outline follows from the lane size and the bands:
+The top is a 2:1 rectangle of 527.56 x 263.78 um (139,160 um2, inside the
+locked 139,200 um2) with the lanes in a 4 x 2 array, all in R0. Columns are
+numbered 0 to 3 from the west and rows 0 (south) and 1 (north). The outline
+follows from the lane outline (112.904 x 96 um) and the bands:
 
-* width: 20 (west band) + 4 * 100 + 3 * 12 (channels) + 20 (east band)
-  = 476 um
-* height: 13 (south band) + 2 * 96 + 12 (channel) + 21 (north band)
-  = 238 um
+* width: 20 (west band) + 4 * 112.9 + 3 * 12 (channels) + 20 (east band)
+  = 527.56 um
+* height: half the width, which leaves the north band 38.8 um over the
+  21 um south band, 2 * 96 um of lanes and the 12 um middle channel
+
+The first plan had 100 um lanes and a 476 x 238 um outline. The lanes came
+out at 112.9 um wide with eight SRAMs at 54% utilization, and the 2:1 rule
+then sets the height, so the north band is about twice as deep as it needs
+to be.
 
 .. list-table::
    :header-rows: 1
@@ -470,11 +476,11 @@ and 1 (north). The outline follows from the lane size and the bands:
      - size
      - contents
    * - north band
-     - about 20 um
+     - 38.8 um
      - operand input stage, index generator, crossbar, per-partition
        output registers, modulus fan-out
    * - south band
-     - about 13 um
+     - 21 um
      - drain pipeline, skid FIFO, two ``dr_data`` output registers
    * - west band
      - about 20 um
@@ -487,11 +493,11 @@ and 1 (north). The outline follows from the lane size and the bands:
      - 12 um
      - clock branches, each lane's reset stage, scan wiring
 
-The top logic (about 17,000 cells, 2,000 um2) fills under 10% of the 36,000
-um2 outside the lanes. The bands are set by wiring, not by cells. The north
+The top logic (about 28,500 cells at synthesis) fills a small part of the
+52,400 um2 outside the lanes. The bands are set by wiring, not by cells. The north
 band carries, at its busiest column boundary, 336 operand bits, the 56-bit
 modulus, about 80 bits of lane addresses and some control, about 490 wires.
-By the track count of ``doc/design_review.rst`` (R9, 728 bits at 116% of a
+By the track count of the design review (finding R9, 728 bits at 116% of a
 13 um band) a 21 um band offers about 1,000 usable horizontal tracks, so it
 is about half full. The south band mainly holds the FIFO rows and the
 output pin row, and its only wide crossing is the reorder of partitions 2
@@ -583,13 +589,14 @@ top wiring stays in the bands and the middle channel.
    * - port
      - edge
    * - ``op_valid``, ``op_ready``, limb and address tags
-     - north, west end
+     - north, over the channel between columns 1 and 2
    * - ``op_data`` lane l
      - north, above column l / 2
    * - ``dr_valid``, ``dr_ready``
-     - south, west end
-   * - ``dr_data`` lane l
-     - south, below column l / 2
+     - south, over the channel between columns 1 and 2
+   * - ``dr_data`` bits 56p to 56p+55 (partition p)
+     - south, below the column that holds partition p, the row-0 lane's
+       bits on the west half
    * - ``s_axi_*``, ``cfg_irq``
      - west
    * - ``rst_n``, ``cfg_rst_n``
@@ -603,8 +610,9 @@ Port budgets
 ------------
 
 The top budgets are locked limits of the specification. Each is the delay
-outside ``racc``, counted
-from the mean clock arrival at the port registers of that interface.
+outside ``racc``, counted from one point a clock: the mean clock arrival
+over the top's registers of that clock, which the SDC reads off the
+register nearest to it.
 
 .. list-table::
    :header-rows: 1
@@ -642,7 +650,7 @@ ample room.
 Budgets count from the mean arrival, not from the clock pin. The cluster's
 tree clocks the neighbours' registers (key-switch, ModDown, the AXI
 master) at the mean arrival of our port registers, as
-``doc/integration.rst`` asks, so a port register clocked 550 ps after the
+the integration notes asks, so a port register clocked 550 ps after the
 ``clk`` pin is not 550 ps late. The SDC uses
 ``at_mean_arrival`` for this, and sign-off judges the budgets against the
 same point.
@@ -763,7 +771,7 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk``
 domain. What each does, alone or together, is specified in
-``doc/interface.rst`` (Clocks and resets). Each passes a two-flop
+the interface specification (Clocks and resets). Each passes a two-flop
 synchronizer wrapper and then acts as a synchronous reset. The ``clk``
 reset reaches the lanes through two pipeline stages, one in the west band
 and one in the channel beside each lane. Each synchronized reset also
@@ -855,7 +863,7 @@ That leaves most of the 2.5% (17.5 mV) for the via stacks, the M7 drops to
 the lane pins and crowding at the SRAM columns. The pitch matters more than
 the mesh. The same sheet fed every 100 um drops about 1.8%, and every 150
 um about 5%. A lane, fed at all of its M6 pins, was estimated at about 0.3%
-of its 0.5% (``doc/design_review.rst``, R10). Sign-off ir at both levels
+of its 0.5% (the design review, R10). Sign-off ir at both levels
 gives the real figures.
 
 Estimates

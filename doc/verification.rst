@@ -2,7 +2,7 @@ Verification
 ============
 
 The design is checked by one self-checking testbench of ``racc``
-(``tb/racc_tb.sv``), written from ``doc/interface.rst``, and by the Python
+(``tb/racc_tb.sv``), written from the interface specification, and by the Python
 reference model in ``model/``. The model computes the exact sums of every
 case and the cycle count of the former banking, and writes the case files
 that the testbench reads. Every lane is tested where it stands, inside
@@ -250,7 +250,7 @@ operands give one about once in two million products. The second limb
 uses an odd modulus with bits 6:0 set, drawn from ``+seed`` and printed
 by the run. An NTT-friendly prime has q = 1 mod 2^14, so bits 13:1 of q
 are zero and the tree columns that they feed never see a one. The case
-files use only such primes. ``doc/interface.rst`` asks only that every
+files use only such primes. The interface specification asks only that every
 residue is below q and that q' = -q^-1 mod 2^28, so we take it to cover
 any odd q.
 
@@ -267,7 +267,7 @@ that PARITY_ERR clear. The entries were chosen so that no beat inside a
 window reads a word inverted in an earlier window. Words inverted in the
 windows are read by later passes and by the drain, so all eight
 PARITY_ERR bits are set when the group ends. These checks rely on the
-unit issuing each beat as soon as the issue rules of ``doc/interface.rst``
+unit issuing each beat as soon as the issue rules of the interface specification
 allow it.
 
 Known survivors
@@ -289,7 +289,7 @@ Three kinds of mutant are not caught, and no run tries.
   reset of their own. Their gates are open during ``rst_n``, so they load
   zeros, and ``dr_data`` reads 0 after the reset. With the fault they keep
   the last drained word, which then shows on ``dr_data`` while
-  ``dr_valid`` is low. ``doc/interface.rst`` does not define ``dr_data``
+  ``dr_valid`` is low. The interface specification does not define ``dr_data``
   then, so the bench does not judge it.
 * The reset of a lane's three drain stage valids. They shift from the
   drain request register, which is reset. A reset of the minimum length
@@ -337,7 +337,7 @@ The state register of the sequencer is reset to IDLE and every arm of its
 case assigns one of the six named states, so the two spare codes of its
 three bits never occur and the default arm cannot be reached.
 
-Some rules in ``doc/interface.rst`` are not checked by these runs. A W1C
+Some rules in the interface specification are not checked by these runs. A W1C
 write that meets a set of the same bit cannot be placed in a chosen cycle
 from the ports, so "the bit stays set" is not tested. The 4-cycle limit
 for PARITY_INVERT to take effect is only covered by waiting longer. The
@@ -361,7 +361,7 @@ changed.
 
 Each run adds ``+multipliers=1``. The bench then takes its reference count
 from word 7 of ``config.hex`` and holds the run to the half-rate figures of
-``doc/interface.rst``: exactly 2,048 cycles for every pass of a limb after
+the interface specification: exactly 2,048 cycles for every pass of a limb after
 the first, at most 2,047 for the first pass and R * 2,048 - 1 for a limb.
 It prints ``FIGURE later_pass_cycles`` as well. Every drain beat is
 compared with the sums as in the other runs, and an RTL assertion stops a
@@ -488,7 +488,7 @@ stage 2,260 of chain 33 and the cfg_clk one is stage 2,131 of chain 35,
 each followed by its second stage. In run top-p4 they are stage 207 of
 chain 17 and stage 535 of chain 32. The simulation has no delays, so shift
 hold is left to the timing runs. Flat timing of that run misses it by 12.2
-ps at FF on one ``cfg_clk`` scan hop (``runs/top_route.rst``).
+ps at FF on one ``cfg_clk`` scan hop (the run record Top routing).
 
 Pipeline model
 --------------
@@ -611,7 +611,7 @@ These choices were made in writing the model.
   write-backs.
 * With ``MULTIPLIERS_PER_LANE`` = 1, each component keeps the bank timing
   given for two multipliers, and beats are issued at least two cycles
-  apart. ``doc/interface.rst`` gives no lane timing for one multiplier.
+  apart. The interface specification gives no lane timing for one multiplier.
 
 Results
 ~~~~~~~
@@ -687,7 +687,7 @@ either source. The other findings are these.
   other cycle up to address 7 and beat 0 of the next pass (address 5) three
   cycles later. Both addresses are in bank {1, 1}, so the read meets the
   write-back. With rule 2 kept, no error is found, and
-  ``doc/interface.rst`` keeps it.
+  the interface specification keeps it.
 * In pass order the sum register and the write register never hold the
   address of the beat being added at the same time, since that needs one
   address three times in three beats. Only the any-address source tests
