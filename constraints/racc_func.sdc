@@ -6,6 +6,15 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Lane clock pins
+# write_timing_model leaves the derates out of the lane views, so a check at a lane input misses 5% of
+# the lane's path from that pin and of its clock tree. Those checks get the missing share as uncertainty
+# on top of the clock's own, taken as the most over the lane inputs at any corner (SS: 22 ps for setup,
+# 21 ps for hold). In a flat session these are hierarchical pins, which the clock never passes, and the
+# derates reach the lane's own cells.
+set_clock_uncertainty -setup [expr {28 + 22}] [get_pins u_lane*/clk]
+set_clock_uncertainty -hold [expr {8 + 21}] [get_pins u_lane*/clk]
+
 # cfg_clk
 # The generator divides clk by two, so cfg_clk is a related clock on its own port. Its rising
 # edge reaches the pin 0 to 20 ps after the matching clk edge, which we give as source latency.
@@ -50,6 +59,12 @@ set_timing_derate -late -net_delay 1.05
 # The SRAM inside each lane has only a typical view, so its arcs get twice the margin.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+
+# The lane views take each clock-to-output with the slowest clock that the top may deliver at a lane's clk
+# pin (120 ps), which puts their early arcs up to 19 ps late at SS and 12 ps at FF. Those arcs get an early
+# derate of 0.88 instead of 0.95, so that hold from the lanes stays on the safe side. In a flat session
+# these are hierarchical instances, which the derate does not reach.
+set_timing_derate -early -cell_delay 0.88 [get_cells u_lane*]
 
 source /opt/signoff/sdc.tcl
 

@@ -9,6 +9,12 @@ create_clock -name cfg_clk -period $shift_period [get_ports cfg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Lane clock pins
+# The lane views carry no derates, so checks at the lane inputs get the lane's missing 5% as extra
+# uncertainty, as in functional mode.
+set_clock_uncertainty -setup [expr {28 + 22}] [get_pins u_lane*/clk]
+set_clock_uncertainty -hold [expr {8 + 21}] [get_pins u_lane*/clk]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -30,6 +36,10 @@ set_timing_derate -late -net_delay 1.05
 # The SRAM inside each lane has only a typical view, so its arcs get twice the margin.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+
+# The lane views' clock-to-output arcs are taken with the slowest lane clock, so their early derate is
+# 0.88, as in functional mode.
+set_timing_derate -early -cell_delay 0.88 [get_cells u_lane*]
 
 source /opt/signoff/sdc.tcl
 set port_budget [expr {0.4 * $shift_period}]
