@@ -665,6 +665,15 @@ band to a row 0 lane, is about 110 um down and up to 100 um along the
 band, about 270 ps with the clock-to-q. The rest covers the skew between
 the top register and the lane register (100 ps at most) and detours.
 
+At 160 of the 170 lane data inputs the first cell is a hold buffer, whose
+delay follows the input slew closely, so the top must also deliver a sharp
+edge. The lane views take each input's arcs for slews of up to 150 ps on
+data pins and 120 ps on ``clk`` and carry these as ``max_transition``,
+which the top's repair and sign-off then hold it to. In run top-r3 the top
+drove its lane inputs over unbuffered wires with up to 1,115 ps of slew,
+which the views of that time neither saw nor allowed for
+(``runs/flat_vs_views.rst``).
+
 Clocks
 ------
 
