@@ -28,6 +28,8 @@
 #   make flat-timing-fault  the same with clk cut to 500 ps, passes when that fails
 #   make clock-flat         clk and cfg_clk insertion delay and skew over every sink, flat
 #   make clock-flat-fault   the same with the clk pin of u_lane5 open, passes when that fails
+#   make ir-layers          static IR drop of IR_RUN by layer and via level, both rails
+#   make ir-layers-fault    the split on a small case, then with a current unreadable and a file gone
 #   make model            Murphi models of the lane pipeline (outside CI)
 #   make ci               the CI steps of scripts/ci_steps.txt
 #   make signoff          every level from a clean checkout to GDS, the sign-off command and our scripts

@@ -4,7 +4,7 @@ CHECKS := $(BUILD)/checks
 FAULTS := $(ROOT)/tests/faults
 
 .PHONY: check-xprop check-xprop-fault check-scan-lane check-scan-fault check-scan-top check-scan-top-fault \
-  check-vt check-vt-fault check-half-rate check-half-rate-fault
+  check-vt check-vt-fault check-half-rate check-half-rate-fault ir-layers ir-layers-fault
 
 # Four-state reset simulation of the RTL
 XPROP_RTL ?= $(ROOT)/rtl
@@ -120,3 +120,42 @@ check-half-rate-fault:
 	  echo "check-half-rate-fault: FAIL, the check passed with drain beat 300 changed"; exit 1; fi
 	grep -E '^workload: BENCH FAIL .* differ at drain beat 300 ' $(HALF_RATE_FAULT)/beat.log
 	@echo "check-half-rate-fault: PASS, the check failed on both bad inputs"
+
+# Static IR drop by layer and via level, from a sign-off run's ir folder and the database it read
+IR_RUN ?= $(BUILD)/racc/signoff_full
+IR_ODB ?= $(IR_RUN)/layout/final.odb
+IR_LAYERS := $(CHECKS)/ir_layers
+
+ir-layers:
+	test -f '$(IR_ODB)'
+	mkdir -p $(IR_LAYERS)
+	for net in VDD VSS; do \
+	  ODB='$(IR_ODB)' IR_DIR='$(IR_RUN)/ir' NET=$$net OUT=$(IR_LAYERS)/$$net.sp \
+	    openroad -threads 1 -no_splash -exit $(ROOT)/scripts/ir_network.tcl > $(IR_LAYERS)/$$net.network.log 2>&1; \
+	  python3 $(ROOT)/scripts/ir_layers.py '$(IR_RUN)/ir' $$net $(IR_LAYERS)/$$net.sp | tee $(IR_LAYERS)/$$net.txt; \
+	done
+
+# The small case first gives its hand-worked split, then fails with one current unreadable and again
+# with its voltage file gone.
+IR_CASE := $(ROOT)/tests/cases/ir_layers
+IR_LAYERS_FAULT := $(CHECKS)/ir_layers_fault
+
+ir-layers-fault:
+	rm -rf $(IR_LAYERS_FAULT)
+	mkdir -p $(IR_LAYERS_FAULT)
+	python3 $(ROOT)/scripts/ir_layers.py $(IR_CASE) VDD $(IR_CASE)/VDD.sp > $(IR_LAYERS_FAULT)/case.log
+	grep -E '^u_lane0 +20.50 +2.93 +3.00 +1.50 +6.00 +0.50 +1.50 +8.00$$' $(IR_LAYERS_FAULT)/case.log
+	cp -r $(IR_CASE) $(IR_LAYERS_FAULT)/bad_line
+	sed -f $(ROOT)/tests/faults/ir_layers_bad_current.sed $(IR_CASE)/VDD.current.csv > $(IR_LAYERS_FAULT)/bad_line/VDD.current.csv
+	! cmp -s $(IR_CASE)/VDD.current.csv $(IR_LAYERS_FAULT)/bad_line/VDD.current.csv
+	if python3 $(ROOT)/scripts/ir_layers.py $(IR_LAYERS_FAULT)/bad_line VDD $(IR_CASE)/VDD.sp \
+	  > $(IR_LAYERS_FAULT)/bad_line.log 2>&1; then \
+	  echo "ir-layers-fault: FAIL, the split passed with a current it cannot read"; exit 1; fi
+	grep -E '^error: .*VDD.current.csv:4: unparsed line' $(IR_LAYERS_FAULT)/bad_line.log
+	cp -r $(IR_CASE) $(IR_LAYERS_FAULT)/no_voltages
+	rm $(IR_LAYERS_FAULT)/no_voltages/VDD.voltage.csv
+	if python3 $(ROOT)/scripts/ir_layers.py $(IR_LAYERS_FAULT)/no_voltages VDD $(IR_CASE)/VDD.sp \
+	  > $(IR_LAYERS_FAULT)/no_voltages.log 2>&1; then \
+	  echo "ir-layers-fault: FAIL, the split passed without the voltage file"; exit 1; fi
+	grep -E '^error: cannot read .*VDD.voltage.csv' $(IR_LAYERS_FAULT)/no_voltages.log
+	@echo "ir-layers-fault: PASS, the split gave the case's figures and failed on both bad inputs"
