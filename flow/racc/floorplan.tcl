@@ -69,9 +69,35 @@ set m7_strap_offset 2.0
 set m7_strap_width 0.544
 set m7_strap_spacing 0.544
 set m7_strap_pitch 10.8
-# M8 and M9 carry a VDD and VSS pair every 8 um, so every 16 um supply pad on M9 covers two
-# straps of its own net wherever it lands.
-set top_strap_offset 4.0
-set top_strap_width 1.6
-set top_strap_spacing 1.6
-set top_strap_pitch 8.0
+
+# Over each lane M7 has its own straps at the lane's strap pitch, counted from the lane's origin. The
+# sign-off analysis draws a lane's whole current at the middle of each of its M6 supply pins, so a
+# VSS and VDD pair straddles that point. In run top-r3 the nearest strap stood 7.2 um away there,
+# which cost 14 mV along the 0.288 um pins.
+set lane_pin_left inf
+set lane_pin_right -inf
+foreach term [$lane getMTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    foreach pin [$term getMPins] {
+      foreach box [$pin getGeometry] {
+        set lane_pin_left [expr {min($lane_pin_left, [$box xMin] / double($dbu))}]
+        set lane_pin_right [expr {max($lane_pin_right, [$box xMax] / double($dbu))}]
+      }
+    }
+  }
+}
+set lane_m7_pitch $strap_pitch
+set lane_m7_offset [expr {($lane_pin_left + $lane_pin_right - $m7_strap_width - $m7_strap_spacing) / 2}]
+set lane_m7_offset [expr {round(fmod($lane_m7_offset, $lane_m7_pitch) * 1000) / 1000.0}]
+
+# M8 carries the lanes' current sideways to the pad columns 50 um apart, so it takes the widest strap
+# that the deck allows (2 um) at the spacing of wide wires (1 um). M9 keeps a VDD and VSS pair every
+# 8 um, so every 16 um supply pad on M9 covers two straps of its own net wherever it lands.
+set m8_strap_offset 4.0
+set m8_strap_width 2.0
+set m8_strap_spacing 1.0
+set m8_strap_pitch 6.0
+set m9_strap_offset 4.0
+set m9_strap_width 1.6
+set m9_strap_spacing 1.6
+set m9_strap_pitch 8.0

@@ -1,5 +1,5 @@
-# Top supply grid: rails and M5/M6 straps in the bands and channels, M7 over everything and down
-# to the lanes' M6 pins, M8 and M9 on top
+# Top supply grid: rails and M5/M6 straps in the bands and channels, M7 over the bands and channels
+# and at the lanes' own pitch over the lanes, down to their M6 pins, M8 and M9 on top
 
 source [file join [file dirname [info script]] floorplan.tcl]
 
@@ -19,10 +19,10 @@ add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_sp
   -pitch $strap_pitch -offset $m6_strap_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
   -pitch $m7_strap_pitch -offset $m7_strap_offset
-add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_spacing \
-  -pitch $top_strap_pitch -offset $top_strap_offset
-add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing $top_strap_spacing \
-  -pitch $top_strap_pitch -offset $top_strap_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing \
+  -pitch $m8_strap_pitch -offset $m8_strap_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing \
+  -pitch $m9_strap_pitch -offset $m9_strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -33,6 +33,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Lane grid
-# Only vias: the M7 straps of the core grid cross every M6 supply pin of a lane.
+# M7 straps of the lane's own, which replace the core grid's over the lane and cross every M6 supply
+# pin of the lane with a via array.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells racc_lane -halo {0 0 0 0}
+add_pdn_stripe -grid lanes -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+  -pitch $lane_m7_pitch -offset $lane_m7_offset
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid lanes -layers {M7 M8}
