@@ -850,10 +850,13 @@ Power grid and IR drop
 
 The lane grid has M1 and M2 rails on each row, with M5 and M6 straps every
 5.4 um. Over the SRAMs, M5 straps at half that pitch reach the macros' M4
-supply pins. The lane's supply pins are its M6 straps. The top grid is a
-mesh of 1.6 um straps on M8 and M9, a VDD and VSS pair every 8 um on each
-layer, and it reaches the lanes' M6 pins and the band cells through via
-stacks and M7.
+supply pins. The lane's supply pins are its M6 straps. The top grid has
+M9 straps of 1.6 um, a VDD and VSS pair every 8 um, over M8 straps of 2 um,
+a pair every 6 um. M7 straps of 0.544 um, a pair every 10.8 um, take the
+current down to the band cells. Over each lane M7 has straps of its own at
+the lane's 5.4 um pitch, which cross every M6 supply pin of the lane with a
+via array, and one pair straddles the middle of the pins, where sign-off
+draws a lane's whole current.
 
 Static IR drop is at most 3% a rail, shared as 0.5% inside a lane and
 2.5% in the top because the two drops add. The 64 SRAMs at 1.8 mW each
@@ -874,6 +877,14 @@ the mesh. The same sheet fed every 100 um drops about 1.8%, and every 150
 um about 5%. A lane, fed at all of its M6 pins, was estimated at about 0.3%
 of its 0.5% (the design review, R10). Sign-off ir at both levels
 gives the real figures.
+
+Run top-r3, with each lane at the 53.2 mW of its own run (447 mW in all),
+measured 4.06% on the first top grid, which had M8 straps of 1.6 um every
+8 um and M7 every 10.8 um over the lanes too. Half of the 28.4 mV was lost
+along the lanes' M6 pins between the middle and the nearest M7 strap, and
+most of the rest in M8. The same layout with the present grid gives 1.96%
+on VDD and 2.02% on VSS (run top-g2, in the run record Top static IR
+drop).
 
 Estimates
 ---------

@@ -186,6 +186,18 @@ fakeram model with its single typical view and are estimates.
      - not run
      - 21,540 flops on 36 chains
      - `top_scan.rst`
+   * - top-g0 to top-g3
+     - racc
+     - run top-r3's routed database with its supply grid rebuilt, sign-off
+       ir only; top-g2, the committed grid, gives 1.96% on VDD and 2.02% on
+       VSS against 4.06% and 4.05%
+     -
+     -
+     -
+     - not run
+     - not run
+     -
+     - `top_ir.rst`
 
 Pictures: ``lane_final.png`` (run lane-r3), ``lane_place.png`` (run lane-p2), ``top_place.png`` (run
 top-p3) and ``top_final_units.png`` (run top-r3), made with ``scripts/layout_png.py``, and
