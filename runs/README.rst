@@ -82,6 +82,18 @@ fakeram model with its single typical view and are estimates.
      - 0 (stock rules only)
      - 25,205 placed, 3,448 um2
      - `lane_signoff.rst`, `lane_signoff_r6.txt`
+   * - lane-r7
+     - racc_lane
+     - lane-r6's database run again with the lane views written over the
+       slews the top may deliver (commit 25ad6f3), into the folder that
+       the top's levels check reads: SIGNOFF PASS, 29 checks
+     - +26.4
+     - 0
+     - +14.2
+     - 0
+     - 0 (stock rules only)
+     - 25,205 placed, 3,448 um2
+     - `lane_signoff_r7.txt`, `flat_vs_views.rst`
    * - top-s1
      - racc
      - first synthesis
