@@ -87,8 +87,8 @@ utl::info FLW 966 [format "lane pins %.1f ps, lane registers %.1f to %.1f ps beh
   $lane_pin_mean $lane_path(min) $lane_path(max) $target]
 
 # Lane chains, one in front of each half of the H-tree
-# A chain buffer moves the lanes by 28 ps, so they stay at or before the target, which keeps their
-# pins inside the 380 ps budget.
+# A chain buffer moves the lanes by 28 ps, so they stay at most a third of a buffer past the target,
+# which keeps their pins inside the 380 ps budget.
 proc lane_register_mean {pins middle} {
   return [expr {[mean_arrival $pins] + $middle}]
 }

@@ -109,7 +109,7 @@ proc chain_length {name} {
 }
 
 # Chain in front of a buffer that brings a figure of its sinks (the mean, or the latest group mean)
-# to a target, to the nearest buffer or (rounding floor) never past it. Each round takes the delay of
+# to a target, to the nearest buffer or (rounding floor) never more than a third of a buffer past it. Each round takes the delay of
 # a chain buffer from the last two, so two or three rounds settle it.
 proc balance {name buffer measure target {rounding round}} {
   set load [$buffer findITerm A]
@@ -120,7 +120,7 @@ proc balance {name buffer measure target {rounding round}} {
   set value [{*}$measure]
   for {set round 0} {$round < 6} {incr round} {
     set change [expr {($target - $value) / $step}]
-    set change [expr {$rounding eq "floor" ? int(floor($change)) : round($change)}]
+    set change [expr {$rounding eq "floor" ? int(floor($change + 0.7)) : round($change)}]
     set next [expr {max(0, $count + $change)}]
     utl::info FLW 964 [format "%s: %d buffers, %.1f ps, target %.1f ps" $name $count $value $target]
     if {$next == $count} {

@@ -35,8 +35,10 @@ foreach kind {min max} {
 }
 set lane_middle [expr {($lane_path(min) + $lane_path(max)) / 2}]
 
-# Each chain with the buffer it feeds, its registers and how it may move: a lane half never past
-# the target, a spine root by its latest tap and only ever shorter, every tap to its mean.
+# Each chain with the buffer it feeds, its registers and how it may move: a lane half never more
+# than a third of a buffer past the target, a spine root by its latest tap and only ever shorter,
+# every tap to its mean. In run top-r6 a lane half 0.9 ps past the target lost its buffer and came
+# 30 ps early.
 set chains {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "racc_lane"} {
@@ -93,7 +95,7 @@ foreach kinds {{lane root} {tap} {tap}} {
     set count [chain_length $name]
     set change [expr {($target - $value) / $step}]
     if {$kind eq "lane"} {
-      set change [expr {int(floor($change))}]
+      set change [expr {int(floor($change + 0.7))}]
     } elseif {$kind eq "root"} {
       set change [expr {min(0, int(floor($change + 0.5)))}]
     } else {
