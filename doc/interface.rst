@@ -226,7 +226,7 @@ synchronizers.
      - clk, cfg_clk for bits 35:32
      - scan chains: chains 4l to 4l+3 run through lane l, chains 32 to 35
        hold the top's ``cfg_clk`` logic. In shift mode a lane chain passes
-       about 223 of the top's ``clk`` flops and one ``clk`` register of the
+       about 229 of the top's ``clk`` flops and one ``clk`` register of the
        top before the lane, and one ``clk`` register after it. In
        functional mode that first register takes ``scan_in[k]``, so
        ``scan_out[k]`` of a lane chain follows the lane's ``scan_out`` by

@@ -508,6 +508,25 @@ the clock buffers, the per-lane reset register and scan repeaters, plus the
 tracks for the clock branch at double width and spacing. Narrower channels
 would save little width and leave these tight.
 
+The registers that every lane reads have one copy per lane column, and the
+two lanes of a column take their own column's copy. These are the limb's
+modulus (``mod_q`` and ``mod_qinv``) with the parity test bit in the
+sequencer, and the drain request (``drain_valid`` and the ``drain_addr``
+counter) in the drain unit. With a single register each, the path to lanes
+2, 3, 6 and 7 was 700 to 780 ps of buffered wire across the die. Run
+top-r3's flat timing missed by 166.6 ps from ``mod_qinv[26]`` into lane 6,
+and on run top-r6's global route every setup miss of the top was one of
+these broadcasts into the east columns (worst -157.8 ps on
+``drain_addr[9]`` into lane 6, TNS -672 ps). Each copy is loaded in the
+same cycle and from the same source as the single register was, so the
+lanes see exactly the same values. A copy can then stand beside its column,
+and only the load enables, the resets and the modulus table's output cross
+the die. Every drain copy has its own address counter and clock gate, and
+the drain control finds the last read on column 1's copy, the column
+nearest to it. The copies cost 204 registers and six clock gates. Each
+copy is a separate module instance, because synthesis merges equal
+registers within a module.
+
 Operand columns
 ~~~~~~~~~~~~~~~
 

@@ -40,6 +40,7 @@ module racc
 
   localparam int ROTATION_BITS = $clog2(GALOIS_ENTRIES);
   localparam int LIMB_INDEX_BITS = $clog2(MODULUS_ENTRIES);
+  localparam int COLUMNS = LANES / 2;
 
   // Resets
   logic             clk_reset;
@@ -122,22 +123,22 @@ module racc
   );
 
   // Sequencer
-  logic                      group_idle;
-  logic                      pass_ready;
-  logic                      accept_load;
-  logic                      issue_enable;
-  logic                      first_pass;
-  logic                      last_beat;
-  logic                      issue;
-  logic [LANE_ADDR_BITS-1:0] head_address_tag;
-  logic [LIMB_TAG_BITS-1:0]  head_limb_tag;
-  logic                      drain_enable;
-  logic                      drain_read_done;
-  logic                      drain_taken;
-  logic                      drain_outstanding_one;
-  logic [RESIDUE_BITS-1:0]   mod_q;
-  logic [RESIDUE_BITS-1:0]   mod_qinv;
-  logic                      parity_invert;
+  logic                                 group_idle;
+  logic                                 pass_ready;
+  logic                                 accept_load;
+  logic                                 issue_enable;
+  logic                                 first_pass;
+  logic                                 last_beat;
+  logic                                 issue;
+  logic [LANE_ADDR_BITS-1:0]            head_address_tag;
+  logic [LIMB_TAG_BITS-1:0]             head_limb_tag;
+  logic                                 drain_enable;
+  logic                                 drain_read_done;
+  logic                                 drain_taken;
+  logic                                 drain_outstanding_one;
+  logic [COLUMNS-1:0][RESIDUE_BITS-1:0] mod_q;
+  logic [COLUMNS-1:0][RESIDUE_BITS-1:0] mod_qinv;
+  logic [COLUMNS-1:0]                   parity_invert;
 
   racc_sequencer u_sequencer (
     .clk                   (clk),
@@ -229,13 +230,13 @@ module racc
   );
 
   // Drain
-  logic                                drain_valid;
-  logic [LANE_ADDR_BITS-1:0]           drain_addr;
-  logic [LANES-1:0]                    drain_out_valid;
-  logic [LANES-1:0][RESIDUE_BITS-1:0]  drain_out_c0;
-  logic [LANES-1:0][RESIDUE_BITS-1:0]  drain_out_c1;
-  logic [LANES-1:0]                    drain_out_parity_error;
-  logic [LANES-1:0]                    acc_parity_error;
+  logic [COLUMNS-1:0]                     drain_valid;
+  logic [COLUMNS-1:0][LANE_ADDR_BITS-1:0] drain_addr;
+  logic [LANES-1:0]                       drain_out_valid;
+  logic [LANES-1:0][RESIDUE_BITS-1:0]     drain_out_c0;
+  logic [LANES-1:0][RESIDUE_BITS-1:0]     drain_out_c1;
+  logic [LANES-1:0]                       drain_out_parity_error;
+  logic [LANES-1:0]                       acc_parity_error;
 
   racc_drain u_drain (
     .clk                    (clk),
@@ -275,6 +276,10 @@ module racc
   assign scan_out[LANES*LANE_CHAINS-1:0] = lane_scan_out_q;
 
   // Lanes, partition P in u_laneP with scan chains 4P to 4P+3
+  //
+  // The modulus, parity test bit and drain request come from the copy of the lane's column. The
+  // columns hold partitions {0, 1}, {4, 5}, {2, 3} and {6, 7} from west to east, as the
+  // floorplan places them.
   racc_lane u_lane0 (
     .clk                    (clk),
     .rst_n                  (lane_rst_n[0]),
@@ -284,11 +289,11 @@ module racc
     .beat_ct0               (beat_ct0[0]),
     .beat_ct1               (beat_ct1[0]),
     .beat_pt                (beat_pt[0]),
-    .mod_q                  (mod_q),
-    .mod_qinv               (mod_qinv),
-    .parity_invert          (parity_invert),
-    .drain_valid            (drain_valid),
-    .drain_addr             (drain_addr),
+    .mod_q                  (mod_q[0]),
+    .mod_qinv               (mod_qinv[0]),
+    .parity_invert          (parity_invert[0]),
+    .drain_valid            (drain_valid[0]),
+    .drain_addr             (drain_addr[0]),
     .drain_out_valid        (drain_out_valid[0]),
     .drain_out_c0           (drain_out_c0[0]),
     .drain_out_c1           (drain_out_c1[0]),
@@ -308,11 +313,11 @@ module racc
     .beat_ct0               (beat_ct0[1]),
     .beat_ct1               (beat_ct1[1]),
     .beat_pt                (beat_pt[1]),
-    .mod_q                  (mod_q),
-    .mod_qinv               (mod_qinv),
-    .parity_invert          (parity_invert),
-    .drain_valid            (drain_valid),
-    .drain_addr             (drain_addr),
+    .mod_q                  (mod_q[0]),
+    .mod_qinv               (mod_qinv[0]),
+    .parity_invert          (parity_invert[0]),
+    .drain_valid            (drain_valid[0]),
+    .drain_addr             (drain_addr[0]),
     .drain_out_valid        (drain_out_valid[1]),
     .drain_out_c0           (drain_out_c0[1]),
     .drain_out_c1           (drain_out_c1[1]),
@@ -332,11 +337,11 @@ module racc
     .beat_ct0               (beat_ct0[2]),
     .beat_ct1               (beat_ct1[2]),
     .beat_pt                (beat_pt[2]),
-    .mod_q                  (mod_q),
-    .mod_qinv               (mod_qinv),
-    .parity_invert          (parity_invert),
-    .drain_valid            (drain_valid),
-    .drain_addr             (drain_addr),
+    .mod_q                  (mod_q[2]),
+    .mod_qinv               (mod_qinv[2]),
+    .parity_invert          (parity_invert[2]),
+    .drain_valid            (drain_valid[2]),
+    .drain_addr             (drain_addr[2]),
     .drain_out_valid        (drain_out_valid[2]),
     .drain_out_c0           (drain_out_c0[2]),
     .drain_out_c1           (drain_out_c1[2]),
@@ -356,11 +361,11 @@ module racc
     .beat_ct0               (beat_ct0[3]),
     .beat_ct1               (beat_ct1[3]),
     .beat_pt                (beat_pt[3]),
-    .mod_q                  (mod_q),
-    .mod_qinv               (mod_qinv),
-    .parity_invert          (parity_invert),
-    .drain_valid            (drain_valid),
-    .drain_addr             (drain_addr),
+    .mod_q                  (mod_q[2]),
+    .mod_qinv               (mod_qinv[2]),
+    .parity_invert          (parity_invert[2]),
+    .drain_valid            (drain_valid[2]),
+    .drain_addr             (drain_addr[2]),
     .drain_out_valid        (drain_out_valid[3]),
     .drain_out_c0           (drain_out_c0[3]),
     .drain_out_c1           (drain_out_c1[3]),
@@ -380,11 +385,11 @@ module racc
     .beat_ct0               (beat_ct0[4]),
     .beat_ct1               (beat_ct1[4]),
     .beat_pt                (beat_pt[4]),
-    .mod_q                  (mod_q),
-    .mod_qinv               (mod_qinv),
-    .parity_invert          (parity_invert),
-    .drain_valid            (drain_valid),
-    .drain_addr             (drain_addr),
+    .mod_q                  (mod_q[1]),
+    .mod_qinv               (mod_qinv[1]),
+    .parity_invert          (parity_invert[1]),
+    .drain_valid            (drain_valid[1]),
+    .drain_addr             (drain_addr[1]),
     .drain_out_valid        (drain_out_valid[4]),
     .drain_out_c0           (drain_out_c0[4]),
     .drain_out_c1           (drain_out_c1[4]),
@@ -404,11 +409,11 @@ module racc
     .beat_ct0               (beat_ct0[5]),
     .beat_ct1               (beat_ct1[5]),
     .beat_pt                (beat_pt[5]),
-    .mod_q                  (mod_q),
-    .mod_qinv               (mod_qinv),
-    .parity_invert          (parity_invert),
-    .drain_valid            (drain_valid),
-    .drain_addr             (drain_addr),
+    .mod_q                  (mod_q[1]),
+    .mod_qinv               (mod_qinv[1]),
+    .parity_invert          (parity_invert[1]),
+    .drain_valid            (drain_valid[1]),
+    .drain_addr             (drain_addr[1]),
     .drain_out_valid        (drain_out_valid[5]),
     .drain_out_c0           (drain_out_c0[5]),
     .drain_out_c1           (drain_out_c1[5]),
@@ -428,11 +433,11 @@ module racc
     .beat_ct0               (beat_ct0[6]),
     .beat_ct1               (beat_ct1[6]),
     .beat_pt                (beat_pt[6]),
-    .mod_q                  (mod_q),
-    .mod_qinv               (mod_qinv),
-    .parity_invert          (parity_invert),
-    .drain_valid            (drain_valid),
-    .drain_addr             (drain_addr),
+    .mod_q                  (mod_q[3]),
+    .mod_qinv               (mod_qinv[3]),
+    .parity_invert          (parity_invert[3]),
+    .drain_valid            (drain_valid[3]),
+    .drain_addr             (drain_addr[3]),
     .drain_out_valid        (drain_out_valid[6]),
     .drain_out_c0           (drain_out_c0[6]),
     .drain_out_c1           (drain_out_c1[6]),
@@ -452,11 +457,11 @@ module racc
     .beat_ct0               (beat_ct0[7]),
     .beat_ct1               (beat_ct1[7]),
     .beat_pt                (beat_pt[7]),
-    .mod_q                  (mod_q),
-    .mod_qinv               (mod_qinv),
-    .parity_invert          (parity_invert),
-    .drain_valid            (drain_valid),
-    .drain_addr             (drain_addr),
+    .mod_q                  (mod_q[3]),
+    .mod_qinv               (mod_qinv[3]),
+    .parity_invert          (parity_invert[3]),
+    .drain_valid            (drain_valid[3]),
+    .drain_addr             (drain_addr[3]),
     .drain_out_valid        (drain_out_valid[7]),
     .drain_out_c0           (drain_out_c0[7]),
     .drain_out_c1           (drain_out_c1[7]),

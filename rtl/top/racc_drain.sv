@@ -8,29 +8,31 @@
 // credits, reads and sequencer work from the take one cycle later.
 module racc_drain
   import racc_pkg::*;
-(
-  input  logic                                 clk,
-  input  logic                                 clk_reset,
-  input  logic                                 scan_en,
-  input  logic                                 group_idle,
-  input  logic                                 drain_enable,
+#(
+  localparam int COLUMNS = LANES / 2
+) (
+  input  logic                                   clk,
+  input  logic                                   clk_reset,
+  input  logic                                   scan_en,
+  input  logic                                   group_idle,
+  input  logic                                   drain_enable,
 
-  output logic                                 drain_valid,
-  output logic [LANE_ADDR_BITS-1:0]            drain_addr,
-  input  logic [LANES-1:0]                     drain_out_valid,
-  input  logic [LANES-1:0][RESIDUE_BITS-1:0]   drain_out_c0,
-  input  logic [LANES-1:0][RESIDUE_BITS-1:0]   drain_out_c1,
-  input  logic [LANES-1:0]                     drain_out_parity_error,
-  input  logic [LANES-1:0]                     acc_parity_error,
+  output logic [COLUMNS-1:0]                     drain_valid,
+  output logic [COLUMNS-1:0][LANE_ADDR_BITS-1:0] drain_addr,
+  input  logic [LANES-1:0]                       drain_out_valid,
+  input  logic [LANES-1:0][RESIDUE_BITS-1:0]     drain_out_c0,
+  input  logic [LANES-1:0][RESIDUE_BITS-1:0]     drain_out_c1,
+  input  logic [LANES-1:0]                       drain_out_parity_error,
+  input  logic [LANES-1:0]                       acc_parity_error,
 
-  output wire                                  dr_valid,
-  output wire  [DRAIN_BITS-1:0]                dr_data,
-  input  logic                                 dr_ready,
+  output wire                                    dr_valid,
+  output wire  [DRAIN_BITS-1:0]                  dr_data,
+  input  logic                                   dr_ready,
 
-  output logic                                 read_done,
-  output logic                                 beat_taken,
-  output logic                                 outstanding_one,
-  output logic [LANES-1:0]                     parity_event
+  output logic                                   read_done,
+  output logic                                   beat_taken,
+  output logic                                   outstanding_one,
+  output logic [LANES-1:0]                       parity_event
 );
 
   // A read issued at edge t is captured by the lanes at t+1, leaves them at
@@ -60,6 +62,11 @@ module racc_drain
   end
 
   // Read issue
+  //
+  // read_last counts on the address copy of column 1, the column nearest the drain control
+  localparam int CONTROL_COLUMN = 1;
+  localparam logic [LANE_ADDR_BITS-1:0] LAST_READ_ADDRESS = LANE_ADDR_BITS'(BEATS_PER_PASS - 2);
+
   logic                   read_issue;
   logic                   read_last;
   logic                   credit_free;
@@ -67,39 +74,36 @@ module racc_drain
 
   assign credit_free = (outstanding != CREDIT_BITS'(CREDITS)) | beat_taken;
   assign read_issue = drain_enable & ~read_done & credit_free;
-  assign read_last = read_issue & (drain_addr == LANE_ADDR_BITS'(BEATS_PER_PASS - 2));
+  assign read_last = read_issue & (drain_addr[CONTROL_COLUMN] == LAST_READ_ADDRESS);
   assign outstanding_one = outstanding == CREDIT_BITS'(1);
 
   // read_done holds the reads until the sequencer leaves DRAIN
   always_ff @(posedge clk) begin
     if (clk_reset) begin
-      drain_valid <= 1'b0;
       outstanding <= '0;
       read_done <= 1'b0;
     end else begin
-      drain_valid <= read_issue;
       read_done <= drain_enable & (read_done | read_last);
       outstanding <= outstanding + CREDIT_BITS'(read_issue) - CREDIT_BITS'(beat_taken);
     end
   end
 
-  // drain_addr holds the last address read and wraps back to all ones after address 1023, so
-  // the next limb starts again at 0
-  logic address_clk;
-
-  racc_clock_gate u_address_gate (
-    .clk         (clk),
-    .enable      (read_issue | group_idle | clk_reset),
-    .test_enable (scan_en),
-    .gated_clk   (address_clk)
-  );
-
-  always_ff @(posedge address_clk) begin
-    if (clk_reset | group_idle) begin
-      drain_addr <= '1;
-    end else begin
-      drain_addr <= drain_addr + 1'b1;
-    end
+  // Read request, one copy per lane column
+  //
+  // A single request register drove all eight lanes and missed setup into the east columns, so
+  // each column gets its own valid, address counter and clock gate, and only read_issue and the
+  // resets cross the band. The copies are separate instances because synthesis merges equal
+  // registers within a module.
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+    racc_drain_request u_request (
+      .clk         (clk),
+      .clk_reset   (clk_reset),
+      .scan_en     (scan_en),
+      .group_idle  (group_idle),
+      .read_issue  (read_issue),
+      .drain_valid (drain_valid[column]),
+      .drain_addr  (drain_addr[column])
+    );
   end
 
   // One slice per partition: skid FIFO, output registers and their control

@@ -9,46 +9,47 @@ module racc_sequencer
   import racc_pkg::*;
 #(
   localparam int ROTATION_BITS = $clog2(GALOIS_ENTRIES),
-  localparam int LIMB_INDEX_BITS = $clog2(MODULUS_ENTRIES)
+  localparam int LIMB_INDEX_BITS = $clog2(MODULUS_ENTRIES),
+  localparam int COLUMNS = LANES / 2
 ) (
-  input  logic                       clk,
-  input  logic                       clk_reset,
-  input  logic                       abort,
-  input  logic                       port_enable,
-  input  logic                       scan_en,
+  input  logic                                 clk,
+  input  logic                                 clk_reset,
+  input  logic                                 abort,
+  input  logic                                 port_enable,
+  input  logic                                 scan_en,
 
-  input  logic                       start_toggle,
-  input  logic                       parity_invert_cfg,
-  input  logic [ROTATION_BITS-1:0]   rotations_m1,
-  input  logic [LIMB_INDEX_BITS-1:0] limbs_m1,
-  input  logic [LIMB_TAG_BITS-1:0]   first_limb_tag,
-  output logic [LIMB_INDEX_BITS-1:0] limb_select,
-  input  logic [RESIDUE_BITS-1:0]    limb_mod_q,
-  input  logic [RESIDUE_BITS-1:0]    limb_mod_qinv,
+  input  logic                                 start_toggle,
+  input  logic                                 parity_invert_cfg,
+  input  logic [ROTATION_BITS-1:0]             rotations_m1,
+  input  logic [LIMB_INDEX_BITS-1:0]           limbs_m1,
+  input  logic [LIMB_TAG_BITS-1:0]             first_limb_tag,
+  output logic [LIMB_INDEX_BITS-1:0]           limb_select,
+  input  logic [RESIDUE_BITS-1:0]              limb_mod_q,
+  input  logic [RESIDUE_BITS-1:0]              limb_mod_qinv,
 
-  output logic [RESIDUE_BITS-1:0]    mod_q,
-  output logic [RESIDUE_BITS-1:0]    mod_qinv,
-  output logic                       parity_invert,
+  output logic [COLUMNS-1:0][RESIDUE_BITS-1:0] mod_q,
+  output logic [COLUMNS-1:0][RESIDUE_BITS-1:0] mod_qinv,
+  output logic [COLUMNS-1:0]                   parity_invert,
 
-  output logic                       group_idle,
-  input  logic                       pass_ready,
+  output logic                                 group_idle,
+  input  logic                                 pass_ready,
 
-  output logic                       accept_load,
-  output logic                       issue_enable,
-  output logic                       first_pass,
-  output logic                       last_beat,
-  input  logic                       issue,
-  input  logic [LANE_ADDR_BITS-1:0]  head_address_tag,
-  input  logic [LIMB_TAG_BITS-1:0]   head_limb_tag,
+  output logic                                 accept_load,
+  output logic                                 issue_enable,
+  output logic                                 first_pass,
+  output logic                                 last_beat,
+  input  logic                                 issue,
+  input  logic [LANE_ADDR_BITS-1:0]            head_address_tag,
+  input  logic [LIMB_TAG_BITS-1:0]             head_limb_tag,
 
-  output logic                       drain_enable,
-  input  logic                       drain_read_done,
-  input  logic                       drain_taken,
-  input  logic                       drain_outstanding_one,
+  output logic                                 drain_enable,
+  input  logic                                 drain_read_done,
+  input  logic                                 drain_taken,
+  input  logic                                 drain_outstanding_one,
 
-  output logic                       done_event,
-  output logic                       addr_tag_event,
-  output logic                       limb_tag_event
+  output logic                                 done_event,
+  output logic                                 addr_tag_event,
+  output logic                                 limb_tag_event
 );
 
   // The count ends one cycle before the first drain read, which issues in the cycle after
@@ -177,8 +178,6 @@ module racc_sequencer
 
   // Modulus of the current limb, loaded one cycle after the limb index moves. Nothing of the
   // next limb is in flight by then, because its first beat issues after the drain.
-  logic modulus_clk;
-
   always_ff @(posedge clk) begin
     if (clk_reset) begin
       load_modulus <= 1'b0;
@@ -187,20 +186,24 @@ module racc_sequencer
     end
   end
 
-  racc_clock_gate u_modulus_gate (
-    .clk         (clk),
-    .enable      (load_modulus | clk_reset),
-    .test_enable (scan_en),
-    .gated_clk   (modulus_clk)
-  );
-
-  always_ff @(posedge modulus_clk) begin
-    mod_q <= limb_mod_q;
-    mod_qinv <= limb_mod_qinv;
-  end
-
-  always_ff @(posedge clk) begin
-    parity_invert <= parity_invert_cfg;
+  // Lane settings, one copy per lane column
+  //
+  // A single modulus register drove all eight lanes and missed setup into the east columns, so
+  // each column loads its own copy behind its own clock gate. The copies are separate instances
+  // because synthesis merges equal registers within a module.
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+    racc_column_settings u_settings (
+      .clk               (clk),
+      .clk_reset         (clk_reset),
+      .scan_en           (scan_en),
+      .load_modulus      (load_modulus),
+      .limb_mod_q        (limb_mod_q),
+      .limb_mod_qinv     (limb_mod_qinv),
+      .parity_invert_cfg (parity_invert_cfg),
+      .mod_q             (mod_q[column]),
+      .mod_qinv          (mod_qinv[column]),
+      .parity_invert     (parity_invert[column])
+    );
   end
 
   // Events for cfg_clk
