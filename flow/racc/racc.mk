@@ -112,8 +112,8 @@ $(eval $(call content_stamp,$(TOP)/stamps/route.hash,\
 $(eval $(call content_stamp,$(TOP)/stamps/final.hash,\
   $(TOP)/stamps/route.hash $(LANE_GDS),))
 
-# Timing and clock arrival of a stage's database in both modes, one corner a session with the
-# lane view of that corner
+# Timing and clock arrival of a stage's database in both modes as sign-off holds them, one corner a
+# session with the lane view of that corner
 TOP_CORNERS := slow:WC fast:BC
 
 define top_corner_timing
@@ -121,7 +121,7 @@ define top_corner_timing
 	for corner in $(TOP_CORNERS); do \
 	  for mode in func shift; do \
 	    $(TOP_BACK_RUN) CORNERS= CORNER=$${corner#*:} LANE_LIBS='$(TOP_LANE_VIEWS)_'$${corner%:*}.lib \
-	      run FLOW_DB=$(2) RUN_SCRIPT=$(ROOT)/flow/common/timing.tcl TREE_BUILT=1 $(3) \
+	      run FLOW_DB=$(2) RUN_SCRIPT=$(ROOT)/flow/common/timing.tcl TREE_BUILT=1 SCAN_EN_FREE=0 $(3) \
 	      RUN_LOG_NAME_STEM=timing_$(1)_$${mode}_$${corner%:*} TIMING_SDC=$(ROOT)/constraints/racc_$${mode}.sdc \
 	      $$([ $$mode = shift ] && echo GATES_HELD_OPEN=1) \
 	      TIMING_REPORT=$(TOP)/timing/$(1)_$${mode}_$${corner%:*}.txt > /dev/null; \
