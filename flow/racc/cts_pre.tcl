@@ -237,10 +237,11 @@ foreach spine_tap $::spine_taps {
   }
 }
 
-# Spine and trunk wires at double width and spacing on M6 and M7
-# With the rule on every layer, the wide drops to the buffer pins broke the Rect Only rule on M5 at
-# 240 places in run top-r6, which detailed routing could not clear.
-create_ndr -name clock_spine -spacing {M6:M7 *2} -width {M6:M7 *2}
+# Spine and trunk wires at double spacing on M6 and M7
+# A doubled width broke the Rect Only rule on M5 at 240 places in run top-r6's detailed route, and
+# on M6 and M7 the deck forbids a wrong-way jog whose width is an even multiple of the minimum
+# (M6.W.3 and M7.W.3, 16 markers in the windows that run top-r6's sign-off sampled).
+create_ndr -name clock_spine -spacing {M6:M7 *2}
 foreach net [concat $::spine_nets [list $root_net $south_net $riser_net $channel_net $centre_net $half_net(0) $half_net(1)]] {
   assign_ndr -ndr clock_spine -net [$net getName]
 }
