@@ -97,12 +97,14 @@ until the named run has been made and recorded in ``runs/``.
        ``cfg_clk`` are related clocks in the sign-off configuration, and
        the ``cfg_clk`` tree gets the insertion target of ``clk``'s top
        registers.
-     - sign-off run top-r3: crossings pass in both modes. The flat clock
-       script puts the ``cfg_clk`` registers at 573 ps mean at SS (508 to
-       586 ps) against 580 ps for the ``clk`` top registers. Open: flat
-       timing of the ``cfg_clk`` endpoints fails, with -49.8 ps of setup
-       into the AXI read data at SS and -12.2 ps of hold at FF on a
-       ``cfg_clk`` scan hop
+     - sign-off runs top-r3, top-r6 and top-r7: crossings pass in both
+       modes. In run top-r7 the flat clock script puts the ``cfg_clk``
+       registers at 498 ps mean at SS (429 to 561 ps) against 505 ps for
+       the ``clk`` top registers, the AXI read setup miss of run top-r3 is
+       gone (the read address is registered since commit 7a0b5c2), and the
+       ``cfg_clk`` endpoints' flat setup is -2.9 ps at a gate enable of the
+       modulus table. Open: the ``cfg_clk`` tree spreads 132 ps, over the
+       100 ps skew, and -3.6 ps of output hold at ``s_axi_bvalid`` at FF
    * - R7
      - A parity error on an accumulation read is lost. The adder uses the
        bad value and the write-back stores it with fresh parity, so later
@@ -145,8 +147,10 @@ until the named run has been made and recorded in ``runs/``.
        is a full selection for each partition placed near the middle of
        the band, so about 1,430 wires cross its centre. That fits the
        44 um band that the 2:1 outline leaves with the 112.9 um lane, and
-       would not fit 20 um. The routed top (run top-r3) had no global-route
-       overflow with the band at 47 um, and detailed routing ended clean.
+       would not fit 20 um. The routed top (runs top-r3, top-r6 and
+       top-r7) had no global-route overflow with the band at 38.8 um, and
+       detailed routing ended clean. Closed as far as routing goes; the band
+       stays twice the planned depth, which the 2:1 outline sets.
    * - R10
      - At about 1.9 W/mm2 (the 64 SRAMs alone give 1.1) the top grid needs
        about 3.2% with one feed point per bump, or about 1.55% with
@@ -160,7 +164,12 @@ until the named run has been made and recorded in ``runs/``.
        lane-r3). The top, fed at the 270 pad points that the plan states,
        drops 4.06% on VDD against its 2.5% (run top-r3), with the peak
        inside the lanes. Each lane draws 53.2 mW in its own run, about
-       twice the estimate behind the split, so the finding stays open
+       twice the estimate behind the split. Split by layer (the run record
+       of the top's IR drop), half of it was lost along the lanes' M6 pins
+       to the nearest M7 strap and most of the rest in M8. With M7 straps
+       over each lane at its own pitch and a wider M8, run top-r6 drops
+       1.96% on VDD and 2.02% on VSS, so the finding is closed for the
+       grid; the lane power rests on the fakeram view
    * - R11
      - The drain round trip is about six cycles, so a full-rate skid FIFO
        needs about 2,700 flops, and the tables and read-back bring the
@@ -182,11 +191,14 @@ until the named run has been made and recorded in ``runs/``.
      - low
      - The split is 300 ps in the top and 250 ps in the lane, within the
        595 ps cap, and the top tree is estimated with M6 and M7 wire.
-     - flat insertion delay and skew script (``make clock-flat``) on run
-       top-r3: the top tree reaches the lane pins in 364 to 389 ps at SS,
-       over its 300 ps, and the lane tree adds 162 to 207 ps. Over all
-       19,462 ``clk`` sinks the insertion is 452 to 769 ps (mean 568 ps),
-       against the 595 ps cap and 100 ps of skew, so the split is open
+     - flat insertion delay and skew script (``make clock-flat``): on run
+       top-r3 the top tree reached the lane pins in 364 to 389 ps at SS and
+       the insertion spread 452 to 769 ps. The split was revised to 380 ps
+       for the top tree and the signed-off lane tree (at most 210 ps), and
+       the tree rebuilt. On run top-r7 the top tree takes 318 to 332 ps,
+       the lane tree 161 to 206 ps, and all 19,666 ``clk`` sinks lie in
+       455 to 548 ps with 93 ps of skew, within the cap and the skew. Open:
+       the top registers fall below the 495 ps window of the revised plan
 
 Later reading
 -------------

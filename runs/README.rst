@@ -198,6 +198,44 @@ fakeram model with its single typical view and are estimates.
      - not run
      - 21,540 flops on 36 chains
      - `top_scan.rst`
+   * - top-r5
+     - racc
+     - global route; band spines with fixed taps, trunk riser in the
+       channel, clock gates copied by place; stopped by two tool faults in
+       the global-route stage (ORD-2018, EST-0104)
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - taps within 528 to 556 ps after the tree, 10 to 25 ps later on the
+       global route
+     - `top_clock.rst`
+   * - top-r6
+     - racc
+     - routed, GDS, whole sign-off run: SIGNOFF FAIL with 23 checks passed
+       (ir, clocks and slack fail partly on rows made stale by this run,
+       drc on the spine rule's doubled width)
+     - -53.8 (drain address into lane 6)
+     - -548
+     - -19.5 (233 endpoints)
+     - 0
+     - 16 markers (M6.W.3, M7.W.3) in 287 of 1,431 windows
+     - 28,395 synthesized, 38,160 placed, 1,217 hold buffers at global
+       route; IR drop 1.96% and 2.02%
+     - `top_clock.rst`, `top_signoff_r6.txt`
+   * - top-r7
+     - racc
+     - routed, GDS, whole sign-off run; one copy a lane column of the
+       drain address, modulus and parity registers (commit 169186a), spine
+       rule on M6 and M7 only
+     - -22.6 (into a modulus copy, 15 endpoints)
+     - -175
+     - -10.0 at FF, -16.5 at SS
+     - 0
+     - see `top_signoff_r7.txt`
+     - 28,938 synthesized, 1,499 hold buffers at global route
+     - `top_clock.rst`, `top_signoff_r7.txt`
    * - top-g0 to top-g3
      - racc
      - run top-r3's routed database with its supply grid rebuilt, sign-off
@@ -216,6 +254,10 @@ top-p3) and ``top_final_units.png`` (run top-r3), made with ``scripts/layout_png
 ``top_final.png``, the routed metal of run top-r3 from its GDS. SRAMs and lanes are blue;
 top cells are coloured by unit (register file red, operand distribution
 yellow, index generator cyan, sequencer violet, drain green).
+
+``top_r6_clock.png`` is the clock tree of run top-r6 drawn the same way: every register arrives
+between 400 and 600 ps and the lane clock pins between 300 and 400 ps, with the trunk up the channel between columns 1 and 2 and the two spines
+along the bands in view. ``top_r6_final.png`` is the routed metal of run top-r6 from its GDS.
 
 ``top_r3_clock.png`` is the clock tree of run top-r3, drawn by ``make top-clock-picture`` from
 its final database and SPEF. Each line runs from a clock driver to one of its loads and is

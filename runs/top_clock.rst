@@ -122,8 +122,59 @@ Spine taps are grouped by band (least and greatest tap mean).
 
 On run top-r5 every group moved 10 to 25 ps later between the tree's
 estimate and the global route, all the same way, against 40 to 170 ps
-apart in run top-r3. The routed figures of run top-r6 are in the run
-table and in the sign-off record.
+apart in run top-r3.
+
+Routed, by the flat clock script (``make clock-flat``, both levels'
+netlists and SPEF, SS, without the SDC's derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - budget
+     - top-r3
+     - top-r6
+     - top-r7
+   * - ``clk`` insertion, all 19,500 sinks
+     - at most 595 ps
+     - 452 to 769 ps
+     - 454 to 545 ps
+     - 455 to 548 ps
+   * - ``clk`` skew
+     - 100 ps
+     - 316 ps
+     - 91 ps
+     - 93 ps
+   * - ``clk`` pin to the lane clock pins
+     - 380 ps
+     - 364 to 389 ps
+     - 321 to 325 ps
+     - 318 to 332 ps
+   * - lane tree
+     - 210 ps
+     - 162 to 207 ps
+     - 163 to 205 ps
+     - 161 to 206 ps
+   * - ``cfg_clk`` registers
+     - 495 to 590 ps, skew 100 ps
+     - 508 to 586 ps
+     - 480 to 547 ps
+     - 429 to 561 ps
+   * - hold buffers after global route
+     -
+     - 6,380
+     - 1,217
+     - 1,499
+
+Port skew and pulse width, which failed in run top-r3, pass in the
+sign-off runs of top-r6 and top-r7. Two things stay open. First, the flow
+balances on arrivals with the SDC's OCV derates and the tool's estimates,
+and the window of 495 to 590 ps is read without derates, where the top
+registers come out about 40 ps earlier: 1,880 of them arrive before
+495 ps in run top-r7. The target should be set on underated arrivals.
+Second, the ``cfg_clk`` tree of run top-r7 spreads 132 ps, and 39 of its
+clock pins slew over 60 ps at TT; it is still one tree from the tree
+builder, fed from the port through a chain.
 
 What was not checked
 --------------------
