@@ -281,12 +281,9 @@ fall between about 540 and 590 ps, and the top's registers share their
 window.
 
 ``make clock-flat`` gives these figures from the routed netlists and
-SPEF of both levels. It judges the 595 ps cap and the 100 ps skew, but it
-still holds the lane pins and the lane tree to the plan's first split of
-300 ps and 250 ps, so the 380 ps budget and the window are read from its
-figures. The port register row comes from the sign-off clocks check,
-which works with OCV. Rows for the next routed run stay empty until that
-run is measured.
+SPEF of both levels, without the SDC's derates, and judges every budget
+in the table. The port register row comes from the sign-off clocks
+check, which works with OCV.
 
 .. list-table::
    :header-rows: 1
@@ -301,61 +298,64 @@ run is measured.
      - 452.4 to 768.9 ps, mean 567.7 ps
    * -
      -
-     - next routed run
-     - not measured yet
+     - top-r7
+     - 454.9 to 547.9 ps, mean 507.1 ps (19,666 sinks)
    * - ``clk`` skew over all sinks
      - at most 100 ps
      - top-r3
      - 316.5 ps
    * -
      -
-     - next routed run
-     - not measured yet
+     - top-r7
+     - 93.0 ps
    * - ``clk`` pin to the lane clock pins
      - at most 380 ps
      - top-r3
      - 363.9 to 389.0 ps, over in lanes 2, 3, 6 and 7
    * -
      -
-     - next routed run
-     - not measured yet
+     - top-r7
+     - 317.9 to 331.5 ps
    * - lane tree, lane clock pin to its sinks
      - at most 210 ps
      - top-r3
      - 161.7 to 206.8 ps
    * -
      -
-     - next routed run
-     - not measured yet
+     - top-r7
+     - 161.0 to 206.0 ps
    * - top ``clk`` registers (7,206)
      - 495 to 590 ps
      - top-r3
      - 452.4 to 768.9 ps, mean 580.4 ps
    * -
      -
-     - next routed run
-     - not measured yet
+     - top-r7
+     - 454.9 to 547.9 ps, mean 504.6 ps (7,410 registers), 1,880 before 495 ps
    * - ``cfg_clk`` registers (2,132)
      - 495 to 590 ps
      - top-r3
      - 507.6 to 586.3 ps, mean 572.5 ps
    * -
      -
-     - next routed run
-     - not measured yet
+     - top-r7
+     - 428.7 to 560.9 ps, mean 498.3 ps, 712 before 495 ps
    * - port registers within 47 ps of the clock point
      - all 1,676
      - top-r3
      - 45, the worst 166 ps late in the north band
    * -
      -
-     - next routed run
-     - not measured yet
+     - top-r7
+     - all, by the sign-off clocks check
 
 In run top-r3 the earliest ``clk`` sink is in the drain pipeline in the
 south band and the latest in the operand distribution in the north band,
 whose clock came out about 120 ps later after routing than its estimate
-(Top routing, run top-r3).
+(Top routing, run top-r3). The tree was rebuilt for run top-r6 (Top clock
+tree, runs top-r5 and top-r6). In run top-r7 every budget holds but the
+window, which the top registers miss on its early side, and the
+``cfg_clk`` skew (132.3 ps).
 
 Resets
 ------
