@@ -233,8 +233,10 @@ fakeram model with its single typical view and are estimates.
      - -175
      - -10.0 at FF, -16.5 at SS
      - 0
-     - see `top_signoff_r7.txt`
-     - 28,938 synthesized, 1,499 hold buffers at global route
+     - 14 markers (M6.W.3, M7.W.3) in 287 of 1,431 windows
+     - 28,938 synthesized, 1,499 hold buffers at global route; SIGNOFF
+       FAIL with 23 checks passed (levels failed because the lane's run
+       predated commit 169186a, which its bench runs through)
      - `top_clock.rst`, `top_signoff_r7.txt`
    * - top-g0 to top-g3
      - racc
@@ -258,6 +260,10 @@ yellow, index generator cyan, sequencer violet, drain green).
 ``top_r6_clock.png`` is the clock tree of run top-r6 drawn the same way: every register arrives
 between 400 and 600 ps and the lane clock pins between 300 and 400 ps, with the trunk up the channel between columns 1 and 2 and the two spines
 along the bands in view. ``top_r6_final.png`` is the routed metal of run top-r6 from its GDS.
+
+``top_r7_clock.png`` is the clock tree of run top-r7. With the SDC's OCV derates, 18 registers
+of the north band arrive after 600 ps there; without them (``make clock-flat``) every ``clk`` sink
+lies in 455 to 548 ps.
 
 ``top_r3_clock.png`` is the clock tree of run top-r3, drawn by ``make top-clock-picture`` from
 its final database and SPEF. Each line runs from a clock driver to one of its loads and is

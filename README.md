@@ -31,7 +31,7 @@ registers broadcast to the lanes) give their reasons in their commits.
 | lane setup slack, both modes, extracted | >= 0 at 941 ps | +26.4 ps | lane-r7 |
 | lane hold slack at FF, 8 ps uncertainty | >= 0 | +14.2 ps | lane-r7 |
 | lane static IR drop (share of 3%) | 0.5% | 0.29% | lane-r3 |
-| top sign-off verdict | SIGNOFF PASS | not passed: slack, clocks, electrical, drc open (see `runs/top_signoff_r7.txt`) | top-r7 |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed; slack, clocks, electrical and drc miss (`runs/top_signoff_r7.txt`) | top-r7 |
 | top setup slack, extracted, lanes by their views | >= 0 at 941 ps | -22.6 ps (15 endpoints, into a modulus copy) | top-r7 |
 | top hold slack | >= 0 | -16.5 ps at SS, -10.0 ps at FF (14 endpoints in all) | top-r7 |
 | flat timing, both levels' netlists and parasitics | >= 0 | setup -22.6 ps, hold -14.2 ps at SS | top-r7 |
@@ -43,7 +43,7 @@ registers broadcast to the lanes) give their reasons in their commits.
 | hold buffers after global route | hundreds | 1,217 and 1,499 (6,380 in run top-r3) | top-r6, top-r7 |
 | signal pins over their slew limit | 0 | 71 (308 in run top-r3) | top-r7 |
 | top static IR drop (share of 3%) | 2.5% | 1.96% VDD, 2.02% VSS | top-r6 |
-| DRC and LVS, both levels | clean | LVS clean; DRC 16 markers from the clock spine rule (fixed in the flow, not yet routed) | top-r6 |
+| DRC and LVS, both levels | clean | LVS clean; DRC 14 markers (M6.W.3, M7.W.3) from the clock spine rule, fixed in the flow but not yet routed | top-r7 |
 | global-route overflow, top | 0 | 0 | top-r6, top-r7 |
 | top outline | 2:1, channels <= 12 um, at most 139,200 um2 | 527.56 x 263.78 um, 139,160 um2, channels 11.976 um | top-r6 |
 | SLVT share of cells | <= 35% | 8.1% of the placed lane, 0% at the top | lane-p2, top-r3 |
@@ -99,9 +99,9 @@ Open, each with its figure in `signoff/pending`:
 - DRC: the clock spine rule's doubled width broke M6.W.3 and M7.W.3 in
   run top-r6; the flow now keeps only the double spacing, and no routed
   run has used that yet;
-- the hand-off views of runs top-r6 and top-r7 were not built, so the view
-  check last ran on run top-r3, where five ports' clock-to-output in the
-  top's Liberty came out 7 to 23 ps short of flat timing;
+- the view check on run top-r7's hand-off views: at `s_axi_rresp[1]` and
+  `s_axi_rvalid` the top's Liberty gives a clock-to-output 6.7 to 9.1 ps
+  short of flat timing, against a 5 ps margin;
 - the north band is 38.8 um deep, set by the 2:1 outline (review finding
   R9);
 - release 1.0 is not made, since the top is not signed off.
