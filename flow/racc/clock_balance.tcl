@@ -33,6 +33,15 @@ load_clock_parasitics
 source $::env(TOP_TREE_SDC)
 set_propagated_clock [all_clocks]
 
+# Arrivals as the flat clock check reads them
+# The window of 495 to 590 ps and the lane pin budget are judged without the SDC's OCV derates and
+# the cfg_clk generator offset. Balanced with them, run top-r7's top registers came out about 40 ps
+# early on that measure. The SDC is read again after the chains, which brings both back.
+unset_timing_derate
+foreach clock [all_clocks] {
+  set_clock_latency -source 0 $clock
+}
+
 # Lane registers
 # They sit between the least and the most of the lane's own clock tree path behind its pin, as its
 # slow Liberty view gives them.

@@ -14,6 +14,12 @@ source $::env(TOP_TREE_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Arrivals without derates and generator offset, as the tree step balanced them
+unset_timing_derate
+foreach clock [all_clocks] {
+  set_clock_latency -source 0 $clock
+}
+
 # Route
 source [file join [file dirname [info script]] grt_pre.tcl]
 global_route -congestion_iterations 30 -verbose
