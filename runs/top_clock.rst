@@ -171,7 +171,9 @@ sign-off runs of top-r6 and top-r7. Two things stay open. First, the flow
 balances on arrivals with the SDC's OCV derates and the tool's estimates,
 and the window of 495 to 590 ps is read without derates, where the top
 registers come out about 40 ps earlier: 1,880 of them arrive before
-495 ps in run top-r7. The target should be set on underated arrivals.
+495 ps in run top-r7. Since commit 0df67c0 the tree step and the global-route
+balance measure arrivals without the derates and the ``cfg_clk``
+generator offset, as the flat check does; no run has used that yet.
 Second, the ``cfg_clk`` tree of run top-r7 spreads 132 ps, and 39 of its
 clock pins slew over 60 ps at TT; it is still one tree from the tree
 builder, fed from the port through a chain.
