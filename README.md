@@ -93,8 +93,10 @@ Open, each with its figure in `signoff/pending`:
   after detailed routing, because the routed ECO stage is not in the flow
   yet (the stage tried in run top-r3 broke the nets that it rerouted);
 - the window of 495 to 590 ps for the top and `cfg_clk` registers, which
-  the flow balances on arrivals with the SDC's derates and the flat check
-  reads without them, and the `cfg_clk` skew of 132 ps in run top-r7;
+  run top-r7 misses on its early side because the flow balanced on
+  arrivals with the SDC's derates while the flat check reads them without
+  (the flow measures without them since commit `0df67c0`, not yet run),
+  and the `cfg_clk` skew of 132 ps in run top-r7;
 - 39 register clock pins over 60 ps on the `cfg_clk` tree in run top-r7;
 - DRC: the clock spine rule's doubled width broke M6.W.3 and M7.W.3 in
   run top-r6; the flow now keeps only the double spacing, and no routed
