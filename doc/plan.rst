@@ -505,7 +505,7 @@ to 5 into natural order (224 bits over the middle boundary). The west band
 is sized for the AXI pins and the tables. The east band is set by the 2:1
 outline. A channel has a 1 um halo at each lane edge and 10 um of rows for
 the clock buffers, the per-lane reset register and scan repeaters, plus the
-tracks for the clock branch at double width and spacing. Narrower channels
+tracks for the clock branch at double spacing. Narrower channels
 would save little width and leave these tight.
 
 The registers that every lane reads have one copy per lane column, and the
@@ -763,7 +763,7 @@ platform's default clock wire (51 ohm/um), and route it on those layers.
 
 The north and south bands, which hold 3,300 and 3,800 registers, each get
 a spine: a binary tree of buffers along the middle of the band from the
-band's centre, on M6 at double width and spacing, with three levels
+band's centre, on M6 at double spacing, with three levels
 (``BUFx24`` for the root and the first level, which drive 130 um each, and
 ``BUFx16f`` below) and eight leaf taps 65.6 um apart. Every tap sees the
 same wire and the same number of buffers, and every register lies within

@@ -42,7 +42,9 @@ Fix
 ---
 
 * The trunk rises in the channel between columns 1 and 2, where the router
-  took it anyway, and its nets are routed at double width and spacing.
+  took it anyway, and its nets are routed at double spacing on M6 and
+  M7. Runs top-r6 and top-r7 also doubled the width, which the deck
+  rejects on wrong-way jogs (M6.W.3, M7.W.3); the flow no longer does.
 * The north and south bands each get a spine: a three-level binary tree
   along the band's middle from its centre, with eight leaf taps 65.6 um
   apart, so every tap sees the same wire and buffers and every register is
