@@ -94,6 +94,17 @@ fakeram model with its single typical view and are estimates.
      - 0 (stock rules only)
      - 25,205 placed, 3,448 um2
      - `lane_signoff_r7.txt`, `flat_vs_views.rst`
+   * - lane-r8
+     - racc_lane
+     - lane-r7 run again after commit 169186a changed the top RTL that the
+       lane's bench runs through: SIGNOFF PASS, 29 checks
+     - +26.4
+     - 0
+     - +14.2
+     - 0
+     - 0 (stock rules only)
+     - 25,205 placed, 3,448 um2
+     - `lane_signoff_r8.txt`
    * - top-s1
      - racc
      - first synthesis

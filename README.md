@@ -12,8 +12,9 @@ and eight identical hardened lanes, `racc_lane`, each with two pipelined
 ![Clock tree of the routed top, run top-r6: trunk up the middle channel, a spine along each band, every register between 400 and 600 ps](runs/top_r6_clock.png)
 
 The design is **not signed off**. The lane `racc_lane` is routed to GDS
-and signed off at its own level (SIGNOFF PASS, run lane-r7, with its views
-written over the slews that the top may deliver). The top `racc` is routed
+and signed off at its own level (SIGNOFF PASS, runs lane-r7 and lane-r8,
+with its views written over the slews that the top may deliver, the second
+after the last top RTL change). The top `racc` is routed
 to GDS with the eight lanes inside. Its latest whole sign-off run, top-r7
 (commit `ffeba64`), misses by small margins: setup -22.6 ps at 15
 endpoints, hold -10 to -17 ps at 14 endpoints, and slew at 71 pins, most
@@ -27,7 +28,7 @@ registers broadcast to the lanes) give their reasons in their commits.
 
 | target (SS 0.63 V 100 C, 5% OCV) | limit | measured | run |
 |---|---|---|---|
-| lane sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane-r7 |
+| lane sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane-r7, lane-r8 |
 | lane setup slack, both modes, extracted | >= 0 at 941 ps | +26.4 ps | lane-r7 |
 | lane hold slack at FF, 8 ps uncertainty | >= 0 | +14.2 ps | lane-r7 |
 | lane static IR drop (share of 3%) | 0.5% | 0.29% | lane-r3 |
