@@ -186,3 +186,4 @@ clean-top:
 	  $(TOP)/lane_views $(TOP)/timing $(TOP)/congestion $(TOP)/final
 
 include $(TOP_FLOW)/clock_picture.mk
+include $(TOP_FLOW)/eco.mk
