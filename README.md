@@ -90,9 +90,11 @@ Open, each with its figure in `signoff/pending`:
 - setup -22.6 ps at SS into the modulus copies, whose inputs now carry
   the distance from the modulus table;
 - hold on 14 scan hops and at `s_axi_bvalid`, and slew at 71 pins, mostly
-  lane inputs over the 150 ps the lane views allow: no stage repairs either
-  after detailed routing, because the routed ECO stage is not in the flow
-  yet (the stage tried in run top-r3 broke the nets that it rerouted);
+  lane inputs over the 150 ps the lane views allow: the routed ECO stage
+  (`make top-eco`), which on run top-r3's database took slew from 308 pins
+  to 37 and hold at FF from -102.4 to -39.7 ps with a clean route, has not
+  been run on run top-r7, and the final stage does not read its database
+  yet;
 - the window of 495 to 590 ps for the top and `cfg_clk` registers, which
   run top-r7 misses on its early side because the flow balanced on
   arrivals with the SDC's derates while the flat check reads them without
