@@ -1,32 +1,37 @@
-# Clock ECO of the routed top: late register groups moved up their tree, far registers to a near leaf
+# Clock ECO of the routed top: both clocks brought into the window on the routed extraction
 #
-# The tree builder balances each tap's tree to its latest branch: it hangs delay buffers (delaybuf_*)
-# in front of the branches that are early on its own estimate, and clock-gated branches sit one or
-# two buffers deeper than the rest. On run top-r8's global route that put 595 of the 7,410 top clk
-# registers after 587 ps, all below the north taps, and the latest at 599 ps, against the 590 ps end
-# of the window. Repair buffers on cfg_clk leaf nets (wire*) and twins of far leaves fed 45 cfg_clk
-# registers 80 um from their leaf at up to 640 ps. Both are mended here on the routed database's
-# extraction, with arrivals read as the flat clock check reads them (no derates, no generator
-# offset):
+# The flow balances the tree on global-route estimates, which read the clock wires on M6 and M7 at
+# their double spacing too slow: on run top-r8 the taps stood 525 to 599 ps at global route, and the
+# same tree extracted after detailed routing reached the top clk registers in 462 to 542 ps and the
+# lane pins in 294 to 306 ps. The cfg_clk tree, whose wires are short and whose port chain is all
+# cells, moved far less (482 to 618 ps), and 45 of its registers hang 80 um from their leaf behind
+# repair buffers (wire*) and twins. The window is 495 to 590 ps for every top register of both
+# clocks, with at most 595 ps of insertion and 100 ps of skew over every sink, lanes included.
+# Arrivals are read as the flat clock check reads them (no derates, no generator offset), and each
+# edit updates an estimate of the arrivals behind it:
 #
-# - Hoist: a late branch (a buffer or a clock gate, never a register, whose clock pin would then see
-#   the slow slew of a net that feeds buffers) moves from the output of the tree
+# - Shift: a chain of BUFx4 (about 25 ps each) at the clk port brings the earliest top register to
+#   505 ps, as far as the lane pins may wait (372 ps, inside their 380 ps budget).
+# - Hoist: a late branch (after 578 ps; a buffer or a clock gate, never a register, whose clock pin
+#   would then see the slow slew of a net that feeds buffers) moves from the output of the tree
 #   buffer that drives it to that buffer's input, which takes the branch one buffer earlier. The
 #   buffer must be one of the tree builder's (clkbuf_*, delaybuf_*); the trunk, the spines, the taps
 #   and their chains are never bypassed. The topmost branch that can move is taken, so a whole late
-#   subtree moves at once, and only if its earliest register stays at or after 528 ps.
+#   subtree moves at once, and only if its earliest register stays at or after 505 ps.
 # - Reattach: a register still late whose leaf is far moves to the nearest leaf of the same clock
 #   behind the same clock gates (ungated if it is), whose registers arrive inside the window.
 # - New leaf: registers still late, with no such leaf near, get a leaf buffer of their own in their
 #   middle, fed from a net of the same tree that reaches its loads between 495 and 520 ps.
+# - Delay: the topmost branch whose registers all come before 505 ps gets a short chain in front of
+#   it, if its latest register stays before 575 ps.
+# - cfg_clk's chain at its port is lengthened or shortened to centre its registers in the window.
 # - A tree buffer left without loads goes.
 #
-# The changed clock nets then take the stage's incremental global route and detailed route like
-# every other changed net, and the stage reports the clocks again on its final extraction.
+# The changed clock nets lose their wires and take an incremental global route (eco_clock.tcl).
 
 source [file join [file dirname [info script]] clock_procs.tcl]
 
-set ::clock_eco(early) 528.0
+set ::clock_eco(early) 505.0
 set ::clock_eco(late) 578.0
 set ::clock_eco(reach) 40.0
 set ::clock_eco(added_loads) 4
@@ -390,6 +395,141 @@ proc clock_eco_new_leaves {block tree estimate_name inputs_name} {
   return $leaves
 }
 
+# Delay chain of BUFx4 (about 25 ps each at SS) in front of a clock input pin
+set ::clock_eco(step) 25.0
+proc clock_eco_chain {block name count iterm} {
+  if {$count <= 0} {
+    return
+  }
+  lassign [clock_eco_centre [$iterm getInst]] x y
+  delay_chain $name $count $iterm [expr {$x - 1.0}] $y
+}
+
+# Shift of a whole clock: a chain at the clk port brings the earliest top register to the window's
+# early end, as far as the lane pins' budget allows; cfg_clk's chain at its port is lengthened or
+# shortened to centre its registers in the window.
+proc clock_eco_shift_clk {block tree estimate_name inputs_name} {
+  upvar $estimate_name estimate
+  upvar $inputs_name inputs
+  set values {}
+  dict for {name node} $tree {
+    if {[lindex $node 0] eq "sink"} {
+      lappend values [dict get $estimate $name]
+    }
+  }
+  set lane_latest 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "racc_lane"} {
+      set lane_latest [expr {max($lane_latest, [clock_arrival [get_pins [$inst getName]/clk]])}]
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}$values]
+  set count [expr {$earliest < $::clock_eco(early) ? int(ceil(($::clock_eco(early) - $earliest) / $::clock_eco(step))) : 0}]
+  while {$count > 0 && $lane_latest + $count * $::clock_eco(step) > 372.0} {
+    incr count -1
+  }
+  set root [[$block findInst clk_trunk_root] findITerm A]
+  clock_eco_chain $block clk_eco_delay $count $root
+  set shift [expr {$count * $::clock_eco(step)}]
+  dict for {name value} $estimate {
+    if {[dict exists $tree $name]} {
+      dict set estimate $name [expr {$value + $shift}]
+    }
+  }
+  dict for {name value} $inputs {
+    if {[dict exists $tree $name]} {
+      dict set inputs $name [expr {$value + $shift}]
+    }
+  }
+  utl::report [format "ECO clock shift clk: %d buffers at the port, about %.0f ps; earliest top register %.1f ps, latest lane pin %.1f ps before" \
+    $count $shift $earliest $lane_latest]
+  return $count
+}
+
+proc clock_eco_shift_cfg {block tree estimate_name} {
+  upvar $estimate_name estimate
+  set values {}
+  dict for {name node} $tree {
+    if {[lindex $node 0] eq "sink"} {
+      lappend values [dict get $estimate $name]
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}$values]
+  set latest [tcl::mathfunc::max {*}$values]
+  set middle [expr {(($::clock_eco(early) - $earliest) + ($::clock_eco(late) - $latest)) / 2.0}]
+  set change [expr {round($middle / $::clock_eco(step))}]
+  set count [chain_length clk_cfg_delay]
+  set next [expr {max(0, $count + $change)}]
+  if {$next != $count} {
+    set last [$block findInst clk_cfg_delay_$count]
+    set loads {}
+    foreach iterm [[[$last findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      utl::error FLW 981 "the cfg_clk chain drives [llength $loads] loads, expected its tree's root"
+    }
+    lassign [clock_eco_centre $last] x y
+    delay_chain clk_cfg_delay $next [lindex $loads 0] $x $y
+    set shift [expr {($next - $count) * $::clock_eco(step)}]
+    dict for {name value} $estimate {
+      if {[dict exists $tree $name]} {
+        dict set estimate $name [expr {$value + $shift}]
+      }
+    }
+  }
+  utl::report [format "ECO clock shift cfg_clk: chain %d to %d buffers; registers %.1f to %.1f ps before" \
+    $count $next $earliest $latest]
+}
+
+# Early branches: a short chain in front of the topmost branch whose registers all come before the
+# window's early end and stay inside it when delayed
+proc clock_eco_delay_early {block tree estimate_name} {
+  upvar $estimate_name estimate
+  set below [clock_eco_subtrees $tree]
+  set moved [dict create]
+  set chains 0
+  dict for {sink node} $tree {
+    if {[lindex $node 0] ne "sink" || [dict get $estimate $sink] >= $::clock_eco(early) || [dict exists $moved $sink]} {
+      continue
+    }
+    set chosen {}
+    set branch [lindex $node 1]
+    while {$branch ne "" && ([clock_eco_bypassable $branch] || [lindex [dict get $tree $branch] 0] eq "gate")} {
+      set registers [dict get $below $branch]
+      set values [lmap register $registers { dict get $estimate $register }]
+      set earliest [tcl::mathfunc::min {*}$values]
+      set latest [tcl::mathfunc::max {*}$values]
+      set count [expr {int(ceil(($::clock_eco(early) - $earliest) / $::clock_eco(step)))}]
+      set touched 0
+      foreach register $registers {
+        if {[dict exists $moved $register]} {
+          set touched 1
+        }
+      }
+      if {!$touched && $latest + $count * $::clock_eco(step) <= $::clock_eco(late) - 3.0} {
+        set chosen [list $branch $count $registers]
+      }
+      set branch [lindex [dict get $tree $branch] 1]
+    }
+    if {![llength $chosen]} {
+      continue
+    }
+    lassign $chosen branch count registers
+    incr chains
+    clock_eco_chain $block clk_eco_early_$chains $count [lindex [dict get $tree $branch] 2]
+    foreach register $registers {
+      dict set moved $register 1
+      dict set estimate $register [expr {[dict get $estimate $register] + $count * $::clock_eco(step)}]
+    }
+    utl::report [format "ECO clock delay %s: %d buffers, %d registers from %.1f ps" $branch $count \
+      [llength $registers] [tcl::mathfunc::min {*}[lmap register $registers { expr {[dict get $estimate $register] - $count * $::clock_eco(step)} }]]]
+  }
+  return $chains
+}
+
 # Tree buffers without loads go, up the tree
 proc clock_eco_prune {block} {
   set removed 0
@@ -426,7 +566,8 @@ proc clock_eco_prune {block} {
   return $removed
 }
 
-# The whole clock ECO: measure, two rounds of hoists, reattach, prune
+# The whole clock ECO: measure, shift clk, two rounds of hoists, reattach, new leaves, early
+# branches delayed, cfg_clk's chain, prune
 proc clock_eco {block} {
   unset_timing_derate
   foreach clock [all_clocks] {
@@ -436,6 +577,7 @@ proc clock_eco {block} {
   set estimate [clock_eco_arrivals $block $trees]
   set inputs [clock_eco_input_arrivals $trees]
   clock_eco_summary before $trees $estimate
+  clock_eco_shift_clk $block [lindex $trees 0] estimate inputs
   set hoists 0
   for {set round 0} {$round < 2} {incr round} {
     set trees [list [clock_eco_tree $block clk] [clock_eco_tree $block cfg_clk]]
@@ -453,10 +595,17 @@ proc clock_eco {block} {
   foreach tree $trees {
     incr leaves [clock_eco_new_leaves $block $tree estimate inputs]
   }
+  set trees [list [clock_eco_tree $block clk] [clock_eco_tree $block cfg_clk]]
+  set chains 0
+  foreach tree $trees {
+    incr chains [clock_eco_delay_early $block $tree estimate]
+  }
+  set trees [list [clock_eco_tree $block clk] [clock_eco_tree $block cfg_clk]]
+  clock_eco_shift_cfg $block [lindex $trees 1] estimate
   set removed [clock_eco_prune $block]
   set trees [list [clock_eco_tree $block clk] [clock_eco_tree $block cfg_clk]]
   clock_eco_summary estimate $trees $estimate
-  utl::report "ECO clock: $hoists branches hoisted, $moves registers reattached, $leaves new leaves, $removed tree buffers removed"
+  utl::report "ECO clock: $hoists branches hoisted, $moves registers reattached, $leaves new leaves, $chains early branches delayed, $removed tree buffers removed"
 }
 
 # Arrivals on the parasitics loaded, without the SDC's derates and offset, which the caller restores
