@@ -26,6 +26,67 @@ load_parasitics $spef
 step_done parasitics
 report_eco_timing before
 
+# Repeaters at the lane inputs
+# The lane views allow 150 ps at their data inputs, and the lanes' inputs on the edges that face the
+# channels are reached from the bands around the lanes' own columns. On run top-r8 the ECO's repair
+# left 35 of them at 151 to 227 ps: it judged each new net on its global-route estimate, and put the
+# repeater next to the driver, 110 to 125 um from the lane pin. Every lane data input on a net that
+# the repair made or changed, whose driver is more than 90 um away, gets a repeater of its own just
+# outside the pin, before setup and hold repair.
+proc lane_input_repeaters {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "racc_lane"} {
+      continue
+    }
+    set lane [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $pin eq "clk" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      # Nets that kept their pins keep their extracted wire, which the repair has judged already
+      if {[dict exists $::eco_pins [$net getName]] && [dict get $::eco_pins [$net getName]] eq [net_pins $net]} {
+        continue
+      }
+      set driver {}
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getBBox]
+        }
+      }
+      foreach port [$net getBTerms] {
+        set driver [$port getBBox]
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set dx [expr {([$driver xMin] + [$driver xMax]) / 2.0 / $dbu}]
+      set dy [expr {([$driver yMin] + [$driver yMax]) / 2.0 / $dbu}]
+      if {abs($x - $dx) + abs($y - $dy) <= 90.0} {
+        continue
+      }
+      # One micron outside the lane edge that holds the pin
+      set edges [list [list [expr {$x - [$lane xMin] / double($dbu)}] -1 0] \
+        [list [expr {[$lane xMax] / double($dbu) - $x}] 1 0] \
+        [list [expr {$y - [$lane yMin] / double($dbu)}] 0 -1] \
+        [list [expr {[$lane yMax] / double($dbu) - $y}] 0 1]]
+      lassign [lindex [lsort -real -index 0 $edges] 0] gap sx sy
+      set bx [expr {$sx < 0 ? [$lane xMin] / double($dbu) - 1.0 : ($sx > 0 ? [$lane xMax] / double($dbu) + 1.0 : $x)}]
+      set by [expr {$sy < 0 ? [$lane yMin] / double($dbu) - 1.0 : ($sy > 0 ? [$lane yMax] / double($dbu) + 1.0 : $y)}]
+      incr count
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins [$inst getName]/$pin] \
+        -location [list $bx $by] -buffer_name lane_repeater_$count -net_name lane_repeater_net_$count
+    }
+  }
+  utl::report "ECO $count lane inputs got a repeater"
+}
+
 # Cells and pins before the repair
 remove_fillers
 eco_snapshot $block
@@ -35,6 +96,8 @@ step_done snapshot
 global_route -start_incremental
 repair_design_helper
 step_done repair_design
+lane_input_repeaters $block
+step_done lane_repeaters
 repair_timing_helper -setup
 step_done repair_setup
 repair_timing_helper -hold
