@@ -2,7 +2,7 @@
 
 $(eval $(call content_stamp,$(TOP)/stamps/eco.hash,\
   $(TOP)/stamps/route.hash $(addprefix $(TOP_FLOW)/,eco.tcl eco_procs.tcl eco_clock.tcl clock_eco.tcl clock_procs.tcl) \
-  $(ROOT)/constraints/racc_func.sdc,))
+  $(ROOT)/constraints/racc_func.sdc $(ROOT)/constraints/racc_shift.sdc,))
 
 # Two sessions on the routed and filled database (5_3_fillcell.odb, which the final stage's copy
 # does not touch): the clock ECO, which writes 5_4_eco_clock.odb with the clock nets it changed

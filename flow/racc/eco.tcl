@@ -100,8 +100,17 @@ lane_input_repeaters $block
 step_done lane_repeaters
 repair_timing_helper -setup
 step_done repair_setup
+# Hold with a 15 ps margin: on run top-r8 the flow's 5 ps left -4.0 ps at FF once the new nets
+# were routed and extracted. Then hold in shift mode, whose SDC times rst_n as a data input (run
+# top-r8: -13.5 ps at SS into the clk reset synchronizer) and which the functional SDC leaves out,
+# and the functional SDC once more.
+set ::env(HOLD_SLACK_MARGIN) 15
 repair_timing_helper -hold
 step_done repair_hold
+read_sdc [file join [file dirname $::env(SDC_FILE)] racc_shift.sdc]
+repair_timing_helper -hold
+read_sdc $::env(SDC_FILE)
+step_done repair_hold_shift
 
 eco_legalize $block
 step_done legalization
