@@ -1,7 +1,11 @@
 # Routed ECO of the top: slew, setup and hold repair on extracted parasitics, and a new detailed route
 #
-# It reads the clock ECO's database (eco_clock.tcl), whose changed clock nets carry guides and no
-# wires yet, so the extraction leaves them to the global-route estimates.
+# The stage runs it twice. The first round reads the clock ECO's database (eco_clock.tcl), whose
+# changed clock nets carry guides and no wires yet, so the extraction leaves them to the global-route
+# estimates, as it does every net that the repair changes. Those estimates read long new nets too
+# fast: on run top-r8 one round ended at -17.8 ps of setup and -4.8 ps of hold at FF on nets it had
+# made, where it had judged them met. The second round repairs the first round's routed and extracted
+# result, where only its own few changes rest on estimates. ECO_NAME names each round's files.
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 set_thread_count $::env(NUM_CORES)
@@ -9,7 +13,7 @@ set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] eco_procs.tcl]
 
-set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+set spef $::env(RESULTS_DIR)/$::env(ECO_NAME)_before.spef
 extract $block $spef
 step_done extraction
 
@@ -101,16 +105,27 @@ step_done lane_repeaters
 repair_timing_helper -setup
 step_done repair_setup
 # Hold with a 15 ps margin: on run top-r8 the flow's 5 ps left -4.0 ps at FF once the new nets
-# were routed and extracted. Then hold in shift mode, whose SDC times rst_n as a data input (run
-# top-r8: -13.5 ps at SS into the clk reset synchronizer) and which the functional SDC leaves out,
-# and the functional SDC once more.
+# were routed and extracted.
 set ::env(HOLD_SLACK_MARGIN) 15
 repair_timing_helper -hold
 step_done repair_hold
-read_sdc [file join [file dirname $::env(SDC_FILE)] racc_shift.sdc]
-repair_timing_helper -hold
-read_sdc $::env(SDC_FILE)
-step_done repair_hold_shift
+
+# Reset synchronizers in shift mode
+# The functional SDC drops hold from rst_n and cfg_rst_n, which are asynchronous there, but the shift
+# SDC times them as data inputs, and run top-r8 missed hold by 13.5 ps at SS into the first stage of
+# the clk synchronizer. Reading the shift SDC in this session for a repair left both modes'
+# constraints in force, in which the repair saw neither. Each first stage gets two BUFx2 at its D
+# pin (about 35 ps at SS); the reset input has a whole clk period for setup, and takes about 130 ps.
+foreach sync {u_clk_sync u_cfg_sync} {
+  if {[$block findInst eco_reset_hold_${sync}_1] ne "NULL"} {
+    continue
+  }
+  foreach index {1 2} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins "u_reset/$sync/first_stage\$_DFF_P_/D"] \
+      -buffer_name eco_reset_hold_${sync}_$index -net_name eco_reset_hold_net_${sync}_$index
+  }
+}
+step_done reset_hold
 
 eco_legalize $block
 step_done legalization
@@ -119,7 +134,7 @@ step_done legalization
 # The wires of every net whose pins changed or moved go, and the incremental global route lays
 # guides for them.
 eco_unroute_changed $block
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_NAME)_congestion.rpt
 step_done global_route
 
 # Detailed route with the flow's settings
@@ -137,7 +152,7 @@ foreach net [signal_nets $block] {
 }
 # The router's arguments are the flow's own (as its detailed route step builds them), and antennas
 # are repaired as that step repairs them, with a route after each repair.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log]
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_NAME)_drc.rpt -output_maze $::env(RESULTS_DIR)/$::env(ECO_NAME)_maze.log]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
@@ -158,7 +173,7 @@ while {[check_antennas] && $repairs < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
 }
 set violations [drt::detailed_route_num_drvs]
 utl::report "ECO detailed route ends with $violations violations after $repairs antenna repairs"
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_NAME)_antennas.log]
 set routed [design_is_routed -verbose]
 step_done route_checks
 if {$violations > 0} {
@@ -178,7 +193,7 @@ check_placement
 step_done fill
 
 # Timing on a new extraction
-set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+set spef $::env(RESULTS_DIR)/$::env(ECO_NAME)_after.spef
 extract $block $spef
 load_parasitics $spef
 sta::redirect_string_begin
@@ -190,7 +205,7 @@ if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]
 }
 step_done extraction_after
 report_eco_timing after
-write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+write_sdc $::env(RESULTS_DIR)/$::env(ECO_NAME).sdc
 source [file join [file dirname [info script]] clock_eco.tcl]
 clock_eco_report $block after
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(RESULTS_DIR)/$::env(ECO_NAME).odb

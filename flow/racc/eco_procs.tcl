@@ -9,7 +9,7 @@ proc step_done {name} {
 }
 
 proc report_eco_timing {label} {
-  set report $::env(REPORTS_DIR)/5_4_eco_$label.txt
+  set report $::env(REPORTS_DIR)/$::env(ECO_NAME)_$label.txt
   set handle [open $report w]
   foreach scene [sta::scenes] {
     foreach {kind minmax} {setup max hold min} {
