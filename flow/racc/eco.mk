@@ -21,7 +21,7 @@ $(TOP)/stamps/eco.done: $(TOP)/stamps/eco.hash $(TOP)/stamps/route.done
 	test -s $(TOP_RESULTS)/5_4_eco_1.odb
 	grep -E '^ECO (before|after|clock after) ' $(TOP_LOGS)/5_4_eco_1.log
 	$(TOP_ROUTE_RUN) run FLOW_DB=5_4_eco_1.odb RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_NAME=5_4_eco
+	  ECO_NAME=5_4_eco ECO_ESTIMATE=placement
 	test -s $(TOP_RESULTS)/5_4_eco.odb
 	grep -E '^ECO (before|after|clock after) ' $(TOP_LOGS)/5_4_eco.log
 	touch $@

@@ -21,8 +21,15 @@ step_done extraction
 # Global-route estimates come first, so that the resizer estimates each net it changes from its
 # incremental global route. The extraction then replaces them on every routed net. The SDC sets the
 # port delays at the mean clock arrival, which it measures on the parasitics already loaded.
+# On a database that the stage itself routed, the global-route estimate missed pins of nets whose
+# guides the first round had kept (EST-0026), and repair_design then stopped (EST-0104), so the second
+# round (ECO_ESTIMATE=placement) estimates the few nets it changes from placement.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-estimate_parasitics -global_routing
+if {[info exists ::env(ECO_ESTIMATE)] && $::env(ECO_ESTIMATE) eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 set ::clock_tree_built 1
 load_parasitics $spef
 read_sdc $::env(SDC_FILE)
