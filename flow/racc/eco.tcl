@@ -13,6 +13,9 @@ set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] eco_procs.tcl]
 
+# Fillers go first. Removed once the parasitics were loaded, as in the second round's filled
+# database on run top-r8, they left the resizer in a state that it refused (EST-0104).
+remove_fillers
 set spef $::env(RESULTS_DIR)/$::env(ECO_NAME)_before.spef
 extract $block $spef
 step_done extraction
@@ -21,9 +24,9 @@ step_done extraction
 # Global-route estimates come first, so that the resizer estimates each net it changes from its
 # incremental global route. The extraction then replaces them on every routed net. The SDC sets the
 # port delays at the mean clock arrival, which it measures on the parasitics already loaded.
-# On a database that the stage itself routed, the global-route estimate missed pins of nets whose
-# guides the first round had kept (EST-0026), and repair_design then stopped (EST-0104), so the second
-# round (ECO_ESTIMATE=placement) estimates the few nets it changes from placement.
+# On a database that the stage itself routed, the global-route estimate misses pins of nets whose
+# guides the first round kept (EST-0026), so the second round (ECO_ESTIMATE=placement) estimates the
+# few nets it changes from placement.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 if {[info exists ::env(ECO_ESTIMATE)] && $::env(ECO_ESTIMATE) eq "placement"} {
   estimate_parasitics -placement
@@ -99,7 +102,6 @@ proc lane_input_repeaters {block} {
 }
 
 # Cells and pins before the repair
-remove_fillers
 eco_snapshot $block
 step_done snapshot
 
