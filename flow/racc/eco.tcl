@@ -106,7 +106,13 @@ eco_snapshot $block
 step_done snapshot
 
 # Repair at both corners with the flow's margins
-global_route -start_incremental
+# The first round routes the nets it changes by an incremental global route. In the second, the
+# incremental route stopped on run top-r8 (GRT-0703: a pin that no segment of the stored routing
+# reaches, on the nets of EST-0026 above), so that round routes the whole top again after its repair.
+set incremental [expr {!([info exists ::env(ECO_ESTIMATE)] && $::env(ECO_ESTIMATE) eq "placement")}]
+if {$incremental} {
+  global_route -start_incremental
+}
 repair_design_helper
 step_done repair_design
 lane_input_repeaters $block
@@ -143,7 +149,11 @@ step_done legalization
 # The wires of every net whose pins changed or moved go, and the incremental global route lays
 # guides for them.
 eco_unroute_changed $block
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_NAME)_congestion.rpt
+if {$incremental} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_NAME)_congestion.rpt
+} else {
+  global_route -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_NAME)_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+}
 step_done global_route
 
 # Detailed route with the flow's settings
