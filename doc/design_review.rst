@@ -97,14 +97,15 @@ until the named run has been made and recorded in ``runs/``.
        ``cfg_clk`` are related clocks in the sign-off configuration, and
        the ``cfg_clk`` tree gets the insertion target of ``clk``'s top
        registers.
-     - sign-off runs top-r3, top-r6 and top-r7: crossings pass in both
-       modes. In run top-r7 the flat clock script puts the ``cfg_clk``
-       registers at 498 ps mean at SS (429 to 561 ps) against 505 ps for
-       the ``clk`` top registers, the AXI read setup miss of run top-r3 is
-       gone (the read address is registered since commit 7a0b5c2), and the
-       ``cfg_clk`` endpoints' flat setup is -2.9 ps at a gate enable of the
-       modulus table. Open: the ``cfg_clk`` tree spreads 132 ps, over the
-       100 ps skew, and -3.6 ps of output hold at ``s_axi_bvalid`` at FF
+     - sign-off runs top-r3, top-r6, top-r7 and top-r8: crossings pass in
+       both modes. Run top-r7 missed the window on ``cfg_clk`` (429 to
+       561 ps, 132 ps of skew). In run top-r8 the routed ECO measures
+       ``cfg_clk`` on the routed extraction, gives its far registers a near
+       leaf and delays its early branch, and the flat clock script puts the
+       ``cfg_clk`` registers at 502.1 to 571.7 ps at SS (skew 69.6 ps,
+       mean 542.3 ps) against 510.1 to 575.2 ps for the ``clk`` top
+       registers; setup and hold pass at every corner in both modes, in
+       sign-off and in flat timing. Closed
    * - R7
      - A parity error on an accumulation read is lost. The adder uses the
        bad value and the write-back stores it with fresh parity, so later
@@ -147,10 +148,12 @@ until the named run has been made and recorded in ``runs/``.
        is a full selection for each partition placed near the middle of
        the band, so about 1,430 wires cross its centre. That fits the
        44 um band that the 2:1 outline leaves with the 112.9 um lane, and
-       would not fit 20 um. The routed top (runs top-r3, top-r6 and
-       top-r7) had no global-route overflow with the band at 38.8 um, and
-       detailed routing ended clean. Closed as far as routing goes; the band
-       stays twice the planned depth, which the 2:1 outline sets.
+       would not fit 20 um. The routed top (runs top-r3, top-r6, top-r7
+       and top-r8) had no global-route overflow with the band at 38.8 um,
+       and detailed routing ended clean; in run top-r8 the routed ECO's
+       two new routes of the whole top ended clean too, and the sign-off
+       routing check passes. Closed as far as routing goes; the band stays
+       twice the planned depth, which the 2:1 outline sets.
    * - R10
      - At about 1.9 W/mm2 (the 64 SRAMs alone give 1.1) the top grid needs
        about 3.2% with one feed point per bump, or about 1.55% with
@@ -168,8 +171,9 @@ until the named run has been made and recorded in ``runs/``.
        of the top's IR drop), half of it was lost along the lanes' M6 pins
        to the nearest M7 strap and most of the rest in M8. With M7 straps
        over each lane at its own pitch and a wider M8, run top-r6 drops
-       1.96% on VDD and 2.02% on VSS, so the finding is closed for the
-       grid; the lane power rests on the fakeram view
+       1.96% on VDD and 2.02% on VSS, as do runs top-r7 and top-r8, so the
+       finding is closed for the grid; the lane power rests on the fakeram
+       view
    * - R11
      - The drain round trip is about six cycles, so a full-rate skid FIFO
        needs about 2,700 flops, and the tables and read-back bring the
@@ -197,8 +201,13 @@ until the named run has been made and recorded in ``runs/``.
        for the top tree and the signed-off lane tree (at most 210 ps), and
        the tree rebuilt. On run top-r7 the top tree takes 318 to 332 ps,
        the lane tree 161 to 206 ps, and all 19,666 ``clk`` sinks lie in
-       455 to 548 ps with 93 ps of skew, within the cap and the skew. Open:
-       the top registers fall below the 495 ps window of the revised plan
+       455 to 548 ps with 93 ps of skew, within the cap and the skew, but
+       the top registers fell below the 495 ps window of the revised plan.
+       On run top-r8, after the routed ECO's clock edits (a 50 ps chain at
+       the ``clk`` port among them), the top tree takes 349.5 to 357.6 ps,
+       the lane tree 164.2 to 207.1 ps, all 19,666 ``clk`` sinks lie in
+       510.1 to 575.2 ps with 65.1 ps of skew, and the top registers sit
+       inside the window. Closed
 
 Later reading
 -------------

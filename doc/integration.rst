@@ -300,6 +300,10 @@ check, which works with OCV.
      -
      - top-r7
      - 454.9 to 547.9 ps, mean 507.1 ps (19,666 sinks)
+   * -
+     -
+     - top-r8
+     - 510.1 to 575.2 ps, mean 536.2 ps (19,666 sinks)
    * - ``clk`` skew over all sinks
      - at most 100 ps
      - top-r3
@@ -308,6 +312,10 @@ check, which works with OCV.
      -
      - top-r7
      - 93.0 ps
+   * -
+     -
+     - top-r8
+     - 65.1 ps
    * - ``clk`` pin to the lane clock pins
      - at most 380 ps
      - top-r3
@@ -316,6 +324,10 @@ check, which works with OCV.
      -
      - top-r7
      - 317.9 to 331.5 ps
+   * -
+     -
+     - top-r8
+     - 349.5 to 357.6 ps
    * - lane tree, lane clock pin to its sinks
      - at most 210 ps
      - top-r3
@@ -324,6 +336,10 @@ check, which works with OCV.
      -
      - top-r7
      - 161.0 to 206.0 ps
+   * -
+     -
+     - top-r8
+     - 164.2 to 207.1 ps
    * - top ``clk`` registers (7,206)
      - 495 to 590 ps
      - top-r3
@@ -332,6 +348,10 @@ check, which works with OCV.
      -
      - top-r7
      - 454.9 to 547.9 ps, mean 504.6 ps (7,410 registers), 1,880 before 495 ps
+   * -
+     -
+     - top-r8
+     - 510.1 to 575.2 ps, mean 539.2 ps (7,410 registers)
    * - ``cfg_clk`` registers (2,132)
      - 495 to 590 ps
      - top-r3
@@ -340,6 +360,10 @@ check, which works with OCV.
      -
      - top-r7
      - 428.7 to 560.9 ps, mean 498.3 ps, 712 before 495 ps
+   * -
+     -
+     - top-r8
+     - 502.1 to 571.7 ps, mean 542.3 ps (2,142 registers), skew 69.6 ps
    * - port registers within 47 ps of the clock point
      - all 1,676
      - top-r3
@@ -348,6 +372,10 @@ check, which works with OCV.
      -
      - top-r7
      - all, by the sign-off clocks check
+   * -
+     -
+     - top-r8
+     - all, by the sign-off clocks check
 
 In run top-r3 the earliest ``clk`` sink is in the drain pipeline in the
 south band and the latest in the operand distribution in the north band,
@@ -355,7 +383,10 @@ whose clock came out about 120 ps later after routing than its estimate
 (Top routing, run top-r3). The tree was rebuilt for run top-r6 (Top clock
 tree, runs top-r5 and top-r6). In run top-r7 every budget holds but the
 window, which the top registers miss on its early side, and the
-``cfg_clk`` skew (132.3 ps).
+``cfg_clk`` skew (132.3 ps). In run top-r8 every budget holds, after the
+routed ECO stage brought both clocks into the window on the routed
+extraction (Top routed ECO, runs top-e1 and top-r8); ``clk`` enters the
+block through a 50 ps chain beside its pin since.
 
 Resets
 ------

@@ -249,6 +249,34 @@ fakeram model with its single typical view and are estimates.
        FAIL with 23 checks passed (levels failed because the lane's run
        predated commit 169186a, which its bench runs through)
      - `top_clock.rst`, `top_signoff_r7.txt`
+   * - top-e1
+     - racc
+     - routed ECO on a copy of run top-r3's routed database (commit
+       4854c60): repair on the extraction, then only the changed nets
+       routed with every other wire held as special wiring
+     - -36.0 (the stage's own session)
+     - -135
+     - -39.7 at FF (the stage's own session)
+     - 0
+     - sign-off routing check: 569 corner, end-of-line and spacing
+       violations between new and held wires
+     - slew pins 308 to 37; withdrawn for the route
+     - `top_eco.rst`
+   * - top-r8
+     - racc
+     - routed, GDS, whole sign-off run; flow of commit cd3b2e9 to the
+       detailed route (clock balanced without derates, spine rule at double
+       spacing), then the routed ECO stage (clock ECO and two repair
+       rounds, commits aa43def to edae6a3): SIGNOFF OPEN with 28 checks
+       passed, electrical and record open
+     - +15.0
+     - 0
+     - +14.3 at FF, +22.1 at SS
+     - 0
+     - 0 in 287 of 1,431 windows
+     - 28,938 synthesized, 1,867 hold buffers at global route and 566 in
+       the ECO; one lane input over its slew limit
+     - `top_eco.rst`, `top_clock.rst`, `top_signoff_r8.txt`
    * - top-g0 to top-g3
      - racc
      - run top-r3's routed database with its supply grid rebuilt, sign-off
@@ -268,7 +296,9 @@ top-p3) and ``top_final_units.png`` (run top-r3), made with ``scripts/layout_png
 top cells are coloured by unit (register file red, operand distribution
 yellow, index generator cyan, sequencer violet, drain green).
 
-``top_r6_clock.png`` is the clock tree of run top-r6 drawn the same way: every register arrives
+``top_r8_final.png`` and ``top_r8_clock.png`` are the routed metal and the clock tree of run top-r8
+(drawn like those of the earlier runs, with OCV, so that up to 70 ``cfg_clk`` nets read over 600 ps
+that the flat check, without derates, puts under 572 ps). ``top_r6_clock.png`` is the clock tree of run top-r6 drawn the same way: every register arrives
 between 400 and 600 ps and the lane clock pins between 300 and 400 ps, with the trunk up the channel between columns 1 and 2 and the two spines
 along the bands in view. ``top_r6_final.png`` is the routed metal of run top-r6 from its GDS.
 

@@ -180,6 +180,40 @@ Second, the ``cfg_clk`` tree of run top-r7 spreads 132 ps, and 39 of its
 clock pins slew over 60 ps at TT; it is still one tree from the tree
 builder, fed from the port through a chain.
 
+Run top-r8: the estimate, not the derates
+-----------------------------------------
+
+Run top-r8 (commit cd3b2e9) balanced the taps without derates, as
+commit 0df67c0 set out, on placement estimates after the tree and again
+on its global route. At global route its taps stood where the flow aimed
+them (the tap table below, arrivals without derates at SS), and its
+global-route timing in the sign-off modes was -5.4 ps of setup at one
+endpoint, hold met at both corners (+17.0 ps at SS, +4.4 ps at FF) with
+1,867 hold buffers, and no overflow::
+
+    group                    registers     mean      min      max
+    cfg_clk                       2142    556.2    498.5    649.1
+    lane_pins                        8    361.6    360.3    362.9
+    north_3                       1030    572.5    553.4    586.9
+    north_4                        745    584.6    567.5    596.7
+    south_0                        514    538.2    526.5    548.9
+    south_7                        316    553.4    538.5    564.2
+
+Extracted after the detailed route, the same tree reached the top clk
+registers in 462.1 to 541.7 ps (median 490.9 ps) and the lane pins in
+294.4 to 306.4 ps, about 60 ps earlier everywhere, while ``cfg_clk``,
+whose port chain is all cells, came to 482.5 to 617.6 ps. The gap that
+run top-r7 put down to the SDC's derates is mostly the global-route
+estimate of the trunk and spine wires, which the router lays on M6 and
+M7 at double spacing. The flow still balances on that estimate; the
+routed ECO stage (``runs/top_eco.rst``) now measures both clocks on the
+routed extraction and brings them into the window there, with a 50 ps
+chain at the ``clk`` port, five branches below the north taps moved one
+buffer up, the far ``cfg_clk`` registers given near leaves, and one early
+``cfg_clk`` branch delayed. Estimating the clock wires with their real
+spacing, so that the tree step aims at the routed figure, was not tried.
+
+
 What was not checked
 --------------------
 
