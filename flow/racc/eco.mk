@@ -28,3 +28,21 @@ $(TOP)/stamps/eco.done: $(TOP)/stamps/eco.hash $(TOP)/stamps/route.done
 
 .PHONY: top-eco
 top-eco: $(TOP)/stamps/eco.done
+
+# Third session: targeted patches on the second round's routed database, without repair (a repeater at
+# each lane input over its slew limit, a buffer beside each output pin whose driver sits far from
+# it), routed and checked as a repair round is (5_4_eco_patch.odb). It has a stamp of its own, so that
+# a patch reruns only this session.
+$(eval $(call content_stamp,$(TOP)/stamps/eco_patch.hash,\
+  $(TOP)/stamps/eco.hash $(TOP_FLOW)/eco_patch.tcl,))
+
+$(TOP)/stamps/eco_patch.done: $(TOP)/stamps/eco_patch.hash $(TOP)/stamps/eco.done
+	rm -f $(TOP_RESULTS)/5_4_eco_patch.odb $(TOP_RESULTS)/5_4_eco_patch.sdc
+	$(TOP_ROUTE_RUN) run FLOW_DB=5_4_eco.odb RUN_SCRIPT=$(TOP_FLOW)/eco_patch.tcl RUN_LOG_NAME_STEM=5_4_eco_patch \
+	  ECO_NAME=5_4_eco_patch
+	test -s $(TOP_RESULTS)/5_4_eco_patch.odb
+	grep -E '^ECO (before|after) |^ECO patch' $(TOP_LOGS)/5_4_eco_patch.log
+	touch $@
+
+.PHONY: top-eco-patch
+top-eco-patch: $(TOP)/stamps/eco_patch.done

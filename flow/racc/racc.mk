@@ -110,7 +110,7 @@ $(eval $(call content_stamp,$(TOP)/stamps/route.hash,\
   $(TOP)/stamps/grt.hash,))
 
 $(eval $(call content_stamp,$(TOP)/stamps/final.hash,\
-  $(TOP)/stamps/eco.hash $(LANE_GDS),))
+  $(TOP)/stamps/eco_patch.hash $(LANE_GDS),))
 
 # Timing and clock arrival of a stage's database in both modes as sign-off holds them, one corner a
 # session with the lane view of that corner
@@ -161,10 +161,10 @@ $(TOP)/stamps/route.done: $(TOP)/stamps/route.hash $(TOP)/stamps/grt.done
 	touch $@
 
 # Final database, parasitics, GDS with the lane GDS inside, netlist, timing at each corner and a picture,
-# from the routed ECO's database, which takes the place of the routed one
-$(TOP)/stamps/final.done: $(TOP)/stamps/final.hash $(TOP)/stamps/eco.done
-	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
+# from the routed ECO's patched database, which takes the place of the routed one
+$(TOP)/stamps/final.done: $(TOP)/stamps/final.hash $(TOP)/stamps/eco_patch.done
+	cp $(TOP_RESULTS)/5_4_eco_patch.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_4_eco_patch.sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_ROUTE_RUN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(TOP)/final
 	for kind in odb gds v def spef sdc; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP)/final/racc.$$kind; done

@@ -1,0 +1,219 @@
+# Routed ECO of the top, third session: targeted patches on the second repair round's database
+#
+# No repair runs here. Run top-r8 ended its second round with two kinds of miss that a repair either
+# made or could not see:
+# - Slew at a lane input. The round's setup repair took out the repeater that the first round had put
+#   beside u_lane1/scan_in[0] (an unbuffer move), and left 203 ps on a 113 um wire against the 150 ps
+#   that the lane views allow. Every lane input over its limit on the extraction gets a repeater
+#   halfway along its last wire, and nothing else is repaired that could take it out again.
+# - Clock-to-output of the hand-off view. s_axi_rresp[1] and s_axi_rvalid sit about 100 um from their
+#   output buffers, which the flow placed beside the registers; the view's arc carries that wire less
+#   well than flat timing does, 5.3 to 9.3 ps past the check's 5 ps margin. Each output whose driver
+#   sits more than 50 um from the pin gets a buffer beside the pin, so that the wire lies inside the
+#   block, ahead of a short last stage.
+# Both patches add delay on paths with slack to spare (the scan hop at the shift period, the outputs
+# at about 690 ps in the functional mode); the session reports timing before and after on its own
+# extraction, and routes and checks the top as the repair rounds do.
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+source [file join [file dirname [info script]] eco_procs.tcl]
+
+remove_fillers
+set spef $::env(RESULTS_DIR)/$::env(ECO_NAME)_before.spef
+extract $block $spef
+step_done extraction
+
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+estimate_parasitics -placement
+set ::clock_tree_built 1
+load_parasitics $spef
+read_sdc $::env(SDC_FILE)
+load_parasitics $spef
+step_done parasitics
+report_eco_timing before
+
+# Pins over their slew limit, as the slew check lists them, at either corner
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin] && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+eco_snapshot $block
+step_done snapshot
+
+# Lane inputs over their limit: a repeater halfway along the net, outside every lane
+# The first try of this patch put it one micron outside the lane edge, as the repair rounds do: the
+# pin then met its limit, but the repeater's delay on top of the whole 113 um wire before it took the
+# scan hop from +37 to -3.7 ps of setup at the functional period (the lane views time their scan
+# inputs in that mode too), and the route that it pushed aside took u_lane1/scan_in[1] from 114 to
+# 190 ps. Halfway, each half of the wire carries about a quarter of the whole wire's delay.
+proc outside_lanes {block x y} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "racc_lane"} {
+      continue
+    }
+    set lane [$inst getBBox]
+    set x0 [expr {[$lane xMin] / double($dbu)}]
+    set x1 [expr {[$lane xMax] / double($dbu)}]
+    set y0 [expr {[$lane yMin] / double($dbu)}]
+    set y1 [expr {[$lane yMax] / double($dbu)}]
+    if {$x < $x0 - 1.0 || $x > $x1 + 1.0 || $y < $y0 - 1.0 || $y > $y1 + 1.0} {
+      continue
+    }
+    set moves [list [list [expr {$x - $x0}] [expr {$x0 - 1.0}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 1.0}] $y] \
+      [list [expr {$y - $y0}] $x [expr {$y0 - 1.0}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 1.0}]]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] gap x y
+  }
+  return [list $x $y]
+}
+
+set count 0
+foreach name [slew_violators] {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] ne "racc_lane" || ![$iterm isInputSignal]} {
+    utl::warn FLW 976 "the patch has no repeater for $name: not a lane input"
+    continue
+  }
+  set driver {}
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getBBox]
+    }
+  }
+  foreach port [[$iterm getNet] getBTerms] {
+    set driver [$port getBBox]
+  }
+  if {$driver eq ""} {
+    utl::warn FLW 978 "the patch has no repeater for $name: no driver"
+    continue
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax] + [$driver xMin] + [$driver xMax]) / 4.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax] + [$driver yMin] + [$driver yMax]) / 4.0 / $dbu}]
+  lassign [outside_lanes $block $x $y] bx by
+  incr count
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $name] -location [list $bx $by] \
+    -buffer_name eco_patch_repeater_$count -net_name eco_patch_repeater_net_$count
+  utl::report "ECO patch: repeater at ([format %.1f $bx], [format %.1f $by]) for $name"
+}
+utl::report "ECO patch: $count lane inputs got a repeater"
+step_done lane_repeaters
+
+# Outputs whose driver sits more than 50 um from the pin: a buffer beside the pin
+set count 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} {
+    continue
+  }
+  set pin [$port getBBox]
+  set px [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+  set py [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+  foreach iterm [[$port getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {abs($px - $dx) + abs($py - $dy) <= 50.0} {
+      continue
+    }
+    # Inside the core, as near the pin as the legalizer allows
+    set core [$block getCoreArea]
+    set bx [expr {min(max($px, [$core xMin] / double($dbu) + 1.0), [$core xMax] / double($dbu) - 3.0)}]
+    set by [expr {min(max($py, [$core yMin] / double($dbu) + 1.0), [$core yMax] / double($dbu) - 2.0)}]
+    incr count
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_ports [$port getName]] -location [list $bx $by] \
+      -buffer_name eco_patch_port_$count -net_name eco_patch_port_net_$count
+    utl::report [format "ECO patch: buffer beside %s, %.1f um from its driver %s" [$port getName] \
+      [expr {abs($px - $dx) + abs($py - $dy)}] [[$iterm getInst] getName]]
+  }
+}
+utl::report "ECO patch: $count outputs got a buffer beside the pin"
+step_done port_buffers
+
+eco_legalize $block
+step_done legalization
+
+# Route as the second repair round does: the whole top globally, then every signal wire again along
+# the guides with the flow's router arguments, and antennas repaired with a route after each repair
+eco_unroute_changed $block
+global_route -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_NAME)_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+step_done global_route
+foreach net [signal_nets $block] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_NAME)_drc.rpt -output_maze $::env(RESULTS_DIR)/$::env(ECO_NAME)_maze.log]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1
+detailed_route {*}$route_args
+step_done detailed_route
+set repairs 0
+while {[check_antennas] && $repairs < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr repairs
+  step_done antenna_repair_$repairs
+}
+set violations [drt::detailed_route_num_drvs]
+utl::report "ECO detailed route ends with $violations violations after $repairs antenna repairs"
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_NAME)_antennas.log]
+set routed [design_is_routed -verbose]
+step_done route_checks
+if {$violations > 0} {
+  utl::error FLW 972 "the ECO's detailed route left $violations violations"
+}
+if {$antennas > 0} {
+  utl::error FLW 975 "$antennas nets break the antenna rules after the ECO"
+}
+if {!$routed} {
+  utl::error FLW 971 "the ECO left unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+step_done fill
+
+set spef $::env(RESULTS_DIR)/$::env(ECO_NAME)_after.spef
+extract $block $spef
+load_parasitics $spef
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts $annotation
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] || $partial > 0} {
+  utl::error FLW 973 "open nets after the ECO: $annotation"
+}
+step_done extraction_after
+report_eco_timing after
+write_sdc $::env(RESULTS_DIR)/$::env(ECO_NAME).sdc
+write_db $::env(RESULTS_DIR)/$::env(ECO_NAME).odb
+# The database stays for diagnosis, and make stops here on a pin left over its limit
+set left [slew_violators]
+if {[llength $left] > 0} {
+  utl::error FLW 977 "pins over their slew limit after the patch: $left"
+}
