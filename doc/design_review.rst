@@ -97,15 +97,18 @@ until the named run has been made and recorded in ``runs/``.
        ``cfg_clk`` are related clocks in the sign-off configuration, and
        the ``cfg_clk`` tree gets the insertion target of ``clk``'s top
        registers.
-     - sign-off runs top-r3, top-r6, top-r7 and top-r8: crossings pass in
-       both modes. Run top-r7 missed the window on ``cfg_clk`` (429 to
+     - sign-off runs top-r3, top-r6, top-r7, top-r8 and top-r9: crossings
+       pass in both modes. Run top-r7 missed the window on ``cfg_clk`` (429 to
        561 ps, 132 ps of skew). In run top-r8 the routed ECO measures
        ``cfg_clk`` on the routed extraction, gives its far registers a near
        leaf and delays its early branch, and the flat clock script puts the
        ``cfg_clk`` registers at 502.1 to 571.7 ps at SS (skew 69.6 ps,
        mean 542.3 ps) against 510.1 to 575.2 ps for the ``clk`` top
        registers; setup and hold pass at every corner in both modes, in
-       sign-off and in flat timing. Closed
+       sign-off and in flat timing. Run top-r9 (the same clock nets, after
+       the routed ECO's patch session) gives SIGNOFF PASS, with the
+       ``cfg_clk`` registers at 502.1 to 571.7 ps and the ``clk`` top
+       registers at 510.4 to 576.2 ps by the flat clock script. Closed
    * - R7
      - A parity error on an accumulation read is lost. The adder uses the
        bad value and the write-back stores it with fresh parity, so later
@@ -152,8 +155,10 @@ until the named run has been made and recorded in ``runs/``.
        and top-r8) had no global-route overflow with the band at 38.8 um,
        and detailed routing ended clean; in run top-r8 the routed ECO's
        two new routes of the whole top ended clean too, and the sign-off
-       routing check passes. Closed as far as routing goes; the band stays
-       twice the planned depth, which the 2:1 outline sets.
+       routing check passes, as it does on run top-r9 (SIGNOFF PASS), whose
+       patch session routed the whole top a third time. Closed as far as
+       routing goes; the band stays twice the planned depth, which the 2:1
+       outline sets.
    * - R10
      - At about 1.9 W/mm2 (the 64 SRAMs alone give 1.1) the top grid needs
        about 3.2% with one feed point per bump, or about 1.55% with
@@ -171,9 +176,9 @@ until the named run has been made and recorded in ``runs/``.
        of the top's IR drop), half of it was lost along the lanes' M6 pins
        to the nearest M7 strap and most of the rest in M8. With M7 straps
        over each lane at its own pitch and a wider M8, run top-r6 drops
-       1.96% on VDD and 2.02% on VSS, as do runs top-r7 and top-r8, so the
-       finding is closed for the grid; the lane power rests on the fakeram
-       view
+       1.96% on VDD and 2.02% on VSS, as do runs top-r7, top-r8 and top-r9
+       (SIGNOFF PASS), so the finding is closed for the grid; the lane
+       power rests on the fakeram view
    * - R11
      - The drain round trip is about six cycles, so a full-rate skid FIFO
        needs about 2,700 flops, and the tables and read-back bring the
@@ -207,7 +212,10 @@ until the named run has been made and recorded in ``runs/``.
        the ``clk`` port among them), the top tree takes 349.5 to 357.6 ps,
        the lane tree 164.2 to 207.1 ps, all 19,666 ``clk`` sinks lie in
        510.1 to 575.2 ps with 65.1 ps of skew, and the top registers sit
-       inside the window. Closed
+       inside the window. Run top-r9 (SIGNOFF PASS, the same clock nets)
+       reads 349.5 to 357.6 ps to the lane pins, 164.2 to 207.1 ps in the
+       lane trees, and 510.4 to 576.2 ps with 65.8 ps of skew over all
+       19,666 ``clk`` sinks. Closed
 
 Later reading
 -------------

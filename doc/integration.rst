@@ -14,8 +14,11 @@ block runs at 1.063 GHz (941 ps) on ``clk``, and its register file runs on
 Port behaviour and the register map are specified in the interface
 specification (Rotation accumulator interface), and the floorplan and
 clocking are derived in the plan (Rotation accumulator plan). The block is
-not signed off. Layout figures come from run top-r3, the last routed top,
-unless a row names another run. Figures at SS are at 0.63 V and 100 C.
+signed off in place: run top-r9 gives SIGNOFF PASS, and its lanes are
+those of runs lane-r7 and lane-r8 (SIGNOFF PASS); release 1.0, which takes
+the same verdicts from a clean checkout, is not made yet. Layout figures
+come from run top-r3 unless a row names another run; pin places have not
+moved since. Figures at SS are at 0.63 V and 100 C.
 Figures that rest on the SRAM model are estimates (What was not checked).
 
 Ports
@@ -304,6 +307,10 @@ check, which works with OCV.
      -
      - top-r8
      - 510.1 to 575.2 ps, mean 536.2 ps (19,666 sinks)
+   * -
+     -
+     - top-r9
+     - 510.4 to 576.2 ps, mean 536.5 ps (19,666 sinks)
    * - ``clk`` skew over all sinks
      - at most 100 ps
      - top-r3
@@ -316,6 +323,10 @@ check, which works with OCV.
      -
      - top-r8
      - 65.1 ps
+   * -
+     -
+     - top-r9
+     - 65.8 ps
    * - ``clk`` pin to the lane clock pins
      - at most 380 ps
      - top-r3
@@ -327,6 +338,10 @@ check, which works with OCV.
    * -
      -
      - top-r8
+     - 349.5 to 357.6 ps
+   * -
+     -
+     - top-r9
      - 349.5 to 357.6 ps
    * - lane tree, lane clock pin to its sinks
      - at most 210 ps
@@ -340,6 +355,10 @@ check, which works with OCV.
      -
      - top-r8
      - 164.2 to 207.1 ps
+   * -
+     -
+     - top-r9
+     - 164.2 to 207.1 ps
    * - top ``clk`` registers (7,206)
      - 495 to 590 ps
      - top-r3
@@ -352,6 +371,10 @@ check, which works with OCV.
      -
      - top-r8
      - 510.1 to 575.2 ps, mean 539.2 ps (7,410 registers)
+   * -
+     -
+     - top-r9
+     - 510.4 to 576.2 ps, mean 539.8 ps (7,410 registers)
    * - ``cfg_clk`` registers (2,132)
      - 495 to 590 ps
      - top-r3
@@ -364,6 +387,10 @@ check, which works with OCV.
      -
      - top-r8
      - 502.1 to 571.7 ps, mean 542.3 ps (2,142 registers), skew 69.6 ps
+   * -
+     -
+     - top-r9
+     - 502.1 to 571.7 ps, mean 542.4 ps (2,142 registers), skew 69.6 ps
    * - port registers within 47 ps of the clock point
      - all 1,676
      - top-r3
@@ -376,6 +403,10 @@ check, which works with OCV.
      -
      - top-r8
      - all, by the sign-off clocks check
+   * -
+     -
+     - top-r9
+     - all, by the sign-off clocks check
 
 In run top-r3 the earliest ``clk`` sink is in the drain pipeline in the
 south band and the latest in the operand distribution in the north band,
@@ -385,8 +416,9 @@ tree, runs top-r5 and top-r6). In run top-r7 every budget holds but the
 window, which the top registers miss on its early side, and the
 ``cfg_clk`` skew (132.3 ps). In run top-r8 every budget holds, after the
 routed ECO stage brought both clocks into the window on the routed
-extraction (Top routed ECO, runs top-e1 and top-r8); ``clk`` enters the
-block through a 50 ps chain beside its pin since.
+extraction (Top routed ECO, runs top-e1, top-r8 and top-r9); ``clk``
+enters the block through a 50 ps chain beside its pin since. Run top-r9,
+the first to give SIGNOFF PASS, has the same clock nets as run top-r8.
 
 Resets
 ------
@@ -743,7 +775,19 @@ and 5 above column 1, because the pin script places each lane's bits by
 the column that holds that partition, while the plan's table puts lane l
 below column l / 2.
 
-On run top-r3 the pins and layers pass, and the check fails on the
+On run top-r9 (the final layout, SIGNOFF PASS) the check passes at every
+corner: all 1,328 pins sit on their planned edge and layer, setup and hold
+agree within 0.1 ps, and no clock-to-output differs by more than the
+margin (the largest, -2.2 ps at ``dr_valid`` at SS, -1.9 ps at
+``dr_valid`` at TT and -2.3 ps at ``s_axi_awready`` at FF). Run top-r8 had
+failed at ``s_axi_rresp[1]`` and ``s_axi_rvalid`` (10.3 to 14.3 ps), whose
+output buffers stood about 100 um from their pins; the routed ECO's patch
+session puts a buffer beside each output pin more than 50 um from its
+driver (Top routed ECO, runs top-e1, top-r8 and top-r9). The earliest
+clock-to-output that the view cannot carry stays as below: 446.6 ps flat
+against 626.4 ps in the view at ``dr_data[275]`` at TT on run top-r9.
+
+On run top-r3 the pins and layers passed, and the check failed on the
 clock-to-output of five ports (six at FF):
 
 .. list-table::
@@ -783,10 +827,14 @@ the last.
 What was not checked
 --------------------
 
-The block is not signed off. Run top-r3 gives SIGNOFF OPEN, and every
-miss stands in ``signoff/pending`` with its
-figure. Besides the clock and IR figures above, the misses that reach the
-chip are hold at the operand inputs (-101.6 ps at SS and -91.3 ps at FF,
+Run top-r9 gives SIGNOFF PASS and every own check passes on its layout,
+so nothing stands in ``signoff/pending``. Thin margins that reach the
+chip: the worst lane input slew is 143.2 ps against the lane views'
+150 ps (``u_lane3/beat_valid``), and flat hold in shift mode at FF is
++5.3 ps. Release 1.0 (the same verdicts from a clean checkout, and the
+release runs) is not made yet. For the record of the first routed top,
+run top-r3 gave SIGNOFF OPEN; besides the clock and IR figures above, its
+misses that reached the chip were hold at the operand inputs (-101.6 ps at SS and -91.3 ps at FF,
 because the north band's port registers are clocked 110 to 170 ps after
 the clock point), setup on the AXI read data (-49.9 ps on ``cfg_clk``),
 output hold at ``s_axi_wready`` (-7.0 ps at FF), and 308 signal pins and

@@ -277,6 +277,34 @@ fakeram model with its single typical view and are estimates.
      - 28,938 synthesized, 1,867 hold buffers at global route and 566 in
        the ECO; one lane input over its slew limit
      - `top_eco.rst`, `top_clock.rst`, `top_signoff_r8.txt`
+   * - top-r9
+     - racc
+     - routed, GDS, whole sign-off run; run top-r8's database through the
+       routed ECO's patch session (commit e18a332): a repeater on the one
+       lane input over its slew limit, buffers beside three far output
+       pins, the top routed again: SIGNOFF PASS with 29 checks, recorded
+     - +16.5
+     - 0
+     - +14.1 at FF, +21.5 at SS
+     - 0
+     - 0 in 287 of 1,431 windows
+     - 28,930 synthesized, 1,867 hold buffers at global route and 566 in
+       the ECO, none in the patch; no pin over its slew limit
+     - `top_eco.rst`, `top_signoff_r9.txt`
+   * - lane-c1
+     - racc_lane
+     - routed, GDS, whole sign-off run from a clean checkout of commit
+       e18a332 with an empty build folder (``make signoff``, the lane's
+       part of run c1): SIGNOFF PASS with 29 checks, every recorded
+       figure within 2%
+     - +26.4
+     - 0
+     - +14.2
+     - 0
+     - 0 (stock rules only)
+     - 23,614 synthesized, 3,448 um2; record check 23 of 23 figures
+       within 2% of the file
+     - `release.rst`
    * - top-g0 to top-g3
      - racc
      - run top-r3's routed database with its supply grid rebuilt, sign-off
@@ -296,6 +324,7 @@ top-p3) and ``top_final_units.png`` (run top-r3), made with ``scripts/layout_png
 top cells are coloured by unit (register file red, operand distribution
 yellow, index generator cyan, sequencer violet, drain green).
 
+``top_r9_final.png`` is the routed metal of run top-r9 from its GDS; its clock nets are those of run top-r8.
 ``top_r8_final.png`` and ``top_r8_clock.png`` are the routed metal and the clock tree of run top-r8
 (drawn like those of the earlier runs, with OCV, so that up to 70 ``cfg_clk`` nets read over 600 ps
 that the flat check, without derates, puts under 572 ps). ``top_r6_clock.png`` is the clock tree of run top-r6 drawn the same way: every register arrives

@@ -1,5 +1,5 @@
-Top routed ECO, runs top-e1 and top-r8
-======================================
+Top routed ECO, runs top-e1, top-r8 and top-r9
+==============================================
 
 No stage of the top repaired slew, setup or hold once the top was globally
 routed, so run top-r3 left 308 signal pins over the 320 ps slew limit at
@@ -9,7 +9,9 @@ now mends what the detailed route leaves, between ``top-route`` and
 ``top-final``, and ``top-final`` takes its database in place of the
 routed one. Run top-e1 tried the stage on a copy of run top-r3's routed
 database; run top-r8 (commits 7d2738e to 8ecb586) is the first flow run
-that goes through it.
+that goes through it, and run top-r9 takes run top-r8's database through
+the stage's patch session (``make top-eco-patch``, commit e18a332), the
+first run of the top to give SIGNOFF PASS.
 
 
 Why the first stage was withdrawn
@@ -39,7 +41,8 @@ The stage
 ---------
 
 Three sessions of make, from the routed and filled database
-(``5_3_fillcell.odb``):
+(``5_3_fillcell.odb``), and a fourth, the patch session below, with a
+stamp of its own:
 
 1. Clock ECO (``flow/racc/eco_clock.tcl``, ``clock_eco.tcl``). Extract
    the routed top, read both clocks' arrivals as the flat clock check
@@ -293,6 +296,90 @@ the lane pins at 349.5 to 357.6 ps and the ``cfg_clk`` registers at
 
 
 
+Run top-r9: a patch session on the routed database
+--------------------------------------------------
+
+Run top-r9 is run top-r8's routed ECO database taken through a fourth
+session of the stage (``flow/racc/eco_patch.tcl``, commit e18a332), which
+repairs nothing and makes two kinds of edit, each aimed at a miss that a
+repair round either made or could not see:
+
+- each lane input over its slew limit on the session's extraction gets a
+  BUFx6f halfway along the wire from its driver, outside every lane, and
+  no later repair can take it out again;
+- each output whose driver sits more than 50 um from its pin gets a
+  BUFx4f beside the pin. The output buffers of ``s_axi_rresp[1]``,
+  ``s_axi_rvalid`` and ``op_ready`` stood beside their registers, 109.0,
+  98.5 and 87.9 um from the pins on the west edge, so the hand-off view's
+  output arc carried that wire as the last stage's load; now the wire
+  lies inside the block, ahead of a last stage of a micron or so.
+
+The session then routes and checks the top as the second repair round
+does (whole top globally, then every signal wire again along the guides,
+antennas, fill, extraction) and writes ``5_4_eco_patch.odb``, which
+``top-final`` reads. Its own timing, both corners in one session::
+
+    ECO before slow setup worst 14.8 ps, tns 0.0 ps
+    ECO before fast hold worst 14.1 ps, tns 0.0 ps
+    ECO before endpoints over: setup 0, hold 0; pins over: slew 1, capacitance 0
+    ECO patch: repeater at (19.4, 120.3) for u_lane1/scan_in[0]
+    ECO patch: buffer beside op_ready, 87.9 um from its driver output1244
+    ECO patch: buffer beside s_axi_rresp[1], 109.0 um from its driver output1279
+    ECO patch: buffer beside s_axi_rvalid, 98.5 um from its driver output1280
+    ECO after slow setup worst 16.5 ps, tns 0.0 ps
+    ECO after slow hold worst 27.0 ps, tns 0.0 ps
+    ECO after fast hold worst 12.9 ps, tns 0.0 ps
+    ECO after endpoints over: setup 0, hold 0; pins over: slew 0, capacitance 0
+
+The route took about 16 minutes with no violation and no antenna repair.
+The first try of the session (same commit's parent, not kept) put the
+repeater one micron outside the lane edge, as the repair rounds do. The
+pin then met its limit, but the repeater's delay on top of the whole
+113 um wire before it took the scan hop from +37.1 to -3.7 ps of setup at
+the functional period (sign-off times the lane views' scan inputs in the
+functional mode too), and the route pushed aside beside it took
+``u_lane1/scan_in[1]`` from 114 to 190 ps. Halfway along the net, each
+half of the wire carries about a quarter of the whole wire's delay.
+
+The final stage's own timing of run top-r9, one corner a session with
+the lane views of that corner: setup +16.5 ps at SS, hold +21.5 ps at SS
+and +14.1 ps at FF in functional mode, and hold +21.5 ps at SS and
++14.1 ps at FF in shift mode.
+
+The sign-off command on run top-r9's final layout, with ``--record``
+(``runs/top_signoff_r9.txt``)::
+
+    PASS  electrical   13 of 13 items passed, 202 s
+    PASS  slack        30 of 30 items passed, 206 s
+    PASS  clocks       16 of 16 items passed, 733 s
+    PASS  routing      6 of 6 items passed, 924 s
+    PASS  ir           2 of 2 items passed, 978 s
+    PASS  drc          3 of 3 items passed, 2511 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS racc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +16.5 ps at SS (+194.4 ps at TT, +262.5 ps at FF), hold +21.5 ps
+at SS and +14.1 ps at FF in both modes; the worst lane input slew is
+143.2 ps at ``u_lane3/beat_valid`` against 150 ps; IR drop 1.96% on VDD
+and 2.02% on VSS; DRC clean on 287 of 1,431 windows; LVS 0 shorts and 0
+opens of 42,116 nets; power 447.8 mW at TT, 425.7 mW of it in the lanes
+by their views; the gate-level workload 9,249 cycles against 9,249.
+
+Our own checks on the same layout: flat timing (``make flat-timing``)
+PASS, setup +16.5 ps at SS, hold +21.5 ps at SS and +10.3 ps at FF in
+functional mode and +28.5 ps at SS and +5.3 ps at FF in shift mode; flat
+clock tree (``make clock-flat``) PASS, ``clk`` 510.4 to 576.2 ps over
+19,666 sinks (skew 65.8 ps), lane pins 349.5 to 357.6 ps, lane trees
+164.2 to 207.1 ps, ``cfg_clk`` 502.1 to 571.7 ps (skew 69.6 ps); the view
+check (``make check-views``) PASS at all three corners, with no port
+outside the 5 ps margin (largest clock-to-output difference -2.2 ps at
+``dr_valid`` at SS; ``s_axi_rresp[1]`` and ``s_axi_rvalid`` were 10.3 to
+14.3 ps off on run top-r8); ``make check-scan-top`` PASS (longest chain
+613 flops), ``make check-vt`` PASS (0% SLVT at the top), ``make
+check-xprop`` PASS.
+
+
 What was not checked
 --------------------
 
@@ -301,7 +388,9 @@ sign-off and the final stage's timing load one corner a session. The
 clock ECO's thresholds (505 and 578 ps, 25 ps a chain buffer) were set
 from run top-r8's figures and have been run on no other layout. The
 stage has not run in one piece from a clean build: the second round of
-run top-r8 was run again by hand three times, as set out above. The lane
-1 scan input's slew, which the second round's setup repair left at
-203.2 ps, is open; keeping the lane repeaters out of setup repair's
-reach, or starting lane 1's chain nearer to it, was not tried.
+run top-r8 was run again by hand three times, as set out above. The patch
+session's two rules (lane inputs over their limit, outputs more than
+50 um from their driver) have been run on run top-r8's database only; its
+whole route of the top changes the wires of nets it did not touch, which
+on the first try pushed a neighbouring lane input over its limit, so
+each run of it is judged by its own end-of-session check and sign-off.

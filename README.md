@@ -9,55 +9,54 @@ sequencer, automorphism index generator and the operand and drain pipelines,
 and eight identical hardened lanes, `racc_lane`, each with two pipelined
 28-bit Montgomery multipliers and eight 256x32 SRAM banks.
 
-![Routed top, run top-r8: eight lanes in a 4 x 2 array, the operand crossbar in the north band, the drain pipeline in the south band](runs/top_r8_final.png)
+![Routed top, run top-r9: eight lanes in a 4 x 2 array, the operand crossbar in the north band, the drain pipeline in the south band](runs/top_r9_final.png)
 
-The design is **not signed off**. The lane `racc_lane` is routed to GDS
-and signed off at its own level (SIGNOFF PASS, runs lane-r7 and lane-r8,
-with its views written over the slews that the top may deliver, the second
-after the last top RTL change). The top `racc` is routed to GDS with the
-eight lanes inside, and its latest whole sign-off run, top-r8 (flow at
-commit `edae6a3`), gives SIGNOFF OPEN with 28 checks passed: setup and hold pass at every corner in
-both modes, the clocks, IR drop, DRC and LVS pass, and what stays open is
-one lane input's slew (`u_lane1/scan_in[0]`, 203.2 ps at SS against the
-150 ps that the lane views carry) and the record row, which waits for a
-run that passes. Our own flat timing, flat clock tree, scan, four-state
-and threshold checks pass on that layout; the view check misses its
-5 ps margin at two AXI outputs. The top figures below come from run
-top-r8 unless a row names another run; the lane figures from runs lane-r3
-and lane-r7. RTL freeze is declared at commit `9cecc81`; two RTL changes
-since then (`7a0b5c2`, the AXI read address registered, and `169186a`,
-one copy a lane column of the registers broadcast to the lanes) give
-their reasons in their commits.
+Both levels are **signed off in place**: the lane `racc_lane` gives
+SIGNOFF PASS (runs lane-r7 and lane-r8, and run lane-c1 from a clean
+checkout of commit `e18a332` with an empty build folder, within 2% of
+every recorded figure), and the top
+`racc` gives SIGNOFF PASS with 29 checks in run top-r9 (flow of commit
+`e18a332`: the top-r8 database through the routed ECO's patch session),
+whose figures are recorded in `runs/signoff.csv`. Our own flat timing,
+flat clock tree, scan, four-state, threshold and view checks pass on that
+layout. Release 1.0 is **not made yet**: `make signoff` has not yet run
+in one piece from a clean checkout to the top's verdict, and the release
+runs (`signoff run --release` at each level) have not been made (see
+Status). The top figures below come from run top-r9 unless a row names
+another run; the lane figures from runs lane-r3 and lane-r7. RTL freeze is
+declared at commit `9cecc81`; two RTL changes since then (`7a0b5c2`, the
+AXI read address registered, and `169186a`, one copy a lane column of
+the registers broadcast to the lanes) give their reasons in their commits.
 
 | target (SS 0.63 V 100 C, 5% OCV) | limit | measured | run |
 |---|---|---|---|
-| lane sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane-r7, lane-r8 |
+| lane sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane-r7, lane-r8, lane-c1 |
 | lane setup slack, both modes, extracted | >= 0 at 941 ps | +26.4 ps | lane-r7 |
 | lane hold slack at FF, 8 ps uncertainty | >= 0 | +14.2 ps | lane-r7 |
 | lane static IR drop (share of 3%) | 0.5% | 0.29% | lane-r3 |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; electrical open on one lane input's slew, record open (`runs/top_signoff_r8.txt`) | top-r8 |
-| top setup slack, extracted, lanes by their views | >= 0 at 941 ps | +15.0 ps at SS (+199.4 ps at TT, +265.2 ps at FF) | top-r8 |
-| top hold slack | >= 0 | +22.1 ps at SS, +14.3 ps at FF | top-r8 |
-| flat timing, both levels' netlists and parasitics | >= 0 | setup +15.0 ps at SS, hold +19.6 ps at SS and +10.3 ps at FF (functional mode) | top-r8 |
-| clock insertion, flat, SS | <= 595 ps | 510.1 to 575.2 ps (`clk`), 502.1 to 571.7 ps (`cfg_clk`) | top-r8 |
-| clock skew, flat, SS | <= 100 ps | 65.1 ps (`clk`), 69.6 ps (`cfg_clk`) | top-r8 |
-| top tree to the lane pins, lane tree | <= 380 ps, <= 210 ps | 349.5 to 357.6 ps, 164.2 to 207.1 ps | top-r8 |
-| top and `cfg_clk` registers, flat, SS | 495 to 590 ps | 510.1 to 575.2 ps, 502.1 to 571.7 ps | top-r8 |
-| port registers within 47 ps of the mean arrival | all | all | top-r6, top-r7, top-r8 |
-| hold buffers after global route | hundreds | 1,217, 1,499 and 1,867 (6,380 in run top-r3); 566 more in the routed ECO of run top-r8 | top-r6, top-r7, top-r8 |
-| signal pins over their slew limit | 0 | 1, `u_lane1/scan_in[0]` at 203.2 ps against 150 ps (71 in run top-r7, 308 in run top-r3) | top-r8 |
-| top static IR drop (share of 3%) | 2.5% | 1.96% VDD, 2.02% VSS | top-r6, top-r7, top-r8 |
-| DRC and LVS, both levels | clean | clean: DRC on 287 of 1,431 windows, LVS with 0 shorts and 0 opens of 42,112 nets | top-r8 |
-| global-route overflow, top | 0 | 0 | top-r6, top-r7, top-r8 |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`runs/top_signoff_r9.txt`) | top-r9 |
+| top setup slack, extracted, lanes by their views | >= 0 at 941 ps | +16.5 ps at SS (+194.4 ps at TT, +262.5 ps at FF) | top-r9 |
+| top hold slack | >= 0 | +21.5 ps at SS, +14.1 ps at FF | top-r9 |
+| flat timing, both levels' netlists and parasitics | >= 0 | setup +16.5 ps at SS; hold +21.5 ps at SS and +10.3 ps at FF (functional), +28.5 ps at SS and +5.3 ps at FF (shift) | top-r9 |
+| clock insertion, flat, SS | <= 595 ps | 510.4 to 576.2 ps (`clk`), 502.1 to 571.7 ps (`cfg_clk`) | top-r9 |
+| clock skew, flat, SS | <= 100 ps | 65.8 ps (`clk`), 69.6 ps (`cfg_clk`) | top-r9 |
+| top tree to the lane pins, lane tree | <= 380 ps, <= 210 ps | 349.5 to 357.6 ps, 164.2 to 207.1 ps | top-r9 |
+| top and `cfg_clk` registers, flat, SS | 495 to 590 ps | 510.4 to 576.2 ps, 502.1 to 571.7 ps | top-r9 |
+| port registers within 47 ps of the mean arrival | all | all | top-r6 to top-r9 |
+| hold buffers after global route | hundreds | 1,217, 1,499 and 1,867 (6,380 in run top-r3); 566 more in the routed ECO of runs top-r8 and top-r9 | top-r6, top-r7, top-r8 |
+| signal pins over their slew limit | 0 | 0; worst `u_lane3/beat_valid` at 143.2 ps against 150 ps (1 in run top-r8, 71 in run top-r7, 308 in run top-r3) | top-r9 |
+| top static IR drop (share of 3%) | 2.5% | 1.96% VDD, 2.02% VSS | top-r6 to top-r9 |
+| DRC and LVS, both levels | clean | clean: DRC on 287 of 1,431 windows, LVS with 0 shorts and 0 opens of 42,116 nets | top-r9 |
+| global-route overflow, top | 0 | 0 | top-r6 to top-r9 |
 | top outline | 2:1, channels <= 12 um, at most 139,200 um2 | 527.56 x 263.78 um, 139,160 um2, channels 11.976 um | top-r6 |
-| SLVT share of cells | <= 35% | 8.1% of the placed lane, 0% at the top | lane-p2, top-r3 |
+| SLVT share of cells | <= 35% | 8.1% of the placed lane, 0% at the top | lane-p2, top-r9 |
 | lane starting utilization | 54% | 53.8% | lane-p2 |
-| cycles against the reference model, RTL and final netlist | <= 1.01 | 9,249 / 9,249 | bench workload, top-r8 gate-level run |
+| cycles against the reference model, RTL and final netlist | <= 1.01 | 9,249 / 9,249 | bench workload, top-r9 gate-level run |
 | one pass with no input gap | 1,024 cycles | 1,024 | bench workload |
 | line and branch coverage | 90% | 100% and 100% at the lane, 99.6% and 99.4% at the top | CI |
 | cells, lane | about 25,000 | 23,614 synthesized | lane-r3 |
 | cells, top | about 13,000 (plan 28,500) | 28,938 synthesized | top-r7 |
-| sustained workload power at TT (an estimate) | | 447.8 mW, of which 426 mW in the lanes by their views | top-r8 |
+| sustained workload power at TT (an estimate) | | 447.8 mW, of which 425.7 mW in the lanes by their views | top-r9 |
 
 The SRAM figures (timing through the banks, power, IR drop) rest on the
 fakeram model, whose single typical view makes them estimates. The lanes
@@ -69,13 +68,14 @@ Closed: the specification (`doc/`), the reference model and its case
 files, the Murphi model of the lane pipeline, the RTL of both levels, the
 self-checking testbench (twelve runs, passing at both levels), coverage
 and mutants in CI, the lane through routing and GDS with SIGNOFF PASS, the
-top through routing and GDS with whole sign-off runs, the hand-off views
-of both levels (`make handoff`) with their own check, and our own checks,
-each seen to fail on a bad input: scan shift through every chain at both
-levels, four-state reset simulation, SLVT share, floorplan and scan
-targets, flat timing, the flat clock tree (both passing on run top-r8),
-the view check, the IR split by layer, and the half-rate build (`MULTIPLIERS_PER_LANE` = 1, 2,048 cycles a
-pass, every drain beat against the case files, in CI).
+top through routing and GDS with SIGNOFF PASS (run top-r9), the hand-off
+views of both levels (`make handoff`) with their own check, and our own
+checks, each seen to fail on a bad input: scan shift through every chain
+at both levels, four-state reset simulation, SLVT share, floorplan and
+scan targets, flat timing, the flat clock tree, the view check (the last
+three passing on run top-r9), the IR split by layer, and the half-rate
+build (`MULTIPLIERS_PER_LANE` = 1, 2,048 cycles a pass, every drain beat
+against the case files, in CI).
 
 The top's clock tree was rebuilt after run top-r3 (`runs/top_clock.rst`):
 the trunk rises in the channel between columns 1 and 2, each band has a
@@ -85,35 +85,36 @@ top scan chains were rebalanced to 606 or 607 flops (`runs/top_scan.rst`),
 the supply grid was rebuilt after the IR drop was split by layer
 (`runs/top_ir.rst`), and the lane views were taken over the slews that
 the top delivers (`runs/flat_vs_views.rst`). A routed ECO stage (`make
-top-eco`, `runs/top_eco.rst`) now runs between the detailed route and the
+top-eco`, `runs/top_eco.rst`) runs between the detailed route and the
 final stage: it measures both clocks on the routed extraction and brings
 them into the window there (the global-route estimate had put the `clk`
 tree about 60 ps late), then repairs slew, setup and hold in two rounds,
 each routed anew and extracted. On run top-r8 it took setup from -13.2 ps
 to +15.1 ps, hold at FF from -25.7 ps to +14.1 ps and the pins over their
-slew limit from 64 to 1, by the stage's own timing.
+slew limit from 64 to 1, by the stage's own timing. A patch session
+(`make top-eco-patch`) then puts a repeater halfway along each lane input
+still over its slew limit and a buffer beside each output pin far from
+its driver, without repair, and routes the top again; on run top-r9 it
+left no pin over its limit and brought the view check within its margin.
 
-Open, each with its figure in `signoff/pending`:
-- slew at one lane input, `u_lane1/scan_in[0]` (203.2 ps at SS against
-  the lane views' 150 ps): its net runs about 480 um from the lane
-  chains' port registers by the east edge to lane 1 at the west edge, and
-  the ECO's second round took out its repeater to meet setup;
-- the record row of the top in `runs/signoff.csv`, which waits for a
-  passing run;
-- the view check on run top-r8's hand-off views: at `s_axi_rresp[1]` and
-  `s_axi_rvalid` the top's Liberty gives a clock-to-output 5.3 to 9.3 ps
-  short of flat timing, against a 5 ps margin; each of those ports'
-  output buffers drives about 35 ps of wire to its pin;
+Open:
+- release 1.0. `make signoff` has not run in one piece from a clean
+  checkout to the top's verdict: run top-r9 reached its database through
+  the flow's stages in one build folder, with the routed ECO's second
+  round of run top-r8 run again by hand at the stage's own command line
+  after three stops (`runs/top_eco.rst`), and the patch session added
+  after. A run from a clean checkout of commit `e18a332` with an empty
+  build folder (run c1) has passed the lane's sign-off (run lane-c1) and
+  was still in the top's stages when this commit was made; the release
+  runs (`signoff run --release` at each level) follow it;
+- margins that are thin though met: the worst lane input slew is 143.2 ps
+  against 150 ps (`u_lane3/beat_valid`), and flat hold in shift mode at
+  FF is +5.3 ps;
 - the flow still balances the tree on the global-route estimate, which
   reads the clock wires slower than they route, and leaves the routed ECO
   to correct it;
 - the north band is 38.8 um deep, set by the 2:1 outline (review finding
-  R9);
-- `make signoff` was not run from a clean checkout in one piece: run
-  top-r8 reached its database through the flow's stages in one build
-  folder, with the routed ECO's second round run again by hand at the
-  stage's own command line after three stops (`runs/top_eco.rst`);
-- release 1.0 is not made, since the top is not signed off.
+  R9).
 
 After RTL freeze an RTL change needs a reason from a report, a review or
 a failing test, given in its commit message.
@@ -129,7 +130,7 @@ Debian's rumur. Build output goes to `build/`.
 | command | what it does |
 |---|---|
 | `make ci` | model self-test, case check, function checks and mutants at both levels, lane through global placement, early sign-off at both levels, floorplan, scan, four-state, threshold and half-rate checks with their fault targets |
-| `make lane-final`, `make top-eco`, `make top-final` | the lane to GDS and its views; the top's routed ECO (clock ECO and two repair rounds, each routed anew); the top to GDS with the lanes inside, from the ECO's database |
+| `make lane-final`, `make top-eco`, `make top-eco-patch`, `make top-final` | the lane to GDS and its views; the top's routed ECO (clock ECO and two repair rounds, each routed anew) and its patch session; the top to GDS with the lanes inside, from the patched database |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each, and our own checks |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels for chip integration |
 | `make top-clock-picture`, `make ir-layers` | the top's clock tree drawn by arrival; the sign-off IR drop split by layer and via level |
