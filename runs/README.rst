@@ -295,8 +295,8 @@ fakeram model with its single typical view and are estimates.
      - racc_lane
      - routed, GDS, whole sign-off run from a clean checkout of commit
        e18a332 with an empty build folder (``make signoff``, the lane's
-       part of run c1): SIGNOFF PASS with 29 checks, every recorded
-       figure within 2%
+       part of run c1, which stopped with the session in the top's routed
+       ECO): SIGNOFF PASS with 29 checks, every recorded figure within 2%
      - +26.4
      - 0
      - +14.2
@@ -305,6 +305,21 @@ fakeram model with its single typical view and are estimates.
      - 23,614 synthesized, 3,448 um2; record check 23 of 23 figures
        within 2% of the file
      - `release.rst`
+   * - lane-c2
+     - racc_lane
+     - routed, GDS, whole sign-off run from a clean checkout of commit
+       fdd057c with an empty build folder (``make signoff``, the lane's
+       part of run c2, the release run), then ``signoff run --release``:
+       SIGNOFF PASS with 29 checks in both, every recorded figure within
+       2%
+     - +26.4
+     - 0
+     - +14.2
+     - 0
+     - 0 (stock rules only)
+     - 23,614 synthesized, 3,448 um2; record check 23 of 23 figures
+       within 2% of the file
+     - `release.rst`, `release_c2_lane.txt`, `release_c2_lane_release.txt`
    * - top-g0 to top-g3
      - racc
      - run top-r3's routed database with its supply grid rebuilt, sign-off

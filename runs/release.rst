@@ -1,26 +1,54 @@
-Release run c1, from a clean checkout
-=====================================
+Release runs c1 and c2, from a clean checkout
+=============================================
 
 Release 1.0 takes its verdicts from one ``make signoff`` on a clean
 checkout with an empty build folder, followed by ``signoff run
---release`` at each level. Run c1 is the first such run: a clone of commit
-``e18a332`` (the flow of run top-r9) with an empty build folder,
-``make signoff NUM_CORES=8``, started at 23:36 on the day of run top-r9.
-The run is not finished at the time of this record, and release 1.0 is
-not made.
+--release`` at each level. Times are UTC, from the stamps of the stages
+(the time each stage ended) and the logs; every tool ran with 8 threads
+(``NUM_CORES=8``), and the release runs beside them with 4 (lane) and 6
+(top).
 
-The stages are stamped by the content of their inputs, not by dates, so
-a later commit that changes no stage input (documents, run records,
-``runs/signoff.csv`` and the pending list) leaves every stamp as it is.
-The clone is moved to such a commit while the run is in its top stages,
-so that the top's sign-off reads the pending list and the recorded
-figures of run top-r9; the record says so where it happens.
+Stages are stamped by the content of their inputs, not by dates, so a
+commit that changes no stage input (documents, run records) leaves every
+stamp as it is.
 
 
-The lane: run lane-c1
----------------------
+Run c1: stopped with the session
+--------------------------------
 
-Stage times (end of each stage, from the stamps; 8 threads):
+Run c1 was a clone of commit ``e18a332`` (the flow of run top-r9) with an
+empty build folder, ``make signoff NUM_CORES=8``, started 2026-12-26 at
+23:36. At 00:41 the clone was moved to commit ``fdd057c``, which changes
+no stage input (documents, run records, ``runs/signoff.csv`` and the
+removal of an empty pending list), so that the top's sign-off would read
+the recorded figures of run top-r9.
+
+- The lane (run lane-c1) finished: synthesis to views in 23 minutes and
+  ``SIGNOFF PASS racc_lane: 29 passed`` at 00:07, record check 23 of 23
+  within 2%, ``check_scan: PASS``, ``check_vt: PASS`` (SLVT 9.2%).
+  ``signoff run --release`` on the lane then gave ``SIGNOFF PASS`` with
+  the release bars (01:05 to 01:22).
+- The top finished its detailed route at 01:10. Its routed database had
+  the same content as run top-r8's (the same SHA-1), and the first repair
+  round of the routed ECO gave the same figures as run top-r8's (-24.3 ps
+  setup at SS before repair, 0 pins over their slew limit).
+- The machine then stopped with the session, in the routed ECO's second
+  round, and the run ended there. Its build folder was not kept. No top
+  verdict came from run c1.
+
+
+Run c2
+------
+
+Run c2 is a new clone of commit ``fdd057c`` into an empty folder with an
+empty build folder, ``make signoff NUM_CORES=8``, started 2026-12-27 at
+02:27. A watcher started ``signoff run signoff/racc_lane.toml --release
+-j 4`` once the lane's part of ``make signoff`` had ended, and ``signoff
+run signoff/racc.toml --release -j 6`` once the top's final stage had
+ended, each with an ``--out`` of its own.
+
+The lane: run lane-c2
+~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -28,41 +56,45 @@ Stage times (end of each stage, from the stamps; 8 threads):
    * - stage
      - done at
    * - synthesis
-     - 23:37
+     - 02:28
    * - floorplan, global placement, placement
-     - 23:38, 23:39, 23:40
+     - 02:29, 02:30, 02:31
    * - clock tree
-     - 23:41
+     - 02:33
    * - global route
-     - 23:43
+     - 02:35
    * - detailed route
-     - 23:56
+     - 02:54
    * - final, views
-     - 23:59
-   * - sign-off command
-     - 00:07
+     - 02:57, 02:58
+   * - sign-off command, own checks
+     - 03:11
 
-The sign-off command gave ``SIGNOFF PASS racc_lane: 29 passed`` with the
-record check 23 of 23: every figure within 2% of ``runs/signoff.csv``
-(setup +26.4 ps, hold +14.2 ps, IR 0.29%, 23,614 synthesized cells,
-53.2 mW, the same as runs lane-r7 and lane-r8). The lane's own checks in
-the same ``make signoff``: ``check_scan: PASS`` and ``check_vt: PASS, SLVT
-9.2% of cells against a limit of 35%``.
+The sign-off command gave ``SIGNOFF PASS racc_lane: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`` with the record
+check 23 of 23: every figure within 2% of ``runs/signoff.csv``, and in
+fact equal to run lane-c1's (setup +26.4 ps at SS, hold +14.2 ps at FF,
+23,614 synthesized cells, 3,448.3 um2 of cells, 53.2 mW, bench 9,249
+cycles against a reference of 9,249). The lane's own checks in the same
+``make signoff``: ``check_scan: PASS`` (four chains of 381 flops, 828
+shift cycles compared bit by bit) and ``check_vt: PASS, SLVT 9.2% of
+cells against a limit of 35%``. Excerpt: ``release_c2_lane.txt``.
 
+``signoff run signoff/racc_lane.toml --release -j 4`` ran from 03:11 to
+03:31 and gave ``SIGNOFF PASS racc_lane: 29 passed``, with ``release``
+true in its report; the deck ran on the same 36 of 120 windows. Excerpt:
+``release_c2_lane_release.txt``.
 
-The top
--------
+The top: run top-c2
+~~~~~~~~~~~~~~~~~~~
 
-The top's stages started at 00:07: synthesis done at 00:08, floorplan
-00:08, global placement 00:11, placement 00:12, clock tree 00:25. Global
-route, detailed route, the routed ECO and its patch session, the final
-stage, the sign-off command and our own checks had not ended when this
-record was written.
+The top's stages started at 03:11: synthesis done at 03:11, floorplan
+03:12, global placement 03:15, placement 03:17, clock tree 03:34. The
+rest had not ended when this record was written.
 
 
 Not yet run
 -----------
 
-- the top's stages from global route on, its sign-off command and our own
-  checks in run c1;
-- ``signoff run --release`` at either level.
+- the top's stages from global route on in run c2, its sign-off command,
+  our own checks and ``signoff run --release`` at the top.

@@ -12,9 +12,10 @@ and eight identical hardened lanes, `racc_lane`, each with two pipelined
 ![Routed top, run top-r9: eight lanes in a 4 x 2 array, the operand crossbar in the north band, the drain pipeline in the south band](runs/top_r9_final.png)
 
 Both levels are **signed off in place**: the lane `racc_lane` gives
-SIGNOFF PASS (runs lane-r7 and lane-r8, and run lane-c1 from a clean
-checkout of commit `e18a332` with an empty build folder, within 2% of
-every recorded figure), and the top
+SIGNOFF PASS (runs lane-r7 and lane-r8, and runs lane-c1 and lane-c2
+from clean checkouts of commits `e18a332` and `fdd057c` with an empty
+build folder, within 2% of every recorded figure; run lane-c2 also with
+`signoff run --release`), and the top
 `racc` gives SIGNOFF PASS with 29 checks in run top-r9 (flow of commit
 `e18a332`: the top-r8 database through the routed ECO's patch session),
 whose figures are recorded in `runs/signoff.csv`. Our own flat timing,
@@ -98,15 +99,16 @@ its driver, without repair, and routes the top again; on run top-r9 it
 left no pin over its limit and brought the view check within its margin.
 
 Open:
-- release 1.0. `make signoff` has not run in one piece from a clean
+- release 1.0. `make signoff` has not yet run in one piece from a clean
   checkout to the top's verdict: run top-r9 reached its database through
   the flow's stages in one build folder, with the routed ECO's second
   round of run top-r8 run again by hand at the stage's own command line
   after three stops (`runs/top_eco.rst`), and the patch session added
-  after. A run from a clean checkout of commit `e18a332` with an empty
-  build folder (run c1) has passed the lane's sign-off (run lane-c1) and
-  was still in the top's stages when this commit was made; the release
-  runs (`signoff run --release` at each level) follow it;
+  after. Run c1, from a clean checkout of commit `e18a332`, stopped with
+  the session in the top's routed ECO. Run c2, from a clean checkout of
+  commit `fdd057c` with an empty build folder, has passed the lane's
+  sign-off and `signoff run --release` on the lane (run lane-c2), and
+  was in the top's stages when this commit was made (`runs/release.rst`);
 - margins that are thin though met: the worst lane input slew is 143.2 ps
   against 150 ps (`u_lane3/beat_valid`), and flat hold in shift mode at
   FF is +5.3 ps;
