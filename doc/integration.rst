@@ -15,8 +15,10 @@ Port behaviour and the register map are specified in the interface
 specification (Rotation accumulator interface), and the floorplan and
 clocking are derived in the plan (Rotation accumulator plan). The block is
 signed off in place: run top-r9 gives SIGNOFF PASS, and its lanes are
-those of runs lane-r7 and lane-r8 (SIGNOFF PASS); release 1.0, which takes
-the same verdicts from a clean checkout, is not made yet. Layout figures
+those of runs lane-r7 and lane-r8 (SIGNOFF PASS). Release 1.0 is commit
+``fdd057c``: run c2, ``make signoff`` from a clean checkout of it with an
+empty build folder, gives the same verdicts and figures at both levels,
+and ``signoff run --release`` passes at each level. Layout figures
 come from run top-r3 unless a row names another run; pin places have not
 moved since. Figures at SS are at 0.63 V and 100 C.
 Figures that rest on the SRAM model are estimates (What was not checked).
@@ -831,8 +833,8 @@ Run top-r9 gives SIGNOFF PASS and every own check passes on its layout,
 so nothing stands in ``signoff/pending``. Thin margins that reach the
 chip: the worst lane input slew is 143.2 ps against the lane views'
 150 ps (``u_lane3/beat_valid``), and flat hold in shift mode at FF is
-+5.3 ps. Release 1.0 (the same verdicts from a clean checkout, and the
-release runs) is not made yet. For the record of the first routed top,
++5.3 ps. Release 1.0 (run c2) gave the same figures from a clean
+checkout. For the record of the first routed top,
 run top-r3 gave SIGNOFF OPEN; besides the clock and IR figures above, its
 misses that reached the chip were hold at the operand inputs (-101.6 ps at SS and -91.3 ps at FF,
 because the north band's port registers are clocked 110 to 170 ps after

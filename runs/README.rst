@@ -320,6 +320,23 @@ fakeram model with its single typical view and are estimates.
      - 23,614 synthesized, 3,448 um2; record check 23 of 23 figures
        within 2% of the file
      - `release.rst`, `release_c2_lane.txt`, `release_c2_lane_release.txt`
+   * - top-c2
+     - racc
+     - routed, GDS, whole sign-off run from a clean checkout of commit
+       fdd057c with an empty build folder (``make signoff``, the top's
+       part of run c2, the release run: the flow of run top-r9 from
+       synthesis through the routed ECO and its patch session), then
+       ``signoff run --release``: SIGNOFF PASS with 30 checks in both,
+       record 25 of 25; every own check passes; release 1.0
+     - +16.5
+     - 0
+     - +14.1 at FF, +21.5 at SS
+     - 0
+     - 0 in 287 of 1,431 windows
+     - 28,930 synthesized, 1,867 hold buffers at global route and 566 in
+       the ECO, none in the patch; no pin over its slew limit; every
+       figure equal to run top-r9's
+     - `release.rst`, `release_c2_top.txt`, `release_c2_top_release.txt`
    * - top-g0 to top-g3
      - racc
      - run top-r3's routed database with its supply grid rebuilt, sign-off

@@ -11,53 +11,51 @@ and eight identical hardened lanes, `racc_lane`, each with two pipelined
 
 ![Routed top, run top-r9: eight lanes in a 4 x 2 array, the operand crossbar in the north band, the drain pipeline in the south band](runs/top_r9_final.png)
 
-Both levels are **signed off in place**: the lane `racc_lane` gives
-SIGNOFF PASS (runs lane-r7 and lane-r8, and runs lane-c1 and lane-c2
-from clean checkouts of commits `e18a332` and `fdd057c` with an empty
-build folder, within 2% of every recorded figure; run lane-c2 also with
-`signoff run --release`), and the top
-`racc` gives SIGNOFF PASS with 29 checks in run top-r9 (flow of commit
-`e18a332`: the top-r8 database through the routed ECO's patch session),
-whose figures are recorded in `runs/signoff.csv`. Our own flat timing,
-flat clock tree, scan, four-state, threshold and view checks pass on that
-layout. Release 1.0 is **not made yet**: `make signoff` has not yet run
-in one piece from a clean checkout to the top's verdict, and the release
-runs (`signoff run --release` at each level) have not been made (see
-Status). The top figures below come from run top-r9 unless a row names
-another run; the lane figures from runs lane-r3 and lane-r7. RTL freeze is
-declared at commit `9cecc81`; two RTL changes since then (`7a0b5c2`, the
-AXI read address registered, and `169186a`, one copy a lane column of
-the registers broadcast to the lanes) give their reasons in their commits.
+**Release 1.0 is commit `fdd057c`.** Run c2 (`runs/release.rst`) is
+`make signoff` on a clean checkout of that commit with an empty build
+folder: both levels give SIGNOFF PASS, the lane `racc_lane` with 29
+checks (run lane-c2) and the top `racc` with 30 (run top-c2), each
+within 2% of every figure recorded in `runs/signoff.csv`, and every one
+of our own checks passes on the final layout. `signoff run --release` then
+gives SIGNOFF PASS at each level. Run c2 repeats the flow of run top-r9
+from an empty build folder, and every figure came out the same; the
+picture above, drawn from run top-r9's GDS, is byte for byte the one that
+run c2 draws. The figures below come from run c2 unless a row names
+another run. Later commits change only documents and run records. RTL
+freeze is declared at commit `9cecc81`; two RTL changes since then
+(`7a0b5c2`, the AXI read address registered, and `169186a`, one copy a
+lane column of the registers broadcast to the lanes) give their reasons
+in their commits.
 
 | target (SS 0.63 V 100 C, 5% OCV) | limit | measured | run |
 |---|---|---|---|
-| lane sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane-r7, lane-r8, lane-c1 |
-| lane setup slack, both modes, extracted | >= 0 at 941 ps | +26.4 ps | lane-r7 |
-| lane hold slack at FF, 8 ps uncertainty | >= 0 | +14.2 ps | lane-r7 |
-| lane static IR drop (share of 3%) | 0.5% | 0.29% | lane-r3 |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`runs/top_signoff_r9.txt`) | top-r9 |
-| top setup slack, extracted, lanes by their views | >= 0 at 941 ps | +16.5 ps at SS (+194.4 ps at TT, +262.5 ps at FF) | top-r9 |
-| top hold slack | >= 0 | +21.5 ps at SS, +14.1 ps at FF | top-r9 |
-| flat timing, both levels' netlists and parasitics | >= 0 | setup +16.5 ps at SS; hold +21.5 ps at SS and +10.3 ps at FF (functional), +28.5 ps at SS and +5.3 ps at FF (shift) | top-r9 |
-| clock insertion, flat, SS | <= 595 ps | 510.4 to 576.2 ps (`clk`), 502.1 to 571.7 ps (`cfg_clk`) | top-r9 |
-| clock skew, flat, SS | <= 100 ps | 65.8 ps (`clk`), 69.6 ps (`cfg_clk`) | top-r9 |
-| top tree to the lane pins, lane tree | <= 380 ps, <= 210 ps | 349.5 to 357.6 ps, 164.2 to 207.1 ps | top-r9 |
-| top and `cfg_clk` registers, flat, SS | 495 to 590 ps | 510.4 to 576.2 ps, 502.1 to 571.7 ps | top-r9 |
-| port registers within 47 ps of the mean arrival | all | all | top-r6 to top-r9 |
-| hold buffers after global route | hundreds | 1,217, 1,499 and 1,867 (6,380 in run top-r3); 566 more in the routed ECO of runs top-r8 and top-r9 | top-r6, top-r7, top-r8 |
-| signal pins over their slew limit | 0 | 0; worst `u_lane3/beat_valid` at 143.2 ps against 150 ps (1 in run top-r8, 71 in run top-r7, 308 in run top-r3) | top-r9 |
-| top static IR drop (share of 3%) | 2.5% | 1.96% VDD, 2.02% VSS | top-r6 to top-r9 |
-| DRC and LVS, both levels | clean | clean: DRC on 287 of 1,431 windows, LVS with 0 shorts and 0 opens of 42,116 nets | top-r9 |
-| global-route overflow, top | 0 | 0 | top-r6 to top-r9 |
+| lane sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and with `--release` | lane-c2 (also lane-r7, lane-r8, lane-c1) |
+| lane setup slack, both modes, extracted | >= 0 at 941 ps | +26.4 ps | lane-c2 |
+| lane hold slack at FF, 8 ps uncertainty | >= 0 | +14.2 ps | lane-c2 |
+| lane static IR drop (share of 3%) | 0.5% | 0.29% | lane-c2 |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the record, and with `--release` (`runs/release_c2_top.txt`) | top-c2 (29 checks in top-r9) |
+| top setup slack, extracted, lanes by their views | >= 0 at 941 ps | +16.5 ps at SS (+194.4 ps at TT, +262.5 ps at FF) | top-c2 |
+| top hold slack | >= 0 | +21.5 ps at SS, +14.1 ps at FF | top-c2 |
+| flat timing, both levels' netlists and parasitics | >= 0 | setup +16.5 ps at SS; hold +21.5 ps at SS and +10.3 ps at FF (functional), +28.5 ps at SS and +5.3 ps at FF (shift) | top-c2 |
+| clock insertion, flat, SS | <= 595 ps | 510.4 to 576.2 ps (`clk`), 502.1 to 571.7 ps (`cfg_clk`) | top-c2 |
+| clock skew, flat, SS | <= 100 ps | 65.8 ps (`clk`), 69.6 ps (`cfg_clk`) | top-c2 |
+| top tree to the lane pins, lane tree | <= 380 ps, <= 210 ps | 349.5 to 357.6 ps, 164.2 to 207.1 ps | top-c2 |
+| top and `cfg_clk` registers, flat, SS | 495 to 590 ps | 510.4 to 576.2 ps, 502.1 to 571.7 ps | top-c2 |
+| port registers within 47 ps of the mean arrival | all | all | top-r6 to top-r9, top-c2 |
+| hold buffers after global route | hundreds | 1,217, 1,499 and 1,867 (6,380 in run top-r3); 566 more in the routed ECO of runs top-r8, top-r9 and top-c2 | top-r6, top-r7, top-r8, top-c2 |
+| signal pins over their slew limit | 0 | 0; worst `u_lane3/beat_valid` at 143.2 ps against 150 ps (1 in run top-r8, 71 in run top-r7, 308 in run top-r3) | top-c2 |
+| top static IR drop (share of 3%) | 2.5% | 1.96% VDD, 2.02% VSS | top-c2 (and top-r6 to top-r9) |
+| DRC and LVS, both levels | clean | clean: DRC on 287 of 1,431 windows, LVS with 0 shorts and 0 opens of 42,116 nets; the lane DRC on 36 of 120 windows | top-c2, lane-c2 |
+| global-route overflow, top | 0 | 0 | top-r6 to top-r9, top-c2 |
 | top outline | 2:1, channels <= 12 um, at most 139,200 um2 | 527.56 x 263.78 um, 139,160 um2, channels 11.976 um | top-r6 |
-| SLVT share of cells | <= 35% | 8.1% of the placed lane, 0% at the top | lane-p2, top-r9 |
+| SLVT share of cells | <= 35% | 9.2% of the routed lane, 0% at the top | lane-c2, top-c2 |
 | lane starting utilization | 54% | 53.8% | lane-p2 |
-| cycles against the reference model, RTL and final netlist | <= 1.01 | 9,249 / 9,249 | bench workload, top-r9 gate-level run |
+| cycles against the reference model, RTL and final netlist | <= 1.01 | 9,249 / 9,249 | bench workload, top-c2 gate-level run |
 | one pass with no input gap | 1,024 cycles | 1,024 | bench workload |
 | line and branch coverage | 90% | 100% and 100% at the lane, 99.6% and 99.4% at the top | CI |
-| cells, lane | about 25,000 | 23,614 synthesized | lane-r3 |
-| cells, top | about 13,000 (plan 28,500) | 28,938 synthesized | top-r7 |
-| sustained workload power at TT (an estimate) | | 447.8 mW, of which 425.7 mW in the lanes by their views | top-r9 |
+| cells, lane | about 25,000 | 23,614 synthesized | lane-c2 |
+| cells, top | about 13,000 (plan 28,500) | 28,930 synthesized | top-c2 |
+| sustained workload power at TT (an estimate) | | 447.8 mW, of which 425.7 mW in the lanes by their views | top-c2 |
 
 The SRAM figures (timing through the banks, power, IR drop) rest on the
 fakeram model, whose single typical view makes them estimates. The lanes
@@ -69,12 +67,15 @@ Closed: the specification (`doc/`), the reference model and its case
 files, the Murphi model of the lane pipeline, the RTL of both levels, the
 self-checking testbench (twelve runs, passing at both levels), coverage
 and mutants in CI, the lane through routing and GDS with SIGNOFF PASS, the
-top through routing and GDS with SIGNOFF PASS (run top-r9), the hand-off
-views of both levels (`make handoff`) with their own check, and our own
-checks, each seen to fail on a bad input: scan shift through every chain
-at both levels, four-state reset simulation, SLVT share, floorplan and
-scan targets, flat timing, the flat clock tree, the view check (the last
-three passing on run top-r9), the IR split by layer, and the half-rate
+top through routing and GDS with SIGNOFF PASS (runs top-r9 and top-c2),
+release 1.0 (run c2: `make signoff` from a clean checkout of commit
+`fdd057c` with an empty build folder, then `signoff run --release` at
+both levels, all passing; `runs/release.rst`), the hand-off views of
+both levels (`make handoff`) with their own check, and our own checks,
+each seen to fail on a bad input: scan shift through every chain at both
+levels, four-state reset simulation, SLVT share, floorplan and scan
+targets, flat timing, the flat clock tree, the view check (each passing
+in run c2), the IR split by layer, and the half-rate
 build (`MULTIPLIERS_PER_LANE` = 1, 2,048 cycles a pass, every drain beat
 against the case files, in CI).
 
@@ -99,16 +100,6 @@ its driver, without repair, and routes the top again; on run top-r9 it
 left no pin over its limit and brought the view check within its margin.
 
 Open:
-- release 1.0. `make signoff` has not yet run in one piece from a clean
-  checkout to the top's verdict: run top-r9 reached its database through
-  the flow's stages in one build folder, with the routed ECO's second
-  round of run top-r8 run again by hand at the stage's own command line
-  after three stops (`runs/top_eco.rst`), and the patch session added
-  after. Run c1, from a clean checkout of commit `e18a332`, stopped with
-  the session in the top's routed ECO. Run c2, from a clean checkout of
-  commit `fdd057c` with an empty build folder, has passed the lane's
-  sign-off and `signoff run --release` on the lane (run lane-c2), and
-  was in the top's stages when this commit was made (`runs/release.rst`);
 - margins that are thin though met: the worst lane input slew is 143.2 ps
   against 150 ps (`u_lane3/beat_valid`), and flat hold in shift mode at
   FF is +5.3 ps;
