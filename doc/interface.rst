@@ -459,6 +459,20 @@ beat is taken. ``dr_ready`` may be low for any number of cycles. A stalled
 drain holds back only the drain: beats of the next limb are still accepted
 until the drain is needed again.
 
+While ``dr_valid`` is low, ``dr_data`` shows the drain beat that was taken
+before the last one taken, counting only beats taken since the last
+``rst_n``, and 0 where there is no such beat. The port has two output
+registers that are filled and shown in turn, and a register keeps its beat
+after the beat is taken. For example, once beat 1,023 of the last limb of a
+group is taken, ``dr_data`` shows beat 1,022 of that limb until the first
+drain beat of the next group.
+
+``rst_n`` clears both registers, so ``dr_data`` is 0 from the second ``clk``
+edge after ``rst_n`` rises at the latest, and stays 0 until the first drain
+beat. ``cfg_rst_n`` alone does not change them. After an abort the beats
+already read are delivered, and from then until the first drain beat of the
+next group ``dr_data`` shows the beat taken before the last one, as above.
+
 Issue rules and bank schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -554,7 +568,8 @@ comes from a register. The lane is tested where it stands, inside ``racc``.
    * - ``rst_n``
      - 1
      - in
-     - synchronous reset, active low, already synchronized by the top
+     - synchronous reset, active low, already synchronized by the top and
+       low for at least 7 cycles
    * - ``beat_valid``
      - 1
      - in

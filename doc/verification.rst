@@ -82,7 +82,12 @@ For every group that it runs, the bench computes the sums itself from the
 operands that it sends. Where a case file covers the same group, the run
 stops at once if the two disagree, so ``drain.hex`` checks the bench as
 well as the design. Every drain beat taken is compared with these sums, and
-a beat that is offered must keep ``dr_data`` until it is taken. Register
+a beat that is offered must keep ``dr_data`` until it is taken. In every
+cycle in which ``dr_valid`` is low, ``dr_data`` must show the beat taken
+before the last one since ``rst_n``, or 0 where there is none, as the
+interface specification states. This is judged from the second ``clk``
+edge after ``rst_n`` rises, so after the power-on reset, after every later
+``rst_n`` and through every abort. Register
 reads are compared with a copy of the register file kept by the bench.
 In every run the read channel is also judged cycle by cycle, on the values
 that each ``cfg_clk`` edge samples: ARREADY is high exactly in the cycles
@@ -273,33 +278,165 @@ allow it.
 Known survivors
 ~~~~~~~~~~~~~~~
 
-Three kinds of mutant are not caught, and no run tries.
+Run c2 left two control-logic mutants alive at each level.
 
-* A parity term of one component dropped from a flag, where the written
-  word is unchanged (``^read_word[1]`` removed from
-  ``drain_out_parity_error``, for example). Both components of a lane
-  address are written in the same cycle, with the same PARITY_INVERT and
-  the same forwarding select, and a failed read inverts the parity of
-  what it writes. From the first pass of a limb on, the two components of
-  a word therefore have good parity together or bad parity together. A
-  read fails in both or in neither, and the other component's term gives
-  the same flag.
-* A lane clock gate whose reset term is lost or inverted, on the read
-  register or on the drain output registers. These registers have no
-  reset of their own. Their gates are open during ``rst_n``, so they load
-  zeros, and ``dr_data`` reads 0 after the reset. With the fault they keep
-  the last drained word, which then shows on ``dr_data`` while
-  ``dr_valid`` is low. The interface specification does not define ``dr_data``
-  then, so the bench does not judge it.
-* The reset of a lane's three drain stage valids. They shift from the
-  drain request register, which is reset. A reset of the minimum length
-  lasts at least 7 ``clk`` cycles at the lane, which shifts zeros through
-  all three before it ends, and ``drain_out_valid`` is held low while it
-  lasts. The fault would show only after a reset of fewer than 4 cycles
-  at the lane.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 52 30
 
-The mutant and coverage checks of the sign-off command give these results
-on the current RTL.
+   * - level
+     - mutant
+     - change
+     - now
+   * - ``racc``
+     - 99
+     - ``rtl/lane/racc_bank_steer.sv:109``: the reset term of ``u_lane3``
+       inverted in the enable of the c1 read register gate
+     - caught by ``reset_clk``
+   * - ``racc``
+     - 109
+     - ``rtl/lane/racc_lane.sv:211``: the reset of the drain stage valids of
+       ``u_lane5`` stuck at 0
+     - equivalent under the interface, below
+   * - ``racc_lane``
+     - 96
+     - ``rtl/lane/racc_lane.sv:235``: ``^read_word[1]`` stuck at 0 in
+       ``drain_out_parity_error``
+     - equivalent under the interface, below
+   * - ``racc_lane``
+     - 104
+     - ``rtl/lane/racc_lane.sv:218``: the reset term stuck at 0 in the enable
+       of the drain output gate
+     - caught by every run
+
+Lane clock gates (99 and 104)
+.............................
+
+The read registers and the drain output registers of a lane have no reset
+of their own. Their clock gates are open while the lane is in reset, so
+they load zeros, and the two drain output registers of the top, whose gates
+are open during ``rst_n`` as well, take those zeros. With the reset term
+lost or inverted, a lane keeps the last word that it read or drained, and
+the top shows it on ``dr_data`` while ``dr_valid`` is low. The interface
+specification now states what ``dr_data`` shows while ``dr_valid`` is low,
+and every run judges it.
+
+We built the bench of run c2's mutant check again with the new testbench
+(the same mutated RTL and the same command, with ``+verilator+rand+reset+1``)
+and ran all twelve runs with each mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - mutant
+     - runs that fail
+     - first error
+   * - ``racc`` 99
+     - ``reset_clk``
+     - clk cycle 1,913, after the ``rst_n`` in mid-pass: lane 3 shows c1
+       0x18e3f5e with ``dr_valid`` low, where 0 is expected
+   * - ``racc_lane`` 104
+     - all twelve
+     - clk cycles 10 to 19, after the power-on reset: lane 0 shows
+       0xfffffff in both components (the all-ones start), where 0 is
+       expected
+   * - none
+     - none
+     - every run passes at both levels
+
+Outside reset the gate of mutant 99 is open in every cycle, so its register
+follows the read mux, which is 0 when no bank is read. It therefore shows
+only when the lane reset meets a read in flight, as the mid-pass reset of
+``reset_clk`` does, or a random state at power-on. From a start of zeros,
+99 still fails ``reset_clk``, and 104 fails ``reset_clk`` and
+``reset_both`` (a reset in mid-drain and after a drain). From a random
+start both fail every run after the power-on reset.
+
+With no mutant on, the new testbench also passes on run c2's final
+netlists, the top with its lanes and the lane netlist inside the top's RTL,
+from the three random starts and the all-ones start of the gate-level
+check: 48 of 48 runs at each level. We built these from that check's own
+commands. The synthesized netlists were not run again.
+
+Parity term of one component (96)
+.................................
+
+Dropping ``^read_word[1]`` from ``drain_out_parity_error`` changes no
+output, because in every state that the ports allow the two words of a lane
+address pass their parity check together or fail it together. With two
+multipliers everything that decides a written parity bit is shared by the
+components. The hazard unit gives both the same read, write and forwarding
+taps from one shift register (the c1 taps equal the c0 taps when
+``MULTIPLIERS_PER_LANE`` is 2), ``parity_invert`` comes from one pin
+register of the lane, and the sum and written poison registers of both are
+cleared by the same reset. A written parity bit is the data parity, inverted
+once for PARITY_INVERT and once for a failed read, so it can differ between
+the components only if their reads fail differently.
+
+The first pass of a limb writes every address of every lane, since the
+scatter is a permutation of the 8,192 positions, and reads nothing, so both
+words of an address get the same inversion. In a later pass, if both words
+of an address pass or fail together, the read fails in both or in neither.
+A forwarded addend counts as failed by its poison bit, which is the
+inversion that went into the forwarded write, so the same holds there. The
+sums written back then keep the two checks equal. The drain reads both
+words of an address in the same cycle, so by induction over the passes the
+two terms of the flag are equal at every drain read. The same holds for
+``acc_parity_error``, which ORs the two failed reads.
+
+We went through the states that the ports allow. PARITY_INVERT may be
+written in any cycle, but the lane applies it to both sums in the same
+cycle. Forwarding uses one select for both components. A wrong tag changes
+nothing in the lane. No word is read that was not written since power-up:
+each limb starts with a pass that only writes, the drain follows the last
+pass, and a reset or an abort ends the group, whose successor starts with
+such a pass again. Words written at random before the first reset are
+overwritten the same way, and a reset drops a write in flight in both
+components together. Only a stored bit that flips (a soft error) can split
+the two words of an address, and that is not a state of the interface. The
+bench cannot make one either, because the sign-off command does not let a
+bench reach inside ``dut`` and no port reaches the parity of one component
+alone.
+
+With ``MULTIPLIERS_PER_LANE`` = 1 the argument does not hold. There c1 is
+summed one cycle after c0, so a PARITY_INVERT change between the two
+leaves an address with one inverted word. The half-rate runs never set
+PARITY_INVERT and no mutants are drawn on that build, so this case is not
+tested.
+
+Drain stage valids (109)
+........................
+
+The three drain stage valids of a lane shift from the drain request
+register, which the lane reset clears at its first edge. After four edges
+of lane reset all three are 0 whether they have a reset or not. While the
+reset lasts no output depends on them, because ``drain_out_valid`` and
+``drain_out_parity_error`` are held at 0 and the drain output gate is open
+through its reset term. The mutant shows only after a lane reset of three
+cycles or fewer.
+
+No reset that the interface allows is that short. The lane reset comes from
+``rst_n`` alone, through the two-flop synchronizer, the ``clk_reset``
+register, the lane reset register of each lane in the top and the lane's
+own reset register. Each is a plain delay, so the lane reset lasts as many
+cycles as the first synchronizer stage sees ``rst_n`` low. The interface
+specification holds ``rst_n`` low for at least 8 ``clk`` cycles, which that
+stage sees on at least 7 edges (8 unless an end of the pulse meets a
+``clk`` edge). ``cfg_rst_n`` never reaches the lanes. It enters the ``clk``
+domain only as the abort of the sequencer and the operand distribution, so
+an abort in mid-pass or in mid-drain leaves the lanes out of reset and the
+stage valids as they are in the design. A reset in mid-drain and both
+resets together take the same ``rst_n`` path, and pulses that overlap only
+lengthen the lane reset. Nothing is judged before the first reset. A test
+would need ``rst_n`` low for about 4 ``clk`` cycles or less, half the
+minimum, so there is none.
+
+Mutant and coverage results
+...........................
+
+The mutant and coverage checks of the sign-off command gave these results
+in run c2, with the testbench of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -313,9 +450,9 @@ on the current RTL.
      - 85%
      -
    * - ``racc`` mutants, control logic
-     - 19 of 20 caught
+     - 18 of 20 caught
      - 70%
-     - a read register gate with its reset term inverted (second kind above)
+     - 99 and 109
    * - ``racc_lane`` mutants, all modules
      - 30 of 30 caught
      - 85%
@@ -323,15 +460,23 @@ on the current RTL.
    * - ``racc_lane`` mutants, control logic
      - 18 of 20 caught
      - 70%
-     - the first and second kinds above
+     - 96 and 104
    * - ``racc`` line coverage
-     - 99.6% (491 of 493)
+     - 99.6% (504 of 506)
      - 90%
      - the default arm of the sequencer's state case
    * - ``racc`` branch coverage
-     - 99.4% (174 of 175)
+     - 99.4% (178 of 179)
      - 90%
      - the same arm
+   * - ``racc_lane`` line and branch coverage
+     - 100% (127 of 127) and 100% (31 of 31)
+     - 90%
+     -
+
+The full mutant check has not been run with the new testbench. Its draw
+depends only on the RTL, so it should draw the same mutants, and with 99
+and 104 caught as above each level's control figure would be 19 of 20.
 
 The state register of the sequencer is reset to IDLE and every arm of its
 case assigns one of the six named states, so the two spare codes of its

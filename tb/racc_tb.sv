@@ -229,6 +229,7 @@ module racc_tb;
   // resets
   longint reset_assert_cycle;
   longint reset_release_cycle;
+  realtime rst_n_rise_time;
 
   // ------------------------------------------------------------------
   // general helpers
@@ -335,6 +336,13 @@ module racc_tb;
         #((clk_high_ps - cfg_offset_ps) * 1ps);
       end
       clk = 1'b0;
+    end
+  endtask
+
+  task automatic watch_reset_release();
+    forever begin
+      @(posedge rst_n);
+      rst_n_rise_time = $realtime;
     end
   endtask
 
@@ -796,16 +804,44 @@ module racc_tb;
     bit fire;
     bit held;
     logic [447:0] seen;
+    logic [447:0] taken_last;
+    logic [447:0] taken_before;
+    int edges_out_of_reset;
     fire = 0;
     held = 0;
     seen = '0;
+    taken_last = '0;
+    taken_before = '0;
+    edges_out_of_reset = 0;
     forever begin
       @(posedge clk);
       #(drive_skew_ps * 1ps);
-      if (fire)
+      if (fire) begin
         drain_taken(seen);
-      else if (held && drain_stable_check && (!dr_valid || dr_data !== seen))
+        taken_before = taken_last;
+        taken_last = seen;
+      end else if (held && drain_stable_check && (!dr_valid || dr_data !== seen))
         fail("dr_valid fell or dr_data changed before the drain beat was taken");
+
+      // dr_data while dr_valid is low
+      //
+      // rst_n clears both output registers, which are judged from the second clk edge after it
+      // rises. rst_n can rise between an edge and this step, so the first edge is found by time.
+      if (!rst_n) begin
+        taken_last = '0;
+        taken_before = '0;
+        edges_out_of_reset = 0;
+      end else if (edges_out_of_reset == 0)
+        edges_out_of_reset = rst_n_rise_time < last_edge_time ? 1 : 0;
+      else if (edges_out_of_reset < 2)
+        edges_out_of_reset++;
+      if (checking && edges_out_of_reset >= 2 && !dr_valid && dr_data !== taken_before)
+        for (int lane = 0; lane < 8; lane++)
+          if (dr_data[56 * lane +: 56] !== taken_before[56 * lane +: 56]) begin
+            fail($sformatf("dr_data lane %0d is 0x%014h while dr_valid is low, expected 0x%014h", lane,
+                           dr_data[56 * lane +: 56], taken_before[56 * lane +: 56]));
+            break;
+          end
 
       if (dr_stall_left > 0)
         dr_stall_left--;
@@ -2510,6 +2546,7 @@ module racc_tb;
     poller_on = 0;
     reset_assert_cycle = 0;
     reset_release_cycle = 0;
+    rst_n_rise_time = 0;
     group_rotations = 1;
     group_limbs = 1;
     group_first_tag = 0;
@@ -2517,6 +2554,7 @@ module racc_tb;
 
     fork
       run_clocks();
+      watch_reset_release();
       run_watchdog();
       stop_on_errors();
       drive_operands();
