@@ -28,6 +28,9 @@
 #   make flat-timing-fault  the same with clk cut to 500 ps, passes when that fails
 #   make clock-flat         clk and cfg_clk insertion delay and skew over every sink, flat
 #   make clock-flat-fault   the same with the clk pin of u_lane5 open, passes when that fails
+#   make worst-paths        clock points and worst path groups of racc flat, SS, TT and FF
+#   make worst-paths-fault  the same without the top's FF SPEF, passes when that fails
+#   make layout-picture     picture of the final top with its lanes, SRAMs, units and pins
 #   make ir-layers          static IR drop of IR_RUN by layer and via level, both rails
 #   make ir-layers-fault    the split on a small case, then with a current unreadable and a file gone
 #   make model            Murphi models of the lane pipeline (outside CI)
@@ -53,3 +56,5 @@ include $(ROOT)/flow/common/checks.mk
 include $(ROOT)/flow/common/ci.mk
 include $(ROOT)/flow/common/hierarchy.mk
 include $(ROOT)/flow/common/handoff.mk
+include $(ROOT)/flow/common/paths.mk
+include $(ROOT)/flow/common/picture.mk

@@ -13,25 +13,26 @@ block runs at 1.063 GHz (941 ps) on ``clk``, and its register file runs on
 
 Port behaviour and the register map are specified in the interface
 specification (Rotation accumulator interface), and the floorplan and
-clocking are derived in the plan (Rotation accumulator plan). The block is
-signed off in place: run top-r9 gives SIGNOFF PASS, and its lanes are
-those of runs lane-r7 and lane-r8 (SIGNOFF PASS). Release 1.0 is commit
-``fdd057c``: run c2, ``make signoff`` from a clean checkout of it with an
-empty build folder, gives the same verdicts and figures at both levels,
-and ``signoff run --release`` passes at each level. Layout figures
-come from run top-r3 unless a row names another run; pin places have not
-moved since. Figures at SS are at 0.63 V and 100 C.
-Figures that rest on the SRAM model are estimates (What was not checked).
+clocking are derived in the plan (Rotation accumulator plan). These notes
+describe release 1.0, commit ``fdd057c``, whose layout release 1.0.1
+keeps unchanged. Its figures come from run c2,
+``make signoff`` on a clean checkout of that commit with an empty build
+folder, which gives SIGNOFF PASS at both levels (runs lane-c2 and top-c2)
+and passes every one of our own checks. ``signoff run --release`` then
+passes at each level. Pin places and views are those that run c2 built.
+Figures at SS are at 0.63 V and 100 C. Figures that rest on the SRAM model
+are estimates (What was not checked).
 
 Ports
 -----
 
 Signal pins are on M5 along the north and south edges and on M4 along the
 west and east edges. The supply pins are the M9 straps (Supply). Places are
-pin centres in the LEF of run top-r3, measured from the southwest corner of
-the die, and the LEF holds the exact ones. On that LEF ``make
-check-views`` found all 1,326 signal pins on the edge that the plan's pin
-table gives and on the layer that the pin script uses (View check).
+pin centres in the released LEF (``racc.lef`` of run c2), measured from the
+southwest corner of the die, and the LEF holds the exact ones. On that LEF
+``make check-views`` found all 1,326 signal pins on the edge that the
+plan's pin table gives and on the layer that the pin script uses (View
+check).
 
 .. list-table::
    :header-rows: 1
@@ -54,14 +55,14 @@ table gives and on the layer that the pin script uses (View check).
      - 4 x 84
      - in
      - north, M5
-     - x = 270.0 to 507.2, likewise
+     - x = 270.1 to 507.2, likewise
    * -
      - ``op_valid``, ``op_ready``, ``op_data[689:672]`` (limb and address
        tags)
      - 1, 1, 18
      - in, out, in
      - north, M5
-     - x = 258.0 to 269.5, over the middle channel
+     - x = 258.0 to 269.5, over the channel between columns 1 and 2
    * - drain output
      - ``dr_data`` of partition p (bits 56p+55:56p)
      - 8 x 56
@@ -73,7 +74,7 @@ table gives and on the layer that the pin script uses (View check).
      - 1, 1
      - out, in
      - south, M5
-     - x = 260.5 and 267.0, under the middle channel
+     - x = 260.5 and 267.0, under the channel between columns 1 and 2
    * - AXI4-Lite
      - ``s_axi_*`` (AW, W, B, AR and R channels, 12-bit address, 32-bit
        data), ``cfg_irq``
@@ -123,7 +124,7 @@ run in bit order along the south edge.
    * - 0
      - 0, 1
      - 55:0, 111:56
-     - x = 21.4 to 75.0, 78.0 to 130.9
+     - x = 21.4 to 75.0, 78.1 to 130.9
    * - 1
      - 4, 5
      - 279:224, 335:280
@@ -131,16 +132,11 @@ run in bit order along the south edge.
    * - 2
      - 2, 3
      - 167:112, 223:168
-     - x = 271.2 to 324.8, 327.6 to 381.2
+     - x = 271.2 to 324.8, 327.7 to 381.2
    * - 3
      - 6, 7
      - 391:336, 447:392
-     - x = 396.6 to 449.2, 452.5 to 506.1
-
-The handshake and tag pins sit over the middle channel, while the plan's
-pin table puts them at the west ends of the north and south edges. The
-view check judges edges only, so it sees neither this nor the order of
-the drain bits (View check).
+     - x = 396.6 to 449.2, 452.6 to 506.1
 
 No combinational path runs from an input to an output. Every output comes
 from a register, except ``dr_valid`` and ``dr_data``, which select between
@@ -161,8 +157,9 @@ of the clock, each taken midway between its early and late arrival with
 OCV. The registers inside the lanes do not count. The SDC then hangs every
 port delay of that clock on the clock pin of the register nearest the mean
 (``at_mean_arrival``). Sign-off also requires every port register to lie
-within 5% of the period of that mean (47 ps for ``clk``), so the same point
-serves as the mean arrival at the port registers.
+within 5% of the period of that mean (47 ps for ``clk`` and 94 ps for
+``cfg_clk`` in functional mode), so the same point serves as the mean
+arrival at the port registers.
 
 .. list-table::
    :header-rows: 1
@@ -222,27 +219,38 @@ In shift mode ``rst_n`` counts as a ``clk`` port and ``cfg_rst_n`` as a
 35 count from ``cfg_clk``. In functional mode sign-off holds ``scan_en``
 at 0.
 
-The clock point of run top-r3, in functional mode:
+The clock points of release 1.0 were measured flat, with the eight lanes
+and the SDC of each mode, on the databases of run c2 with ``make
+worst-paths``. The sign-off report of run top-c2 gives the same figures. Each point is the mean over the top's registers of the clock
+(7,410 of ``clk`` and 2,142 of ``cfg_clk``).
 
 .. list-table::
    :header-rows: 1
 
    * - clock
+     - mode
      - SS
      - TT
      - FF
    * - ``clk``
-     - 571.8 ps
-     - 438.3 ps
-     - 360.8 ps
+     - functional and shift
+     - 530.3 ps
+     - 407.9 ps
+     - 336.6 ps
    * - ``cfg_clk``
-     - 575.0 ps
-     - 434.2 ps
-     - 351.2 ps
+     - functional
+     - 544.5 ps
+     - 406.8 ps
+     - 326.1 ps
+   * - ``cfg_clk``
+     - shift
+     - 534.5 ps
+     - 396.8 ps
+     - 316.1 ps
 
-The ``cfg_clk`` figures hold 10 ps of the generator's offset, the midpoint
-of its 0 to 20 ps. In shift mode, which has no offset, ``cfg_clk`` gives
-565.0 ps at SS.
+The functional ``cfg_clk`` figures hold 10 ps of the generator's offset,
+the midpoint of its 0 to 20 ps. Shift mode has no offset, so its
+``cfg_clk`` figures are the tree alone, 10 ps less.
 
 Clocks
 ------
@@ -260,12 +268,12 @@ both pins carry the same 100 MHz shift clock, in phase.
 Because the port budgets count from the clock point, the cluster's tree
 must clock the key-switch, ModDown and AXI master registers at that point.
 It should treat our ``clk`` and ``cfg_clk`` pins as sinks that already
-carry the clock point as insertion (571.8 ps for ``clk`` at SS in run
-top-r3), and balance the neighbours' registers to the end of it. Both
-clocks are built to the same window, so one figure serves both pins. The
-Liberty views carry the tree's shortest and longest insertion on each
-clock pin, and every arc counts from the pin, so a chip timed with the
-views accounts for the tree without this figure.
+carry the clock point as insertion, and balance the neighbours' registers
+to the end of it. At SS that is 530.3 ps for ``clk`` and 534.5 ps for
+``cfg_clk``, whose tree alone is counted because the generator adds the
+offset ahead of the pin. The Liberty views carry the tree's shortest and
+longest insertion on each clock pin, and every arc counts from the pin, so
+a chip timed with the views accounts for the tree without these figures.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -287,140 +295,55 @@ window.
 
 ``make clock-flat`` gives these figures from the routed netlists and
 SPEF of both levels, without the SDC's derates, and judges every budget
-in the table. The port register row comes from the sign-off clocks
-check, which works with OCV.
+at SS. The FF column is given for the chip's hold analysis and is not
+judged. The check reads the late arrival at each sink, so its means lie 8
+to 10 ps after the clock points above, which take each register midway
+between its early and late arrival. The port register row comes from the
+sign-off clocks check, which works with OCV and counts from the clock
+point. All figures are run c2's.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - budget
-     - run
-     - measured at SS
-   * - ``clk`` insertion over all 19,462 sinks
+     - budget at SS
+     - SS
+     - FF
+   * - ``clk`` insertion over all 19,666 sinks
      - at most 595 ps
-     - top-r3
-     - 452.4 to 768.9 ps, mean 567.7 ps
-   * -
-     -
-     - top-r7
-     - 454.9 to 547.9 ps, mean 507.1 ps (19,666 sinks)
-   * -
-     -
-     - top-r8
-     - 510.1 to 575.2 ps, mean 536.2 ps (19,666 sinks)
-   * -
-     -
-     - top-r9
-     - 510.4 to 576.2 ps, mean 536.5 ps (19,666 sinks)
+     - 510.4 to 576.2 ps, mean 536.5 ps
+     - 318.4 to 380.3 ps, mean 348.9 ps
    * - ``clk`` skew over all sinks
      - at most 100 ps
-     - top-r3
-     - 316.5 ps
-   * -
-     -
-     - top-r7
-     - 93.0 ps
-   * -
-     -
-     - top-r8
-     - 65.1 ps
-   * -
-     -
-     - top-r9
      - 65.8 ps
+     - 61.9 ps
    * - ``clk`` pin to the lane clock pins
      - at most 380 ps
-     - top-r3
-     - 363.9 to 389.0 ps, over in lanes 2, 3, 6 and 7
-   * -
-     -
-     - top-r7
-     - 317.9 to 331.5 ps
-   * -
-     -
-     - top-r8
      - 349.5 to 357.6 ps
-   * -
-     -
-     - top-r9
-     - 349.5 to 357.6 ps
+     - 235.4 to 242.4 ps
    * - lane tree, lane clock pin to its sinks
      - at most 210 ps
-     - top-r3
-     - 161.7 to 206.8 ps
-   * -
-     -
-     - top-r7
-     - 161.0 to 206.0 ps
-   * -
-     -
-     - top-r8
      - 164.2 to 207.1 ps
-   * -
-     -
-     - top-r9
-     - 164.2 to 207.1 ps
-   * - top ``clk`` registers (7,206)
+     - 103.0 to 137.9 ps
+   * - top ``clk`` registers (7,410)
      - 495 to 590 ps
-     - top-r3
-     - 452.4 to 768.9 ps, mean 580.4 ps
-   * -
-     -
-     - top-r7
-     - 454.9 to 547.9 ps, mean 504.6 ps (7,410 registers), 1,880 before 495 ps
-   * -
-     -
-     - top-r8
-     - 510.1 to 575.2 ps, mean 539.2 ps (7,410 registers)
-   * -
-     -
-     - top-r9
-     - 510.4 to 576.2 ps, mean 539.8 ps (7,410 registers)
-   * - ``cfg_clk`` registers (2,132)
+     - 510.4 to 576.2 ps, mean 539.8 ps
+     - 318.4 to 370.8 ps, mean 342.1 ps
+   * - ``cfg_clk`` registers (2,142)
      - 495 to 590 ps
-     - top-r3
-     - 507.6 to 586.3 ps, mean 572.5 ps
-   * -
-     -
-     - top-r7
-     - 428.7 to 560.9 ps, mean 498.3 ps, 712 before 495 ps
-   * -
-     -
-     - top-r8
-     - 502.1 to 571.7 ps, mean 542.3 ps (2,142 registers), skew 69.6 ps
-   * -
-     -
-     - top-r9
-     - 502.1 to 571.7 ps, mean 542.4 ps (2,142 registers), skew 69.6 ps
-   * - port registers within 47 ps of the clock point
-     - all 1,676
-     - top-r3
-     - 45, the worst 166 ps late in the north band
-   * -
-     -
-     - top-r7
-     - all, by the sign-off clocks check
-   * -
-     -
-     - top-r8
-     - all, by the sign-off clocks check
-   * -
-     -
-     - top-r9
-     - all, by the sign-off clocks check
+     - 502.1 to 571.7 ps, mean 542.4 ps, skew 69.6 ps
+     - 294.8 to 349.0 ps, mean 320.0 ps, skew 54.2 ps
+   * - port registers, distance from the clock point
+     - at most 47 ps (``clk``), 94 ps (``cfg_clk``)
+     - all 1,704 of ``clk`` within 27.6 ps, all 2,138 of ``cfg_clk``
+       within 37.6 ps
+     - within 22.3 ps and 28.1 ps
 
-In run top-r3 the earliest ``clk`` sink is in the drain pipeline in the
-south band and the latest in the operand distribution in the north band,
-whose clock came out about 120 ps later after routing than its estimate
-(Top routing, run top-r3). The tree was rebuilt for run top-r6 (Top clock
-tree, runs top-r5 and top-r6). In run top-r7 every budget holds but the
-window, which the top registers miss on its early side, and the
-``cfg_clk`` skew (132.3 ps). In run top-r8 every budget holds, after the
-routed ECO stage brought both clocks into the window on the routed
-extraction (Top routed ECO, runs top-e1, top-r8 and top-r9); ``clk``
-enters the block through a 50 ps chain beside its pin since. Run top-r9,
-the first to give SIGNOFF PASS, has the same clock nets as run top-r8.
+At SS the earliest ``clk`` sink is a skid FIFO register of the drain
+pipeline and the latest a register of the index generator. ``clk`` enters
+the block through two buffers beside its pin (about 50 ps), which the
+routed ECO adds to bring the top registers into the window (Top routed
+ECO, runs top-e1, top-r8 and top-r9).
 
 Resets
 ------
@@ -532,13 +455,15 @@ Supply
 ------
 
 ``VDD`` and ``VSS`` are the block's M9 straps. Each strap is 1.6 um wide
-and runs north to south over the whole height (y = 2.15 to 261.37 um), and
-a VDD and VSS pair repeats every 8 um, with VDD centred at x = 8.496 + 8k
-um (65 straps) and VSS at x = 5.296 + 8k um (66 straps). M8 carries the
-same mesh east to west, and M7 straps of 0.544 um every 10.8 um take it
-down to the lanes' M6 supply pins and the cells in the bands. The LEF
-obstructs M1 to M9 over the whole block, so no chip wiring may cross it,
-and the chip feeds the straps from above M9.
+and runs north to south over the whole height (y = 2.15 to 262.16 um for
+VDD and 2.15 to 261.37 um for VSS), and a VDD and VSS pair repeats every
+8 um, with VDD centred at x = 8.496 + 8k um (65 straps) and VSS at
+x = 5.296 + 8k um (66 straps). M8 carries straps of 2 um east to west, a
+pair every 6 um. M7 straps of 0.544 um take the supply down, a pair every
+10.8 um over the bands and channels and every 5.4 um over each lane, where
+they cross the lanes' M6 supply pins. The LEF obstructs M1 to M9 over the
+whole block, so no chip wiring may cross it, and the chip feeds the straps
+from above M9.
 
 The block was analysed with the feeds that the chip is expected to give,
 and the chip must feed each rail at least this densely:
@@ -559,7 +484,8 @@ The requirement allows a static drop of 3% of the 0.7 V supply on each
 rail. The drop inside a lane adds to the drop in the top grid above it,
 so the 3% is shared out between the two levels as locked limits. The
 chip's own drop down to the feeds is outside these figures and belongs to
-the chip's budget.
+the chip's budget. Both levels meet their share in run c2 (estimates, see
+below):
 
 .. list-table::
    :header-rows: 1
@@ -570,18 +496,20 @@ the chip's budget.
      - run
    * - ``racc_lane``, from its M6 pins
      - 0.5%
-     - 0.29%
-     - lane-r3
+     - 0.27% on VDD, 0.29% on VSS
+     - lane-c2
    * - ``racc``, from the feeds
      - 2.5%
-     - 4.06% on VDD, 4.05% on VSS, worst inside lanes 0 and 7
-     - top-r3
+     - 1.96% on VDD (13.7 mV, in lane 0), 2.02% on VSS (14.1 mV, in
+       lane 6)
+     - top-c2
 
 Each SRAM counts at 1.8 mW in the analysis. Each lane draws 53.2 mW in
 its own run by the fakeram power view, about twice the plan's estimate,
-and the block comes to 446.6 mW at the sustained workload at the typical
-corner in run top-r3, against the plan's 215 mW. These power figures are
-estimates, and the top's drop is open.
+and the block comes to 447.8 mW at the sustained workload at the typical
+corner in run top-c2 (425.7 mW of it in the lanes), against the plan's
+215 mW. These power figures and both drops rest on the SRAM model and are
+estimates.
 
 Scan
 ----
@@ -590,9 +518,9 @@ The design is full scan with synchronous reset. Every flop of both levels
 is an ``SDFHx1_ASAP7_75t_L`` scan flop, and every clock gate has its test
 enable on ``scan_en``. In functional mode ``scan_en`` must be held at 0.
 In shift mode it is held at 1. No chain mixes the two clocks, and no
-lockup latch is used. The chains below are those of commit 5f48051, which
-shares the top's ``clk`` flops out over the lane chains. Run top-p4 placed
-them, and no routed run has them yet.
+lockup latch is used. The top's ``clk`` flops are shared out over the lane
+chains. In run c2 ``make check-scan-top`` shifted every one of the 36
+chains alone on the final netlists of both levels and compared every bit.
 
 .. list-table::
    :header-rows: 1
@@ -600,23 +528,21 @@ them, and no routed run has them yet.
    * - chains
      - clock
      - from ``scan_in[k]`` to ``scan_out[k]``
-     - flops in run top-p4
+     - flops in run c2
    * - k = 4p to 4p + 3, p = 0 to 7
      - ``clk``
-     - 223 or 224 top ``clk`` flops, the port register
+     - 229 or 230 top ``clk`` flops, the port register
        ``lane_scan_in[k]``, chain k mod 4 of lane p (381 flops), the port
        register ``lane_scan_out_q[k]``
-     - 606 (26 chains) or 607 (chains 5, 10, 15, 17, 23 and 28)
+     - 613 (chains 1, 3, 5, 8, 9, 10, 12, 13, 15, 16, 18, 21, 23, 24, 26,
+       27, 30 and 31) or 612 (the other 14)
    * - 32 to 35
      - ``cfg_clk``
      - top ``cfg_clk`` flops
-     - 536, 535, 535, 536
+     - 536, 535, 536, 535
 
-A pattern takes as many shift cycles as the longest chain, 607 in run
-top-p4 (6.07 us at 100 MHz). Run top-r3, from which the hand-off views
-below were built, still has the earlier chains. Its lane chains hold 383
-flops, chains 32 to 34 the top's ``clk`` flops (2,380, 2,381 and 2,381)
-and chain 35 its ``cfg_clk`` flops (2,132).
+A pattern takes as many shift cycles as the longest chain, 613 (6.13 us at
+100 MHz).
 
 A scan shift runs as follows:
 
@@ -639,20 +565,19 @@ check-scan-top`` traces each chain from its ``scan_out`` back to its
 ``scan_in`` through buffers, inverters and the lane instances. It counts
 one inversion for each QN and each inverter, and then compares the
 simulated ``scan_out`` with ``scan_in`` delayed by the chain's length and
-inverted when that count is odd. In run top-p4 each lane chain passed two
-inversions more than it held flops and each ``cfg_clk`` chain exactly as
-many. A chain therefore returned its bits inverted when it held an odd
-number of flops (chains 5, 10, 15, 17, 23, 28, 33 and 34). Pattern tools
-must take each chain's length and inversion from the final netlist, for
-which the check prints both.
+inverted when that count is odd. In run c2 each lane chain passes two
+inversions more than it holds flops and each ``cfg_clk`` chain exactly as
+many. A chain therefore returns its bits inverted when it holds an odd
+number of flops (the 18 chains of 613 flops, and chains 33 and 35).
+Pattern tools must take each chain's length and inversion from the final
+netlist, for which the check prints both.
 
 In functional mode ``lane_scan_in[k]`` takes ``scan_in[k]`` at its data
 input, so ``scan_out[k]`` of a lane chain follows the lane's own scan
 output one cycle later. These ports are then timed like the other
 ``clk`` ports. The testbench holds ``scan_en`` and ``scan_in`` at 0 in
-functional mode.
-The record of run top-p4 (Top scan chains, run top-p4) gives the chain
-lengths and the stitching.
+functional mode. The run record Top scan chains, run top-p4, describes
+the stitching.
 
 Hand-off views
 --------------
@@ -664,9 +589,8 @@ netlist and parasitics are the final stage's own files, and the views and
 constraints are written from the final database by the targets below.
 ``HANDOFF_TOP_FINAL``, ``HANDOFF_LANE_FINAL`` and ``HANDOFF_LANE_VIEWS``
 point the target at other inputs, such as the final folder of an earlier
-run. From run top-r3 with the lane's final views, on two threads, ``make
-handoff`` took 4.5 minutes, ``make check-views`` 5 and ``make
-check-views-fault`` 1.5.
+run. ``make signoff`` builds the same files for its view check. In run c2
+that took 4 minutes for both levels, and the view check took 5.
 
 .. list-table::
    :header-rows: 1
@@ -726,17 +650,18 @@ which stays open.
 The SDC files are written from the final database with the mode's own
 SDC, which places each port budget at the register nearest the mean clock
 arrival. They are resolved at SS. Sign-off picks that register at every
-corner, so at TT and FF it can name another one (run top-r3:
-``u_reset/lane_rst_n[0]`` for ``clk`` at SS, ``u_sequencer/mod_q[0]`` at
-TT, ``lane_scan_in[0]`` at FF).
+corner, so at TT and FF it can name another one. In run c2 the ``clk``
+budgets hang on ``u_operand_dist/g_entry[3].port_bits[5]`` at SS,
+``u_drain/g_lane[7].g_slot[4].entry[26]`` at TT and
+``u_index_gen/source_select[37]`` at FF.
 
 A Liberty arc holds one clock-to-output delay, the late path's. Where an
-earlier path reaches the same port, the view cannot show it. In run top-r3
-``dr_data`` changes up to 205 ps (SS) earlier than its view says, because
-the late path starts at the registered output select and the early one at
-a data register behind the select. Hold at the registers that take our
-outputs must therefore be checked flat, with the netlists and SPEF, or
-against the port budgets of the plan.
+earlier path reaches the same port, the view cannot show it. In run c2
+``dr_data`` changes up to 225.2 ps (SS) earlier than its view says,
+because the late path starts at the registered output select and the
+early one at a data register behind the select. Hold at the registers
+that take our outputs must therefore be checked flat, with the netlists
+and SPEF, or against the port budgets of the plan.
 
 The SRAM model inside each lane is abstract and has a typical view only,
 so any timing figure in these views that passes through an SRAM is an
@@ -761,36 +686,25 @@ at every corner.
 The view comes from the same timer and the same parasitics as the flat
 figures, so setup and hold should agree exactly. A clock-to-output differs
 by the part of the last wire to the pin that the view leaves out, which is
-under 1 ps where the driver stands near its pin. The margin is kept below
-the 8 ps hold uncertainty, so an error that passes stays within it, and
-far below the errors that views are known for, 25 ps with the port driver
-counted into every arc and over 100 ps with another corner's
-clock-to-output. ``make check-views-fault`` runs the check at SS on a
-copy of the views with ``op_ready`` moved to the south edge and the setup
-arcs of ``op_valid`` 50 ps late, and passes only when the check reports
-both. The check covers the top's views. The lane's
-views are the ones the top was built and timed with, and they are not
-compared with the lane's flat figures here. The check judges the edge and
-layer of each pin, not its place along the edge. In run top-r3 the
-``dr_data`` bits of lanes 2 and 3 lie above column 2 and those of lanes 4
-and 5 above column 1, because the pin script places each lane's bits by
-the column that holds that partition, while the plan's table puts lane l
-below column l / 2.
+under 1 ps where the driver stands near its pin. The patch session of the
+routed ECO therefore puts a buffer beside each output pin more than 50 um
+from its driver, three outputs in run c2 (Top routed ECO, runs top-e1,
+top-r8 and top-r9). The margin is
+kept below the 8 ps hold uncertainty, so an error that passes stays
+within it, and far below the errors that views are known for, 25 ps with
+the port driver counted into every arc and over 100 ps with another
+corner's clock-to-output. ``make check-views-fault`` runs the check at SS
+on a copy of the views with ``op_ready`` moved to the south edge and the
+setup arcs of ``op_valid`` 50 ps late, and passes only when the check
+reports both. The check covers the top's views. The lane's views are the
+ones the top was built and timed with, and they are not compared with the
+lane's flat figures here. The check judges the edge and layer of each pin,
+not its place along the edge.
 
-On run top-r9 (the final layout, SIGNOFF PASS) the check passes at every
-corner: all 1,328 pins sit on their planned edge and layer, setup and hold
-agree within 0.1 ps, and no clock-to-output differs by more than the
-margin (the largest, -2.2 ps at ``dr_valid`` at SS, -1.9 ps at
-``dr_valid`` at TT and -2.3 ps at ``s_axi_awready`` at FF). Run top-r8 had
-failed at ``s_axi_rresp[1]`` and ``s_axi_rvalid`` (10.3 to 14.3 ps), whose
-output buffers stood about 100 um from their pins; the routed ECO's patch
-session puts a buffer beside each output pin more than 50 um from its
-driver (Top routed ECO, runs top-e1, top-r8 and top-r9). The earliest
-clock-to-output that the view cannot carry stays as below: 446.6 ps flat
-against 626.4 ps in the view at ``dr_data[275]`` at TT on run top-r9.
-
-On run top-r3 the pins and layers passed, and the check failed on the
-clock-to-output of five ports (six at FF):
+On the views of run c2 the check passes at every corner. All 1,326 signal
+pins sit on their planned edge and layer, the 65 VDD and 66 VSS straps are
+on M9, and the 1,324 timed ports (all but the two resets) compare as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -802,47 +716,34 @@ clock-to-output of five ports (six at FF):
      - earliest clock-to-output below the view
    * - SS
      - 0.0 ps
-     - -22.9 ps (``scan_out[33]``)
-     - 5
-     - 205.5 ps (``dr_data[1]``)
+     - -2.2 ps (``dr_valid``)
+     - 0
+     - 225.2 ps (``dr_data[280]``, 610.4 ps flat)
    * - TT
      - 0.0 ps
-     - -23.1 ps (``scan_out[33]``)
-     - 5
-     - 168.0 ps (``dr_data[1]``)
+     - -1.9 ps (``dr_valid``)
+     - 0
+     - 179.8 ps (``dr_data[275]``, 446.6 ps flat)
    * - FF
      - 0.0 ps
-     - -23.2 ps (``scan_out[33]``)
-     - 6
-     - 148.0 ps (``dr_data[1]``)
-
-The ports are ``scan_out[32]`` to ``scan_out[35]`` and
-``s_axi_rdata[26]``, and ``s_axi_rresp[1]`` at FF. Each is driven over a
-long wire to its pin (112 ps of wire delay and 356 ps of slew at
-``scan_out[33]`` at SS), and the view gives 7 to 23 ps less than the flat
-layout because ``write_timing_model`` leaves part of that last wire out of
-the arc. The view is then optimistic for setup at the chip. At SS 492 of
-the 524 outputs agree within 1 ps. A driver beside each of the five pins
-should bring them within the margin, since the view keeps every wire but
-the last.
+     - -2.3 ps (``s_axi_awready``)
+     - 0
+     - 157.4 ps (``dr_data[275]``, 361.8 ps flat)
 
 What was not checked
 --------------------
 
-Run top-r9 gives SIGNOFF PASS and every own check passes on its layout,
-so nothing stands in ``signoff/pending``. Thin margins that reach the
-chip: the worst lane input slew is 143.2 ps against the lane views'
-150 ps (``u_lane3/beat_valid``), and flat hold in shift mode at FF is
-+5.3 ps. Release 1.0 (run c2) gave the same figures from a clean
-checkout. For the record of the first routed top,
-run top-r3 gave SIGNOFF OPEN; besides the clock and IR figures above, its
-misses that reached the chip were hold at the operand inputs (-101.6 ps at SS and -91.3 ps at FF,
-because the north band's port registers are clocked 110 to 170 ps after
-the clock point), setup on the AXI read data (-49.9 ps on ``cfg_clk``),
-output hold at ``s_axi_wready`` (-7.0 ps at FF), and 308 signal pins and
-87 register clock pins over their slew limits. Flat timing of both
-levels' netlists fails as well, with -166.6 ps of setup on the modulus
-broadcast into lane 6 at SS.
+Release 1.0 gives SIGNOFF PASS at both levels in run c2, and every one of
+our own checks passes on its layout, so no miss is pending. Two margins
+are thin. The worst lane input slew is 143.2 ps against the
+lane views' 150 ps (``u_lane3/beat_valid``, SS), and flat hold in shift
+mode at FF is +5.3 ps (at ``dr_data[279]``). That flat figure hangs the
+port delays on a register that the flat session picks, which in shift
+mode can be a lane register up to 18.3 ps from the clock point defined
+under Port budgets. Measured against that clock point, the same output
+keeps only +0.6 ps of hold at FF in shift mode (``make worst-paths``,
+release 1.0 databases), and the sign-off run of the top, which counts the
+top's registers alone, gives +14.1 ps at FF over both modes.
 
 The following were not checked at all, or only in part:
 
@@ -879,8 +780,13 @@ The following were not checked at all, or only in part:
      - not checked at either level
    * - DRC
      - the stock deck runs on a sample of windows
-     - 287 of the top's 1,431 windows in run top-r3. Its 211,129 markers
-       lie in 18 rules that stock blocks break too, and are not judged.
+     - In run c2 the deck ran on 287 of the top's 1,431 windows and 36 of
+       the lane's 120. Their 325,399 and 15,038 markers lie in 17 and 15
+       rules that stock blocks break too, and are not judged. Seeded
+       draws on the same databases (release 1.0.1) brought this to 656
+       of the top's windows and 82 of the lane's, with no other marker.
+       No draw reached the 34 lane windows over the SRAMs, so the wiring
+       over them is not checked.
    * - LVS
      - ASAP7 has no LVS deck
      - Metal and vias are traced to the cells' pins, and no device is
@@ -899,15 +805,6 @@ The following were not checked at all, or only in part:
        test of their own. Equivalence and the RTL check compare the
        netlists with ``scan_en`` at 0 and leave ``scan_out`` out, and the
        crossing check does not search shift mode.
-   * - the chains of commit 5f48051
-     - run top-p4 stopped at global placement
-     - ``make check-scan-top`` passed on the placed netlist, but the long
-       scan hops, shift-mode hold and the port skew of the new port flops
-       have not been routed or signed off.
-   * - the revised clock budget
-     - ``make clock-flat`` judges the plan's first split
-     - The 380 ps to the lane pins and the 495 to 590 ps window are read
-       from its figures by hand.
    * - fanout
      - neither Liberty nor the SDC limits it
      - not judged

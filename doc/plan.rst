@@ -347,10 +347,12 @@ sustained workload never uses the path.
 Lane floorplan
 --------------
 
-The lane is 100 x 96 um on M1 to M6. Its core, inset for the boundary
-cells, is 97.4 x 91.8 um (8,940 um2). The eight SRAMs (8.36 x 42 um, pins
-on the left edge on M4) stand in four columns of two, on the south edge of
-the core, with the middle pair back to back on the centre line.
+The lane is planned at 100 x 96 um on M1 to M6. Its core, inset for the
+boundary cells, is 97.4 x 91.8 um (8,940 um2). The eight SRAMs (8.36 x
+42 um, pins on the left edge on M4) stand in four columns of two, on the
+south edge of the core, with the middle pair back to back on the centre
+line. The first synthesis widened the lane to 112.904 x 96 um (Outline),
+and the widths in this section are those of the planned lane.
 
 .. list-table::
    :header-rows: 1
@@ -493,9 +495,9 @@ to be.
      - 12 um
      - clock branches, each lane's reset stage, scan wiring
 
-The top logic (about 28,500 cells at synthesis) fills a small part of the
-52,400 um2 outside the lanes. The bands are set by wiring, not by cells. The north
-band carries, at its busiest column boundary, 336 operand bits, the 56-bit
+The top logic (28,930 cells at synthesis in run top-c2) fills a small part
+of the 52,400 um2 outside the lanes. The bands are set by wiring, not by
+cells. The north band carries, at its busiest column boundary, 336 operand bits, the 56-bit
 modulus, about 80 bits of lane addresses and some control, about 490 wires.
 By the track count of the design review (finding R9, 728 bits at 116% of a
 13 um band) a 21 um band offers about 1,000 usable horizontal tracks, so it
@@ -513,15 +515,12 @@ two lanes of a column take their own column's copy. These are the limb's
 modulus (``mod_q`` and ``mod_qinv``) with the parity test bit in the
 sequencer, and the drain request (``drain_valid`` and the ``drain_addr``
 counter) in the drain unit. With a single register each, the path to lanes
-2, 3, 6 and 7 was 700 to 780 ps of buffered wire across the die. Run
-top-r3's flat timing missed by 166.6 ps from ``mod_qinv[26]`` into lane 6,
-and on run top-r6's global route every setup miss of the top was one of
-these broadcasts into the east columns (worst -157.8 ps on
-``drain_addr[9]`` into lane 6, TNS -672 ps). Each copy is loaded in the
-same cycle and from the same source as the single register was, so the
-lanes see exactly the same values. A copy can then stand beside its column,
-and only the load enables, the resets and the modulus table's output cross
-the die. Every drain copy has its own address counter and clock gate, and
+2, 3, 6 and 7 was 700 to 780 ps of buffered wire across the die, and it
+failed setup in the first routed tops (run records Top routing and Flat
+timing against the lane views). Each copy is loaded in the same cycle and
+from the same source as the single register was, so the lanes see exactly
+the same values. A copy can then stand beside its column, and only the
+load enables, the resets and the modulus table's output cross the die. Every drain copy has its own address counter and clock gate, and
 the drain control finds the last read on column 1's copy, the column
 nearest to it. The copies cost 204 registers and six clock gates. Each
 copy is a separate module instance, because synthesis merges equal
@@ -688,10 +687,10 @@ At 160 of the 170 lane data inputs the first cell is a hold buffer, whose
 delay follows the input slew closely, so the top must also deliver a sharp
 edge. The lane views take each input's arcs for slews of up to 150 ps on
 data pins and 120 ps on ``clk`` and carry these as ``max_transition``,
-which the top's repair and sign-off then hold it to. In run top-r3 the top
-drove its lane inputs over unbuffered wires with up to 1,115 ps of slew,
-which the views of that time neither saw nor allowed for
-(``runs/flat_vs_views.rst``).
+which the top's repair and sign-off then hold it to. In release 1.0 (run
+top-c2) the worst lane input slew is 143.2 ps at SS (``u_lane3/beat_valid``).
+The run record Flat timing against the lane views explains why the limit
+was added.
 
 Clocks
 ------
@@ -726,10 +725,9 @@ ordinary timed paths, with no synchronizer and no exception.
 
 Insertion delay of ``clk`` must stay within 595 ps from the pin to every
 sink, with 100 ps of skew. The first split gave the top tree 300 ps and the
-lane tree 250 ps. Run top-r3 took 364 to 389 ps from the pin to the lane
-clock pins, and the signed-off lane tree takes 144 to 191 ps at SS behind
-its pin by the lane's slow view (162 to 207 ps in flat timing), so the
-budget was revised:
+lane tree 250 ps. Run top-r3 needed 364 to 389 ps to the lane clock pins
+(Top clock tree, runs top-r5 and top-r6), and the signed-off lane tree
+takes up to about 207 ps in flat timing, so the budget was revised:
 
 .. list-table::
    :header-rows: 1
@@ -748,16 +746,20 @@ budget was revised:
 With the lane pins at 360 to 375 ps the lane sinks fall between about 505
 and 565 ps, the top registers are balanced to their middle, and the skew
 stays inside 100 ps and the latest sink inside 595 ps as long as every top
-register keeps to the window.
+register keeps to the window. In release 1.0 ``make clock-flat`` judges
+every row but the last, which the sign-off clocks check judges. Run top-c2
+gives 349.5 to 357.6 ps to the lane pins, 164.2 to 207.1 ps in the lane
+trees, 510.4 to 576.2 ps over every ``clk`` sink (skew 65.8 ps) and 502.1
+to 571.7 ps over the ``cfg_clk`` registers (skew 69.6 ps), all at SS.
 
 The trunk runs from the corner east along the south band to the channel
 between columns 1 and 2, north up that channel to the middle channel, then
 as an H-tree along the middle channel from x = 207 um (the middle of the
 four lane clock pin positions) to a buffer beside each column, which drives
-the clock pins of its two lanes at mid-height of their west edges. An
-earlier trunk rose over a lane at x = 207 um, and the global router took
-it up the channel anyway, 100 um longer than estimated, because the lanes'
-operand and drain wires fill M7 over the lanes. We estimate the top tree
+the clock pins of its two lanes at mid-height of their west edges. The
+trunk keeps to the channel because the lanes' operand and drain wires fill
+M7 over the lanes, and a trunk drawn over a lane was routed up the channel
+anyway (Top clock tree, runs top-r5 and top-r6). We estimate the top tree
 with M6 and M7 wire (about 12 ohm/um and 0.15 fF/um) rather than the
 platform's default clock wire (51 ohm/um), and route it on those layers.
 
@@ -786,7 +788,10 @@ inside their budget). The lane chains stop at or before the target. A
 trial global route at the end of the tree stage measures every group
 again on its parasitics, and the chains are changed once more, all at once
 in each round, before the global-route stage repairs hold. Clock nets are
-routed on M6 and M7, as they were estimated.
+routed on M6 and M7, as they were estimated. The global-route estimate
+reads the clock wires slower than they route, so the routed ECO stage
+measures both clocks again on the routed extraction and brings them into
+the window there (Top routed ECO, runs top-e1, top-r8 and top-r9).
 
 Balancing the top registers to the lane registers keeps the top-to-lane
 paths free of skew. The ``cfg_clk`` sinks all sit in the west band, so
@@ -828,22 +833,22 @@ latch is needed.
    * - chains
      - logic
    * - 4p to 4p+3
-     - about 223 top ``clk`` flops, then lane p (chains 0 and 1 of a lane
+     - 229 or 230 top ``clk`` flops, then lane p (chains 0 and 1 of a lane
        on its west edge, 2 and 3 on its east edge)
    * - 32 to 35
-     - top ``cfg_clk`` logic, about 535 flops each
+     - top ``cfg_clk`` logic, 535 or 536 flops each
 
 That gives 36 ``scan_in`` and 36 ``scan_out`` ports on the east edge. With
-381 flops of the lane and two port registers, a lane chain holds about 606
-flops, and the longest chain sets the shift cycles of a pattern. Chains
-are stitched by location after global placement, and none ends on the
-first stage of a synchronizer.
+381 flops of the lane and two port registers, a lane chain holds 612 or
+613 flops in release 1.0 (run top-c2), and the longest chain sets the
+shift cycles of a pattern. Chains are stitched by location after global
+placement, and none ends on the first stage of a synchronizer.
 
 A lane in column 0 is about 450 um from the east edge, and at the slow
 corner that wire alone took 420 ps of the 565 ps that a port budget of 40%
-leaves inside the block (run top-p3 and the first routed top). Each lane
-chain therefore starts on a register ``lane_scan_in[k]`` and ends on a
-register ``lane_scan_out_q[k]`` of the top, both on ``clk``. The long wire
+leaves inside the block (Top routing, run top-r1). Each lane chain
+therefore starts on a register ``lane_scan_in[k]`` and ends on a register
+``lane_scan_out_q[k]`` of the top, both on ``clk``. The long wire
 is then a register-to-register path of a full period in functional mode
 and of 10 ns in shift mode, and the ports keep their budget in both modes.
 These 64 registers are scan flops after the swap like every other.
@@ -880,8 +885,10 @@ draws a lane's whole current.
 Static IR drop is at most 3% a rail, shared as 0.5% inside a lane and
 2.5% in the top because the two drops add. The 64 SRAMs at 1.8 mW each
 give 115 mW, about 1.0 W/mm2 over the 0.113 mm2 die. With the logic the
-block comes to about 1.9 W/mm2 (215 mW, 2.7 A/mm2 at 0.7 V). The logic
-power is an estimate until the workload's activity is available.
+block comes to about 1.9 W/mm2 (215 mW, 2.7 A/mm2 at 0.7 V). Sign-off
+measures 447.8 mW at the sustained workload at TT in run top-c2, 425.7 mW
+of it in the lanes at the 53.2 mW of their own run, about twice this
+estimate. Both rest on the fakeram power view and are estimates.
 
 The top is fed as the chip would feed it, through pad-sized feeds of 16 x
 16 um on M9 at a pitch of 50 um for each rail, with the VSS feeds offset by
@@ -897,13 +904,12 @@ um about 5%. A lane, fed at all of its M6 pins, was estimated at about 0.3%
 of its 0.5% (the design review, R10). Sign-off ir at both levels
 gives the real figures.
 
-Run top-r3, with each lane at the 53.2 mW of its own run (447 mW in all),
-measured 4.06% on the first top grid, which had M8 straps of 1.6 um every
-8 um and M7 every 10.8 um over the lanes too. Half of the 28.4 mV was lost
-along the lanes' M6 pins between the middle and the nearest M7 strap, and
-most of the rest in M8. The same layout with the present grid gives 1.96%
-on VDD and 2.02% on VSS (run top-g2, in the run record Top static IR
-drop).
+Release 1.0 gives 0.27% on VDD and 0.29% on VSS inside the lane (run
+lane-c2) and 1.96% on VDD and 2.02% on VSS in the top (run top-c2), with
+each lane at the 53.2 mW of its own run. These drops rest on the SRAM
+power view and are estimates. The wider M8 straps and the M7 straps at
+the lane pitch came from the first top grid, which missed the 2.5% (Top
+static IR drop, runs top-g0 to top-g3).
 
 Estimates
 ---------

@@ -337,6 +337,32 @@ fakeram model with its single typical view and are estimates.
        the ECO, none in the patch; no pin over its slew limit; every
        figure equal to run top-r9's
      - `release.rst`, `release_c2_top.txt`, `release_c2_top_release.txt`
+   * - lane-d1
+     - racc_lane
+     - release 1.0's databases (run c2) judged again with the bench of
+       release 1.0.1, which checks ``dr_data`` while ``dr_valid`` is low:
+       the whole sign-off command, SIGNOFF PASS with 29 checks
+     - +26.4
+     - 0
+     - +14.2
+     - 0
+     - 0 (stock rules only)
+     - record check 23 of 23; control mutants 19 of 20 (18 in run
+       lane-c2)
+     - `release.rst`, `release_d1_lane.txt`
+   * - top-d1
+     - racc
+     - release 1.0's databases (run c2) judged again with the bench of
+       release 1.0.1: the whole sign-off command, SIGNOFF PASS with 30
+       checks
+     - +16.5
+     - 0
+     - +14.1 at FF, +21.5 at SS
+     - 0
+     - 0 in 287 of 1,431 windows
+     - record check 25 of 25; control mutants 19 of 20 (18 in run
+       top-c2); every figure equal to run top-c2's
+     - `release.rst`, `release_d1_top.txt`
    * - top-g0 to top-g3
      - racc
      - run top-r3's routed database with its supply grid rebuilt, sign-off

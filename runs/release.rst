@@ -191,3 +191,405 @@ What was not run
 - ``make top-clock-picture`` and ``make ir-layers`` are not part of
   ``make signoff`` and were not run in run c2; the committed clock
   picture and IR split come from runs top-r8 and top-g2.
+
+
+Release 1.0.1: the released layout judged again
+-----------------------------------------------
+
+Release 1.0.1 keeps every database of release 1.0 and changes its bench,
+documents and records. The bench now judges ``dr_data`` in every cycle
+in which ``dr_valid`` is low, as the interface specification states from
+this release on (commit ``79163c8``), which catches the lane clock gate
+survivors of run c2 (verification plan, Known survivors). No stage input
+changed: every content stamp of both levels, computed again at this
+commit over run c2's build folder, equals run c2's, so no stage ran, and
+the routed top ``5_2_route.odb`` keeps SHA-1
+``0b2e912e917aed402c579726fd9b35adcb251150``.
+
+The whole sign-off command then ran again on run c2's databases with the
+new bench, from 14:49 to 16:16 on 2026-12-27, beside the seeded draws
+below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - verdict
+     - against run c2
+   * - lane-d1
+     - ``signoff run signoff/racc_lane.toml -j 4``, 14:49 to 15:05
+     - ``SIGNOFF PASS racc_lane: 29 passed``, record 23 of 23
+     - the same figures; control mutants 19 of 20 (18), the one left
+       being 96, the parity term argued in the verification plan
+   * - top-d1
+     - ``signoff run signoff/racc.toml -j 6``, 15:05 to 16:16
+     - ``SIGNOFF PASS racc: 30 passed``, record 25 of 25
+     - the same figures (setup +16.5 ps at SS, hold +14.1 ps at FF);
+       control mutants 19 of 20 (18), the one left being 109, the drain
+       stage valid reset argued there
+
+Excerpts: ``release_d1_lane.txt`` and ``release_d1_top.txt``.
+
+DRC windows
+~~~~~~~~~~~
+
+The command cuts the lane into 120 windows of about 10 um and the top
+into 1,431, and its deck runs on a draw of 36 and 287 of them.
+``signoff run ... --only drc --seed N`` draws others, each run with an
+``--out`` of its own, on the released databases (the report's input
+hashes are those of run c2's GDS and database). The lane took eight
+further draws, one after another at ``-j 4`` (339 to 474 s each), and
+the top four, two at a time beside each other at ``-j 4`` (67 to 72
+minutes each). ``release_drc_windows.txt`` gives for each draw its
+windows, the new ones and the markers by rule, and a map of how often
+each window was checked, made by ``scripts/drc_windows.py`` from the
+window layouts that each run leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draws
+     - windows checked at least once
+     - markers outside the stock rules
+   * - ``racc_lane``
+     - run c2 and seeds 1 to 8
+     - 82 of 120
+     - 0 in every draw
+   * - ``racc``
+     - run c2 and seeds 1 to 4
+     - 656 of 1,431
+     - 0 in every draw
+
+Every marker lies in a rule that stock blocks break too (14,538 to
+15,479 a draw at the lane in 14 or 15 rules, 307,781 to 327,757 at the
+top in 17 or 18), so nothing went into the pending list. The lane's
+union stopped growing after the fifth seed (81, 81, 82 and 82 after
+seeds 5 to 8). The 38 windows that no draw reached are the four SRAM
+columns, 34 of them, and four beside them: the command draws windows
+that hold cells and seldom one that lies over an SRAM, which is a black
+box with only its LEF pins in the layout (two such windows in the 324
+drawn). At the top the map shows the same bias: the bands, the channels
+and the lane edges were checked up to five times, and the inside of the
+lanes, which the lane's own draws cover, seldom. More draws would not
+have brought the lane near all 120 windows, so the wiring over the
+SRAMs stays unchecked by the deck.
+
+Mutant draws
+~~~~~~~~~~~~
+
+``signoff run ... --only mutants --seed N`` ran twice at each level with
+the bench of commit ``79163c8`` (lane at ``-j 2``, top at ``-j 4``). Every
+draw passed both bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+     - survivors
+   * - lane, seed 1
+     - 29 of 30
+     - 18 of 20
+     - 26 (``racc_mod_add.sv:43``, component 0's ``select_read`` in
+       component 1's failed read), 93 (``racc_lane.sv:52``, the reset
+       value of ``beat_valid_q``), 104 (``racc_hazard.sv:44``, the reset
+       of the hazard valids)
+   * - lane, seed 2
+     - 28 of 30
+     - 18 of 20
+     - 15 (``racc_mont_mul.sv:139``, one bit of ``mq_rows``), 17
+       (``racc_mont_mul.sv:125``, ``t_low_nonzero_4`` stuck at 1), 105
+       (``racc_lane.sv:235``, ``^read_word[0]`` dropped from the drain
+       parity flag), 107 (``racc_lane.sv:235``, the drain stage valid
+       in that flag stuck at 1)
+   * - top, seed 1
+     - 28 of 30
+     - 19 of 20
+     - 7 (``racc_sequencer.sv:94``, ``state == IDLE`` stuck at 1 in
+       ``group_start``), 23 (``racc_csa_tree.sv:56``, one bit of the
+       ``mq`` tree in lane 4), 101 (``racc_regfile.sv:191``,
+       ``write_apply`` inverted for ``parity_invert``)
+   * - top, seed 2
+     - 27 of 30
+     - 20 of 20
+     - 13 (``racc_reset.sv:29``, ``port_enable`` stuck at 1), 19
+       (``racc_regfile.sv:137``, bit 3 of the write index in the IRQ
+       decode), 25 (``racc_operand_dist.sv:203``, a bank bit of the
+       operand distribution)
+
+No test has yet been added for these thirteen survivors at this commit, and
+none has been shown equivalent. They stand as listed misses of the bench.
+
+Worst paths
+-----------
+
+``make worst-paths`` reads the same databases as ``make flat-timing``:
+the final netlists of ``racc`` and ``racc_lane`` from run c2, the SPEF
+of each level (the lane's on each of the eight instances), the kit's
+NLDM Liberty of the corner and the SDC of the mode with its 5% OCV
+derates. It runs one ``sta`` session per corner and mode, at SS, TT and
+FF in both modes, and fails when a netlist or SPEF is missing or a
+loaded net has no parasitics. Its worst slacks agree with run c2's flat
+timing (setup +16.5 ps at SS, hold +10.3 ps at FF in functional mode and
++5.3 ps in shift mode). The paths are in ``release_paths.txt``.
+
+We split the paths by where they start and end. Clock gate enables count
+as register endpoints. Paths between the two clocks go to the two
+crossing groups, wherever the registers sit, and the other groups hold
+one clock each. For example, a ``cfg_clk`` register of the register file
+that feeds a lane counts as ``cfg_clk`` to ``clk``, not as into the
+lanes. Setup is taken at SS and hold at FF. TT gives only the clock
+points.
+
+Clock points
+~~~~~~~~~~~~
+
+The clock point is the one that the integration notes define under
+Port budgets. Each of the top's
+registers has a latency midway between its early and late arrival, both
+derated, and the point is the mean of these over the top's registers of
+the clock. The lane registers and SRAMs do not count. In functional mode
+``cfg_clk`` carries 10 ps of source latency (the midpoint of its 0 to 20
+ps), which shift mode does not have.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode
+     - SS
+     - TT
+     - FF
+   * - ``clk``, both modes (7,410 registers)
+     - 530.3 ps
+     - 407.9 ps
+     - 336.6 ps
+   * - ``cfg_clk``, functional (2,142 registers)
+     - 544.5 ps
+     - 406.8 ps
+     - 326.1 ps
+   * - ``cfg_clk``, shift
+     - 534.5 ps
+     - 396.8 ps
+     - 316.1 ps
+
+At SS the top's ``clk`` registers lie between 501.9 and 566.8 ps and its
+``cfg_clk`` registers between 506.9 and 576.2 ps. The lane clock pins
+are reached at 344.3 to 352.4 ps. The points are about 10 ps below the
+means of ``make clock-flat`` (539.8 ps for the top's ``clk`` registers
+at SS), which reads the late arrival alone and without derates. Even
+without derates the early arrivals at SS are about 20 ps below the late
+ones (519.9 against 539.8 ps on average), and the derates spread them
+evenly about the midpoint (529.8 ps without, 530.3 ps with).
+
+Groups
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - functional, setup at SS
+     - functional, hold at FF
+     - shift, setup at SS
+     - shift, hold at FF
+     - shortest ``clk`` period
+   * - inputs to registers
+     - +17.3 ps
+     - +18.6 ps
+     - +4,085.8 ps
+     - +32.0 ps
+     - 932.4 ps
+   * - register to register
+     - +16.5 ps
+     - +14.1 ps
+     - +8,717.9 ps
+     - +14.1 ps
+     - 924.5 ps
+   * - into the lanes
+     - +70.3 ps
+     - +30.4 ps
+     - +9,129.3 ps
+     - +30.4 ps
+     - 870.7 ps
+   * - out of the lanes
+     - +136.7 ps
+     - +30.3 ps
+     - +9,195.7 ps
+     - +30.3 ps
+     - 804.3 ps
+   * - to outputs
+     - +205.3 ps
+     - +16.5 ps
+     - +5,194.2 ps
+     - +5.3 ps
+     - 735.7 ps
+   * - ``clk`` to ``cfg_clk``
+     - +139.4 ps
+     - +71.7 ps
+     - +9,198.4 ps
+     - +91.7 ps
+     - 801.6 ps
+   * - ``cfg_clk`` to ``clk``
+     - +188.3 ps
+     - +34.1 ps
+     - +9,267.3 ps
+     - +34.1 ps
+     - 752.7 ps
+   * - inside a lane
+     - +23.0 ps
+     - +10.3 ps
+     - +9,082.0 ps
+     - +10.3 ps
+     - 918.0 ps
+
+No port reaches a lane register directly in functional mode. In shift
+mode the only such paths run from ``scan_en`` to the lanes' clock gates
+(+4,007.2 ps setup, +369.2 ps hold). The flat session leaves those
+gates' test enable free, as ``make flat-timing`` does.
+
+The last column gives the ``clk`` period at which the group's first path
+runs out of setup slack when every delay stays as it is. A ``cfg_clk``
+path loses 2 ps of slack for each picosecond taken off ``clk``, because
+its period is twice as long. A crossing loses 1 ps. A port path loses
+the same as its clock, except that a scan port, whose budget is 40% of
+the period, loses only 60% of it. The fixed budgets (420, 375 and 940
+ps) are held as they are.
+
+Inputs to registers. The worst setup path runs from ``s_axi_awvalid`` to
+the enables of the modulus clock gates in the register file (+17.3 ps).
+Its largest stage is a hold buffer (``HB4xp67``, 110 ps) that hold
+repair put on the input, because the minimum budget is 0 ps. The gates
+take their clock ahead of their leaf buffers (425.8 ps, early, against a
+``cfg_clk`` point of 544.5 ps), so an enable gets less time than a
+register would. Hold at FF is +18.6 ps on ``s_axi_awaddr[3]`` and about
++20 ps on ``op_data``. Both sides are thin because the port window runs
+from 0 to 940 ps after the clock point and the hold buffers that hold
+needs must also fit into the setup side. Because the budget stays at 940
+ps while ``cfg_clk`` shrinks twice as fast as ``clk``, this group runs
+out first, at a 932.4 ps period. In shift mode the 4,000 ps budget on
+``scan_en`` binds, with 420 ps of wire to the register file's clock
+gates.
+
+Register to register. The worst setup path runs from the sequencer's
+``state[0]`` to ``drain_addr[9]`` in the request logic of drain column 3
+(+16.5 ps). Its data path takes 806 ps through 15 cells, with 205 ps of
+wire to the drain at the south edge. It is launched late (574.7 ps with
+the late derate) and captured early (484.9 ps with the early derate),
+and the reconvergence credit gives back 20.8 ps of that. Without the
+derates the two leaves are about 37 ps apart. The derate on some 530 ps
+of insertion adds about 53 ps to that, so the clock costs about 69 ps in
+all. The next paths, from ``limb_select[1]`` into the sequencer's column
+settings, are as close (+16.7 ps) and have 76 ps in one ``BUFx2`` of the
+register file. The worst ``cfg_clk`` path keeps +599.9 ps, so ``clk``
+binds. Hold at FF (+14.1 ps) is a scan hop in the register file's chain
+on ``cfg_clk``, which has one cell and no wire and is captured 58 ps
+after its launch.
+
+Into the lanes. The worst setup path in functional mode is a scan hop
+from the top's ``lane_scan_in[5]`` flop to a scan input of lane 1 (+70.3
+ps). The SDC holds ``scan_en`` at 0, but the SI check is still timed.
+The path has 232 ps of wire and 88 ps in a hold buffer inside the lane,
+and the lane register's early clock (475.1 ps) is 81.5 ps before the top
+flop's late one. The worst functional data path, from ``issued[1]`` of
+the operand distribution to ``beat_valid_q`` of lane 6, keeps +91.1 ps.
+Hold at FF (+30.4 ps, the drain address into lane 4) is set by skew. The
+lane register's late clock (390.1 ps) is 93.3 ps after the top flop's
+early one, because the lane's own tree follows the top tree.
+
+Out of the lanes. The worst setup path runs from lane 7's
+``drain_out_valid`` to the enables of the drain's slot clock gates
+(+136.7 ps). Its largest stage is an ``OAI21x1`` in the drain (98 ps),
+and the gates are clocked at 416 ps, well ahead of the registers. Hold
+(+30.3 ps) is a direct flop-to-flop path from a lane's ``drain_out_c0``
+to the drain entries, with three cells and 23 ps of skew.
+
+To outputs. Setup is not a concern (+205.3 ps on ``op_ready`` against
+its 420 ps budget). Hold at FF is thin, and in shift mode it is the
+tightest figure of the whole flat check. It is +16.5 ps on
+``s_axi_bresp[1]`` and +16.9 ps on ``dr_data[279]`` in functional mode,
+and +5.3 ps on ``dr_data[279]`` in shift mode. These are short paths (a
+clock-to-output of 30 ps and an output buffer) from port registers whose
+early clock (293.6 ps for ``dr_data[279]``) is 43 ps before the clock
+point, against a minimum budget of 0 ps. The two modes differ only in
+where the SDC hung the output delay (see below).
+
+Crossings. ``clk`` to ``cfg_clk`` keeps +139.4 ps for setup (from the
+drain's ``outstanding[0]`` to the register file's ``busy``) and +71.7 ps
+for hold. ``cfg_clk`` to ``clk`` keeps +188.3 ps and +34.1 ps. The setup
+paths are ordinary cones of 12 to 20 cells with little wire. The 0 to 20
+ps offset between the clocks is in the SDC as source latency of
+``cfg_clk``. Neither crossing binds before the same-clock groups.
+
+Inside a lane. The lane's own critical path, from ``modulus[1]`` to the
+final subtraction of the Montgomery multiplier in lane 6, keeps +23.0 ps
+at SS in the flat session, against +26.4 ps in the lane's own sign-off.
+Hold is +10.3 ps on a scan hop in lane 6.
+
+What binds first
+~~~~~~~~~~~~~~~~
+
+In functional mode the inputs on ``cfg_clk`` (932.4 ps with the AXI
+budget held at 940 ps), the top's own ``clk`` paths (924.5 ps) and the
+lane's multiplier (918.0 ps) all run out within 15 ps of each other. The
+period can lose 8.6 ps (0.9%) before the register file's clock gate
+enables fail, and 16.5 ps (1.8%) before the sequencer's cones to the
+drain do. The paths into and out of the lanes, the crossings and the
+outputs keep 70 ps or more. On the same-clock paths the derate on the
+deep clock tree costs about as much as the skew between leaves. Hold
+does not change with the period. Its thinnest margins are the output
+hold and the scan hops.
+
+Clock points in the flat session
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a flat session the SDC's ``at_mean_arrival`` counts the lane
+registers as well, because the lanes are not macros there, so the port
+delays hang on a register near the mean over all sinks. In shift mode
+the mean is also taken before the session frees the clock gates' test
+enable, so the registers behind the gates are left out. The reference
+pins differ from the clock points above by up to 18 ps at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - ``clk`` point
+     - ``clk`` reference in the flat session
+     - ``cfg_clk`` point
+     - ``cfg_clk`` reference
+   * - SS, functional
+     - 530.3 ps
+     - 527.3 ps (``u_lane3``)
+     - 544.5 ps
+     - 544.5 ps
+   * - SS, shift
+     - 530.3 ps
+     - 534.9 ps (``u_lane1``)
+     - 534.5 ps
+     - 524.2 ps
+   * - FF, functional
+     - 336.6 ps
+     - 343.4 ps (``u_lane4``)
+     - 326.1 ps
+     - 326.1 ps
+   * - FF, shift
+     - 336.6 ps
+     - 354.9 ps (``u_lane7``)
+     - 316.1 ps
+     - 313.2 ps
+
+The timer also derates the reference pin's arrival like any clock path.
+It takes the late arrival for setup and the early one for hold, which is
+pessimistic at inputs and optimistic at outputs. For ``dr_data[279]`` at
+FF the data reaches the pin at 345.2 ps in both modes. Against the clock
+point itself (336.6 ps) and the 8 ps hold uncertainty, that leaves
++0.6 ps, not the +5.3 ps (shift) or +16.9 ps (functional) reported. At
+the inputs the same effect takes 44.9 ps off the setup of
+``s_axi_awvalid`` (+62.2 ps against the point). Against the clock point
+the register file's gates would bind at 909.9 ps, after the top's
+``clk`` paths. In the top's own sign-off the lanes are macros and
+their registers do not count, as the port budgets intend. Its reference
+pins were not compared with these.

@@ -9,7 +9,17 @@ sequencer, automorphism index generator and the operand and drain pipelines,
 and eight identical hardened lanes, `racc_lane`, each with two pipelined
 28-bit Montgomery multipliers and eight 256x32 SRAM banks.
 
-![Routed top, run top-r9: eight lanes in a 4 x 2 array, the operand crossbar in the north band, the drain pipeline in the south band](runs/top_r9_final.png)
+![Final top of release 1.0 (run c2): the eight lanes in a 4 x 2 array with their SRAMs, the top's units in colour, and the signal pins along each edge](runs/release_layout.png)
+
+The picture (`make layout-picture`, drawn from run c2's final databases)
+shows each lane as a pale box with its eight SRAMs in slate blue, and the
+top's own cells by unit: the operand crossbar (orange) and index generator
+(teal) in the north band, the drain pipeline (green) in the south band,
+the register file (purple) on the west edge, the sequencer (red) and the
+reset synchronizers (gold). Clock tree, hold buffers and other flat cells
+are grey. The ticks outside the die are the signal pins: operand inputs on
+the north edge, drain outputs on the south, AXI4-Lite on the west, scan
+on the east, and the clocks and resets at the southwest corner.
 
 **Release 1.0 is commit `fdd057c`.** Run c2 (`runs/release.rst`) is
 `make signoff` on a clean checkout of that commit with an empty build
@@ -41,20 +51,21 @@ in their commits.
 | clock skew, flat, SS | <= 100 ps | 65.8 ps (`clk`), 69.6 ps (`cfg_clk`) | top-c2 |
 | top tree to the lane pins, lane tree | <= 380 ps, <= 210 ps | 349.5 to 357.6 ps, 164.2 to 207.1 ps | top-c2 |
 | top and `cfg_clk` registers, flat, SS | 495 to 590 ps | 510.4 to 576.2 ps, 502.1 to 571.7 ps | top-c2 |
-| port registers within 47 ps of the mean arrival | all | all | top-r6 to top-r9, top-c2 |
+| port registers within 5% of the period of the mean arrival (47 ps `clk`, 94 ps `cfg_clk`) | all | all | top-r6 to top-r9, top-c2 |
 | hold buffers after global route | hundreds | 1,217, 1,499 and 1,867 (6,380 in run top-r3); 566 more in the routed ECO of runs top-r8, top-r9 and top-c2 | top-r6, top-r7, top-r8, top-c2 |
 | signal pins over their slew limit | 0 | 0; worst `u_lane3/beat_valid` at 143.2 ps against 150 ps (1 in run top-r8, 71 in run top-r7, 308 in run top-r3) | top-c2 |
 | top static IR drop (share of 3%) | 2.5% | 1.96% VDD, 2.02% VSS | top-c2 (and top-r6 to top-r9) |
-| DRC and LVS, both levels | clean | clean: DRC on 287 of 1,431 windows, LVS with 0 shorts and 0 opens of 42,116 nets; the lane DRC on 36 of 120 windows | top-c2, lane-c2 |
+| DRC and LVS, both levels | clean | clean: DRC on 287 of 1,431 windows, LVS with 0 shorts and 0 opens of 42,116 nets; the lane DRC on 36 of 120 windows. Seeded draws on the same databases: 0 markers outside the stock rules on 656 of the top's windows (five draws) and 82 of the lane's (nine draws) | top-c2, lane-c2; draws in `runs/release_drc_windows.txt` |
 | global-route overflow, top | 0 | 0 | top-r6 to top-r9, top-c2 |
-| top outline | 2:1, channels <= 12 um, at most 139,200 um2 | 527.56 x 263.78 um, 139,160 um2, channels 11.976 um | top-r6 |
+| top outline | 2:1, channels <= 12 um, at most 139,200 um2 | 527.56 x 263.78 um, 139,160 um2, channels 11.976 um | top-c2 (since top-r6) |
 | SLVT share of cells | <= 35% | 9.2% of the routed lane, 0% at the top | lane-c2, top-c2 |
 | lane starting utilization | 54% | 53.8% | lane-p2 |
 | cycles against the reference model, RTL and final netlist | <= 1.01 | 9,249 / 9,249 | bench workload, top-c2 gate-level run |
 | one pass with no input gap | 1,024 cycles | 1,024 | bench workload |
 | line and branch coverage | 90% | 100% and 100% at the lane, 99.6% and 99.4% at the top | CI |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 at each level with the bench of release 1.0.1; 27 to 29 of 30 and 18 to 20 of 20 in two seeded draws at each level | lane-d1, top-d1; draws in `runs/release.rst` |
 | cells, lane | about 25,000 | 23,614 synthesized | lane-c2 |
-| cells, top | about 13,000 (plan 28,500) | 28,930 synthesized | top-c2 |
+| cells, top | about 13,000 (plan 17,000) | 28,930 synthesized | top-c2 |
 | sustained workload power at TT (an estimate) | | 447.8 mW, of which 425.7 mW in the lanes by their views | top-c2 |
 
 The SRAM figures (timing through the banks, power, IR drop) rest on the
@@ -83,7 +94,8 @@ The top's clock tree was rebuilt after run top-r3 (`runs/top_clock.rst`):
 the trunk rises in the channel between columns 1 and 2, each band has a
 spine with fixed taps, clock gates are copied beside far groups, and the
 taps are balanced again on a trial global route before hold repair. The
-top scan chains were rebalanced to 606 or 607 flops (`runs/top_scan.rst`),
+top scan chains were rebalanced (`runs/top_scan.rst`; in release 1.0 each
+`clk` chain holds 612 or 613 flops and each `cfg_clk` chain 535 or 536),
 the supply grid was rebuilt after the IR drop was split by layer
 (`runs/top_ir.rst`), and the lane views were taken over the slews that
 the top delivers (`runs/flat_vs_views.rst`). A routed ECO stage (`make
@@ -100,9 +112,20 @@ its driver, without repair, and routes the top again; on run top-r9 it
 left no pin over its limit and brought the view check within its margin.
 
 Open:
+- hold repair inserts 1,867 buffers at global route and 566 more in the
+  routed ECO, where the plan expected hundreds;
 - margins that are thin though met: the worst lane input slew is 143.2 ps
   against 150 ps (`u_lane3/beat_valid`), and flat hold in shift mode at
-  FF is +5.3 ps;
+  FF is +5.3 ps; measured against the clock point of the integration
+  notes instead of the register that the flat session hangs the port
+  delays on, that output (`dr_data[279]`) keeps +0.6 ps
+  (`runs/release.rst`, Worst paths);
+- the worst paths leave 0.9% to 1.8% of the period: the register file's
+  clock gate enables from the AXI inputs would fail first, at 932.4 ps
+  (`runs/release_paths.txt`);
+- the DRC deck never reached 38 of the lane's 120 windows in nine draws,
+  34 of them over the SRAMs, so the wiring over the SRAMs is not checked
+  by DRC;
 - the flow still balances the tree on the global-route estimate, which
   reads the clock wires slower than they route, and leaves the routed ECO
   to correct it;
@@ -127,7 +150,8 @@ Debian's rumur. Build output goes to `build/`.
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each, and our own checks |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels for chip integration |
 | `make top-clock-picture`, `make ir-layers` | the top's clock tree drawn by arrival; the sign-off IR drop split by layer and via level |
-| `make check-xprop`, `make check-scan-lane`, `make check-scan-top`, `make check-vt`, `make flat-timing`, `make clock-flat`, `make check-views`, `make check-half-rate` | our own checks; `check-xprop-fault`, `check-scan-fault`, `check-scan-top-fault`, `check-vt-fault`, `flat-timing-fault`, `clock-flat-fault`, `check-views-fault`, `check-half-rate-fault` and `ir-layers-fault` pass only when their check fails on a bad input |
+| `make worst-paths`, `make layout-picture` | clock points and worst path groups of the flat top at SS, TT and FF; the layout picture above |
+| `make check-xprop`, `make check-scan-lane`, `make check-scan-top`, `make check-vt`, `make flat-timing`, `make clock-flat`, `make check-views`, `make check-half-rate` | our own checks; `check-xprop-fault`, `check-scan-fault`, `check-scan-top-fault`, `check-vt-fault`, `flat-timing-fault`, `clock-flat-fault`, `worst-paths-fault`, `check-views-fault`, `check-half-rate-fault` and `ir-layers-fault` pass only when their check fails on a bad input |
 
 | folder | content |
 |---|---|
