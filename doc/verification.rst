@@ -101,9 +101,9 @@ reset. Nothing is judged before the first reset has been released. A run prints
 of 60,000 ``clk`` cycles.
 
 Each run is one ``+test`` with a fixed ``+seed``. The sign-off command adds
-``+period_ns`` last. The twelve runs simulate about 138,000 ``clk`` cycles
+``+period_ns`` last. The twelve runs simulate about 142,000 ``clk`` cycles
 together (the workload run alone about 9,500, the galois run about 26,000),
-which takes about 6 s of CPU time on the RTL.
+which takes 10 to 15 s of CPU time on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +173,9 @@ which takes about 6 s of CPU time on the RTL.
        and GROUP writes while BUSY (SLVERR, values and data unchanged),
        START while BUSY (OKAY, START_ERR, PARITY_INVERT taken), W1C with
        strobes, and the cycle in which ``cfg_irq`` changes after a write.
+       A write to IRQ_ENABLE with W two cycles ahead of AW leaves CTRL as
+       it was, and every unmapped word one index bit away from a register
+       answers SLVERR.
      -
    * - reset_clk
      - ``+test=reset_clk +seed=7``
@@ -214,7 +217,9 @@ which takes about 6 s of CPU time on the RTL.
        reads that fill the drain buffer, and cleared again while the drain
        is held. The drain reads then set them once more. Every drain beat
        is correct and the second limb sets nothing. Then the forwarded
-       parity group below.
+       parity group below, and a last group whose second pass reads every
+       word with PARITY_INVERT still set, so that each word is written
+       back inverted twice.
      - R7
    * - stall
      - ``+test=stall +seed=11``
@@ -251,9 +256,9 @@ bit anywhere in the forwarded word changes a drained sum. Beats 16 to 79
 of every pass carry operands whose product ct * pt has its low 28 bits
 within 64 of 0 or of 2^28. Only such products carry an error in the low
 half of the m * q tree of a multiplier into its result, and random
-operands give one about once in two million products. The second limb
-uses an odd modulus with bits 6:0 set, drawn from ``+seed`` and printed
-by the run. An NTT-friendly prime has q = 1 mod 2^14, so bits 13:1 of q
+operands give one about once in two million products. The second limb's
+modulus is the first limb's prime with bits 25:1 inverted, printed by the
+run (Known survivors). An NTT-friendly prime has q = 1 mod 2^14, so bits 13:1 of q
 are zero and the tree columns that they feed never see a one. The case
 files use only such primes. The interface specification asks only that every
 residue is below q and that q' = -q^-1 mod 2^28, so we take it to cover
@@ -278,39 +283,129 @@ allow it.
 Known survivors
 ~~~~~~~~~~~~~~~
 
-Run c2 left two control-logic mutants alive at each level.
+Run c2 left two control-logic mutants alive at each level. With the
+testbench that judges ``dr_data`` while ``dr_valid`` is low, the default
+draws leave only 109 of ``racc`` and 96 of ``racc_lane``, both argued below.
+We also drew more mutants with
+``--seed 1`` and ``--seed 2`` on the released design with that testbench.
+A mutant's number belongs to its draw, so 104 of run c2 and 104 of the lane
+draw with seed 1 are different mutants. Each survivor now either fails a
+run of the testbench or is shown below to change no output in any state
+that the interface specification allows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 8 52 30
+   :widths: 10 8 8 46 28
 
    * - level
+     - draw
      - mutant
      - change
      - now
    * - ``racc``
+     - run c2
      - 99
      - ``rtl/lane/racc_bank_steer.sv:109``: the reset term of ``u_lane3``
        inverted in the enable of the c1 read register gate
      - caught by ``reset_clk``
    * - ``racc``
+     - run c2
      - 109
      - ``rtl/lane/racc_lane.sv:211``: the reset of the drain stage valids of
        ``u_lane5`` stuck at 0
      - equivalent under the interface, below
    * - ``racc_lane``
+     - run c2
      - 96
      - ``rtl/lane/racc_lane.sv:235``: ``^read_word[1]`` stuck at 0 in
        ``drain_out_parity_error``
      - equivalent under the interface, below
    * - ``racc_lane``
+     - run c2
      - 104
      - ``rtl/lane/racc_lane.sv:218``: the reset term stuck at 0 in the enable
        of the drain output gate
      - caught by every run
+   * - ``racc_lane``
+     - seed 1
+     - 26
+     - ``rtl/lane/racc_mod_add.sv:43``: the bank read term stuck at 0 in
+       ``read_failed`` of c1
+     - caught by ``parity``
+   * - ``racc_lane``
+     - seed 1
+     - 93
+     - ``rtl/lane/racc_lane.sv:52``: the reset value of ``beat_valid_q``
+       inverted (1 during reset)
+     - equivalent under the interface, below
+   * - ``racc_lane``
+     - seed 1
+     - 104
+     - ``rtl/lane/racc_hazard.sv:44``: the reset of the beat valid shift
+       register lost
+     - equivalent under the interface, below
+   * - ``racc_lane``
+     - seed 2
+     - 15
+     - ``rtl/lane/racc_mont_mul.sv:139``: bit 28 of m * q row 20 of c0
+       (``q[8] & m[20]``) stuck at 0
+     - caught by ``galois``
+   * - ``racc_lane``
+     - seed 2
+     - 17
+     - ``rtl/lane/racc_mont_mul.sv:125``: ``t_low_nonzero_4`` of c1 stuck at 1
+     - caught by ``galois``
+   * - ``racc_lane``
+     - seed 2
+     - 105
+     - ``rtl/lane/racc_lane.sv:235``: ``^read_word[0]`` stuck at 0 in
+       ``drain_out_parity_error``
+     - equivalent under the interface, as 96
+   * - ``racc_lane``
+     - seed 2
+     - 107
+     - ``rtl/lane/racc_lane.sv:235``: ``drain_stage_valid[3]`` stuck at 1 in
+       ``drain_out_parity_error``
+     - equivalent under the interface, below
+   * - ``racc``
+     - seed 1
+     - 7
+     - ``rtl/top/racc_sequencer.sv:94``: ``state == IDLE`` stuck at 1 in
+       ``group_start``
+     - equivalent under the interface, below
+   * - ``racc``
+     - seed 1
+     - 23
+     - ``rtl/lane/racc_csa_tree.sv:56``: in the m * q tree of c1 of
+       ``u_lane4``, bit 39 of x inverted in ``x & z`` of compressor 5 of
+       level 2
+     - caught by ``galois``
+   * - ``racc``
+     - seed 1
+     - 101
+     - ``rtl/top/racc_regfile.sv:191``: ``write_apply`` inverted as the
+       condition that updates PARITY_INVERT
+     - caught by ``axi``
+   * - ``racc``
+     - seed 2
+     - 13
+     - ``rtl/top/racc_reset.sv:29``: ``port_enable`` stuck at 1
+     - equivalent under the interface, below
+   * - ``racc``
+     - seed 2
+     - 19
+     - ``rtl/top/racc_regfile.sv:137``: bit 3 of the word index stuck at 0 in
+       the decode of IRQ_ENABLE
+     - caught by ``axi``
+   * - ``racc``
+     - seed 2
+     - 25
+     - ``rtl/top/racc_operand_dist.sv:203``: bit 0 (A[9]) of the bank of
+       partition 6 in ``bank_1`` stuck at 0
+     - caught by ``parity``
 
-Lane clock gates (99 and 104)
-.............................
+Lane clock gates (99 and 104 of run c2)
+.......................................
 
 The read registers and the drain output registers of a lane have no reset
 of their own. Their clock gates are open while the lane is in reset, so
@@ -359,11 +454,11 @@ from the three random starts and the all-ones start of the gate-level
 check: 48 of 48 runs at each level. We built these from that check's own
 commands. The synthesized netlists were not run again.
 
-Parity term of one component (96)
-.................................
+Parity term of one component (96, and 105 of seed 2)
+....................................................
 
-Dropping ``^read_word[1]`` from ``drain_out_parity_error`` changes no
-output, because in every state that the ports allow the two words of a lane
+Dropping ``^read_word[1]`` (96) or ``^read_word[0]`` (105) from
+``drain_out_parity_error`` changes no output, because in every state that the ports allow the two words of a lane
 address pass their parity check together or fail it together. With two
 multipliers everything that decides a written parity bit is shared by the
 components. The hazard unit gives both the same read, write and forwarding
@@ -432,11 +527,291 @@ lengthen the lane reset. Nothing is judged before the first reset. A test
 would need ``rst_n`` low for about 4 ``clk`` cycles or less, half the
 minimum, so there is none.
 
+Failed read of one component (26)
+.................................
+
+Mutant 26 of the seed 1 lane draw drops the bank read from ``read_failed``
+of c1. Synthesis merges the read selects of the two components, which is
+why the change names the select of c0. A c1 read whose parity fails is then
+not counted, and the word is written back with only the inversion of
+PARITY_INVERT. With PARITY_INVERT at 0 that leaves the c1 word with good
+parity and the c0 word with bad parity, so the drain read of the address
+still fails through c0, and no run told the two apart. With
+PARITY_INVERT at 1 the design writes a failed word back with good parity, as
+the interface specification states, while the mutant writes c1 back with bad
+parity, and the drain read of that address then fails where it must not.
+
+The parity run now ends with such a group, the double inversion group. It
+has one limb of two passes on the entries 5 and 4375 (chosen for mutant 25,
+below), and its START sets PARITY_INVERT, which stays set until the drain
+has begun. The first pass
+writes every word with inverted parity, so every read of the second pass
+fails in both components, sets all eight PARITY_ERR bits, and writes its
+word back inverted twice. When 16 drain beats have been taken, the bench
+expects the eight bits, clears them (``cfg_irq`` must fall with the
+write), and then expects STATUS to show BUSY alone, no flag at the end of
+the group and ``cfg_irq`` low.
+
+Multiplier columns (15, 17 and 23)
+..................................
+
+These three sit in the Montgomery multipliers and need operands or moduli
+that no run had. Mutant 15 of the seed 2 lane draw loses ``q[8] & m[20]``
+in the m * q tree of c0, which matters only when bit 8 of q is set. Every
+prime of the case files has q = 1 mod 2^14, so its bits 13:1 are 0, and the
+modulus that the forwarding group drew from seed 3 for its second limb
+(0xf6e1aff) had bit 8 at 0 as well. Mutant 23 of the seed 1 top draw
+inverts one input of a carry term inside the same tree of c1 in
+``u_lane4``. It now fails in the second limb only, whose modulus is the new
+one below, so it too depends on the bits of q. Mutant 17 of the seed 2
+lane draw always adds the carry from the low half of t = ct * pt, which is
+wrong only when that half is exactly 0. The edge operands bring it within
+64 of 0 or of 2^28, but never to 0.
+
+The forwarding group of the galois run now differs in two ways. The
+modulus of its second limb is the first limb's prime with bits 25:1
+inverted (0xc4dffff for the prime 0xfb20001 of case ``galois``). Each of
+these bits of q is then 1 in one limb and 0 in the other, bits 6:0 are
+still set, and the modulus stays above 2^27, so that the residues use all
+28 bits. Beats 80 to 87 of every pass carry ct and pt that are multiples of
+2^14 below 2^27, so their products are multiples of 2^28 with a zero low
+half. The run still checks every drain beat against the bench's own sums.
+
+Write data ahead of its address (101)
+.....................................
+
+Mutant 101 of the seed 1 top draw updates PARITY_INVERT only in cycles in
+which no write is applied, from the address and data that the register
+file decodes there, and not in the cycle of the write itself. That decode
+takes the held half of a write or, where none is held, the AXI lines. The
+bench leaves the address and data lines at their last values after a
+write, so after a write to CTRL the mutant took the same value one cycle
+late, and no run told it apart. AXI4-Lite lets a master send W before AW,
+and while the data waits the address lines may still show CTRL. The axi run
+now writes 0x2 to CTRL, then 0 to IRQ_ENABLE with W two cycles ahead of AW,
+and expects CTRL to read 0x2 before it writes CTRL back to 0. The mutant
+takes bit 1 of the waiting data and reads 0.
+
+Decode of one address bit (19)
+..............................
+
+Mutant 19 of the seed 2 top draw ignores bit 3 of the word index in the
+decode of IRQ_ENABLE, so a write to 0x02c also lands in IRQ_ENABLE and is
+answered OKAY. The axi run wrote eight unmapped addresses, and none of them
+is one index bit away from IRQ_ENABLE. It now also writes every unmapped
+word whose index is one bit away from that of ID, CTRL, STATUS, IRQ_ENABLE
+or GROUP (28 addresses from 0x014 to 0x810), expects SLVERR for each, and
+then reads every register back.
+
+Bank history of the issue rule (25)
+...................................
+
+Mutant 25 of the seed 2 top draw holds bit 0 (A[9]) of the bank of
+partition 6 at 0 in the first stage of the bank history that rule 2 of the
+interface specification compares against. Where the real bit is 1, the
+bank three issue slots back then looks different in partition 6, and a
+beat that only partition 6 should hold is let through. Within a pass rule 2
+never holds a beat, so only a change of g can show it. At the changes of
+the case files and of the forwarding chain, with beats back to back,
+partition 6 never matches alone with A[9] set. A search with the rule over
+pairs of entries found such a change: from 5 to 4375, beat 0 of the new
+pass meets the bank of beat 1,021 of the old pass in partition 6 alone, with
+A[9] set in both. The double inversion group of the
+parity run now uses these two entries. The design holds beat 0, and the
+mutant issues it into the cycle in which that bank writes, so partition 6
+reads a wrong addend, and its drain shows a wrong sum and a parity error.
+
+An extra beat after a lane reset (93 and 104 of seed 1)
+.......................................................
+
+Both mutants of the seed 1 lane draw can leave one beat in the tracking
+shift register of ``racc_hazard`` when a lane reset ends, where the design
+has none. Mutant 93 holds the pin register ``beat_valid_q`` at 1 during
+reset, so a beat enters stage 1 at the first edge after the reset, carrying
+the init bit and address that the lane pins show. Mutant 104 lets the shift
+register run on during reset. The pin register is cleared at the first
+edge of reset, so after n edges of reset the stages below n are 0 and stage
+n holds the beat that was in the pin register when the reset began. With
+n = 7, stage 7 (the write-back) and stage 8 (which only loads the write
+register) can hold beats, with n = 8 only stage 8, and with more edges none.
+Stages 1 to 6, which read the bank and choose the addend, are empty.
+
+Nothing reaches an SRAM during reset, because the bank enables, write
+enables and read selects of ``racc_bank_steer`` are reset, and the gates of
+the other lane registers are open during reset whatever the valids say.
+After reset the extra beat of 93 is an init beat. The top loads
+``first_pass`` into the partition registers at every edge of ``clk_reset``,
+the sequencer holds its pass count at 0 from the first such edge, and the
+top issues nothing until the ports open after the lane reset, so the lane
+pins show ``beat_init`` = 1 through the last two edges of lane reset. An
+init beat reads no bank and gets no forwarding select, so ``read_failed``
+and ``acc_parity_error`` stay 0. The read register is loaded only when a
+bank is read, so the drain outputs are not touched either. What is left is
+one SRAM write per component to the address of the extra beat, 9 edges
+after the reset ends for 93 and 2 edges after it for 104 with n = 7, and
+loads of the sum and write registers. These registers feed only the addend
+of a beat that follows within two stages, and the next real beat comes much
+later.
+
+The interface specification states that SRAM contents are never read before
+they are written again after ``rst_n``, and the design keeps to it: the
+first pass of every limb writes every word of every lane before any word is
+read, as the argument for mutant 96 above sets out. The extra write comes
+before that pass can start. After a lane reset the ports open one cycle
+after the lane leaves reset, a START must then be taken, and the index
+generator needs 8 cycles for the first pass, so the first beat reaches the
+lane pins 16 cycles after the lane reset ends at the earliest and its
+write-back follows 9 edges later. A probe bound into ``u_lane0`` outside the
+testbench measured exactly these 16 cycles, and 25 cycles to the first bank
+write, in ``reset_clk``, which writes START in the first cycle after
+``rst_n``. It measured more in every other reset of the twelve runs. The
+extra word is therefore written over before anything reads it.
+
+93 shows after every lane reset and 104 only after a lane reset of 7 or 8
+edges, which the interface allows (``rst_n`` low for 8 ``clk`` cycles,
+seen on 7 edges when an end meets a ``clk`` edge). Neither shows at any
+port, with PARITY_INVERT set or not, from a random start, after an abort
+(which does not reset the lanes) or with both resets together, so neither
+can be caught by a test.
+
+Drain parity flag between drain beats (107)
+...........................................
+
+Mutant 107 of the seed 2 lane draw drops the drain valid from
+``drain_out_parity_error``, so the lane port shows the parity check of its
+two read registers in every cycle, also between drain beats, when the
+registers hold the last word that a beat read, or 0. The only load of that
+port is the parity capture of ``racc_drain``,
+``parity_seen <= acc_parity_error | (drain_out_valid & drain_out_parity_error)``,
+and ``drain_out_valid`` is registered from the same ``drain_stage_valid[3]``
+at the same edge. The AND in the top therefore gives the design's value in
+every cycle, and nothing else reads the port. The interface specification
+defines the flag only for a drained word, and the lane port itself is seen
+by no test, because the lane is tested only inside ``racc`` and the sign-off
+command does not let a bench reach inside ``dut``.
+
+START outside IDLE (7)
+......................
+
+Mutant 7 of the seed 1 top draw drops ``state == IDLE`` from
+``group_start``. The IDLE arm of the state case is the only arm that reads
+``group_start``, so the mutant can differ only through
+``load_modulus <= group_start | next_limb``, and only in a cycle in which the
+sequencer is not in IDLE while ``port_enable`` and ``start_request``
+(``start_toggle ^ start_seen``) are both 1. That cycle never comes.
+
+The sequencer leaves IDLE only through ``group_start``, which sets
+``start_seen`` to ``start_toggle``. After that ``start_toggle`` changes only
+when a START is accepted, which needs BUSY at 0, or when ``cfg_rst_n``
+clears it. BUSY was set by the START that began the group, and only three
+things clear it. The group's done event crosses to ``cfg_clk`` after the
+sequencer is back in IDLE. The copy of the ``clk`` reset in the ``cfg_clk``
+domain follows a reset that has already put the sequencer in IDLE. And
+``cfg_rst_n`` also aborts the group: the abort holds the sequencer in IDLE
+from the ``clk`` edge before the ``cfg_clk`` edge that clears
+``start_toggle``, keeps ``start_seen`` equal to ``start_toggle`` while it
+lasts, and the register file accepts no access during the reset. So
+``start_request`` is 0 whenever the sequencer is not in IDLE, for resets in
+any order and length and from any start once the first reset has acted.
+An extra load would in any case reload the modulus of the current limb
+from a table that is frozen while BUSY is set.
+
+Ports open in the reset tail (13)
+.................................
+
+Mutant 13 of the seed 2 top draw holds ``port_enable`` at 1. In the design
+it is 0 while ``clk_reset`` is high and for the two cycles after, until the
+lanes have left reset. ``port_enable`` enters only ``op_ready`` and
+``group_start``. ``op_ready`` also needs ``accept_load`` or beats left in
+the limb, which are both 0 from ``clk_reset`` until a group has started, so
+the mutant can differ only through ``group_start``, in a cycle of the tail
+with ``start_request`` at 1. During ``clk_reset`` the sequencer keeps
+``start_seen`` equal to ``start_toggle``. A START needs the ``cfg_clk`` copy
+of ``clk_reset`` low, and that copy is taken at a ``cfg_clk`` edge at or
+after the fall of ``clk_reset``. The toggle therefore changes at the next
+``cfg_clk`` edge at the earliest, two ``clk`` cycles after the fall, and the
+sequencer sees it one ``clk`` edge later, when ``port_enable`` is 1 in the
+design as well. The only other change of ``start_toggle``, its clearing by
+``cfg_rst_n``, comes while the abort holds the sequencer in IDLE, as set out
+for mutant 7 below. Then only ``load_modulus`` can pulse, which copies the
+modulus of limb 0 into the lane settings outside any group. Every group
+loads them again when it starts, before its first beat, so no port shows
+the mutant.
+
+Reruns with the changed testbench
+.................................
+
+We rebuilt the bench of each seed draw with the changed testbench (the
+draw's mutated netlist and its build command, with
+``+verilator+rand+reset+1`` as in the draw's own runs) and ran all twelve
+runs with each survivor of the draw and with no mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - draw and mutant
+     - runs that fail
+     - first error
+   * - lane seed 1, 26
+     - ``parity``
+     - clk cycle 22,507: ``cfg_irq`` stays high across the write that clears
+       the eight PARITY_ERR bits after the drain has begun, and STATUS then
+       reads 0xff01 where 0x0001 is expected
+   * - lane seed 1, 93 and 104
+     - none
+     -
+   * - lane seed 2, 15
+     - ``galois``
+     - clk cycle 24,937: drain beat 1024 (limb 1, beat 0), lane 0 c0 is
+       0x37d463b, expected 0x37d463d
+   * - lane seed 2, 17
+     - ``galois``
+     - clk cycle 14,682: drain beat 0, lane 7 c1 is 0x6bf6e72, expected
+       0x6bf6e71
+   * - lane seed 2, 105 and 107
+     - none
+     -
+   * - top seed 1, 7
+     - none
+     -
+   * - top seed 1, 23
+     - ``galois``
+     - clk cycle 24,937: drain beat 1024 (limb 1, beat 0), lane 4 c1 is
+       0x9c412cb, expected 0x9c3e2cb
+   * - top seed 1, 101
+     - ``axi``
+     - clk cycle 2,013: CTRL reads 0x00000000, expected 0x00000002
+   * - top seed 2, 13
+     - none
+     -
+   * - top seed 2, 19
+     - ``axi``
+     - clk cycle 3,197: the write to unmapped 0x02c is answered OKAY
+   * - top seed 2, 25
+     - ``parity``
+     - clk cycle 23,390: drain beat 959, lane 6 c0 is 0x7e0d980, expected
+       0x7d8b5ad
+   * - each draw, no mutant
+     - none
+     - every run passes
+
+On the RTL all twelve runs pass, ``FIGURE cycles`` is still 9,249, and
+together they simulate 142,032 ``clk`` cycles instead of 137,618. The parity
+run takes 23,497 cycles instead of 20,291, the galois run 26,004 instead of
+25,994 and the axi run 11,289 instead of 10,091. With no mutant on, the
+changed testbench also passes on run c2's final netlists, the top with its
+lanes and the lane netlist inside the top's RTL, from the three random
+starts and the all-ones start of the gate-level check: 48 of 48 runs at
+each level, built from that check's own commands. The synthesized
+netlists were not run.
+
 Mutant and coverage results
 ...........................
 
 The mutant and coverage checks of the sign-off command gave these results
-in run c2, with the testbench of release 1.0.
+in runs lane-d1 and top-d1, on the databases of release 1.0 with the
+testbench that judges ``dr_data`` while ``dr_valid`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -450,17 +825,17 @@ in run c2, with the testbench of release 1.0.
      - 85%
      -
    * - ``racc`` mutants, control logic
-     - 18 of 20 caught
+     - 19 of 20 caught
      - 70%
-     - 99 and 109
+     - 109
    * - ``racc_lane`` mutants, all modules
      - 30 of 30 caught
      - 85%
      -
    * - ``racc_lane`` mutants, control logic
-     - 18 of 20 caught
+     - 19 of 20 caught
      - 70%
-     - 96 and 104
+     - 96
    * - ``racc`` line coverage
      - 99.6% (504 of 506)
      - 90%
@@ -474,9 +849,9 @@ in run c2, with the testbench of release 1.0.
      - 90%
      -
 
-The full mutant check has not been run with the new testbench. Its draw
-depends only on the RTL, so it should draw the same mutants, and with 99
-and 104 caught as above each level's control figure would be 19 of 20.
+Run c2, with the testbench of release 1.0, caught 18 of 20 control
+mutants at each level (99 and 109 survived at the top, 96 and 104 at the
+lane).
 
 The state register of the sequencer is reset to IDLE and every arm of its
 case assigns one of the six named states, so the two spare codes of its

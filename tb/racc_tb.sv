@@ -566,8 +566,9 @@ module racc_tb;
 
   // Fills the case arrays with a group of our own from case_rotations, case_limbs, case_q and
   // case_galois. Residues are random below q. With set_sums, beats 16 to 79 of every pass get
-  // edge_operands, and the last beat of every pass but the last leaves the sum SUM_PATTERN or
-  // its complement, alternating with pass and limb, where the next pass may forward it.
+  // edge_operands, beats 80 to 87 get multiples of 2^14, whose products have a zero low half,
+  // and the last beat of every pass but the last leaves the sum SUM_PATTERN or its complement,
+  // alternating with pass and limb, where the next pass may forward it.
   task automatic make_operands(input bit set_sums);
     logic [689:0] data;
     logic [27:0] q;
@@ -597,6 +598,10 @@ module racc_tb;
               ct1 = pass == 0 ? ~goal : modular_difference(~goal, sum_c1[target], q);
             end else if (set_sums && beat >= 16 && beat < 80) begin
               edge_operands(q, ct0, ct1, pt);
+            end else if (set_sums && beat >= 80 && beat < 88) begin
+              pt = 28'(random_range(1, 8191)) << 14;
+              ct0 = 28'(random_range(1, 8191)) << 14;
+              ct1 = 28'(random_range(1, 8191)) << 14;
             end else begin
               ct0 = 28'(random_word() % q);
               ct1 = 28'(random_word() % q);
@@ -1396,14 +1401,15 @@ module racc_tb;
 
   // A group of our own on FORWARD_CHAIN, with both handshakes still always high. Every partition
   // forwards from its write register once in each limb, and the two limbs leave complementary
-  // sums there. The second limb uses an odd modulus that is not NTT-friendly (bits 6:0 set),
-  // because a prime with q = 1 mod 2^14 leaves many columns of the m * q tree at zero.
+  // sums there. The second limb's modulus is the first limb's prime with bits 25:1 inverted, so
+  // that each of these bits of q is 1 in one limb and 0 in the other. A prime with q = 1 mod 2^14
+  // alone leaves many columns of the m * q tree at zero.
   task automatic test_forwarding();
     case_rotations = CHAIN_LENGTH;
     case_limbs = 2;
     for (int r = 0; r < 16; r++)
       case_galois[r] = r < CHAIN_LENGTH ? 14'(FORWARD_CHAIN[r]) : 14'd1;
-    case_q[1] = {4'hf, 17'(random_word()), 7'h7f};
+    case_q[1] = {case_q[0][27:26], ~case_q[0][25:1], 1'b1};
     make_operands(1);
     note($sformatf("forwarding group, moduli 0x%07h and 0x%07h", case_q[0], case_q[1]));
     load_group(CHAIN_LENGTH, 2, random_range(0, 255));
@@ -1626,6 +1632,7 @@ module racc_tb;
     logic [11:0] unmapped [0:7];
     logic [3:0] strobe;
     int pick;
+    int neighbour;
     bit met;
 
     load_case("basic");
@@ -1666,6 +1673,14 @@ module racc_tb;
     expect_register(STATUS_ADDRESS, 32'h0, '1);
     expect_register(CTRL_ADDRESS, 32'h0, '1);
 
+    // Data two cycles ahead of its address right after a CTRL write, while the address lines
+    // still show CTRL. Only the completed write may change PARITY_INVERT.
+    axi_write(CTRL_ADDRESS, 32'h2, 4'hf, 0, response);
+    axi_write(IRQ_ENABLE_ADDRESS, 32'h0, 4'hf, -2, response);
+    expect_register(CTRL_ADDRESS, 32'h2, '1);
+    axi_write(CTRL_ADDRESS, 32'h0, 4'hf, 0, response);
+    expect_register(CTRL_ADDRESS, 32'h0, '1);
+
     // read-only registers ignore writes
     axi_write(ID_ADDRESS, 32'h0, 4'hf, 0, response);
     expect_register(ID_ADDRESS, ID_VALUE, '1);
@@ -1688,6 +1703,21 @@ module racc_tb;
       axi_write(unmapped[i], 32'hffff_ffff, 4'hf, random_range(-2, 2), response);
       if (response !== SLVERR)
         fail($sformatf("write to unmapped 0x%03h answered %0d", unmapped[i], response));
+    end
+    check_registers();
+
+    // every unmapped word one index bit away from ID, CTRL, STATUS, IRQ_ENABLE or GROUP, so that
+    // a decode that ignores one address bit is seen
+    for (int index = 0; index < 5; index++) begin
+      for (int flip = 0; flip < 10; flip++) begin
+        neighbour = index ^ (1 << flip);
+        if (neighbour < 5 || neighbour / 64 == 1 || neighbour / 16 == 8)
+          continue;
+        address = 12'(neighbour << 2);
+        axi_write(address, 32'hffff_ffff, 4'hf, 0, response);
+        if (response !== SLVERR)
+          fail($sformatf("write to unmapped 0x%03h answered %0d", address, response));
+      end
     end
     check_registers();
 
@@ -2337,6 +2367,7 @@ module racc_tb;
     op_pause_at = -1;
     finish_group(0, 20000);
     test_forwarded_parity();
+    test_double_inversion();
   endtask
 
   // PARITY_INVERT around each change of FORWARD_CHAIN, for the last beat of the old pass and
@@ -2407,6 +2438,33 @@ module racc_tb;
     // every partition holds inverted words, which the later passes and the drain read
     op_pause_at = -1;
     finish_group(PARITY_ERR_ALL, 20000);
+  endtask
+
+  // PARITY_INVERT held over both passes of one limb. Every read of the second pass fails and
+  // writes its word back inverted twice, so with good parity, in both components, and the drain
+  // reads must flag nothing. The flags of the second pass are cleared once the drain has begun.
+  // At the change from 5 to 4375, beat 0 of the second pass waits for a bank that only
+  // partition 6 shares with the beat issued three cycles earlier, with A[9] set in both.
+  task automatic test_double_inversion();
+    case_rotations = 2;
+    case_limbs = 1;
+    case_galois[0] = 14'd5;
+    case_galois[1] = 14'd4375;
+    make_operands(0);
+    load_group(2, 1, random_range(0, 255));
+    dr_hold = 0;
+    op_pause_at = -1;
+    begin_stream();
+    start_group(1);
+
+    wait_until_drained(16, 6000);
+    clk_wait(40);
+    expect_register(STATUS_ADDRESS, 32'h1 | PARITY_ERR_ALL, 32'h0000_ffff);
+    write_checking_irq(STATUS_ADDRESS, PARITY_ERR_ALL, 1, 0);
+    expect_register(STATUS_ADDRESS, 32'h1, 32'h0000_ffff);
+    write_register(CTRL_ADDRESS, 32'h0);
+    finish_group(0, 6000);
+    expect_irq(0, "after drain reads of words inverted twice");
   endtask
 
   // The last drain beat of a limb held back while the next limb streams in, with operands waiting too.
