@@ -810,8 +810,9 @@ Mutant and coverage results
 ...........................
 
 The mutant and coverage checks of the sign-off command gave these results
-in runs lane-d1 and top-d1, on the databases of release 1.0 with the
-testbench that judges ``dr_data`` while ``dr_valid`` is low.
+in runs lane-d2 and top-d2, on the databases of release 1.0 with the
+testbench of release 1.0.1 (runs lane-d1 and top-d1, with the testbench
+before the answers to the seeded draws, gave the same figures).
 
 .. list-table::
    :header-rows: 1

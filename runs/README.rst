@@ -363,6 +363,32 @@ fakeram model with its single typical view and are estimates.
      - record check 25 of 25; control mutants 19 of 20 (18 in run
        top-c2); every figure equal to run top-c2's
      - `release.rst`, `release_d1_top.txt`
+   * - lane-d2
+     - racc_lane
+     - release 1.0's databases judged with the bench of commit 79a4d8e,
+       which answers the seeded mutant draws: the whole sign-off command
+       and ``--release``, SIGNOFF PASS with 29 checks in both; release
+       1.0.1
+     - +26.4
+     - 0
+     - +14.2
+     - 0
+     - 0 (stock rules only)
+     - record check 23 of 23; control mutants 19 of 20
+     - `release.rst`, `release_d2_lane.txt`, `release_d2_lane_release.txt`
+   * - top-d2
+     - racc
+     - release 1.0's databases judged with the bench of commit 79a4d8e:
+       ``signoff run --release``, SIGNOFF PASS with 30 checks, nothing
+       unrun; release 1.0.1
+     - +16.5
+     - 0
+     - +14.1 at FF, +21.5 at SS
+     - 0
+     - 0 in 287 of 1,431 windows
+     - record check 25 of 25; control mutants 19 of 20; every figure
+       equal to run top-c2's
+     - `release.rst`, `release_d2_top_release.txt`
    * - top-g0 to top-g3
      - racc
      - run top-r3's routed database with its supply grid rebuilt, sign-off

@@ -1,5 +1,5 @@
-Release runs c1 and c2, from a clean checkout
-=============================================
+Release runs
+============
 
 Release 1.0 takes its verdicts from one ``make signoff`` on a clean
 checkout with an empty build folder, followed by ``signoff run
@@ -231,6 +231,34 @@ below:
 
 Excerpts: ``release_d1_lane.txt`` and ``release_d1_top.txt``.
 
+The bench then changed once more (commit ``79a4d8e``, the answers to the
+seeded mutant draws below), so the whole command ran a third time at
+each level, this time also with the release bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - verdict
+   * - lane-d2
+     - ``signoff run signoff/racc_lane.toml -j 4``, 16:39 to 16:52, and
+       ``--release -j 3`` beside it, 16:39 to 16:59
+     - ``SIGNOFF PASS racc_lane: 29 passed`` in both, record 23 of 23,
+       ``release`` true; control mutants 19 of 20 (96 left)
+   * - top-d2
+     - ``signoff run signoff/racc.toml --release -j 6``, 16:52 to 17:41
+     - ``SIGNOFF PASS racc: 30 passed``, record 25 of 25, ``release``
+       true and nothing unrun; control mutants 19 of 20 (109 left)
+
+The top's plain run, started beside its release run at 16:52, was
+stopped by the kernel's out-of-memory killer at 17:02 after 16 checks
+had passed: memory ran out with two top runs and the release 1.1
+routing session on the machine at once (the killed process held 11 GB). The release run is the same command with the release
+bars, so it stands as run top-d2. Every figure of runs lane-d2 and
+top-d2 equals run c2's. Excerpts: ``release_d2_lane.txt``,
+``release_d2_lane_release.txt`` and ``release_d2_top_release.txt``.
+
 DRC windows
 ~~~~~~~~~~~
 
@@ -320,8 +348,18 @@ draw passed both bars.
        decode), 25 (``racc_operand_dist.sv:203``, a bank bit of the
        operand distribution)
 
-No test has yet been added for these thirteen survivors at this commit, and
-none has been shown equivalent. They stand as listed misses of the bench.
+Commit ``79a4d8e`` answers these survivors (verification plan, Known
+survivors). Seven now fail a run: 26 and 25 the parity run's new last
+group, whose second pass reads every word with PARITY_INVERT still set;
+15, 17 and 23 the galois run, whose second limb now takes the first
+limb's prime with bits 25:1 inverted and whose beats 80 to 87 carry
+products with a zero low half; 101 and 19 the axi run, with write data
+two cycles ahead of its address and a write to every unmapped word one
+index bit away from a register. Each was shown with the draw's own
+mutated bench, built again with the new testbench. The other six (93,
+104, 105, 107, 7 and 13, where 105 takes the argument of 96) change no
+output in any state that the interface allows, and the plan gives the
+argument for each. The draws were not run again with the new bench.
 
 Worst paths
 -----------

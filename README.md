@@ -21,6 +21,23 @@ are grey. The ticks outside the die are the signal pins: operand inputs on
 the north edge, drain outputs on the south, AXI4-Lite on the west, scan
 on the east, and the clocks and resets at the southwest corner.
 
+**Release 1.0.1 is commit `79a4d8e`.** It keeps every database of
+release 1.0 and changes the testbench, the documents and the run records.
+The testbench now judges `dr_data` in every cycle in which `dr_valid` is
+low, as the interface specification states from this release on, and
+catches the survivors of seeded mutant draws (`doc/verification.rst`,
+Known survivors). Runs lane-d2 and top-d2 (`runs/release.rst`) ran the
+whole sign-off command again on release 1.0's databases with that
+testbench: SIGNOFF PASS with 29 and 30 checks, the record check within
+2% of every figure, and the release bars passed at both levels. No stage
+input changed, so no stage ran again, and the routed top keeps the SHA-1
+of run c2. The same release adds the worst paths and clock points of the
+released layout (`runs/release_paths.txt`), seeded DRC draws over more of
+both dies (`runs/release_drc_windows.txt`), and the integration notes at
+the released layout. Later commits change only documents and run
+records, and add the release 1.1 work (Status), which changes nothing
+that builds release 1.0.
+
 **Release 1.0 is commit `fdd057c`.** Run c2 (`runs/release.rst`) is
 `make signoff` on a clean checkout of that commit with an empty build
 folder: both levels give SIGNOFF PASS, the lane `racc_lane` with 29
@@ -28,10 +45,10 @@ checks (run lane-c2) and the top `racc` with 30 (run top-c2), each
 within 2% of every figure recorded in `runs/signoff.csv`, and every one
 of our own checks passes on the final layout. `signoff run --release` then
 gives SIGNOFF PASS at each level. Run c2 repeats the flow of run top-r9
-from an empty build folder, and every figure came out the same; the
-picture above, drawn from run top-r9's GDS, is byte for byte the one that
-run c2 draws. The figures below come from run c2 unless a row names
-another run. Later commits change only documents and run records. RTL
+from an empty build folder, and every figure came out the same. The
+figures below come from run c2 (commit `fdd057c`) for the layout and
+from runs lane-d2 and top-d2 (commit `79a4d8e`) for the testbench and
+mutants, unless a row names another run. RTL
 freeze is declared at commit `9cecc81`; two RTL changes since then
 (`7a0b5c2`, the AXI read address registered, and `169186a`, one copy a
 lane column of the registers broadcast to the lanes) give their reasons
@@ -39,11 +56,11 @@ in their commits.
 
 | target (SS 0.63 V 100 C, 5% OCV) | limit | measured | run |
 |---|---|---|---|
-| lane sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and with `--release` | lane-c2 (also lane-r7, lane-r8, lane-c1) |
+| lane sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and with `--release` | lane-c2, lane-d2 (also lane-r7, lane-r8, lane-c1, lane-d1) |
 | lane setup slack, both modes, extracted | >= 0 at 941 ps | +26.4 ps | lane-c2 |
 | lane hold slack at FF, 8 ps uncertainty | >= 0 | +14.2 ps | lane-c2 |
 | lane static IR drop (share of 3%) | 0.5% | 0.29% | lane-c2 |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the record, and with `--release` (`runs/release_c2_top.txt`) | top-c2 (29 checks in top-r9) |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the record, and with `--release` (`runs/release_c2_top.txt`, `runs/release_d2_top_release.txt`) | top-c2, top-d2 (29 checks in top-r9; top-d1) |
 | top setup slack, extracted, lanes by their views | >= 0 at 941 ps | +16.5 ps at SS (+194.4 ps at TT, +262.5 ps at FF) | top-c2 |
 | top hold slack | >= 0 | +21.5 ps at SS, +14.1 ps at FF | top-c2 |
 | flat timing, both levels' netlists and parasitics | >= 0 | setup +16.5 ps at SS; hold +21.5 ps at SS and +10.3 ps at FF (functional), +28.5 ps at SS and +5.3 ps at FF (shift) | top-c2 |
@@ -63,7 +80,7 @@ in their commits.
 | cycles against the reference model, RTL and final netlist | <= 1.01 | 9,249 / 9,249 | bench workload, top-c2 gate-level run |
 | one pass with no input gap | 1,024 cycles | 1,024 | bench workload |
 | line and branch coverage | 90% | 100% and 100% at the lane, 99.6% and 99.4% at the top | CI |
-| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 at each level with the bench of release 1.0.1; 27 to 29 of 30 and 18 to 20 of 20 in two seeded draws at each level | lane-d1, top-d1; draws in `runs/release.rst` |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 at each level with the bench of release 1.0.1; 27 to 29 of 30 and 18 to 20 of 20 in two seeded draws at each level, whose 13 survivors the bench of release 1.0.1 catches (7) or the verification plan argues (6) | lane-d2, top-d2; draws in `runs/release.rst` |
 | cells, lane | about 25,000 | 23,614 synthesized | lane-c2 |
 | cells, top | about 13,000 (plan 17,000) | 28,930 synthesized | top-c2 |
 | sustained workload power at TT (an estimate) | | 447.8 mW, of which 425.7 mW in the lanes by their views | top-c2 |
@@ -81,7 +98,10 @@ and mutants in CI, the lane through routing and GDS with SIGNOFF PASS, the
 top through routing and GDS with SIGNOFF PASS (runs top-r9 and top-c2),
 release 1.0 (run c2: `make signoff` from a clean checkout of commit
 `fdd057c` with an empty build folder, then `signoff run --release` at
-both levels, all passing; `runs/release.rst`), the hand-off views of
+both levels, all passing; `runs/release.rst`), release 1.0.1 (runs
+lane-d2 and top-d2 on the same databases with its testbench, passing
+with the release bars), the worst paths and clock points of the released
+layout (`make worst-paths`), the hand-off views of
 both levels (`make handoff`) with their own check, and our own checks,
 each seen to fail on a bad input: scan shift through every chain at both
 levels, four-state reset simulation, SLVT share, floorplan and scan
