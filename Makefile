@@ -34,6 +34,9 @@
 #   make ir-layers          static IR drop of IR_RUN by layer and via level, both rails
 #   make ir-layers-fault    the split on a small case, then with a current unreadable and a file gone
 #   make model            Murphi models of the lane pipeline (outside CI)
+#   make eco1-tree        the RTL, testbench and interface rows of release 1.1 patched, under build/eco1/tree
+#   make eco1-synth       the patched top synthesized with the release 1.0 settings, the ECO's reference
+#   make check-cycles-top CYCLES near the top of its range on the release 1.1 RTL (and -fault)
 #   make ci               the CI steps of scripts/ci_steps.txt
 #   make signoff          every level from a clean checkout to GDS, the sign-off command and our scripts
 #
@@ -58,3 +61,5 @@ include $(ROOT)/flow/common/hierarchy.mk
 include $(ROOT)/flow/common/handoff.mk
 include $(ROOT)/flow/common/paths.mk
 include $(ROOT)/flow/common/picture.mk
+include $(ROOT)/flow/eco1/eco1.mk
+include $(ROOT)/flow/eco1/cycles.mk

@@ -271,3 +271,85 @@ resolved in the specification without a change to the architecture.
        responses stay until taken, and a write whose address or data alone
        was accepted still completes.
      - testbench run ``reset_clk``
+
+Release 1.1 plan
+----------------
+
+The plan for release 1.1, which adds the group cycle counter CYCLES as a
+functional ECO on the routed top of release 1.0, was read against the
+statement of work and the released design before any ECO work. Each case
+below changed the plan. A row stays open until its run is recorded in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Run c2 took 5 h 46 min with its stages in series. A second
+       synthesis, an ECO session with a route, a final stage, a sign-off
+       run and the own checks add about 2 h 20 min, past the end of a
+       working session.
+     - high
+     - The patched top's synthesis runs beside the lane, the sign-off of
+       ``racc`` beside the ECO stage, and each level's own checks beside
+       its sign-off, so that ``make signoff`` stays near seven hours on
+       eight threads. It is started at the beginning of a session.
+     - the stage times of the release 1.1 run. Open: that run has not
+       been made
+   * - E2
+     - Routing only the changed nets leaves spacing and end-of-line
+       violations between new and held nets (568 in run top-e1). Routing
+       every signal wire again moved a lane scan input from 114 to 190 ps
+       of slew against 150 ps, and a scan hop from +37.1 to -3.7 ps, in
+       run top-r9's first patch try, against a flat shift hold margin of
+       +5.3 ps.
+     - high
+     - The whole top is routed again as release 1.0's patch session does,
+       then every endpoint and pin is judged at SS and FF in both modes
+       and repaired where the reroute moved it. The goal on rerouted nets
+       allows a whole reroute.
+     - sign-off routing, slack and electrical on ``racc_eco1``, and
+       ``make flat-timing``. Open
+   * - E3
+     - One clock gate of the smallest size driving all 32 counter flops
+       gives 112 to 173 ps of output slew at TT and 93 to 134 ps of delay
+       at SS. Hung on a leaf near 542 ps, the flops would arrive at 620 to
+       680 ps, past the 590 ps window, the 595 ps limit and the 100 ps
+       skew.
+     - high
+     - Four gates of eight flops each, clocked from a point early enough
+       that the flops land in the 495 to 590 ps window.
+     - ``make clock-flat`` and sign-off clocks on ``racc_eco1``. Open
+   * - E4
+     - A count from START to DONE also counts the wait for the first
+       operand beat. With that beat 100 cycles after START the workload
+       reads above 9,350, past the bound of 9,341, and the bench has no
+       fixed offset to check against.
+     - medium
+     - CYCLES counts exactly the interval of the reference cycle count,
+       and the bench checks that it equals its own measured count after
+       every group.
+     - the patched testbench on the patched RTL (16 of 16 runs; a copy of
+       the RTL that counts from START failed all twelve runs of the
+       testbench before its last rebase), and on the ECO's final netlist
+       in sign-off. Open until that run
+   * - E5
+     - Release 1.0 has no read data registers for ``rdata`` bits 29 and
+       31 (constant outputs) and one register for bits 28 and 30, which
+       only ID sets. A select into the existing registers reads CYCLES
+       bits 29 and 31 as 0 and bit 30 as a copy of bit 28 (0x1000_0000
+       reads 0x5000_0000), and equivalence with the resynthesized netlist
+       fails.
+     - medium
+     - The ECO adds the read data registers that bits 28 to 31 need, on a
+       ``cfg_clk`` chain and clocked inside the window, and
+       ``racc_eco1.toml`` drops the two constant-output rows.
+     - ``make check-cycles-top`` on the patched RTL (values with bits 28
+       to 31 set read back exactly; its fault target sees 0x1000_0000
+       read as 0x5000_0000), and sign-off equiv on ``racc_eco1``
