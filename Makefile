@@ -36,6 +36,9 @@
 #   make model            Murphi models of the lane pipeline (outside CI)
 #   make eco1-tree        the RTL, testbench and interface rows of release 1.1 patched, under build/eco1/tree
 #   make eco1-synth       the patched top synthesized with the release 1.0 settings, the ECO's reference
+#   make eco1-place       the release 1.1 ECO on release 1.0's final top, new nets unrouted
+#   make eco1-route       the ECO'd top routed again, extracted and timed at SS and FF in both modes
+#   make eco1-final       fill, GDS, netlist and SPEF of the ECO'd top under build/eco1/final
 #   make check-cycles-top CYCLES near the top of its range on the release 1.1 RTL (and -fault)
 #   make ci               the CI steps of scripts/ci_steps.txt
 #   make signoff          every level from a clean checkout to GDS, the sign-off command and our scripts
@@ -62,4 +65,5 @@ include $(ROOT)/flow/common/handoff.mk
 include $(ROOT)/flow/common/paths.mk
 include $(ROOT)/flow/common/picture.mk
 include $(ROOT)/flow/eco1/eco1.mk
+include $(ROOT)/flow/eco1/eco1_back.mk
 include $(ROOT)/flow/eco1/cycles.mk

@@ -379,8 +379,8 @@ fakeram model with its single typical view and are estimates.
    * - top-d2
      - racc
      - release 1.0's databases judged with the bench of commit 79a4d8e:
-       ``signoff run --release``, SIGNOFF PASS with 30 checks, nothing
-       unrun; release 1.0.1
+       ``signoff run --release`` and the plain run, SIGNOFF PASS with 30
+       checks in both, nothing unrun; release 1.0.1
      - +16.5
      - 0
      - +14.1 at FF, +21.5 at SS
@@ -388,7 +388,7 @@ fakeram model with its single typical view and are estimates.
      - 0 in 287 of 1,431 windows
      - record check 25 of 25; control mutants 19 of 20; every figure
        equal to run top-c2's
-     - `release.rst`, `release_d2_top_release.txt`
+     - `release.rst`, `release_d2_top_release.txt`, `release_d2_top.txt`
    * - top-g0 to top-g3
      - racc
      - run top-r3's routed database with its supply grid rebuilt, sign-off

@@ -255,8 +255,11 @@ The top's plain run, started beside its release run at 16:52, was
 stopped by the kernel's out-of-memory killer at 17:02 after 16 checks
 had passed: memory ran out with two top runs and the release 1.1
 routing session on the machine at once (the killed process held 11 GB). The release run is the same command with the release
-bars, so it stands as run top-d2. Every figure of runs lane-d2 and
-top-d2 equals run c2's. Excerpts: ``release_d2_lane.txt``,
+bars, so it stands as run top-d2. The plain run was made again from
+17:41 to 18:40 at ``-j 4`` and gave ``SIGNOFF PASS racc: 30 passed``,
+record 25 of 25, into the folder that ``make signoff`` uses
+(``release_d2_top.txt``). Every figure of runs lane-d2 and top-d2 equals
+run c2's. Excerpts: ``release_d2_lane.txt``,
 ``release_d2_lane_release.txt`` and ``release_d2_top_release.txt``.
 
 DRC windows

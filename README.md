@@ -152,6 +152,24 @@ Open:
 - the north band is 38.8 um deep, set by the 2:1 outline (review finding
   R9).
 
+Release 1.1 (the group cycle counter CYCLES at 0x014, as a functional
+ECO on release 1.0's routed top) is open. Landed: the RTL, testbench and
+interface changes as patches in `eco/eco1/` (`make eco1-tree`), the
+reference synthesis (`make eco1-synth`), the directed check of CYCLES
+bits 28 to 31 and its stop (`make check-cycles-top`, in CI), the ECO
+stages (`make eco1-place`, `eco1-route`, `eco1-final`, with the scripts
+in `flow/eco1/`), `signoff/racc_eco1.toml`, and review findings E1 to E5
+(`doc/design_review.rst`). The patched testbench passes 16 of 16 runs on
+the patched RTL. Run eco1-a (`runs/eco1.rst`, not from a clean checkout)
+took the ECO through its final database: equivalence with the reference
+and the frozen check pass (350 cells added, none moved, the two tie cells
+of `rdata` bits 29 and 31 removed), the route has no violation, scan
+shift passes through all 36 chains, and the stages' own timing gives
+setup +0.77 ps at SS and hold +2.42 ps at FF. Not yet run: the whole
+sign-off command on `racc_eco1`, our own checks on the ECO'd top, its
+hand-off views, and one `make signoff` of the three levels from a clean
+checkout.
+
 After RTL freeze an RTL change needs a reason from a report, a review or
 a failing test, given in its commit message.
 
