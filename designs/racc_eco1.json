@@ -56,7 +56,7 @@
       "+test=stress +case=galois +seed=12"
     ]
   },
-  "spec": "doc/interface.rst",
+  "spec": "build/eco1/tree/doc/interface.rst",
   "model": "model/racc_model.py",
   "macros": [
     "racc_lane",

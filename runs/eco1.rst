@@ -87,11 +87,13 @@ Checks made
   against a goal of at most 560 (twice the ECO's estimate of 280
   cells, given in ``racc_eco1.toml``), ``cells_moved`` 0, ``cells_removed`` 2 (the tie
   cells), ``nets_rerouted`` 19,198.
+- ``signoff run signoff/racc_eco1.toml --only placement,routing,antenna``
+  on the final database: placement 4 of 4 and routing 6 of 6 items pass.
 - ``check_scan`` on the ECO'd top: PASS, 36 chains, the longest 646 flops.
 
-Not run: the whole sign-off command on ``racc_eco1`` (bench, gate-level
-runs and mutants on the patched testbench, timing, DRC, LVS and the
-rest), flat timing, the flat clock tree, the view check, the four-state
+Not run to an end: the whole sign-off command on ``racc_eco1`` (bench,
+gate-level runs and mutants on the patched testbench, timing, DRC, LVS
+and the rest), flat timing, the flat clock tree, the view check, the four-state
 reset check, the SLVT share and the floorplan and scan targets on the
 ECO'd top, the hand-off views, and ``make signoff`` for the three
 levels. Release 1.1 is therefore not signed off.
