@@ -89,6 +89,10 @@ Checks made
   cells), ``nets_rerouted`` 19,198.
 - ``signoff run signoff/racc_eco1.toml --only placement,routing,antenna``
   on the final database: placement 4 of 4 and routing 6 of 6 items pass.
+- a run of the timing group of ``racc_eco1`` on the final database, still
+  running when this record was written, had passed electrical (13 of 13
+  items), parasitics (3 of 3) and slack (30 of 30); its clock, constraint
+  and exception checks had not ended.
 - ``check_scan`` on the ECO'd top: PASS, 36 chains, the longest 646 flops.
 
 Not run to an end: the whole sign-off command on ``racc_eco1`` (bench,
