@@ -40,8 +40,12 @@
 #   make eco1-route       the ECO'd top routed again, extracted and timed at SS and FF in both modes
 #   make eco1-final       fill, GDS, netlist and SPEF of the ECO'd top under build/eco1/final
 #   make check-cycles-top CYCLES near the top of its range on the release 1.1 RTL (and -fault)
+#   make handoff-eco1     hand-off views of the ECO'd top and the lane, under build/handoff_eco1
+#   make signoff-eco1     sign-off of racc_eco1 with our own checks on the ECO'd top
+#   make check-floorplan-top  floorplan and scan targets of a top DEF (and -fault)
 #   make ci               the CI steps of scripts/ci_steps.txt
-#   make signoff          every level from a clean checkout to GDS, the sign-off command and our scripts
+#   make signoff          racc_lane, racc and racc_eco1 from a clean checkout to GDS, the sign-off
+#                         command at each and our scripts; RELEASE=1 applies the release bars
 #
 # Stages are redone when the content of their inputs changes. NUM_CORES caps every tool's threads.
 
@@ -64,6 +68,8 @@ include $(ROOT)/flow/common/hierarchy.mk
 include $(ROOT)/flow/common/handoff.mk
 include $(ROOT)/flow/common/paths.mk
 include $(ROOT)/flow/common/picture.mk
+include $(ROOT)/flow/common/floorplan_top.mk
 include $(ROOT)/flow/eco1/eco1.mk
 include $(ROOT)/flow/eco1/eco1_back.mk
 include $(ROOT)/flow/eco1/cycles.mk
+include $(ROOT)/flow/eco1/release.mk

@@ -23,25 +23,29 @@ lane-check-fault: $(BUILD)/racc_lane/stamps/gp.done
 model:
 	bash $(ROOT)/model/murphi/run.sh
 
-# Sign-off of every level from a clean checkout, with our own scripts
+# Sign-off of release 1.0's levels, with our own scripts
 # Our scripts run even when the sign-off command fails, and the target fails if anything did. The
-# command has a line of its own, so that make -n only prints it.
+# command has a line of its own, so that make -n only prints it. RELEASE=1 applies the release bars.
 SIGNOFF_FAILED := $(BUILD)/signoff/failed
+SIGNOFF_FLAGS := $(if $(RELEASE),--release)
 
-.PHONY: signoff signoff-lane signoff-top
+.PHONY: signoff-lane signoff-top signoff-top-run
 signoff-lane: lane-final
 	mkdir -p $(BUILD)/signoff
 	rm -f $(SIGNOFF_FAILED).lane
-	signoff run signoff/racc_lane.toml -j $(NUM_CORES) --out $(LANE_SIGNOFF) || touch $(SIGNOFF_FAILED).lane
+	signoff run signoff/racc_lane.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out $(LANE_SIGNOFF) || touch $(SIGNOFF_FAILED).lane
 	$(MAKE) -k check-scan-lane check-vt LEVEL=racc_lane NETLIST=$(LANE_SIGNOFF)/layout/final.v || touch $(SIGNOFF_FAILED).lane
 	! test -e $(SIGNOFF_FAILED).lane
 
 signoff-top: signoff-lane
 	$(MAKE) top-final
-	rm -f $(SIGNOFF_FAILED).top
-	signoff run signoff/racc.toml -j $(NUM_CORES) --out $(TOP_SIGNOFF) || touch $(SIGNOFF_FAILED).top
-	$(MAKE) -k check-scan-top check-vt LEVEL=racc NETLIST=$(TOP_SIGNOFF)/layout/final.v || touch $(SIGNOFF_FAILED).top
-	$(MAKE) -k check-xprop flat-timing clock-flat check-views || touch $(SIGNOFF_FAILED).top
-	! test -e $(SIGNOFF_FAILED).top
+	$(MAKE) signoff-top-run
 
-signoff: signoff-lane signoff-top
+# The top's sign-off on its final database as it stands
+signoff-top-run:
+	mkdir -p $(BUILD)/signoff
+	rm -f $(SIGNOFF_FAILED).top
+	signoff run signoff/racc.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out $(TOP_SIGNOFF) || touch $(SIGNOFF_FAILED).top
+	$(MAKE) -k check-scan-top check-vt LEVEL=racc NETLIST=$(TOP_SIGNOFF)/layout/final.v || touch $(SIGNOFF_FAILED).top
+	$(MAKE) -k check-xprop check-floorplan-top flat-timing clock-flat check-views || touch $(SIGNOFF_FAILED).top
+	! test -e $(SIGNOFF_FAILED).top

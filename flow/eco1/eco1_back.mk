@@ -6,18 +6,21 @@ ECO1_LOGS := $(ECO1)/logs/asap7/racc/base
 # The ECO's sessions run with the release top's settings and lane views, in the ECO's own work folder
 ECO1_LANE_VIEWS = LANE_LEF='$(TOP_LANE_VIEWS).lef' LANE_LIBS='$(TOP_LANE_VIEWS)_slow.lib' \
   LANE_SLOW_LIB='$(TOP_LANE_VIEWS)_slow.lib' LANE_FAST_LIB='$(TOP_LANE_VIEWS)_fast.lib'
+# The ECO's placement and route sessions keep a thread count of their own, since the detailed
+# route depends on it and run eco1-a was made with 4. They run beside the sign-off of racc.
+ECO1_CORES ?= 4
 ECO1_ROUTE_RUN = $(call orfs,$(TOP_FLOW)/route.mk,$(ECO1)) VERILOG_FILES='$(ECO1_VERILOG)' $(ECO1_LANE_VIEWS) \
-  LANE_GDS='$(LANE_GDS)'
+  LANE_GDS='$(LANE_GDS)' NUM_CORES=$(ECO1_CORES)
 ECO1_BACK_RUN = $(call orfs,$(TOP_FLOW)/back.mk,$(ECO1)) VERILOG_FILES='$(ECO1_VERILOG)' $(ECO1_LANE_VIEWS)
 
 # Stage inputs
 $(eval $(call content_stamp,$(ECO1)/stamps/place.hash,\
   $(TOP)/stamps/final.hash $(addprefix $(ECO1_FLOW)/,eco1_logic.tcl eco1_count.sv eco1_read.sv eco1_place.tcl) \
   $(addprefix $(TOP_FLOW)/,eco_procs.tcl clock_eco.tcl clock_procs.tcl) $(ROOT)/flow/common/setup.tcl,\
-  $(YOSYS_VERSION) $(OPENROAD_VERSION)))
+  $(YOSYS_VERSION) $(OPENROAD_VERSION) threads $(ECO1_CORES)))
 
 $(eval $(call content_stamp,$(ECO1)/stamps/route.hash,\
-  $(ECO1)/stamps/place.hash $(ECO1_FLOW)/eco1_route.tcl,))
+  $(ECO1)/stamps/place.hash $(ECO1_FLOW)/eco1_route.tcl,threads $(ECO1_CORES)))
 
 $(eval $(call content_stamp,$(ECO1)/stamps/final.hash,\
   $(ECO1)/stamps/route.hash $(LANE_GDS),))

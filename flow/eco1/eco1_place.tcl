@@ -458,9 +458,10 @@ foreach bit {29 30 31} inst $added_flops {
 # Clocks
 # The gates hang on a leaf buffer of their own, fed from the gate leaf of the ungated clk tree
 # nearest the counter, where the tree builder's own clock gates take their clock (at about 470 ps).
-# Behind the new leaf, the gate and one buffer, the count registers come at about 545 ps, beside the
-# sequencer's own. Clocked earlier, straight from that leaf, they came at 507 ps and their paths
-# into the cfg_clk read data registers missed hold by 30 ps more.
+# Behind the new leaf, the gate and one buffer, the count registers come at about 558 ps on the
+# release's extraction and about 570 ps once routed, inside the window. Clocked earlier, straight
+# from that leaf, they came at 507 ps and their paths into the cfg_clk read data registers missed
+# hold by 30 ps more.
 set tree [clock_eco_tree $block clk]
 set leaf {}
 dict for {name node} $tree {
