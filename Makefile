@@ -43,6 +43,7 @@
 #   make handoff-eco1     hand-off views of the ECO'd top and the lane, under build/handoff_eco1
 #   make signoff-eco1     sign-off of racc_eco1 with our own checks on the ECO'd top
 #   make check-floorplan-top  floorplan and scan targets of a top DEF (and -fault)
+#   make eco1-picture     picture of the ECO's new cells on the ECO'd top
 #   make ci               the CI steps of scripts/ci_steps.txt
 #   make signoff          racc_lane, racc and racc_eco1 from a clean checkout to GDS, the sign-off
 #                         command at each and our scripts; RELEASE=1 applies the release bars
@@ -73,3 +74,4 @@ include $(ROOT)/flow/eco1/eco1.mk
 include $(ROOT)/flow/eco1/eco1_back.mk
 include $(ROOT)/flow/eco1/cycles.mk
 include $(ROOT)/flow/eco1/release.mk
+include $(ROOT)/flow/eco1/picture.mk

@@ -279,7 +279,7 @@ The plan for release 1.1, which adds the group cycle counter CYCLES as a
 functional ECO on the routed top of release 1.0, was read against the
 statement of work and the released design before any ECO work. Each case
 below changed the plan. A row stays open until its run is recorded in
-``runs/``.
+``runs/``. Run eco1-c3 is the ECO'd top's part of release run c3.
 
 .. list-table::
    :header-rows: 1
@@ -300,8 +300,12 @@ below changed the plan. A row stays open until its run is recorded in
        ``racc`` beside the ECO stage, and each level's own checks beside
        its sign-off, so that ``make signoff`` stays near seven hours on
        eight threads. It is started at the beginning of a session.
-     - the stage times of the release 1.1 run. Open: that run has not
-       been made
+     - run c3 (``make signoff RELEASE=1`` on a clean checkout whose build
+       folder held release 1.0's stages) times the part that release 1.1
+       adds: racc's sign-off beside the ECO, then racc_eco1's sign-off
+       beside its own checks (``runs/release.rst``). With run c2's times
+       for the lane and the top, the run from an empty build folder comes
+       to about 6 h 50 min. Open: that run has not been made
    * - E2
      - Routing only the changed nets leaves spacing and end-of-line
        violations between new and held nets (568 in run top-e1). Routing
@@ -314,8 +318,11 @@ below changed the plan. A row stays open until its run is recorded in
        then every endpoint and pin is judged at SS and FF in both modes
        and repaired where the reroute moved it. The goal on rerouted nets
        allows a whole reroute.
-     - sign-off routing, slack and electrical on ``racc_eco1``, and
-       ``make flat-timing``. Open
+     - run eco1-c3: sign-off routing, slack and electrical on
+       ``racc_eco1`` pass, and ``make flat-timing`` passes at SS and FF in
+       both modes (setup +0.8 ps, hold +2.4 ps at FF). No endpoint or pin
+       was over after the reroute, so no repair ran, and the margins are
+       thin (listed in the README)
    * - E3
      - One clock gate of the smallest size driving all 32 counter flops
        gives 112 to 173 ps of output slew at TT and 93 to 134 ps of delay
@@ -325,7 +332,9 @@ below changed the plan. A row stays open until its run is recorded in
      - high
      - Four gates of eight flops each, clocked from a point early enough
        that the flops land in the 495 to 590 ps window.
-     - ``make clock-flat`` and sign-off clocks on ``racc_eco1``. Open
+     - run eco1-c3: ``make clock-flat`` passes (``clk`` 510.3 to 574.8
+       ps, skew 64.5 ps, the 32 counter flops at about 570 ps) and sign-off
+       clocks passes on ``racc_eco1``
    * - E4
      - A count from START to DONE also counts the wait for the first
        operand beat. With that beat 100 cycles after START the workload
@@ -335,10 +344,11 @@ below changed the plan. A row stays open until its run is recorded in
      - CYCLES counts exactly the interval of the reference cycle count,
        and the bench checks that it equals its own measured count after
        every group.
-     - the patched testbench on the patched RTL (16 of 16 runs; a copy of
-       the RTL that counts from START failed all twelve runs of the
-       testbench before its last rebase), and on the ECO's final netlist
-       in sign-off. Open until that run
+     - the patched testbench, twelve runs, on the patched RTL and on the
+       ECO's reference and final netlists in sign-off (run eco1-c3, and on
+       run eco1-a's database before it); a copy of the RTL that counts
+       from START failed all twelve runs of the testbench before its last
+       rebase
    * - E5
      - Release 1.0 has no read data registers for ``rdata`` bits 29 and
        31 (constant outputs) and one register for bits 28 and 30, which
@@ -352,4 +362,5 @@ below changed the plan. A row stays open until its run is recorded in
        ``racc_eco1.toml`` drops the two constant-output rows.
      - ``make check-cycles-top`` on the patched RTL (values with bits 28
        to 31 set read back exactly; its fault target sees 0x1000_0000
-       read as 0x5000_0000), and sign-off equiv on ``racc_eco1``
+       read as 0x5000_0000), and sign-off equiv on ``racc_eco1`` in run
+       eco1-c3 (9,588 of 9,588 registers, 492 of 492 outputs)

@@ -23,6 +23,201 @@ passes at each level. Pin places and views are those that run c2 built.
 Figures at SS are at 0.63 V and 100 C. Figures that rest on the SRAM model
 are estimates (What was not checked).
 
+Release 1.1
+-----------
+
+Release 1.1 adds one register to ``racc``, the group cycle count CYCLES at
+0x014, as a functional ECO on the routed top of release 1.0. The ports,
+pins, outline, lanes, clocks, modes and hand-off views are the same as in
+release 1.0, and the rest of these notes hold for the ECO'd top except
+where this section says otherwise. Release 1.1 is commit ``7b9a8c2``,
+signed off by release run c3: ``make signoff RELEASE=1`` on a clean
+checkout of that commit gives SIGNOFF PASS with the release bars at
+``racc_lane``, ``racc`` and the ECO'd top ``racc_eco1`` (run eco1-c3), and
+our own checks pass on the ECO'd layout. The figures here are run
+eco1-c3's. Its databases are byte for byte those of run eco1-a, the
+ECO's first pass (the run records of the release 1.1 ECO and of the
+release runs).
+
+CYCLES
+~~~~~~
+
+CYCLES is read-only and resets to 0. It counts ``clk`` cycles over the
+interval of the reference cycle count, from the first accepted operand beat
+of a group to its last drain beat taken, both included. Software reads it
+after DONE (step 7 of the table under Software) to get the cycle count of
+the group that has just ended. Any read in a ``cfg_clk`` cycle after the
+one in which DONE is set returns that count exactly, and the count holds
+until the next START is taken up. For the sustained workload, whose
+reference is 9,249 cycles, a value above 9,341 (0x0000_247D) misses the
+1.01 bound.
+
+A read during a group returns the count through a ``clk`` cycle within the
+read, either the last one before the ``cfg_clk`` cycle in which the read is
+performed or the first one of it, and reads that follow each other never
+return a smaller value. The count stops at 0xFFFF_FFFF. A write to CYCLES
+is answered OKAY and changes nothing. Note that 0x014 answered SLVERR in
+release 1.0 and answers OKAY now. The interface specification (Rotation
+accumulator interface, Group cycle count) gives what START, each reset and
+an abort do to the count. Its release 1.1 rows come with the ECO as a patch,
+which ``make eco1-tree`` applies.
+
+Layout and timing
+~~~~~~~~~~~~~~~~~
+
+The ECO adds 350 cells, moves none and removes two, the tie cells that held
+``s_axi_rdata[29]`` and ``s_axi_rdata[31]`` at 0. The counter, its four
+clock gates, its clear and stop logic and its running flag are placed in
+free sites beside the sequencer in the north band (x = 152.8 to 165.6 um,
+y = 229.9 to 233.1 um). The read select and three new read data registers,
+for ``rdata`` bits 29 to 31, are placed beside the register file's read
+data registers on the west edge. Every other cell of release 1.0 stays
+where it was, and 39 of the new cells are hold buffers on the new nets.
+Because the router leaves spacing violations between rerouted and held
+nets, the ECO routes every signal wire of the top again, and the wiring,
+netlist, SPEF and timing views are new, while ``racc.lef`` of run eco1-c3
+is identical to that of release 1.0.
+
+The four counter gates drive eight flops each and hang on a new leaf
+buffer, fed from the gate leaf of the north band's ``clk`` tree 10 um from
+the counter. The running flag takes the leaf of the sequencer's state
+registers, and the three new ``cfg_clk`` registers the clock net of the
+read data register of bit 28. Every new flop lies inside the 495 to
+590 ps window at SS, and the lane clock pins and lane trees read as in
+release 1.0 (349.5 to 357.6 ps and 164.2 to 207.1 ps at SS). The flat mean arrival at the top's registers moved by less than 3 ps
+(539.5 ps for ``clk`` against 539.8 ps, 544.6 ps for ``cfg_clk`` against
+542.4 ps, at SS). The clock points of the ECO'd top at SS are 530.0 ps
+for ``clk`` and 546.7 ps for ``cfg_clk`` in functional mode (530.3 and
+544.5 ps in release 1.0), 407.6 and 408.7 ps at TT and 336.4 and
+327.6 ps at FF, so a cluster tree balanced to release 1.0's points is
+within 2.2 ps of the ECO'd top's. Its SDC hangs the port budgets on other
+registers near the mean, ``u_drain/g_lane[7].g_slot[5].entry[54]`` for
+``clk`` and ``u_regfile/g_modulus[15].g_byte[2].qinv_bits[17]`` for
+``cfg_clk`` at SS.
+
+Setup and hold pass at SS and FF in both modes, with less margin than in
+release 1.0, because the reroute took most of the setup margin. The
+thinnest setup path is a clock gate enable of the register file, and the
+thinnest hold is the scan hop into the first counter flop at FF. No
+endpoint was over after the reroute, so no repair round ran, and these
+margins stand in release 1.1.
+
+Scan chains
+~~~~~~~~~~~
+
+Two chains change. Chain 31 takes the 33 new ``clk`` flops (the running
+flag and the 32 counter flops) in front of ``u_sequencer/flush_count[0]``,
+as flops 52 to 84 from ``scan_in[31]``, and grows from 613 to 646 flops.
+Chain 32 takes the three new ``cfg_clk`` flops, the read data registers of
+bits 31, 30 and 29, in front of that of bit 28, as flops 530 to 532, and
+grows from 536 to 539. In the ECO'd DEF chains 0 to 31 hold 229 to 263 top
+``clk`` flops each, 7,443 ``clk`` flops in all with the 64 port registers,
+and chains 32 to 35 hold 539, 535, 536 and 535 ``cfg_clk`` flops. A
+pattern therefore takes 646 shift cycles (6.46 us at 100 MHz) instead of
+613.
+
+The inversion of both chains changes too. Chain 31 now passes 648
+inversions and returns its bits as they went in, and chain 32 passes 539
+and now returns them inverted. Pattern tools must take both from the ECO's
+final netlist. In run eco1-c3 ``check_scan`` shifted all 36 chains of the
+ECO'd top and passed.
+
+Views
+~~~~~
+
+``make handoff-eco1`` writes the views of the ECO'd top from its final
+database, with the lane's beside them, into ``build/handoff_eco1/racc`` and
+``build/handoff_eco1/racc_lane``, and ``make handoff`` makes them too. They
+are the same files as for release 1.0 (Hand-off views), written the same
+way. The lane's files are those of release 1.0, with the same checksums.
+
+On these views the view check passes at SS, TT and FF. All 1,326 signal
+pins sit on their planned edge and layer, the 65 VDD and 66 VSS straps are
+on M9, and none of the 1,324 timed ports differs from the flat layout by
+more than 5 ps. The earliest clock-to-output lies 225.2 ps (SS), 185.4 ps
+(TT) and 163.4 ps (FF) below the view, at ``dr_data[275]`` at every
+corner, against 225.2, 179.8 and 157.4 ps in release 1.0, so hold at the
+chip's registers must still be checked flat.
+
+ECO figures
+~~~~~~~~~~~
+
+The cell and net counts are the sign-off frozen check's, against the goals
+of ``racc_eco1``. Slack comes from the flat timing script with both levels'
+netlists and parasitics, and the stage's own timing of the final database
+is given beside it. The clock rows come from ``make clock-flat``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 30 24
+
+   * - figure
+     - limit or goal
+     - run eco1-c3
+     - release 1.0, run c2
+   * - cells added
+     - at most 560
+     - 350
+     -
+   * - cells moved
+     - 0
+     - 0
+     -
+   * - cells removed
+     - at most 2
+     - 2, the tie cells of ``s_axi_rdata[29]`` and ``[31]``
+     -
+   * - nets rerouted
+     - at most 44,000
+     - 19,198
+     -
+   * - setup slack at SS
+     - at least 0 ps
+     - +0.8 ps, at a ``cfg_clk`` clock gate enable of the register file
+       (final stage +0.77 ps)
+     - +16.5 ps
+   * - setup slack at FF
+     - at least 0 ps
+     - +256.1 ps
+     - +255.1 ps
+   * - hold slack at SS, functional and shift
+     - at least 0 ps
+     - +10.5 ps and +10.5 ps (final stage +10.5 ps)
+     - +21.5 ps and +28.5 ps
+   * - hold slack at FF, functional and shift
+     - at least 0 ps
+     - +2.4 ps and +2.4 ps, at the scan input of the first counter flop
+       (final stage +2.42 ps)
+     - +10.3 ps and +5.3 ps
+   * - ``clk`` insertion over all sinks, flat, SS
+     - at most 595 ps
+     - 510.3 to 574.8 ps over 19,699 sinks
+     - 510.4 to 576.2 ps over 19,666
+   * - ``clk`` skew, flat, SS
+     - at most 100 ps
+     - 64.5 ps
+     - 65.8 ps
+   * - ``cfg_clk`` insertion, flat, SS
+     - at most 595 ps
+     - 502.9 to 573.0 ps over 2,145 sinks
+     - 502.1 to 571.7 ps over 2,142
+   * - ``cfg_clk`` skew, flat, SS
+     - at most 100 ps
+     - 70.1 ps
+     - 69.6 ps
+   * - top ``clk`` registers, flat, SS
+     - 495 to 590 ps
+     - 7,443 at 510.3 to 574.8 ps
+     - 7,410 at 510.4 to 576.2 ps
+   * - ``cfg_clk`` registers, flat, SS
+     - 495 to 590 ps
+     - 2,145 at 502.9 to 573.0 ps
+     - 2,142 at 502.1 to 571.7 ps
+   * - view check at SS, TT and FF
+     - 5 ps
+     - pass, 0 of 1,324 ports over
+     - pass, 0 of 1,324 ports over
+
 Ports
 -----
 
@@ -583,7 +778,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels from their final
-databases, into ``build/handoff/racc`` and ``build/handoff/racc_lane``.
+databases, into ``build/handoff/racc`` and ``build/handoff/racc_lane``, and
+those of the ECO'd top of release 1.1 into ``build/handoff_eco1`` (Release
+1.1).
 Stages are redone when the content of their inputs changes. The layout,
 netlist and parasitics are the final stage's own files, and the views and
 constraints are written from the final database by the targets below.

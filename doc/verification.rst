@@ -1225,3 +1225,234 @@ stored word, which a later read sees as a word written with inverted
 parity. A lane writes one sum per component in a cycle, so two write-backs
 to one bank in a cycle cannot occur, and the model does not check for
 them.
+
+Release 1.1 testbench
+---------------------
+
+Release 1.1 adds the read-only register CYCLES (0x014), the cycle count of
+the running or last group, as a functional ECO on the routed top of
+release 1.0. The testbench change is a patch, ``eco/eco1/tb.patch``, which
+``make eco1-tree`` applies together with the RTL and interface patches to
+a copy of the tree under ``build/eco1/tree``. It applies them without fuzz,
+so a hunk that no longer matches fails the stage. ``tb/racc_tb.sv`` itself
+stays as released. The sign-off configuration ``racc_eco1``
+(``designs/racc_eco1.json``) runs the same twelve runs with the same
+plusargs on the patched copy, against the patched interface specification,
+whose section Group cycle count gives the rules that the bench checks
+below. The patch adds no run. It adds CYCLES checks to the runs that
+exist, and it changes the axi run where that run took 0x014 as unmapped.
+
+Checks in the runs
+~~~~~~~~~~~~~~~~~~
+
+After every group that runs to its end, once DONE is seen and STATUS is
+cleared, the bench reads CYCLES and expects its own count of the group,
+the ``clk`` cycles from the first accepted operand beat to the last drain
+beat taken, both included. This is the count that the workload run prints
+as ``FIGURE cycles`` and holds to 1.01 times the reference, so a counter
+that starts at START, as in finding E4, fails here. The bench keeps the
+value, and every group starts through one task that reads CYCLES again
+after the tables and GROUP are written and before START, so the value must
+hold between groups. The kept value is 0 after power-on and after every
+``rst_n``, and after an abort it is the value read then.
+
+A read during a group cannot be exact, because the register file takes the
+count straight from the ``clk`` counter, which steps at every edge. The
+bench accepts the two values that the interface specification allows, the
+count through the last ``clk`` cycle before the ``cfg_clk`` cycle in which
+the read is performed and the count through the first ``clk`` cycle of it.
+It works both out from the cycle of the read and its own record of the
+first accepted beat and the last drain beat, so a read after the last drain
+beat must give the final count. By the interface specification a
+simulation without delays returns the first value when the ``cfg_clk``
+edge falls on the ``clk`` edge, as in the runs whose seed is a multiple of
+3, and the second when it falls 1 to 20 ps later, as in the other runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - CYCLES checks added by the patch
+   * - every run
+     - the bench's own count after each group that ends, and the kept
+       value before each START
+   * - workload, galois, drain_hazard
+     - one read in the second pass, once 1,536 beats have been accepted
+   * - stress (both)
+     - one read with each STATUS poll while the group runs, every 100 to
+       400 cycles
+   * - axi
+     - reset value 0 at 0x014 and at 0x017, since address bits 1:0 are
+       ignored. A write of all ones is answered OKAY and CYCLES still
+       reads 0. In the short group, a write of random data with AW and W
+       up to two cycles apart is answered OKAY while BUSY, and a read
+       follows it, as one follows the START refused while BUSY. After the
+       group CYCLES gives the exact count, and a write with random data
+       and random byte strobes is answered OKAY and leaves it.
+   * - reset_clk
+     - a read in the group started right after the ``rst_n`` in mid-pass,
+       0 after the ``rst_n`` in mid-drain, and then a ``rst_n`` between
+       groups with a read of CYCLES requested while it lasts. That read
+       waits over the reset, is taken as the reset ends, and must return 0
+       with OKAY.
+   * - reset_cfg
+     - after each abort (mid-pass and mid-drain) a value between the count
+       through the cycle in which ``cfg_rst_n`` fell and the count through
+       the cycle in which it rose, since the count stops when the abort
+       reaches the ``clk`` domain and the minimum reset length covers that
+       crossing. The same value after the drain beats that follow the
+       abort and before the next START. Then 0 after START while the
+       bench holds its operands back, and at the end a ``cfg_rst_n``
+       between groups, after which CYCLES must still hold the last
+       group's count in the first cycle.
+   * - reset_both
+     - 0 in the sample of reset values taken after each of the 22 pulses
+       of both resets
+   * - stall
+     - a read while the last drain beat of the first limb is held back
+
+Release 1.0 had nothing at 0x014, and its axi run expected SLVERR and zero
+data there twice: as the first of its eight unmapped addresses, and as the
+unmapped read among the eight back-to-back reads. The patch moves these to
+0x01c and 0x018. It also adds CYCLES to the registers whose neighbours one
+word index bit away must answer SLVERR, so that a decode of CYCLES that
+ignores one address bit is seen. That sweep now writes 32 unmapped words
+from 0x018 to 0x814, where it wrote 28 from 0x014 to 0x810.
+
+Bits 28 to 31 and the stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run of the testbench stops at its watchdog of 60,000 ``clk`` cycles, so
+no group sets a bit of CYCLES above bit 15, and none reaches bits 28 to 31
+or the stop at 0xFFFF_FFFF, which takes about 4.0 s at 1.063 GHz. Finding
+E5 is about those bits. Release 1.0 has no read data registers for bits 29
+and 31 and one register for bits 28 and 30, so a select into those
+registers would read 0x1000_0000 as 0x5000_0000. ``make check-cycles-top`` (``scripts/check_cycles_top.sh``)
+covers them with a directed bench of its own,
+``tests/cycles/racc_cycles_tb.sv``, built by Verilator on the patched RTL
+and the kit's models as the half-rate check builds it. The bench runs
+groups of one pass on one limb (g = 5) and writes values into the four
+count bytes of the sequencer by hierarchical name, between two ``clk``
+edges, and reads CYCLES back over AXI. The sign-off command does not let
+a bench reach inside ``dut``, so this check is our own and runs in CI.
+
+It checks, in order:
+
+* a plain group, which must read its own count;
+* 16 values held between groups, each read twice: every bit of 28 to 31
+  alone, 0x5000_0000, 0xA000_0000, 0xF000_0000, 0x3000_0000,
+  0xC000_0000, 0x0FFF_FFFF, 0xEFFF_FFFF, 0x5555_5555, 0xAAAA_AAAA,
+  0xFFFF_FFFE, 0xFFFF_FFFF and 0x1234_5678;
+* six groups with a value written 200 cycles after the first beat, so
+  that the count carries into bit 28, 29, 30 and 31 in turn and then into
+  bit 28 twice more, each of which must end on that value plus the
+  increments still to come;
+* three groups set to end one short of 0xFFFF_FFFF, on it and one past
+  it, which must read 0xFFFF_FFFE, 0xFFFF_FFFF and 0xFFFF_FFFF;
+* a group that runs on well past the top, which must read 0xFFFF_FFFF
+  while it runs and after it;
+* a last group, which must count from 0 again after START.
+
+The bench runs twice, with the ``cfg_clk`` edge on the ``clk`` edge and
+15 ps after it, so that the read data register samples the count both
+before and after the edge that moves it. The script fails on a missing
+file, a failed build, an RTL without the count register, a run that ends
+in an error or after 300 s, and a run without ``CYCLES_TOP PASS``.
+``make check-cycles-top-fault`` runs it on two faulty copies of the
+patched RTL and passes only when the check fails on both. In the first
+(``tests/faults/cycles_top_bits_merged.sed``) the read of CYCLES gives
+bits 29 and 31 as 0 and bit 30 as a copy of bit 28, and 0x1000_0000 must
+read as 0x5000_0000. In the second (``tests/faults/cycles_top_no_stop.sed``)
+the count does not stop at 0xFFFF_FFFF, and the group that runs past the
+top must read a wrapped value.
+
+The directed bench runs on the RTL only. On the ECO's netlist these bits
+are covered by equivalence with the reference synthesis, the patched RTL
+synthesized with the settings of release 1.0 (``make eco1-synth``). It
+compares the registers and outputs of the two netlists, so it covers the
+read data registers of bits 28 to 31 and the stop logic as well.
+
+What was run
+~~~~~~~~~~~~
+
+The sign-off command on ``racc_eco1`` ran the patched testbench on the
+patched RTL, on the reference netlist and on the ECO's final netlist,
+first on run eco1-a's database and then in release run c3 (the run
+records of the release 1.1 ECO and of the release runs). Every run passed
+on the RTL and on both netlists from three random starts and from all
+ones, with 515 of 517 lines and 184 of 185 branches covered. A copy of the
+RTL that counts from START, with the testbench as it stood before its last
+rebase, failed all twelve runs. ``make check-cycles-top`` passes on the
+patched RTL, and its fault target sees both faulty copies fail.
+Equivalence of the ECO's final netlist with the reference passes on 492
+of 492 outputs and 9,588 of 9,588 registers.
+
+Mutants of the new logic
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off draw of ``racc_eco1`` takes each mutant from an expression's
+own text, so it fell where release 1.0's draw falls and put no mutant into
+the ECO's logic. ``signoff/racc_eco1_new_logic.toml`` is a review
+configuration of the same design whose ``[[mutants.keep]]`` entries keep
+every module that the ECO leaves unchanged free of mutants, so that all
+fifty mutants of a draw fall in the sequencer, the register file and the
+top's own logic. It is run with ``--only mutants`` and is no sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 44 38
+
+   * - draw
+     - mutant
+     - change
+     - now
+   * - default
+     - 1
+     - the enable of the clock gate of count byte 3 inverted
+     - caught by ``drain_hazard``
+   * - default
+     - 5
+     - the CYCLES index in ``read_mapped`` changed
+     - caught by ``drain_hazard``
+   * - default
+     - 105
+     - ``&cycle_count`` stuck at 0 in ``count_step``, so the count wraps
+       past 0xFFFF_FFFF
+     - no group of the testbench gets near the top; ``make
+       check-cycles-top`` fails on this RTL (its fault target)
+   * - default
+     - 2
+     - ``lane_scan_out_q[13]`` stuck at 1
+     - survives, release 1.0 logic: no run judges ``scan_out`` in
+       functional mode
+   * - default
+     - 18
+     - ``cfg_clk`` inverted at the clock gate of one MOD_Q byte
+     - survives, release 1.0 logic: the byte loads half a ``cfg_clk``
+       cycle late, which a simulation without delays cannot see
+   * - default
+     - 25
+     - bit 5 of MOD_QINV entry 2 stuck at 0 in the limb select
+     - survives, release 1.0 logic: no group has more than two limbs
+   * - seed 1
+     - 1
+     - ``state == IDLE`` stuck at 1 in ``group_start``
+     - argued as mutant 7 of release 1.0's seed 1 draw (Known survivors)
+   * - seed 1
+     - 12
+     - ``scan_en`` stuck at 0 at the pin of ``u_lane1``
+     - survives, release 1.0 logic: every run holds ``scan_en`` at 0
+   * - seed 1
+     - 15
+     - bit 1 of one MOD_QINV entry stuck at 0 in the limb select
+     - survives, release 1.0 logic, as 25
+
+Both draws pass the bars, 27 of 30 and 19 of 20 (default) and 27 of 30
+and 20 of 20 (seed 1). Every mutant of the draws that lies in the ECO's
+logic is caught. Survivors 2, 12, 15, 18 and 25 lie in release 1.0's
+logic and were found by this draw, which puts many more mutants into
+three modules than a draw over the whole design. They have no better
+test yet and are listed as weaknesses. Survivors 15 and 25 show that the
+modulus table entries 2 to 31 reach the datapath in no run, because the
+case files and the bench's own groups have at most two limbs.

@@ -389,6 +389,54 @@ fakeram model with its single typical view and are estimates.
      - record check 25 of 25; control mutants 19 of 20; every figure
        equal to run top-c2's
      - `release.rst`, `release_d2_top_release.txt`, `release_d2_top.txt`
+   * - eco1-a
+     - racc_eco1
+     - release 1.1 ECO on release 1.0's final top in a scratch copy at 4
+       threads: placement, whole reroute, final database; then the whole
+       sign-off command from the project's root with ``--record``, SIGNOFF
+       PASS with 30 checks
+     - +0.77
+     - 0
+     - +2.42 at FF, +10.5 at SS
+     - 0
+     - 0 in 287 of 1,431 windows
+     - 350 cells added, 0 moved, 2 removed; 19,198 nets rerouted
+     - `eco1.rst`
+   * - lane-c3
+     - racc_lane
+     - release run c3: ``make signoff RELEASE=1`` on a clean checkout of
+       commit 7b9a8c2, build folder of run c2, no stage redone; SIGNOFF
+       PASS with the release bars, 29 checks
+     - +26.4
+     - 0
+     - +14.2
+     - 0
+     - 0 (stock rules only)
+     - record check 23 of 23
+     - `release.rst`, `release_c3_lane.txt`
+   * - top-c3
+     - racc
+     - release run c3, on release 1.0's final top: SIGNOFF PASS with the
+       release bars, 30 checks, every own check passing
+     - +16.5
+     - 0
+     - +14.1 at FF, +21.5 at SS
+     - 0
+     - 0 in 287 of 1,431 windows
+     - record check 25 of 25
+     - `release.rst`, `release_c3_top.txt`
+   * - eco1-c3
+     - racc_eco1
+     - release run c3: the ECO from release 1.0's final top (the same
+       databases as run eco1-a, byte for byte), SIGNOFF PASS with the
+       release bars, 31 checks, every own check passing
+     - +0.77
+     - 0
+     - +2.42 at FF, +10.5 at SS
+     - 0
+     - 0 in 287 of 1,431 windows
+     - 350 cells added, 0 moved, 2 removed; record check 25 of 25
+     - `release.rst`, `eco1.rst`, `release_c3_eco1.txt`
    * - top-g0 to top-g3
      - racc
      - run top-r3's routed database with its supply grid rebuilt, sign-off
@@ -418,6 +466,10 @@ along the bands in view. ``top_r6_final.png`` is the routed metal of run top-r6 
 ``top_r7_clock.png`` is the clock tree of run top-r7. With the SDC's OCV derates, 18 registers
 of the north band arrive after 600 ps there; without them (``make clock-flat``) every ``clk`` sink
 lies in 455 to 548 ps.
+
+``eco1_layout.png`` shows the cells that the release 1.1 ECO added on run eco1-a's final database
+(the same as run eco1-c3's), drawn by ``make eco1-picture`` (``scripts/eco1_picture.py``): the whole
+die, and the sequencer and register file regions enlarged.
 
 ``top_r3_clock.png`` is the clock tree of run top-r3, drawn by ``make top-clock-picture`` from
 its final database and SPEF. Each line runs from a clock driver to one of its loads and is

@@ -8,8 +8,9 @@ the ECO's own stages: ``make eco1-tree eco1-synth``, then ``eco1-place``,
 ``eco1-route`` and ``eco1-final`` with the scripts of ``flow/eco1/`` at
 4 threads. The ECO script went through five placement tries and four
 routes before this result; only the last of each is recorded here. The
-run is not a release run, it was not made from a clean checkout, and the
-figures below are the stages' own and those of two sign-off checks.
+run is not a release run and was not made from a clean checkout. Its
+final database was then signed off from the project's root (below), and
+release run c3 repeats the ECO from a clean checkout.
 
 Placement
 ---------
@@ -78,26 +79,155 @@ margins are thinner than release 1.0's (+16.5 ps setup, +14.1 ps hold),
 and the reroute took most of the setup margin, so a repair of the paths
 that the reroute moved is the next step.
 
-Checks made
------------
+Sign-off of run eco1-a's database
+---------------------------------
 
-- ``signoff run signoff/racc_eco1.toml --only equiv,frozen`` on the final
-  database: equiv passes (492 of 492 outputs, 9,588 of 9,588 registers
-  against the reference netlist), frozen passes with ``cells_added`` 350
-  against a goal of at most 560 (twice the ECO's estimate of 280
-  cells, given in ``racc_eco1.toml``), ``cells_moved`` 0, ``cells_removed`` 2 (the tie
-  cells), ``nets_rerouted`` 19,198.
-- ``signoff run signoff/racc_eco1.toml --only placement,routing,antenna``
-  on the final database: placement 4 of 4 and routing 6 of 6 items pass.
-- a run of the timing group of ``racc_eco1`` on the final database, still
-  running when this record was written, had passed electrical (13 of 13
-  items), parasitics (3 of 3) and slack (30 of 30); its clock, constraint
-  and exception checks had not ended.
-- ``check_scan`` on the ECO'd top: PASS, 36 chains, the longest 646 flops.
+``signoff run signoff/racc_eco1.toml --record -j 6`` ran from the
+project's root on run eco1-a's final database, with the patched testbench
+on the patched RTL and the ECO's netlist, and ended in 58 minutes:
 
-Not run to an end: the whole sign-off command on ``racc_eco1`` (bench,
-gate-level runs and mutants on the patched testbench, timing, DRC, LVS
-and the rest), flat timing, the flat clock tree, the view check, the four-state
-reset check, the SLVT share and the floorplan and scan targets on the
-ECO'd top, the hand-off views, and ``make signoff`` for the three
-levels. Release 1.1 is therefore not signed off.
+::
+
+    PASS  frozen       6 of 6 items passed, 114 s
+    PASS  equiv        6 of 6 items passed, 86 s
+    PASS  bench        16 of 16 items passed, 184 s
+    PASS  gatesim      24 of 24 items passed, 1014 s
+    PASS  mutants      2 of 2 items passed, 2029 s
+    PASS  drc          3 of 3 items passed, 2909 s
+    PASS  lvs          7 of 7 items passed, 497 s
+    SIGNOFF PASS racc_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The record check was not applicable because the run wrote its 23 figures
+to ``runs/signoff.csv``, which the release run then compares with. The
+figures of the check items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - frozen, goals
+     - ports, placement, pins, pin order and outline unchanged; 350 cells
+       added (goal at most 560), 0 moved, 0 resized, 2 removed (the tie
+       cells under ``frozen.except``), 19,198 nets rerouted (at most 44,000)
+   * - equiv
+     - 492 of 492 outputs and 9,588 of 9,588 registers' next states equal
+       to the reference netlist, with ``scan_en`` at 0
+   * - bench, gatesim
+     - the twelve runs of the patched testbench on the RTL, and on the
+       reference and final netlists from three random starts and all ones;
+       the workload 9,249 cycles against 9,249 in the reference
+   * - coverage
+     - 515 of 517 lines and 184 of 185 branches
+   * - mutants
+     - 30 of 30 and 19 of 20 (survivor 109, the lane drain stage valid
+       reset of release 1.0, argued in the verification plan)
+   * - slack
+     - setup +0.77 ps at SS (``s_axi_awvalid`` to the clock gate enable of
+       ``g_modulus[11]``), hold +10.5 ps at SS and +2.42 ps at FF
+       (``counting`` into the scan input of the first counter flop)
+   * - clocks
+     - every port register within 27.4 ps (``clk``) and 39.1 ps
+       (``cfg_clk``) of the mean, clock slew at most 54.8 ps at TT
+   * - drc, lvs
+     - 0 markers outside the stock rules on 287 of the 1,431 windows; 0
+       shorts and 0 opens of 42,464 nets
+
+Our own checks on the same database
+-----------------------------------
+
+Each was made with the targets of ``flow/eco1/release.mk`` pointed at
+this sign-off folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-scan-top``
+     - PASS, all 36 chains shifted, the longest (31) 646 flops
+   * - ``check-floorplan-top``
+     - PASS; chains 0 to 31 hold 229 to 263 top ``clk`` flops and chains
+       32 to 35 hold 539, 535, 536 and 535 ``cfg_clk`` flops
+   * - ``check-vt``
+     - PASS, 0% SLVT at the top
+   * - ``check-xprop`` on the patched RTL
+     - PASS
+   * - ``flat-timing``
+     - PASS; setup +0.8 ps at SS, hold +10.5 ps at SS and +2.4 ps at FF
+       in both modes
+   * - ``clock-flat``
+     - PASS; ``clk`` 510.3 to 574.8 ps over 19,699 sinks (skew 64.5 ps),
+       ``cfg_clk`` 502.9 to 573.0 ps (skew 70.1 ps), lane pins 349.5 to
+       357.6 ps
+   * - ``check-views``
+     - PASS at SS, TT and FF, 0 of 1,324 ports outside the margin
+   * - ``worst-paths``
+     - clock points at SS 530.0 ps (``clk``) and 546.7 ps (``cfg_clk``),
+       against 530.3 and 544.5 ps in release 1.0
+
+Mutants of the new logic
+------------------------
+
+The sign-off draw of ``racc_eco1`` put no mutant into the ECO's logic,
+since the draw depends on each expression's text and the rest of the RTL
+is unchanged. ``signoff/racc_eco1_new_logic.toml`` is a review
+configuration that keeps every module the ECO leaves unchanged free of
+mutants, so that the draw falls on the sequencer, the register file and
+the top's own logic. It was run with ``--only mutants``, with the default
+draw and with ``--seed 1``. Both pass the bars (27 of 30 and 19 of 20,
+then 27 of 30 and 20 of 20).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - mutant
+     - change
+     - result
+   * - default
+     - 1
+     - the clock gate enable of counter byte 3 inverted
+     - caught by ``drain_hazard``
+   * - default
+     - 5
+     - the CYCLES index in the read map changed
+     - caught by ``drain_hazard``
+   * - default
+     - 105
+     - the stop at 0xFFFF_FFFF removed (``&cycle_count`` stuck at 0)
+     - survives the testbench, which no group brings near the top;
+       ``make check-cycles-top`` now fails on that RTL
+       (``tests/faults/cycles_top_no_stop.sed``, in CI through
+       ``check-cycles-top-fault``)
+   * - default
+     - 2
+     - ``lane_scan_out_q[13]`` stuck at 1 (release 1.0 logic)
+     - survives: the testbench does not judge ``scan_out`` in functional
+       mode; scan shift is checked on the netlist
+   * - default
+     - 18
+     - ``cfg_clk`` inverted at the clock gate of one MOD_Q byte
+       (release 1.0 logic)
+     - survives: the byte loads half a ``cfg_clk`` cycle later, which no
+       read in a simulation without delays can see
+   * - default, seed 1
+     - 25, 15
+     - a bit of the MOD_QINV table stuck at 0 in the limb select
+       (release 1.0 logic)
+     - survive: no testbench group has more than two limbs, so table
+       entries 2 to 31 reach the datapath in no run
+   * - seed 1
+     - 1
+     - ``state == IDLE`` stuck at 1 in ``group_start`` (release 1.0 logic)
+     - survives, as mutant 7 of release 1.0's seed 1 draw, argued in the
+       verification plan
+   * - seed 1
+     - 12
+     - ``scan_en`` stuck at 0 at the pin of ``u_lane1`` (release 1.0 logic)
+     - survives: the testbench holds ``scan_en`` at 0
+
+The five survivors in release 1.0's logic other than mutant 1 of seed 1
+(2, 18 and 25 of the default draw, 12 and 15 of seed 1) are new findings
+of this draw, which puts fifty mutants into three modules. They are
+listed as weaknesses of the testbench and have no better test yet.

@@ -634,3 +634,116 @@ the register file's gates would bind at 909.9 ps, after the top's
 ``clk`` paths. In the top's own sign-off the lanes are macros and
 their registers do not count, as the port budgets intend. Its reference
 pins were not compared with these.
+
+
+Release 1.1: run c3
+-------------------
+
+Release 1.1 is release 1.0 plus the CYCLES ECO (``runs/eco1.rst``). Run
+c3 is a clone of commit ``7b9a8c2`` into an empty folder beside the
+locked limits, ``make signoff NUM_CORES=8 RELEASE=1``, started
+2026-12-27 at 20:46. Its build folder was a copy of run c2's, so the
+content stamps of release 1.0's stages (lane and top, 24 stamps) were
+compared first and all matched: no release 1.0 stage ran again, and
+release 1.0's final top kept its SHA-1. Everything that release 1.1 adds
+was built in the run: the patched tree, its reference synthesis, the ECO
+and its final database, the hand-off views of the ECO'd top, the three
+sign-off runs and our own checks. ``RELEASE=1`` gives each sign-off run
+``--release``, so the release bars apply in the same runs that ``make
+signoff`` judges, and no second run was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step, side by side where two are given
+     - from
+     - to
+     - result
+   * - ``racc_lane`` sign-off and own checks; the patched top's synthesis
+     - 20:46
+     - 20:56
+     - SIGNOFF PASS, 29 checks, release true; ``check_scan`` and
+       ``check_vt`` (SLVT 9.2%) pass
+   * - ``racc`` to its final database
+     - 20:56
+     - 20:56
+     - every stage up to date
+   * - ``racc`` sign-off and own checks
+     - 20:56
+     - 21:51
+     - SIGNOFF PASS, 30 checks, release true, record 25 of 25; scan,
+       SLVT, four-state, floorplan and scan targets, flat timing, flat
+       clock tree and view check pass
+   * - beside it, the ECO: placement, route and timing, final database
+     - 20:56
+     - 22:06
+     - placement 3 minutes, route with its timing sessions 59 minutes,
+       final stage 8 minutes
+   * - ``racc_eco1`` sign-off; beside it scan, SLVT, four-state,
+       floorplan and scan targets with its fault target, hand-off views
+       and view check
+     - 22:06
+     - 22:45
+     - SIGNOFF PASS, 31 checks, release true, record 25 of 25; every own
+       check passes
+   * - flat timing, flat clock tree and worst paths of the ECO'd top
+     - 22:45
+     - 23:16
+     - pass
+
+``make signoff`` ended at 23:16, 2 hours 30 minutes after it started, with
+no failure marker written.
+
+The ECO's placed and routed databases have the same SHA-1 as those of run
+eco1-a (``d295f90e`` placed, ``8532db34`` routed and final), because the
+ECO's sessions run at 4 threads as eco1-a's did, and every figure of the
+ECO's own log is the same. The ECO'd top's results (run eco1-c3):
+
+- sign-off: frozen 6 of 6 (ports, placement, pins, pin order, outline);
+  goals 350 cells added (at most 560), 0 moved, 2 removed (at most 2),
+  19,198 nets rerouted (at most 44,000); equivalence 492 of 492 outputs
+  and 9,588 of 9,588 registers; setup +0.77 ps at SS, hold +10.5 ps at SS
+  and +2.42 ps at FF; DRC 0 markers outside the stock rules on 287 of
+  1,431 windows; LVS 0 shorts and 0 opens of 42,464 nets; mutants 30 of
+  30 and 19 of 20; bench and gate-level runs pass.
+- flat timing: setup +0.8 ps at SS (``s_axi_awvalid`` into the clock gate
+  enable of ``g_modulus[11]`` byte 0), +3.0 ps in ``clk``; hold +10.5 ps
+  at SS and +2.4 ps at FF in both modes, both at the scan input of the
+  first counter flop.
+- flat clock tree at SS: ``clk`` 510.3 to 574.8 ps over 19,699 sinks, skew
+  64.5 ps; ``cfg_clk`` 502.9 to 573.0 ps over 2,145, skew 70.1 ps; top
+  registers 510.3 to 574.8 ps (7,443).
+- clock points at SS, TT and FF: ``clk`` 530.0, 407.6 and 336.4 ps;
+  ``cfg_clk`` 546.7, 408.7 and 327.6 ps in functional mode (release 1.0:
+  530.3 and 544.5 ps at SS).
+- scan: all 36 chains shift; chain 31 holds 646 flops and chain 32 holds
+  539.
+- views: the view check passes at SS, TT and FF with 0 of 1,324 ports
+  outside its margin.
+
+Excerpts: ``release_c3.txt`` (the steps of ``make signoff``),
+``release_c3_lane.txt``, ``release_c3_top.txt`` and
+``release_c3_eco1.txt``.
+
+Time of a release run from an empty build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 has not been built from an empty build folder in one run.
+Run c3 times the steps that release 1.1 adds, and run c2 times the ones
+it keeps: 44 minutes for the lane with its sign-off and 3 hours 45
+minutes for the top to its final database. With the sign-off of ``racc``
+beside the ECO (70 minutes, the longer of the two) and the sign-off of
+``racc_eco1`` with the checks after it (70 minutes), such a run would
+take about 6 hours 50 minutes on eight threads, within the seven hours
+of finding E1. It should still be made, from the beginning of a session.
+
+More DRC windows on the ECO'd top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO routes the whole top again, so release 1.0's seeded DRC draws do
+not carry over. ``signoff run signoff/racc_eco1.toml --only drc --seed
+N`` ran on run eco1-a's database, which is run eco1-c3's, beside run c3
+at ``-j 3``. Seed 1 (71 minutes) passed with 0 markers outside the stock
+rules and brought 122 new windows, so 407 of the 1,431 windows have been
+checked on the ECO'd top (``eco1_drc_windows.txt``, made by
+``scripts/drc_windows.py``).

@@ -21,6 +21,25 @@ are grey. The ticks outside the die are the signal pins: operand inputs on
 the north edge, drain outputs on the south, AXI4-Lite on the west, scan
 on the east, and the clocks and resets at the southwest corner.
 
+**Release 1.1 is commit `7b9a8c2`: release 1.0 plus one functional
+ECO**, which adds the read-only group cycle count CYCLES at 0x014 to the
+routed top of release 1.0 (`runs/eco1.rst`). The RTL, testbench and
+interface changes are patches in `eco/eco1/`, applied to a copy of the
+tree, so `rtl/` and every script that builds release 1.0 are unchanged
+and `make` still rebuilds release 1.0's databases with their SHA-1. The
+ECO adds 350 cells, moves none and removes the two tie cells of `rdata`
+bits 29 and 31, and routes the top again. Run c3 (`runs/release.rst`) is
+`make signoff RELEASE=1` on a clean checkout of that commit, with a
+build folder that held release 1.0's stages (run c2), whose content
+stamps matched, so no release 1.0 stage ran again: `racc_lane`, `racc`
+and the ECO'd top `racc_eco1` give SIGNOFF PASS with the release bars,
+and every one of our own checks passes on the ECO'd layout. A run of
+`make signoff` from an empty build folder, which would take about 6
+hours 50 minutes by the stage times of runs c2 and c3, has not been made
+for release 1.1. Later commits change only documents, run records and
+the drawing of the ECO's picture (`make eco1-picture`, which no stage
+reads).
+
 **Release 1.0.1 is commit `79a4d8e`.** It keeps every database of
 release 1.0 and changes the testbench, the documents and the run records.
 The testbench now judges `dr_data` in every cycle in which `dr_valid` is
@@ -56,11 +75,11 @@ in their commits.
 
 | target (SS 0.63 V 100 C, 5% OCV) | limit | measured | run |
 |---|---|---|---|
-| lane sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and with `--release` | lane-c2, lane-d2 (also lane-r7, lane-r8, lane-c1, lane-d1) |
+| lane sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and with `--release` | lane-c2, lane-d2, lane-c3 (also lane-r7, lane-r8, lane-c1, lane-d1) |
 | lane setup slack, both modes, extracted | >= 0 at 941 ps | +26.4 ps | lane-c2 |
 | lane hold slack at FF, 8 ps uncertainty | >= 0 | +14.2 ps | lane-c2 |
 | lane static IR drop (share of 3%) | 0.5% | 0.29% | lane-c2 |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the record, and with `--release` (`runs/release_c2_top.txt`, `runs/release_d2_top_release.txt`) | top-c2, top-d2 (29 checks in top-r9; top-d1) |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the record, and with `--release` (`runs/release_c2_top.txt`, `runs/release_d2_top_release.txt`) | top-c2, top-d2, top-c3 (29 checks in top-r9; top-d1) |
 | top setup slack, extracted, lanes by their views | >= 0 at 941 ps | +16.5 ps at SS (+194.4 ps at TT, +262.5 ps at FF) | top-c2 |
 | top hold slack | >= 0 | +21.5 ps at SS, +14.1 ps at FF | top-c2 |
 | flat timing, both levels' netlists and parasitics | >= 0 | setup +16.5 ps at SS; hold +21.5 ps at SS and +10.3 ps at FF (functional), +28.5 ps at SS and +5.3 ps at FF (shift) | top-c2 |
@@ -81,6 +100,19 @@ in their commits.
 | one pass with no input gap | 1,024 cycles | 1,024 | bench workload |
 | line and branch coverage | 90% | 100% and 100% at the lane, 99.6% and 99.4% at the top | CI |
 | mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 at each level with the bench of release 1.0.1; 27 to 29 of 30 and 18 to 20 of 20 in two seeded draws at each level, whose 13 survivors the bench of release 1.0.1 catches (7) or the verification plan argues (6) | lane-d2, top-d2; draws in `runs/release.rst` |
+| ECO'd top `racc_eco1` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the release bars, the record check 25 of 25 (`runs/release_c3_eco1.txt`) | eco1-c3 (30 checks on run eco1-a's database, which recorded the figures) |
+| `racc_eco1`: cells added, moved, removed; nets rerouted | at most 560 (twice the estimate of 280), 0, 2; at most 44,000 | 350, 0, 2 (the tie cells of `rdata` bits 29 and 31); 19,198 | eco1-c3 |
+| `racc_eco1`: ports, placement, pins, pin order, outline against release 1.0 | unchanged | unchanged (frozen check) | eco1-c3 |
+| `racc_eco1`: equivalence with the patched RTL's synthesis | all | 492 of 492 outputs, 9,588 of 9,588 registers | eco1-c3 |
+| `racc_eco1` setup slack, extracted | >= 0 at 941 ps | +0.77 ps at SS (+16.5 ps in release 1.0) | eco1-c3 |
+| `racc_eco1` hold slack | >= 0 | +10.5 ps at SS, +2.42 ps at FF | eco1-c3 |
+| `racc_eco1` flat timing | >= 0 | setup +0.8 ps at SS; hold +10.5 ps at SS and +2.4 ps at FF in both modes | eco1-c3 |
+| `racc_eco1` clock insertion and skew, flat, SS | <= 595 ps, <= 100 ps | `clk` 510.3 to 574.8 ps, skew 64.5 ps; `cfg_clk` 502.9 to 573.0 ps, skew 70.1 ps | eco1-c3 |
+| `racc_eco1` top and `cfg_clk` registers, flat, SS | 495 to 590 ps | 510.3 to 574.8 ps (7,443), 502.9 to 573.0 ps (2,145) | eco1-c3 |
+| `racc_eco1` DRC and LVS | clean | 0 markers outside the stock rules on 287 of 1,431 windows; 0 shorts, 0 opens of 42,464 nets | eco1-c3 |
+| `racc_eco1` scan chains | 36, every flop on one | 36, longest 646 flops (chain 31, 613 in release 1.0) | eco1-c3 |
+| `racc_eco1` CYCLES after every group, RTL and final netlist | the bench's own count | equal in every run | eco1-c3 |
+| `racc_eco1` CYCLES bits 28 to 31 and the stop | read back exactly | exact (directed check on RTL, equivalence on the netlist) | CI, eco1-c3 |
 | cells, lane | about 25,000 | 23,614 synthesized | lane-c2 |
 | cells, top | about 13,000 (plan 17,000) | 28,930 synthesized | top-c2 |
 | sustained workload power at TT (an estimate) | | 447.8 mW, of which 425.7 mW in the lanes by their views | top-c2 |
@@ -153,22 +185,43 @@ Open:
   R9).
 
 Release 1.1 (the group cycle counter CYCLES at 0x014, as a functional
-ECO on release 1.0's routed top) is open. Landed: the RTL, testbench and
-interface changes as patches in `eco/eco1/` (`make eco1-tree`), the
-reference synthesis (`make eco1-synth`), the directed check of CYCLES
-bits 28 to 31 and its stop (`make check-cycles-top`, in CI), the ECO
-stages (`make eco1-place`, `eco1-route`, `eco1-final`, with the scripts
-in `flow/eco1/`), `signoff/racc_eco1.toml`, and review findings E1 to E5
-(`doc/design_review.rst`). The patched testbench passes 16 of 16 runs on
-the patched RTL. Run eco1-a (`runs/eco1.rst`, not from a clean checkout)
-took the ECO through its final database: equivalence with the reference
-and the frozen check pass (350 cells added, none moved, the two tie cells
-of `rdata` bits 29 and 31 removed), the route has no violation, scan
-shift passes through all 36 chains, and the stages' own timing gives
-setup +0.77 ps at SS and hold +2.42 ps at FF. Not yet run: the whole
-sign-off command on `racc_eco1`, our own checks on the ECO'd top, its
-hand-off views, and one `make signoff` of the three levels from a clean
-checkout.
+ECO on release 1.0's routed top) is signed off by run c3
+(`runs/release.rst`, `runs/eco1.rst`): `make signoff RELEASE=1` on a
+clean checkout of commit `7b9a8c2` builds the ECO and gives SIGNOFF PASS
+with the release bars at `racc_lane`, `racc` and `racc_eco1`, and our own
+checks pass on the ECO'd layout: scan shift through all 36 chains,
+four-state reset on the patched RTL, SLVT share, the floorplan and scan
+targets (`make check-floorplan-top`, new in this release), flat timing,
+the flat clock tree and the view check on the ECO'd top's views (`make
+handoff-eco1`, also made by `make handoff`). The ECO is a readable script
+on release 1.0's final database (`flow/eco1/`): the counter behind four
+clock gates of eight flops each, the read data registers of `rdata` bits
+29 to 31, the new flops stitched into the nearest chains, then the whole
+top routed again and timed at SS and FF in both modes. The patched
+testbench checks CYCLES after every group against its own count, during
+groups and after each reset; a directed check reaches bits 28 to 31 and
+the stop (`make check-cycles-top`, in CI). Review findings E1 to E5 have
+their rows in `doc/design_review.rst`.
+
+Open for release 1.1:
+- `make signoff` from an empty build folder has not been run for release
+  1.1. From the stage times of runs c2 and c3 it would take about 6 hours
+  50 minutes on eight threads (finding E1), so it must start at the
+  beginning of a session;
+- no repair round ran after the reroute, because no endpoint was over:
+  setup is +0.77 ps at SS (`s_axi_awvalid` into a register file clock
+  gate enable) and hold +2.42 ps at FF (the scan hop into the first
+  counter flop), against +16.5 ps and +14.1 ps in release 1.0;
+- the 33 new `clk` flops all joined chain 31, which grows from 613 to 646
+  flops, so a pattern takes 5% more shift cycles;
+- a review draw of mutants over the modules that the ECO changes
+  (`signoff/racc_eco1_new_logic.toml`) catches every mutant of the new
+  logic, but leaves five survivors in release 1.0's logic with no better
+  test yet: no testbench group has more than two limbs, so modulus table
+  entries 2 to 31 reach the datapath in no run, and `scan_out` and
+  `scan_en` are not exercised in functional mode (`doc/verification.rst`,
+  Release 1.1 testbench);
+- DRC ran on 287 of the ECO'd top's 1,431 windows in sign-off.
 
 After RTL freeze an RTL change needs a reason from a report, a review or
 a failing test, given in its commit message.
@@ -185,11 +238,12 @@ Debian's rumur. Build output goes to `build/`.
 |---|---|
 | `make ci` | model self-test, case check, function checks and mutants at both levels, lane through global placement, early sign-off at both levels, floorplan, scan, four-state, threshold and half-rate checks with their fault targets |
 | `make lane-final`, `make top-eco`, `make top-eco-patch`, `make top-final` | the lane to GDS and its views; the top's routed ECO (clock ECO and two repair rounds, each routed anew) and its patch session; the top to GDS with the lanes inside, from the patched database |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each, and our own checks |
-| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels for chip integration |
+| `make signoff` | `racc_lane`, `racc` and the ECO'd top `racc_eco1` from a clean checkout to GDS, the sign-off command at each, and our own checks; `RELEASE=1` applies the release bars |
+| `make eco1-tree`, `make eco1-synth`, `make eco1-final`, `make handoff-eco1` | the release 1.1 patches applied to a copy of the tree, its reference synthesis, the ECO on release 1.0's final top to GDS, and the ECO'd top's hand-off views |
+| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels for chip integration, and of the ECO'd top under `build/handoff_eco1` |
 | `make top-clock-picture`, `make ir-layers` | the top's clock tree drawn by arrival; the sign-off IR drop split by layer and via level |
 | `make worst-paths`, `make layout-picture` | clock points and worst path groups of the flat top at SS, TT and FF; the layout picture above |
-| `make check-xprop`, `make check-scan-lane`, `make check-scan-top`, `make check-vt`, `make flat-timing`, `make clock-flat`, `make check-views`, `make check-half-rate` | our own checks; `check-xprop-fault`, `check-scan-fault`, `check-scan-top-fault`, `check-vt-fault`, `flat-timing-fault`, `clock-flat-fault`, `worst-paths-fault`, `check-views-fault`, `check-half-rate-fault` and `ir-layers-fault` pass only when their check fails on a bad input |
+| `make check-xprop`, `make check-scan-lane`, `make check-scan-top`, `make check-vt`, `make check-floorplan-top`, `make flat-timing`, `make clock-flat`, `make check-views`, `make check-half-rate`, `make check-cycles-top` | our own checks; `check-xprop-fault`, `check-scan-fault`, `check-scan-top-fault`, `check-vt-fault`, `check-floorplan-top-fault`, `flat-timing-fault`, `clock-flat-fault`, `worst-paths-fault`, `check-views-fault`, `check-half-rate-fault`, `check-cycles-top-fault` and `ir-layers-fault` pass only when their check fails on a bad input |
 
 | folder | content |
 |---|---|
