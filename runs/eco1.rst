@@ -79,6 +79,46 @@ margins are thinner than release 1.0's (+16.5 ps setup, +14.1 ps hold),
 and the reroute took most of the setup margin, so a repair of the paths
 that the reroute moved is the next step.
 
+What the ECO moved
+------------------
+
+The worst paths of the ECO'd top (``make worst-paths`` in run c3) against
+those of release 1.0 (``release_paths.txt``), flat at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - release 1.0
+     - ECO'd top
+     - what changed
+   * - ``s_axi_awvalid`` to the clock gate enable of ``g_modulus[11]``
+       byte 0
+     - +17.3 ps
+     - +0.8 ps
+     - the write decode gained the CYCLES index and the AXI address
+       bits that the ECO taps, and the new route lays the path longer;
+       the launch clock point moved by 2.4 ps
+   * - ``u_sequencer/state[0]`` to ``drain_addr[9]`` of drain column 3
+     - +16.5 ps
+     - +3.0 ps
+     - the counter's start and stop logic loads ``state[0]``, whose
+       clock to output grows from 84.2 to 91.3 ps, and the wire delay
+       grows from 205.4 to 207.7 ps
+   * - ``counting`` into the scan input of the first counter flop, hold
+       at FF
+     -
+     - +2.4 ps
+     - a new scan hop between two new flops that share the counter's
+       leaf
+
+The other path groups moved by 3 to 32 ps and keep more than 75 ps of
+setup. The largest change is the ``clk`` to ``cfg_clk`` crossing from
+``u_drain/outstanding[0]`` into ``u_regfile/busy``, +139.4 ps in release
+1.0 and +107.1 ps after the reroute. No endpoint went below zero, so the
+route session ran no repair round, and the ECO keeps these thin
+margins.
+
 Sign-off of run eco1-a's database
 ---------------------------------
 

@@ -743,7 +743,7 @@ More DRC windows on the ECO'd top
 The ECO routes the whole top again, so release 1.0's seeded DRC draws do
 not carry over. ``signoff run signoff/racc_eco1.toml --only drc --seed
 N`` ran on run eco1-a's database, which is run eco1-c3's, beside run c3
-at ``-j 3``. Seed 1 (71 minutes) passed with 0 markers outside the stock
-rules and brought 122 new windows, so 407 of the 1,431 windows have been
-checked on the ECO'd top (``eco1_drc_windows.txt``, made by
-``scripts/drc_windows.py``).
+at ``-j 3``, seed 1 and then seed 2 (71 and 74 minutes). Both passed with
+0 markers outside the stock rules. They brought 122 and 88 new windows, so
+495 of the 1,431 windows have been checked on the ECO'd top
+(``eco1_drc_windows.txt``, made by ``scripts/drc_windows.py``).
