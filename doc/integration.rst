@@ -84,7 +84,8 @@ the counter. The running flag takes the leaf of the sequencer's state
 registers, and the three new ``cfg_clk`` registers the clock net of the
 read data register of bit 28. Every new flop lies inside the 495 to
 590 ps window at SS, and the lane clock pins and lane trees read as in
-release 1.0 (349.5 to 357.6 ps and 164.2 to 207.1 ps at SS). The flat mean arrival at the top's registers moved by less than 3 ps
+release 1.0 (349.5 to 357.6 ps and 164.2 to 207.1 ps at SS). The flat
+mean arrival at the top's registers moved by less than 3 ps
 (539.5 ps for ``clk`` against 539.8 ps, 544.6 ps for ``cfg_clk`` against
 542.4 ps, at SS). The clock points of the ECO'd top at SS are 530.0 ps
 for ``clk`` and 546.7 ps for ``cfg_clk`` in functional mode (530.3 and
@@ -96,8 +97,9 @@ registers near the mean, ``u_drain/g_lane[7].g_slot[5].entry[54]`` for
 ``cfg_clk`` at SS.
 
 Setup and hold pass at SS and FF in both modes, with less margin than in
-release 1.0, because the reroute took most of the setup margin. The
-thinnest setup path is a clock gate enable of the register file, and the
+release 1.0, because the new loads and the reroute took most of the
+setup margin (the run record of the release 1.1 ECO, What the ECO moved).
+The thinnest setup path is a clock gate enable of the register file, and the
 thinnest hold is the scan hop into the first counter flop at FF. No
 endpoint was over after the reroute, so no repair round ran, and these
 margins stand in release 1.1.
