@@ -75,3 +75,4 @@ include $(ROOT)/flow/eco1/eco1_back.mk
 include $(ROOT)/flow/eco1/cycles.mk
 include $(ROOT)/flow/eco1/release.mk
 include $(ROOT)/flow/eco1/picture.mk
+include $(ROOT)/flow/common/extra_bench.mk

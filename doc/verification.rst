@@ -1424,17 +1424,18 @@ top's own logic. It is run with ``--only mutants`` and is no sign-off.
    * - default
      - 2
      - ``lane_scan_out_q[13]`` stuck at 1
-     - survives, release 1.0 logic: no run judges ``scan_out`` in
-       functional mode
+     - caught by the extra testbench, which judges ``scan_out`` in every
+       run (first by ``tables``)
    * - default
      - 18
      - ``cfg_clk`` inverted at the clock gate of one MOD_Q byte
-     - survives, release 1.0 logic: the byte loads half a ``cfg_clk``
-       cycle late, which a simulation without delays cannot see
+     - caught by ``tables`` of the extra testbench: the byte loads half a
+       ``cfg_clk`` cycle early, which a read in the cycle of the write
+       shows
    * - default
      - 25
      - bit 5 of MOD_QINV entry 2 stuck at 0 in the limb select
-     - survives, release 1.0 logic: no group has more than two limbs
+     - caught by ``limbs`` of the extra testbench
    * - seed 1
      - 1
      - ``state == IDLE`` stuck at 1 in ``group_start``
@@ -1442,17 +1443,218 @@ top's own logic. It is run with ``--only mutants`` and is no sign-off.
    * - seed 1
      - 12
      - ``scan_en`` stuck at 0 at the pin of ``u_lane1``
-     - survives, release 1.0 logic: every run holds ``scan_en`` at 0
+     - caught by ``scan_en`` of the extra testbench
    * - seed 1
      - 15
      - bit 1 of one MOD_QINV entry stuck at 0 in the limb select
-     - survives, release 1.0 logic, as 25
+     - caught by ``limbs`` of the extra testbench
 
-Both draws pass the bars, 27 of 30 and 19 of 20 (default) and 27 of 30
-and 20 of 20 (seed 1). Every mutant of the draws that lies in the ECO's
-logic is caught. Survivors 2, 12, 15, 18 and 25 lie in release 1.0's
-logic and were found by this draw, which puts many more mutants into
-three modules than a draw over the whole design. They have no better
-test yet and are listed as weaknesses. Survivors 15 and 25 show that the
-modulus table entries 2 to 31 reach the datapath in no run, because the
-case files and the bench's own groups have at most two limbs.
+With the testbench alone, both draws pass the bars, 27 of 30 and 19 of
+20 (default) and 27 of 30 and 20 of 20 (seed 1). Every mutant of the
+draws that lies in the ECO's logic is caught. Survivors 2, 12, 15, 18 and
+25 lie in release 1.0's logic and were found by this draw, which puts
+many more mutants into three modules than a draw over the whole design.
+The testbench cannot reach them. Its case files and its own groups have
+at most two limbs, so modulus table entries 2 to 31 reach the datapath in
+no run. No run judges ``scan_out`` or raises ``scan_en``, and only a few
+MOD_QINV words are read in the cycle of their write. The extra testbench
+below catches all five.
+
+Extra testbench
+~~~~~~~~~~~~~~~
+
+The five survivors above need runs that the testbench cannot hold. It
+keeps at most 4,096 drain beats (four limbs of 1,024), and its twelve runs
+are as many as the sign-off command allows a bench. A second, compact
+bench of ``racc``, ``tests/extra/racc_extra_tb.sv`` (top
+``racc_extra_tb``), is written from the interface specification and runs
+one ``+test`` a run. It keeps the sign-off rules for a bench: no parameter
+override, nothing inside ``dut``, no DPI and no file writes, a watchdog of
+160,000 ``clk`` cycles and ``BENCH PASS`` as the last line. Every run
+judges ``scan_out`` at every ``clk`` edge from the first one on, and any
+bit that is not 0 fails it. The interface specification gives 0 for
+chains 32 to 35 in the RTL, and a lane chain follows the lane's
+``scan_out`` (0 in the RTL) by one cycle. That holds in the RTL only, so
+the bench is not run on a netlist. It is an ``[[extra_bench]]`` of the
+review configuration ``racc_eco1_new_logic`` and of no sign-off
+configuration. The sign-off command counts an extra bench for mutants but
+not at a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 52 16
+
+   * - run
+     - plusargs
+     - what it checks
+     - catches
+   * - limbs
+     - ``+test=limbs +seed=21``
+     - Two groups of 32 limbs with one pass each, so every MOD_Q and
+       MOD_QINV entry reaches the lanes. Group 1 takes a random odd q for
+       each entry and group 2 takes 2^28 - q, with q' = -q^-1 mod 2^28
+       worked out by the bench. Operands are random below q, and every
+       drain beat is compared with the bench's own Montgomery products
+       (a * b * 2^-28 mod q, fully reduced).
+     - default 25, seed 1 15
+   * - tables
+     - ``+test=tables +seed=22``
+     - Each of the 80 words of MOD_Q, MOD_QINV and GALOIS is written with
+       every byte changed while a read of the same word is performed in
+       the same ``cfg_clk`` cycle. The read must return the old value and
+       the next read the new one.
+     - default 18
+   * - scan_out
+     - ``+test=scan_out +seed=23``
+     - ``scan_in`` random in every cycle, a checked group with
+       ``scan_en`` low, 200 cycles with ``scan_en`` high, both resets and
+       a second checked group.
+     - default 2 (judged in every run)
+   * - scan_en
+     - ``+test=scan_en +seed=24``
+     - Groups of one limb and two passes with g = 1 and the same residues
+       in all eight lanes of a beat. The slices of ``dr_data`` must agree
+       in every cycle. ``scan_en`` is high for 32 cycles after a checked
+       group and for 4 cycles in the second pass of another, and both
+       resets follow each window. A last group is checked in full.
+     - seed 1 12
+
+Limbs
+.....
+
+The negation of an odd 28-bit number is its complement with bit 0 kept at
+1, and the q' of -q is -q'. The second group therefore sets every bit
+27:1 of every entry of both tables to the other value from the first. For
+example, limb 2 has q = 0xF8796C7 and q' = 0xF57B509 in group 1, and
+q = 0x0786939 and q' = 0x0A84AF7 in group 2. The bench checks that
+q * q' = -1 mod 2^28 for every entry it loads, and at the end that its
+tables set every bit 27:1 of every entry both ways. A copy of the bench
+whose second group reused the first group's moduli failed that check.
+Bit 0 of q and q' is 1 in every valid entry, because q must be odd for q'
+to exist, so a bit 0 stuck at 1 cannot be seen by any valid group. Each
+group uses a random odd entry g, so that the drain order is not the
+operand order.
+
+Tables
+......
+
+Survivor 18 puts the clock gate of byte 1 of MOD_Q[27] on the inverted
+``cfg_clk``. The gate's latch is then open while ``cfg_clk`` is high, and
+the byte loads at the falling edge in the middle of the cycle in which
+the write is performed, half a cycle early. A read performed in the same
+cycle must return the value before the write (interface specification,
+AXI4-Lite behaviour), and with this fault it returns the new byte 1,
+which a simulation without delays shows. The axi run of the testbench
+makes this collision on MOD_QINV words only, so the run makes it on every
+table word.
+The bench raises ARVALID one cycle ahead, so that ARREADY is high in the
+cycle in which AW and W are offered together, and fails if the three are
+not accepted in that cycle.
+
+scan_en
+.......
+
+The interface specification defines ``scan_en`` only as the shift enable,
+0 in functional mode, so the run judges only what must hold whatever it
+does. With g = 1 and the same residues in every lane, the eight
+partitions get the same beats, the same modulus and the same drain reads,
+so their slices of ``dr_data`` must be equal in every cycle. In the RTL
+``scan_en`` reaches every clock gate as test enable. With it high, the
+read register and the drain output registers of a lane load in every
+cycle, so the lane's drain output follows its read mux (0 while the lane
+is idle, the bank data while it reads), and the top's drain output
+registers, whose gates are open as well, pass it to ``dr_data``. A lane
+whose ``scan_en`` is held at 0 keeps the last word that it drained.
+
+We applied survivor 12 by hand to a copy of the RTL
+(``tests/faults/extra_lane1_scan_en.sed``). The run fails in its first
+window, where lane 1 shows the last drain beat and lane 0 shows 0, and
+passes on the unchanged RTL. With the first window taken out of a scratch
+copy of the bench, it fails in the second. A window in the middle of a
+drain showed no difference, because drain reads at one a cycle keep
+those gates open anyway, so the run has none.
+
+``scan_en`` also opens the table gates, so every table word loads the
+AXI write data while it is high. The bench leaves WDATA at 0 between
+writes, so every GALOIS entry reads 1 and g stays 1, and it resets both
+domains after each window. Other gated registers, the count of beats
+still to accept among them, also load in every cycle while it is high, so
+the bench does not wait for the end of the group that holds the second
+window. Values are judged only in groups without a window.
+
+Checks and results
+..................
+
+``make check-extra-bench`` (``scripts/check_extra_bench.sh``) builds the
+bench with Verilator on ``rtl/`` and on the patched tree
+``build/eco1/tree/rtl`` with the kit's models, as ``make
+check-cycles-top`` does, and runs the four tests on each with the seeds
+above. It fails on a missing file, a failed build, a run that ends in an
+error or after 120 s, and a run whose last line is not ``BENCH PASS``.
+The limbs run simulates about 133,000 ``clk`` cycles, which take 12 to
+16 s of CPU time in this build and 6 s in the sign-off command's. The
+other runs take about 1 s. ``make check-extra-bench-fault`` runs the
+check on four faulty copies of ``rtl/`` and passes only when each fails
+with the message below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 10 34
+
+   * - ``tests/faults/``
+     - change
+     - run
+     - message
+   * - ``extra_limb_qinv_bit.sed``
+     - bit 5 of MOD_QINV entry 2 stuck at 0 in the limb select (as 25)
+     - limbs
+     - ``group 2 limb 2 drain beat 0 lane 0: c1 c0 0x0381aa6 0x02695dc,
+       expected 0x05b35e1 0x056c4ab``
+   * - ``extra_scan_out_bit.sed``
+     - ``scan_out[13]`` stuck at 1 (as 2)
+     - scan_out
+     - ``scan_out 0x000002000 with scan_en 0, expected 0`` at ``clk``
+       cycle 1
+   * - ``extra_lane1_scan_en.sed``
+     - ``scan_en`` held at 0 at ``u_lane1`` (as 12)
+     - scan_en
+     - ``dr_data lane 1 0x4b96fe93123fba differs from lane 0
+       0x00000000000000, scan_en 1``
+   * - ``extra_table_gate_clock.sed``
+     - the gate of byte 1 of MOD_Q[27] on the inverted ``cfg_clk`` (as 18)
+     - tables
+     - ``table word 0x1d8 read in the cycle of its write returned
+       0x00293484, expected the old 0x0029b584``
+
+Both targets pass. ``make check-extra-bench`` took 89 s and ``make
+check-extra-bench-fault`` 119 s, each with at most four threads. The
+tables, scan_out and scan_en runs also passed on the RTL from random
+initial values (``+verilator+rand+reset+2``, three seeds each), and
+limbs from one. Both targets are CI steps.
+
+The default and seed 1 review draws of ``racc_eco1_new_logic`` with the
+extra bench (``signoff run signoff/racc_eco1_new_logic.toml --only
+mutants``, with and without ``--seed 1``) give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - draw
+     - testbench alone
+     - with the extra bench
+     - survivors left
+   * - default
+     - 27 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     - 105, which ``make check-cycles-top-fault`` covers
+   * - seed 1
+     - 27 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - 1, argued above
+
+A draw picks the same mutants with and without the extra bench, so the
+numbers in the table above still name them. The lines of both draws for
+these mutants are in ``runs/eco1_review_draws.txt``. The sign-off command
+notes for both draws that the testbench alone catches 90% of the first
+thirty, which is what would bind at a release.

@@ -13,6 +13,13 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "racc_lane"
 
+# Directed runs that reach modulus table entries 2 to 31, a table read in the cycle of its write,
+# scan_out in both scan_en states and scan_en at every lane. They hold on the RTL only.
+[[extra_bench]]
+top = "racc_extra_tb"
+files = ["tests/extra/racc_extra_tb.sv"]
+plusargs = ["+test=limbs +seed=21", "+test=tables +seed=22", "+test=scan_out +seed=23", "+test=scan_en +seed=24"]
+
 # Release 1.0's draws and the sign-off draw of racc_eco1 cover these; the patch leaves them as they are.
 # A kept module keeps the modules inside it.
 [[mutants.keep]]

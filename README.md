@@ -216,11 +216,13 @@ Open for release 1.1:
   flops, so a pattern takes 5% more shift cycles;
 - a review draw of mutants over the modules that the ECO changes
   (`signoff/racc_eco1_new_logic.toml`) catches every mutant of the new
-  logic, but leaves five survivors in release 1.0's logic with no better
-  test yet: no testbench group has more than two limbs, so modulus table
-  entries 2 to 31 reach the datapath in no run, and `scan_out` and
-  `scan_en` are not exercised in functional mode (`doc/verification.rst`,
-  Release 1.1 testbench);
+  logic and found five survivors in release 1.0's logic. The testbench
+  cannot reach them (none of its groups has more than two limbs, and no
+  run judges `scan_out` or raises `scan_en`). A second, compact testbench
+  (`tests/extra/racc_extra_tb.sv`, `make check-extra-bench`, in CI)
+  catches all five, but it holds on the RTL only, and it is an extra
+  bench of that review configuration, not of a sign-off configuration
+  (`doc/verification.rst`, Extra testbench);
 - DRC ran on 287 of the ECO'd top's 1,431 windows in sign-off, and on 495
   with two seeded draws (`runs/eco1_drc_windows.txt`).
 
@@ -237,14 +239,14 @@ Debian's rumur. Build output goes to `build/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | model self-test, case check, function checks and mutants at both levels, lane through global placement, early sign-off at both levels, floorplan, scan, four-state, threshold and half-rate checks with their fault targets |
+| `make ci` | model self-test, case check, function checks and mutants at both levels, lane through global placement, early sign-off at both levels, floorplan, scan, four-state, threshold, half-rate, CYCLES and extra testbench checks with their fault targets |
 | `make lane-final`, `make top-eco`, `make top-eco-patch`, `make top-final` | the lane to GDS and its views; the top's routed ECO (clock ECO and two repair rounds, each routed anew) and its patch session; the top to GDS with the lanes inside, from the patched database |
 | `make signoff` | `racc_lane`, `racc` and the ECO'd top `racc_eco1` from a clean checkout to GDS, the sign-off command at each, and our own checks; `RELEASE=1` applies the release bars |
 | `make eco1-tree`, `make eco1-synth`, `make eco1-final`, `make handoff-eco1` | the release 1.1 patches applied to a copy of the tree, its reference synthesis, the ECO on release 1.0's final top to GDS, and the ECO'd top's hand-off views |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels for chip integration, and of the ECO'd top under `build/handoff_eco1` |
 | `make top-clock-picture`, `make ir-layers` | the top's clock tree drawn by arrival; the sign-off IR drop split by layer and via level |
 | `make worst-paths`, `make layout-picture` | clock points and worst path groups of the flat top at SS, TT and FF; the layout picture above |
-| `make check-xprop`, `make check-scan-lane`, `make check-scan-top`, `make check-vt`, `make check-floorplan-top`, `make flat-timing`, `make clock-flat`, `make check-views`, `make check-half-rate`, `make check-cycles-top` | our own checks; `check-xprop-fault`, `check-scan-fault`, `check-scan-top-fault`, `check-vt-fault`, `check-floorplan-top-fault`, `flat-timing-fault`, `clock-flat-fault`, `worst-paths-fault`, `check-views-fault`, `check-half-rate-fault`, `check-cycles-top-fault` and `ir-layers-fault` pass only when their check fails on a bad input |
+| `make check-xprop`, `make check-scan-lane`, `make check-scan-top`, `make check-vt`, `make check-floorplan-top`, `make flat-timing`, `make clock-flat`, `make check-views`, `make check-half-rate`, `make check-cycles-top`, `make check-extra-bench` | our own checks; `check-xprop-fault`, `check-scan-fault`, `check-scan-top-fault`, `check-vt-fault`, `check-floorplan-top-fault`, `flat-timing-fault`, `clock-flat-fault`, `worst-paths-fault`, `check-views-fault`, `check-half-rate-fault`, `check-cycles-top-fault`, `check-extra-bench-fault` and `ir-layers-fault` pass only when their check fails on a bad input |
 
 | folder | content |
 |---|---|
