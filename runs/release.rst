@@ -745,5 +745,13 @@ not carry over. ``signoff run signoff/racc_eco1.toml --only drc --seed
 N`` ran on run eco1-a's database, which is run eco1-c3's, beside run c3
 at ``-j 3``, seed 1 and then seed 2 (71 and 74 minutes). Both passed with
 0 markers outside the stock rules. They brought 122 and 88 new windows, so
-495 of the 1,431 windows have been checked on the ECO'd top
-(``eco1_drc_windows.txt``, made by ``scripts/drc_windows.py``).
+495 of the 1,431 windows had been checked on the ECO'd top.
+
+Seeds 3 to 6 ran on the same database beside run c4, two at a time at
+``-j 3`` (63 to 70 minutes each). All four passed with 0 markers outside
+the stock rules and brought 84, 76, 51 and 52 new windows. Together with
+the sign-off draw, 758 of the 1,431 windows have now been checked on the
+ECO'd top (``eco1_drc_windows.txt``, made by ``scripts/drc_windows.py``).
+Each new seed adds fewer windows than the last, because the draws come
+back to the windows of the north and south bands and the west edge. Most
+of the 673 windows never checked lie over the lanes, between the bands.

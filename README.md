@@ -109,7 +109,7 @@ in their commits.
 | `racc_eco1` flat timing | >= 0 | setup +0.8 ps at SS; hold +10.5 ps at SS and +2.4 ps at FF in both modes | eco1-c3 |
 | `racc_eco1` clock insertion and skew, flat, SS | <= 595 ps, <= 100 ps | `clk` 510.3 to 574.8 ps, skew 64.5 ps; `cfg_clk` 502.9 to 573.0 ps, skew 70.1 ps | eco1-c3 |
 | `racc_eco1` top and `cfg_clk` registers, flat, SS | 495 to 590 ps | 510.3 to 574.8 ps (7,443), 502.9 to 573.0 ps (2,145) | eco1-c3 |
-| `racc_eco1` DRC and LVS | clean | 0 markers outside the stock rules on 287 of 1,431 windows (495 with two seeded draws); 0 shorts, 0 opens of 42,464 nets | eco1-c3; draws in `runs/eco1_drc_windows.txt` |
+| `racc_eco1` DRC and LVS | clean | 0 markers outside the stock rules on 287 of 1,431 windows (758 with six seeded draws); 0 shorts, 0 opens of 42,464 nets | eco1-c3; draws in `runs/eco1_drc_windows.txt` |
 | `racc_eco1` scan chains | 36, every flop on one | 36, longest 646 flops (chain 31, 613 in release 1.0) | eco1-c3 |
 | `racc_eco1` CYCLES after every group, RTL and final netlist | the bench's own count | equal in every run | eco1-c3 |
 | `racc_eco1` CYCLES bits 28 to 31 and the stop | read back exactly | exact (directed check on RTL, equivalence on the netlist) | CI, eco1-c3 |
@@ -223,8 +223,8 @@ Open for release 1.1:
   catches all five, but it holds on the RTL only, and it is an extra
   bench of that review configuration, not of a sign-off configuration
   (`doc/verification.rst`, Extra testbench);
-- DRC ran on 287 of the ECO'd top's 1,431 windows in sign-off, and on 495
-  with two seeded draws (`runs/eco1_drc_windows.txt`).
+- DRC ran on 287 of the ECO'd top's 1,431 windows in sign-off, and on 758
+  with six seeded draws (`runs/eco1_drc_windows.txt`).
 
 After RTL freeze an RTL change needs a reason from a report, a review or
 a failing test, given in its commit message.
