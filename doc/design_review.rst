@@ -300,12 +300,12 @@ below changed the plan. A row stays open until its run is recorded in
        ``racc`` beside the ECO stage, and each level's own checks beside
        its sign-off, so that ``make signoff`` stays near seven hours on
        eight threads. It is started at the beginning of a session.
-     - run c3 (``make signoff RELEASE=1`` on a clean checkout whose build
-       folder held release 1.0's stages) times the part that release 1.1
-       adds: racc's sign-off beside the ECO, then racc_eco1's sign-off
-       beside its own checks (``runs/release.rst``). With run c2's times
-       for the lane and the top, the run from an empty build folder comes
-       to about 6 h 50 min. Open: that run has not been made
+     - run c4 (``runs/release.rst``): ``make signoff RELEASE=1`` on a
+       clean checkout with an empty build folder built and signed off
+       ``racc_lane``, ``racc`` and ``racc_eco1`` in 5 h 40 min on eight
+       threads, with SIGNOFF PASS and the release bars at each level and
+       every own check passing. Run c3 timed the part that release 1.1
+       adds on its own
    * - E2
      - Routing only the changed nets leaves spacing and end-of-line
        violations between new and held nets (568 in run top-e1). Routing

@@ -34,10 +34,11 @@ where this section says otherwise. Release 1.1 is commit ``7b9a8c2``,
 signed off by release run c3: ``make signoff RELEASE=1`` on a clean
 checkout of that commit gives SIGNOFF PASS with the release bars at
 ``racc_lane``, ``racc`` and the ECO'd top ``racc_eco1`` (run eco1-c3), and
-our own checks pass on the ECO'd layout. The figures here are run
-eco1-c3's. Its databases are byte for byte those of run eco1-a, the
-ECO's first pass (the run records of the release 1.1 ECO and of the
-release runs).
+our own checks pass on the ECO'd layout. Release run c4 repeated the
+same command from an empty build folder, with the same verdicts. The
+figures here are run eco1-c3's. Its databases are byte for byte those of
+run eco1-a, the ECO's first pass, and of run eco1-c4 (the run records of
+the release 1.1 ECO and of the release runs).
 
 CYCLES
 ~~~~~~

@@ -437,6 +437,42 @@ fakeram model with its single typical view and are estimates.
      - 0 in 287 of 1,431 windows
      - 350 cells added, 0 moved, 2 removed; record check 25 of 25
      - `release.rst`, `eco1.rst`, `release_c3_eco1.txt`
+   * - lane-c4
+     - racc_lane
+     - release run c4: ``make signoff RELEASE=1`` on a clean checkout of
+       commit 7c4869d with an empty build folder; SIGNOFF PASS with the
+       release bars, 29 checks; final database as run lane-c2's
+     - +26.4
+     - 0
+     - +14.2
+     - 0
+     - 0 (stock rules only)
+     - record check 23 of 23
+     - `release.rst`, `release_c4_lane.txt`
+   * - top-c4
+     - racc
+     - release run c4, every stage from synthesis: SIGNOFF PASS with the
+       release bars, 30 checks, every own check passing; routed and final
+       databases as run top-c2's
+     - +16.5
+     - 0
+     - +14.1 at FF, +21.5 at SS
+     - 0
+     - 0 in 287 of 1,431 windows
+     - record check 25 of 25
+     - `release.rst`, `release_c4_top.txt`
+   * - eco1-c4
+     - racc_eco1
+     - release run c4: the ECO from run top-c4's final database (the same
+       databases as runs eco1-a and eco1-c3, byte for byte), SIGNOFF PASS
+       with the release bars, 31 checks, every own check passing
+     - +0.77
+     - 0
+     - +2.42 at FF, +10.5 at SS
+     - 0
+     - 0 in 287 of 1,431 windows
+     - 350 cells added, 0 moved, 2 removed; record check 25 of 25
+     - `release.rst`, `eco1.rst`, `release_c4_eco1.txt`
    * - top-g0 to top-g3
      - racc
      - run top-r3's routed database with its supply grid rebuilt, sign-off

@@ -728,14 +728,14 @@ Excerpts: ``release_c3.txt`` (the steps of ``make signoff``),
 Time of a release run from an empty build folder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 has not been built from an empty build folder in one run.
-Run c3 times the steps that release 1.1 adds, and run c2 times the ones
-it keeps: 44 minutes for the lane with its sign-off and 3 hours 45
+Before run c4, release 1.1 had not been built from an empty build
+folder in one run. Run c3 times the steps that release 1.1 adds, and run
+c2 times the ones it keeps: 44 minutes for the lane with its sign-off and 3 hours 45
 minutes for the top to its final database. With the sign-off of ``racc``
 beside the ECO (70 minutes, the longer of the two) and the sign-off of
 ``racc_eco1`` with the checks after it (70 minutes), such a run would
 take about 6 hours 50 minutes on eight threads, within the seven hours
-of finding E1. It should still be made, from the beginning of a session.
+of finding E1. Run c4 below is that run, and took 5 hours 40 minutes.
 
 More DRC windows on the ECO'd top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -755,3 +755,117 @@ ECO'd top (``eco1_drc_windows.txt``, made by ``scripts/drc_windows.py``).
 Each new seed adds fewer windows than the last, because the draws come
 back to the windows of the north and south bands and the west edge. Most
 of the 673 windows never checked lie over the lanes, between the bands.
+
+Release 1.1: run c4, from an empty build folder
+-----------------------------------------------
+
+Run c4 is ``make signoff NUM_CORES=8 RELEASE=1`` on a clean clone of
+commit ``7c4869d`` beside the locked limits, with an empty build folder,
+started 2026-12-28 at 00:37. Commit ``7c4869d`` is release 1.1
+(``7b9a8c2``) with later commits that change only documents, run records
+and the script that draws the ECO's picture, none of which a stage reads.
+Every stage of release 1.0 and release 1.1 ran in it, and nothing was
+started by hand. ``RELEASE=1`` gives each sign-off run ``--release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step, side by side where two are given
+     - from
+     - to
+     - result
+   * - ``racc_lane`` through routing, views, sign-off and own checks;
+       the patched top's synthesis
+     - 00:37
+     - 01:12
+     - SIGNOFF PASS, 29 checks, release true, record 23 of 23;
+       ``check_scan`` and ``check_vt`` (SLVT 9.2%) pass
+   * - ``racc`` to its final database
+     - 01:12
+     - 04:06
+     - synthesis 01:13, placement 01:17, clock tree 01:29, global route
+       01:48, detailed route 02:15, routed ECO 03:24, patch session
+       03:55, final 04:06
+   * - ``racc`` sign-off and own checks
+     - 04:06
+     - 05:04
+     - SIGNOFF PASS, 30 checks, release true, record 25 of 25; scan,
+       SLVT, four-state, floorplan and scan targets, flat timing, flat
+       clock tree and view check pass
+   * - beside it, the ECO: placement, route and timing, final database
+     - 04:06
+     - 05:15
+     - placement 2 minutes, route with its timing sessions 59 minutes,
+       final stage 8 minutes
+   * - ``racc_eco1`` sign-off; beside it scan, SLVT, four-state,
+       floorplan and scan targets with its fault target, hand-off views
+       and view check
+     - 05:15
+     - 05:52
+     - SIGNOFF PASS, 31 checks, release true, record 25 of 25; every own
+       check passes
+   * - flat timing, flat clock tree and worst paths of the ECO'd top
+     - 05:52
+     - 06:17
+     - pass
+
+``make signoff`` ended at 06:17, 5 hours 40 minutes after it started, with no
+failure marker written. Run c3 had put such a run at about 6 hours 50
+minutes from the stage times of runs c2 and c3. The top to its final
+database took 2 hours 54 minutes here against 3 hours 45 minutes in run
+c2, for the same databases. The other jobs on the machine differed
+(here a CI run and four DRC draws at ``-j 3``), and neither run recorded
+the load, so the gap is not explained. Seven hours on eight threads
+remains the figure to plan with.
+
+Every database came out as in runs c2 and c3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - SHA-1 in run c4
+     - as in
+   * - lane final (``racc_lane.odb``)
+     - ``b4a42b14``
+     - run c2
+   * - top routed (``5_2_route.odb``)
+     - ``0b2e912e``
+     - run c2 (and runs top-r8, c1)
+   * - top final (``racc.odb``, ``racc.v``, ``racc.def``)
+     - ``0251cb6c``, ``92b373c6``, ``39cb6c57``
+     - run c2
+   * - ECO placed (``eco1_place.odb``)
+     - ``d295f90e``
+     - runs eco1-a and c3
+   * - ECO routed and final (``racc.odb``), final netlist
+     - ``8532db34``, ``4460ab82``
+     - runs eco1-a and c3
+
+The GDS and SPEF files differ from run c2's and c3's only in the date
+that the writer stamps into them, and the patched top's reference
+netlist only in the source paths of its attributes, which name the
+build folder.
+
+Results, the same as run c3's in every figure:
+
+- ``racc_lane`` (run lane-c4): SIGNOFF PASS, 29 checks, release true,
+  nothing unrun, record 23 of 23; setup +26.4 ps at SS, hold +14.2 ps at
+  FF; ``check_scan`` and ``check_vt`` (SLVT 9.2%) pass.
+- ``racc`` (run top-c4): SIGNOFF PASS, 30 checks, release true, nothing
+  unrun, record 25 of 25; scan, SLVT (0%), four-state, floorplan and scan
+  targets, flat timing, flat clock tree and the view check pass.
+- ``racc_eco1`` (run eco1-c4): SIGNOFF PASS, 31 checks, release true,
+  nothing unrun, record 25 of 25; 350 cells added, 0 moved, 2 removed and
+  19,198 nets rerouted; equivalence 492 of 492 outputs and 9,588 of 9,588
+  registers; setup +0.77 ps at SS, hold +10.5 ps at SS and +2.42 ps at FF;
+  DRC with 0 markers outside the stock rules on 287 windows; LVS clean.
+  Scan (longest chain 646 flops), SLVT (0%), four-state, floorplan and
+  scan targets with the fault target, hand-off views and the view check
+  pass beside it, and flat timing (setup +0.8 ps at SS, hold +2.4 ps at
+  FF), the flat clock tree (``clk`` skew 64.5 ps, ``cfg_clk`` 70.1 ps)
+  and the worst paths pass after it.
+
+Excerpts: ``release_c4.txt`` (the steps of ``make signoff``),
+``release_c4_lane.txt``, ``release_c4_top.txt`` and
+``release_c4_eco1.txt``.

@@ -33,12 +33,17 @@ bits 29 and 31, and routes the top again. Run c3 (`runs/release.rst`) is
 build folder that held release 1.0's stages (run c2), whose content
 stamps matched, so no release 1.0 stage ran again: `racc_lane`, `racc`
 and the ECO'd top `racc_eco1` give SIGNOFF PASS with the release bars,
-and every one of our own checks passes on the ECO'd layout. A run of
-`make signoff` from an empty build folder, which would take about 6
-hours 50 minutes by the stage times of runs c2 and c3, has not been made
-for release 1.1. Later commits change only documents, run records and
-the drawing of the ECO's picture (`make eco1-picture`, which no stage
-reads).
+and every one of our own checks passes on the ECO'd layout. Run c4 is
+the same command from an empty build folder, on a clean checkout of
+`7c4869d`, whose commits after `7b9a8c2` change only documents, run
+records and the drawing of the ECO's picture (`make eco1-picture`, which
+no stage reads). It built both releases and signed off all three levels
+with the release bars in 5 hours 40 minutes on eight threads, with the
+same verdicts and figures, and every database came out byte for byte as
+in runs c2 and c3. The release 1.1 figures below come from runs c3 and
+c4. Later commits add the extra testbench (`tests/extra`, in CI), more
+DRC draws on the ECO'd top and these records, and change no input of a
+stage.
 
 **Release 1.0.1 is commit `79a4d8e`.** It keeps every database of
 release 1.0 and changes the testbench, the documents and the run records.
@@ -75,11 +80,11 @@ in their commits.
 
 | target (SS 0.63 V 100 C, 5% OCV) | limit | measured | run |
 |---|---|---|---|
-| lane sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and with `--release` | lane-c2, lane-d2, lane-c3 (also lane-r7, lane-r8, lane-c1, lane-d1) |
+| lane sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and with `--release` | lane-c2, lane-d2, lane-c3, lane-c4 (also lane-r7, lane-r8, lane-c1, lane-d1) |
 | lane setup slack, both modes, extracted | >= 0 at 941 ps | +26.4 ps | lane-c2 |
 | lane hold slack at FF, 8 ps uncertainty | >= 0 | +14.2 ps | lane-c2 |
 | lane static IR drop (share of 3%) | 0.5% | 0.29% | lane-c2 |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the record, and with `--release` (`runs/release_c2_top.txt`, `runs/release_d2_top_release.txt`) | top-c2, top-d2, top-c3 (29 checks in top-r9; top-d1) |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the record, and with `--release` (`runs/release_c2_top.txt`, `runs/release_d2_top_release.txt`) | top-c2, top-d2, top-c3, top-c4 (29 checks in top-r9; top-d1) |
 | top setup slack, extracted, lanes by their views | >= 0 at 941 ps | +16.5 ps at SS (+194.4 ps at TT, +262.5 ps at FF) | top-c2 |
 | top hold slack | >= 0 | +21.5 ps at SS, +14.1 ps at FF | top-c2 |
 | flat timing, both levels' netlists and parasitics | >= 0 | setup +16.5 ps at SS; hold +21.5 ps at SS and +10.3 ps at FF (functional), +28.5 ps at SS and +5.3 ps at FF (shift) | top-c2 |
@@ -100,7 +105,7 @@ in their commits.
 | one pass with no input gap | 1,024 cycles | 1,024 | bench workload |
 | line and branch coverage | 90% | 100% and 100% at the lane, 99.6% and 99.4% at the top | CI |
 | mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 at each level with the bench of release 1.0.1; 27 to 29 of 30 and 18 to 20 of 20 in two seeded draws at each level, whose 13 survivors the bench of release 1.0.1 catches (7) or the verification plan argues (6) | lane-d2, top-d2; draws in `runs/release.rst` |
-| ECO'd top `racc_eco1` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the release bars, the record check 25 of 25 (`runs/release_c3_eco1.txt`) | eco1-c3 (30 checks on run eco1-a's database, which recorded the figures) |
+| ECO'd top `racc_eco1` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the release bars, the record check 25 of 25 (`runs/release_c3_eco1.txt`, `runs/release_c4_eco1.txt`) | eco1-c3, eco1-c4 (30 checks on run eco1-a's database, which recorded the figures) |
 | `racc_eco1`: cells added, moved, removed; nets rerouted | at most 560 (twice the estimate of 280), 0, 2; at most 44,000 | 350, 0, 2 (the tie cells of `rdata` bits 29 and 31); 19,198 | eco1-c3 |
 | `racc_eco1`: ports, placement, pins, pin order, outline against release 1.0 | unchanged | unchanged (frozen check) | eco1-c3 |
 | `racc_eco1`: equivalence with the patched RTL's synthesis | all | 492 of 492 outputs, 9,588 of 9,588 registers | eco1-c3 |
@@ -204,10 +209,6 @@ the stop (`make check-cycles-top`, in CI). Review findings E1 to E5 have
 their rows in `doc/design_review.rst`.
 
 Open for release 1.1:
-- `make signoff` from an empty build folder has not been run for release
-  1.1. From the stage times of runs c2 and c3 it would take about 6 hours
-  50 minutes on eight threads (finding E1), so it must start at the
-  beginning of a session;
 - no repair round ran after the reroute, because no endpoint was over:
   setup is +0.77 ps at SS (`s_axi_awvalid` into a register file clock
   gate enable) and hold +2.42 ps at FF (the scan hop into the first
