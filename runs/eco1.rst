@@ -10,7 +10,8 @@ the ECO's own stages: ``make eco1-tree eco1-synth``, then ``eco1-place``,
 routes before this result; only the last of each is recorded here. The
 run is not a release run and was not made from a clean checkout. Its
 final database was then signed off from the project's root (below), and
-release run c3 repeats the ECO from a clean checkout.
+release runs c3 and c4 repeat the ECO from a clean checkout, c4 from an
+empty build folder, with the same databases byte for byte.
 
 Placement
 ---------
