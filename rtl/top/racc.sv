@@ -80,6 +80,7 @@ module racc
   logic                       addr_tag_event;
   logic                       limb_tag_event;
   logic [LANES-1:0]           parity_event;
+  logic [31:0]                cycle_count;
 
   racc_regfile u_regfile (
     .cfg_clk         (cfg_clk),
@@ -119,7 +120,8 @@ module racc
     .done_event      (done_event),
     .addr_tag_event  (addr_tag_event),
     .limb_tag_event  (limb_tag_event),
-    .parity_event    (parity_event)
+    .parity_event    (parity_event),
+    .cycle_count     (cycle_count)
   );
 
   // Sequencer
@@ -130,6 +132,7 @@ module racc
   logic                                 first_pass;
   logic                                 last_beat;
   logic                                 issue;
+  logic                                 beat_accepted;
   logic [LANE_ADDR_BITS-1:0]            head_address_tag;
   logic [LIMB_TAG_BITS-1:0]             head_limb_tag;
   logic                                 drain_enable;
@@ -170,6 +173,8 @@ module racc
     .drain_read_done       (drain_read_done),
     .drain_taken           (drain_taken),
     .drain_outstanding_one (drain_outstanding_one),
+    .beat_accepted         (beat_accepted),
+    .cycle_count           (cycle_count),
     .done_event            (done_event),
     .addr_tag_event        (addr_tag_event),
     .limb_tag_event        (limb_tag_event)
@@ -219,6 +224,7 @@ module racc
     .source_select    (source_select),
     .lane_addr        (lane_addr),
     .issue            (issue),
+    .accepted         (beat_accepted),
     .head_address_tag (head_address_tag),
     .head_limb_tag    (head_limb_tag),
     .beat_valid       (beat_valid),

@@ -29,6 +29,7 @@ module racc_operand_dist
   input  logic [LANES-1:0][LANES-1:0]            source_select,
   input  logic [LANES-1:0][LANE_ADDR_BITS-1:0]   lane_addr,
   output logic                                   issue,
+  output logic                                   accepted,
   output logic [LANE_ADDR_BITS-1:0]              head_address_tag,
   output logic [LIMB_TAG_BITS-1:0]               head_limb_tag,
 
@@ -51,7 +52,6 @@ module racc_operand_dist
   // port register will be free at the next edge or will move on at that edge, because the
   // head or the skid has room whatever the issue does.
   logic                   port_valid;
-  logic                   accepted;
   logic                   head_valid;
   logic                   skid_valid;
   logic                   push;

@@ -58,7 +58,8 @@ module racc_regfile
   input  logic                                     done_event,
   input  logic                                     addr_tag_event,
   input  logic                                     limb_tag_event,
-  input  logic [LANES-1:0]                         parity_event
+  input  logic [LANES-1:0]                         parity_event,
+  input  logic [31:0]                              cycle_count
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5241_4343;
@@ -72,6 +73,7 @@ module racc_regfile
   localparam logic [9:0] STATUS_INDEX = 10'h002;
   localparam logic [9:0] IRQ_INDEX = 10'h003;
   localparam logic [9:0] GROUP_INDEX = 10'h004;
+  localparam logic [9:0] CYCLES_INDEX = 10'h005;
   localparam logic [3:0] MODULUS_PAGE = 4'b0001;
   localparam logic [5:0] GALOIS_PAGE = 6'b001000;
 
@@ -139,7 +141,8 @@ module racc_regfile
   assign write_modulus = write_index[9:6] == MODULUS_PAGE;
   assign write_galois = write_index[9:4] == GALOIS_PAGE;
   assign write_mapped = (write_index == ID_INDEX) | write_ctrl | write_status | write_irq
-                        | write_group | write_modulus | write_galois;
+                        | write_group | (write_index == CYCLES_INDEX) | write_modulus
+                        | write_galois;
   assign write_frozen = busy & (write_group | write_modulus | write_galois);
   assign write_apply = write_go & write_mapped & ~write_frozen;
   assign start_written = write_apply & write_ctrl & write_strobe[0] & write_data[0];
@@ -422,8 +425,10 @@ module racc_regfile
     read_table[0] = read_table[0] | read_galois;
   end
 
-  assign read_mapped = read_modulus | read_galois | (read_index <= GROUP_INDEX);
+  assign read_mapped = read_modulus | read_galois | (read_index <= CYCLES_INDEX);
 
+  // CYCLES comes straight from the clk-domain counter on an ordinary timed path from clk. The
+  // count steps at every clk edge during a group, so a read returns it as of one edge of the read.
   always_comb begin
     read_register = '0;
     case (read_index)
@@ -432,6 +437,7 @@ module racc_regfile
       STATUS_INDEX: read_register[15:0] = status_word;
       IRQ_INDEX: read_register[15:1] = irq_enable;
       GROUP_INDEX: read_register = {8'b0, first_limb_tag, 3'b0, limbs_m1, 4'b0, rotations_m1};
+      CYCLES_INDEX: read_register = cycle_count;
       default: read_register = '0;
     endcase
   end

@@ -4,13 +4,15 @@
 // take each limb through flush and drain before the next one starts. START comes in as a
 // toggle from cfg_clk, and DONE and the tag errors go back as events held for two clk cycles,
 // so exactly one cfg_clk edge samples each. A cfg_clk reset seen here aborts the group, while
-// drain data already read keeps flowing out.
+// drain data already read keeps flowing out. The group's cycle count for CYCLES is kept here
+// too, and the register file reads it directly.
 module racc_sequencer
   import racc_pkg::*;
 #(
   localparam int ROTATION_BITS = $clog2(GALOIS_ENTRIES),
   localparam int LIMB_INDEX_BITS = $clog2(MODULUS_ENTRIES),
-  localparam int COLUMNS = LANES / 2
+  localparam int COLUMNS = LANES / 2,
+  localparam int CYCLE_COUNT_BITS = 32
 ) (
   input  logic                                 clk,
   input  logic                                 clk_reset,
@@ -46,7 +48,9 @@ module racc_sequencer
   input  logic                                 drain_read_done,
   input  logic                                 drain_taken,
   input  logic                                 drain_outstanding_one,
+  input  logic                                 beat_accepted,
 
+  output wire  [CYCLE_COUNT_BITS-1:0]          cycle_count,
   output logic                                 done_event,
   output logic                                 addr_tag_event,
   output logic                                 limb_tag_event
@@ -204,6 +208,57 @@ module racc_sequencer
       .mod_qinv          (mod_qinv[column]),
       .parity_invert     (parity_invert[column])
     );
+  end
+
+  // Group cycle count
+  //
+  // beat_accepted and drain_taken are both registered one edge after their handshakes at the
+  // ports, so we count from the edge that sees the first beat_accepted through the edge of
+  // group_end. That is the same number of edges as from the first accepted beat through the last
+  // drain beat taken. The count stops at all ones, and an abort stops it where it is.
+  localparam int COUNT_BYTES = CYCLE_COUNT_BITS / 8;
+
+  logic                        start_taken;
+  logic                        counting;
+  logic                        count_step;
+  logic                        count_enable;
+  logic [CYCLE_COUNT_BITS-1:0] count_next;
+
+  assign start_taken = group_start & ~abort;
+  assign count_step = (counting | beat_accepted) & ~abort & ~(&cycle_count);
+  assign count_enable = count_step | start_taken | clk_reset;
+  assign count_next = cycle_count + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (clk_reset | abort | group_end) begin
+      counting <= 1'b0;
+    end else if (beat_accepted) begin
+      counting <= 1'b1;
+    end
+  end
+
+  // One gate a byte, all with the same enable. A single gate on all 32 flops would land them
+  // late in the clock window.
+  for (genvar b = 0; b < COUNT_BYTES; b++) begin : g_cycle_count
+    logic       count_clk;
+    logic [7:0] count_byte;
+
+    racc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (count_enable),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (clk_reset | start_taken) begin
+        count_byte <= '0;
+      end else begin
+        count_byte <= count_next[8*b +: 8];
+      end
+    end
+
+    assign cycle_count[8*b +: 8] = count_byte;
   end
 
   // Events for cfg_clk
