@@ -5,3 +5,6 @@ source [file join [file dirname [info script]] drain_band.tcl]
 source [file join [file dirname [info script]] port_registers.tcl]
 source [file join [file dirname [info script]] gates_to_sinks.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Spare cells, after the chains so that none joins one
+source [file join [file dirname [info script]] .. common spares.tcl]

@@ -22,7 +22,7 @@ $(eval $(call content_stamp,$(LANE)/stamps/floorplan.hash,\
   $(LANE)/stamps/synth.hash $(addprefix $(LANE_FLOW)/,floorplan.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl),))
 
 $(eval $(call content_stamp,$(LANE)/stamps/gp.hash,\
-  $(LANE)/stamps/floorplan.hash $(LANE_FLOW)/scan_stitch.tcl,))
+  $(LANE)/stamps/floorplan.hash $(LANE_FLOW)/scan_stitch.tcl $(ROOT)/flow/common/spares.tcl,))
 
 $(eval $(call content_stamp,$(LANE)/stamps/place.hash,\
   $(LANE)/stamps/gp.hash $(LANE_FLOW)/resize_pre.tcl $(LANE_FLOW)/resize_post.tcl $(ROOT)/flow/common/export.tcl,))

@@ -94,3 +94,6 @@ utl::info FLW 930 "stitched $count scan flops into chains of $lengths"
 
 # Supply pins of the cells that this stage added
 global_connect
+
+# Spare cells, after the chains so that none joins one
+source [file join [file dirname [info script]] .. common spares.tcl]
