@@ -22,6 +22,7 @@
 #   make check-xprop-fault  the same on RTL with a reset removed, passes when that fails
 #   make check-scan-lane    scan shift through every chain of the placed lane
 #   make check-scan-fault   the same with one chain cut, passes when that fails
+#   make check-floorplan-lane  floorplan and scan targets on the final lane
 #   make check-vt           SLVT share of LEVEL (racc_lane) from NETLIST, .v or .odb
 #   make check-vt-fault     the same on a mostly SLVT netlist, passes when that fails
 #   make flat-timing        flat setup and hold of racc with its lanes, SS and FF, both modes
@@ -34,19 +35,14 @@
 #   make ir-layers          static IR drop of IR_RUN by layer and via level, both rails
 #   make ir-layers-fault    the split on a small case, then with a current unreadable and a file gone
 #   make model            Murphi models of the lane pipeline (outside CI)
-#   make eco1-tree        the RTL, testbench and interface rows of release 1.1 patched, under build/eco1/tree
-#   make eco1-synth       the patched top synthesized with the release 1.0 settings, the ECO's reference
-#   make eco1-place       the release 1.1 ECO on release 1.0's final top, new nets unrouted
-#   make eco1-route       the ECO'd top routed again, extracted and timed at SS and FF in both modes
-#   make eco1-final       fill, GDS, netlist and SPEF of the ECO'd top under build/eco1/final
-#   make check-cycles-top CYCLES near the top of its range on the release 1.1 RTL (and -fault)
-#   make handoff-eco1     hand-off views of the ECO'd top and the lane, under build/handoff_eco1
-#   make signoff-eco1     sign-off of racc_eco1 with our own checks on the ECO'd top
+#   make check-cycles-top CYCLES near the top of its range on the RTL (and -fault)
+#   make check-extra-bench  the extra testbench on the RTL (and -fault)
 #   make check-floorplan-top  floorplan and scan targets of a top DEF (and -fault)
-#   make eco1-picture     picture of the ECO's new cells on the ECO'd top
+#   make check-spares-lane, make check-spares-top  spare cells of each level's final database
+#   make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of racc and racc_lane, under build/handoff
 #   make ci               the CI steps of scripts/ci_steps.txt
-#   make signoff          racc_lane, racc and racc_eco1 from a clean checkout to GDS, the sign-off
-#                         command at each and our scripts; RELEASE=1 applies the release bars
+#   make signoff          racc_lane and racc from a clean checkout to GDS, the sign-off command at each
+#                         beside our own checks; RELEASE=1 applies the release bars
 #
 # Stages are redone when the content of their inputs changes. NUM_CORES caps every tool's threads.
 
@@ -70,9 +66,7 @@ include $(ROOT)/flow/common/handoff.mk
 include $(ROOT)/flow/common/paths.mk
 include $(ROOT)/flow/common/picture.mk
 include $(ROOT)/flow/common/floorplan_top.mk
-include $(ROOT)/flow/eco1/eco1.mk
-include $(ROOT)/flow/eco1/eco1_back.mk
-include $(ROOT)/flow/eco1/cycles.mk
-include $(ROOT)/flow/eco1/release.mk
-include $(ROOT)/flow/eco1/picture.mk
 include $(ROOT)/flow/common/extra_bench.mk
+include $(ROOT)/flow/common/cycles.mk
+-include $(ROOT)/flow/common/spares.mk
+include $(ROOT)/flow/common/release.mk

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# CYCLES of the release 1.1 RTL near the top of its range, run by a directed bench in Verilator.
+# CYCLES near the top of its range, run by a directed bench in Verilator.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-rtl=$root/build/eco1/tree/rtl
+rtl=$root/rtl
 build=$root/build/checks/cycles_top
 jobs=2
 

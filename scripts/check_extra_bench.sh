@@ -18,7 +18,7 @@ while [[ $# -gt 0 ]]; do
   esac
 done
 
-# Each test with the seed that signoff/racc_eco1_new_logic.toml gives it
+# One fixed seed a test, so that a failure repeats
 declare -A seeds=([limbs]=21 [tables]=22 [scan_out]=23 [scan_en]=24)
 if [[ ${#tests[@]} -eq 0 ]]; then
   tests=(limbs tables scan_out scan_en)

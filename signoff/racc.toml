@@ -46,11 +46,6 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the responses are OKAY (0) or SLVERR (2), so bit 0 is always 0"
 
-[[allow]]
-what = "constant_output"
-names = ["s_axi_rdata[29]", "s_axi_rdata[31]"]
-reason = "no readable field has bit 29 or 31, and reserved bits read 0"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]

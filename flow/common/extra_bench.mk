@@ -1,4 +1,4 @@
-# Extra testbench (tests/extra) on release 1.0's RTL and on the patched release 1.1 tree
+# Extra testbench (tests/extra), a check of our own on the RTL
 
 EXTRA_BENCH_RUN = $(ROOT)/scripts/check_extra_bench.sh --jobs 4
 EXTRA_BENCH_BUILD ?= $(CHECKS)/extra_bench
@@ -6,9 +6,8 @@ EXTRA_BENCH_FAULT ?= $(CHECKS)/extra_bench_fault
 
 .PHONY: check-extra-bench check-extra-bench-fault
 
-check-extra-bench: $(ECO1)/stamps/tree.done
-	$(EXTRA_BENCH_RUN) --rtl $(ROOT)/rtl --build $(EXTRA_BENCH_BUILD)/rtl
-	$(EXTRA_BENCH_RUN) --rtl $(ECO1_TREE)/rtl --build $(EXTRA_BENCH_BUILD)/eco1
+check-extra-bench:
+	$(EXTRA_BENCH_RUN) --rtl $(ROOT)/rtl --build $(EXTRA_BENCH_BUILD)
 
 # $(call extra_bench_fault,SED,FILE,TEST,MESSAGE) applies tests/faults/SED.sed to FILE of a copy of rtl/
 # and passes only when TEST fails on that copy with MESSAGE

@@ -1,17 +1,17 @@
-# CYCLES near the top of its range on the release 1.1 RTL, which no bench group reaches by counting
+# CYCLES near the top of its range, which no bench group reaches by counting
 
-CYCLES_TOP_RTL ?= $(ECO1_TREE)/rtl
+CYCLES_TOP_RTL ?= $(ROOT)/rtl
 CYCLES_TOP_RUN = $(ROOT)/scripts/check_cycles_top.sh --jobs $(NUM_CORES)
 CYCLES_TOP_FAULT = $(CHECKS)/cycles_top_fault
 
 .PHONY: check-cycles-top check-cycles-top-fault
 
-check-cycles-top: $(ECO1)/stamps/tree.done
+check-cycles-top:
 	$(CYCLES_TOP_RUN) --rtl $(CYCLES_TOP_RTL) --build $(CHECKS)/cycles_top
 
 # Passes only when the check fails on two faulty copies of the RTL: one whose CYCLES bits 29 and 31
 # read 0 and bit 30 copies bit 28, and one whose count does not stop at 0xFFFF_FFFF
-check-cycles-top-fault: $(ECO1)/stamps/tree.done
+check-cycles-top-fault:
 	rm -rf $(CYCLES_TOP_FAULT)
 	mkdir -p $(CYCLES_TOP_FAULT)
 	cp -r $(CYCLES_TOP_RTL) $(CYCLES_TOP_FAULT)/rtl
