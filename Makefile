@@ -39,6 +39,7 @@
 #   make check-extra-bench  the extra testbench on the RTL (and -fault)
 #   make check-floorplan-top  floorplan and scan targets of a top DEF (and -fault)
 #   make check-spares-lane, make check-spares-top  spare cells of each level's final database
+#   make spare-pictures   pictures of both final levels with their spare clusters marked
 #   make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of racc and racc_lane, under build/handoff
 #   make ci               the CI steps of scripts/ci_steps.txt
 #   make signoff          racc_lane and racc from a clean checkout to GDS, the sign-off command at each
@@ -68,5 +69,6 @@ include $(ROOT)/flow/common/picture.mk
 include $(ROOT)/flow/common/floorplan_top.mk
 include $(ROOT)/flow/common/extra_bench.mk
 include $(ROOT)/flow/common/cycles.mk
--include $(ROOT)/flow/common/spares.mk
+include $(ROOT)/flow/common/spares.mk
+include $(ROOT)/flow/common/spare_picture.mk
 include $(ROOT)/flow/common/release.mk

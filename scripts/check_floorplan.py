@@ -7,6 +7,8 @@ import re
 import sys
 from collections import defaultdict
 
+from check_spares import read_spare_list, untied_pins
+
 UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.02
 KEEPOUT_UM = (4.0, 5.0)
@@ -51,6 +53,8 @@ def read_def(path):
         word = words[i]
         if word == "UNITS" and words[i + 1] == "DISTANCE":
             scale = float(words[i + 3])
+        elif word == "DESIGN" and section is None and "name" not in design:
+            design["name"] = words[i + 1]
         elif word == "DIEAREA":
             numbers = [float(w) / scale for w in words[i + 1:words.index(";", i)] if re.fullmatch(r"-?\d+", w)]
             design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
@@ -145,6 +149,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True, help="the lane's ORFS config.mk")
     parser.add_argument("--synth-report", required=True, help="synth_stat.txt of the first synthesis")
+    parser.add_argument("--spares", help="spare list that check_spares.py wrote for this DEF; its flops are exempted")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", ""),
                                                       "platforms/asap7/lef/fakeram7_256x32.lef"))
     args = parser.parse_args()
@@ -262,6 +267,21 @@ def main():
     plain = sorted(name for name, master in masters.items() if re.match(r"(DFF|DHL|DLL|SDFL)", master))
     check.expect(not plain, "%d registers without scan, first %s" % (len(plain), plain[:3]))
 
+    # Spare flops stay off the chains with their clock and scan pins tied
+    listed = set()
+    if args.spares:
+        try:
+            listed = read_spare_list(args.spares).get(design.get("name"), set())
+            check.expect(listed, "the spare list names no spare of %s" % design.get("name"))
+        except (OSError, ValueError) as error:
+            check.expect(False, "spare list: %s" % error)
+    missing = sorted(listed - set(masters))
+    check.expect(not missing, "%d listed spares are not in the DEF, first %s" % (len(missing), ", ".join(missing[:3])))
+    spare_flops = flops & listed
+    untied = [problem for flop in sorted(spare_flops) for problem in untied_pins(flop, net_of, loads, masters)]
+    check.expect(not untied, "%d spare flop pins are not on a tie net: %s" % (len(untied), "; ".join(untied[:3])))
+    flops -= spare_flops
+
     def next_stage(net):
         """Scan flops whose SI the net reaches, and whether it reaches a port."""
         found, ports, pending, seen = [], [], [net], set()
@@ -295,7 +315,8 @@ def main():
             length += 1
             net = net_of.get((found[0], "QN"))
         lengths.append(length)
-    print("scan chains: %s flops, %d scan flops in the design" % (lengths, len(flops)))
+    print("scan chains: %s flops, %d scan flops in the design, %d listed spare flops exempted" % (
+        lengths, len(flops), len(spare_flops)))
     check.expect(on_chain == flops, "%d scan flops are on no chain" % len(flops - on_chain))
     check.expect(max(lengths) - min(lengths) <= 1, "chains are unbalanced: %s" % lengths)
 

@@ -9,6 +9,7 @@ import traceback
 from collections import defaultdict
 
 from check_floorplan import read_settings, tokens
+from check_spares import read_spare_list, untied_pins
 
 RATIO = 2.0
 CHANNEL_MAX_UM = 12.0
@@ -618,10 +619,25 @@ class Netlist:
         return found
 
 
-def check_scan(report, design):
+def check_spares(report, design, masters, flops, listed):
+    """Listed spare flops, which must have their clock and scan pins tied, and which leave the chains."""
+    missing = sorted(listed - set(masters))
+    report.line(listed and not missing, "scan spares: the spare list names %d cells of %s, %d not in the DEF%s" % (
+        len(listed), design.name, len(missing), ", first %s" % missing[0] if missing else ""))
+    spare_flops = flops & listed
+    untied = [problem for flop in sorted(spare_flops)
+              for problem in untied_pins(flop, design.net_of, design.loads, masters)]
+    report.line(not untied, "scan spares: %d listed spare flops exempted, CLK, SE, SI and D on tie nets, %d pins not%s"
+                % (len(spare_flops), len(untied), ", first %s" % untied[0] if untied else ""))
+    return spare_flops
+
+
+def check_scan(report, design, listed):
     netlist = Netlist(design)
     masters = netlist.masters
     flops = {name for name, master in masters.items() if FLOP.match(master)}
+    if listed is not None:
+        flops -= check_spares(report, design, masters, flops, listed)
     plain = sorted(name for name, master in masters.items() if PLAIN_REGISTER.match(master))
     report.line(not plain, "scan: %d top registers, %d without scan%s" % (
         len(flops) + len(plain), len(plain), ", first %s" % plain[0] if plain else ""))
@@ -752,6 +768,7 @@ def main():
     parser.add_argument("--config", required=True, help="the top's ORFS config.mk")
     parser.add_argument("--limits", required=True, help="signoff/racc.limits.toml")
     parser.add_argument("--lane-lef", required=True, help="LEF of racc_lane that the top was built with")
+    parser.add_argument("--spares", help="spare list that check_spares.py wrote for this DEF; its flops are exempted")
     args = parser.parse_args()
     report = Report()
 
@@ -761,6 +778,7 @@ def main():
             limits = tomllib.load(handle)
         lane_size = read_lane_lef(args.lane_lef)
         design = read_def(args.def_file)
+        spares = read_spare_list(args.spares) if args.spares else None
     except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
         report.line(False, "inputs: %s" % error)
         print("check_floorplan_top: FAIL")
@@ -795,7 +813,7 @@ def main():
         check_keepouts(report, design, settings, geometry, lane_size)
         check_pins(report, design, geometry, lane_size)
     check_routing(report, design, settings, limits)
-    check_scan(report, design)
+    check_scan(report, design, None if spares is None else spares.get(design.name, set()))
 
     print("check_floorplan_top: %s" % ("FAIL" if report.failures else "PASS"))
     return 1 if report.failures else 0

@@ -12,6 +12,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from asap7_cell_models import read_cells  # noqa: E402
+from check_spares import FLOP_TIED_PINS, TIE_CELL, TIE_OUTPUTS, read_spare_list  # noqa: E402
 
 STD_CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDF")
@@ -459,12 +460,14 @@ def split_bit(module, bit):
     return bit, 0
 
 
-def check_enables(design, module_name, scan_enable, errors):
+def check_enables(design, module_name, scan_enable, errors, spares):
     """Every scan flop's SE and every clock gate's SE must come from the scan enable port."""
     module = design.modules[module_name]
     counted = 0
     for name, (cell, _) in design.pins[module_name].items():
         base = design.base(cell) or cell
+        if name in spares.get(module_name, ()):
+            continue
         if cell in design.modules:
             pin_names = ([scan_enable] if scan_enable in design.modules[cell].directions else [])
         elif SCAN_FLOP.match(base) or CLOCK_GATE.match(base):
@@ -478,6 +481,74 @@ def check_enables(design, module_name, scan_enable, errors):
                 errors.append(f"{module.name}/{name}.{pin} comes from {describe(end)} with {inversions} "
                               f"inversions, not from {scan_enable}")
     return counted
+
+
+def hierarchy_flops(design, module_name, prefix=""):
+    """Every flop below module_name as (path, module, instance)."""
+    for name, (cell, _) in design.pins[module_name].items():
+        if cell in design.modules:
+            yield from hierarchy_flops(design, cell, prefix + name + "/")
+        else:
+            base = design.base(cell) or cell
+            if SCAN_FLOP.match(base) or PLAIN_FLOP.match(base):
+                yield prefix + name, module_name, name
+
+
+def untied(design, module_name, instance, pin):
+    """What drives a pin instead of a tie cell, or None when a tie cell does."""
+    bit = design.pin_bit(module_name, instance, pin)
+    for _ in range(100):
+        if bit is None:
+            return "is unconnected"
+        driver = design.drivers[module_name].get(bit)
+        if driver is None:
+            return f"is on {bit}, which nothing drives"
+        if driver[0] != "assign":
+            break
+        bit = driver[1]
+    if driver[0] == "cell":
+        cell = design.pins[module_name][driver[1]][0]
+        if TIE_CELL.match(design.base(cell) or cell) and driver[2] in TIE_OUTPUTS:
+            return None
+        return f"is on {bit}, driven by {driver[1]} ({cell}.{driver[2]})"
+    return f"is on {bit}, driven by {describe(driver)}"
+
+
+def spare_flops(design, top, spares, errors):
+    """Listed spare flops below top, by path. Each module's spare flops must have CLK, SE, SI and D tied."""
+    modules = set()
+    stack = [top]
+    while stack:
+        name = stack.pop()
+        if name not in modules:
+            modules.add(name)
+            stack.extend(cell for cell, _ in design.pins[name].values() if cell in design.modules)
+    problems = []
+    for module_name, names in sorted(spares.items()):
+        if module_name not in modules:
+            problems.append(f"the spare list names {module_name}, which is not in the netlists below {top}")
+            continue
+        missing = sorted(names - set(design.pins[module_name]))
+        if missing:
+            problems.append(f"{len(missing)} listed spares are not in {module_name}, "
+                            f"for example {', '.join(missing[:3])}")
+    exempt = []
+    checked = set()
+    for path, module_name, name in hierarchy_flops(design, top):
+        if name not in spares.get(module_name, ()):
+            continue
+        exempt.append(path)
+        if (module_name, name) in checked:
+            continue
+        checked.add((module_name, name))
+        for pin in FLOP_TIED_PINS:
+            problem = untied(design, module_name, name, pin)
+            if problem:
+                problems.append(f"spare flop {module_name}/{name}.{pin} {problem}, not on a tie net")
+    errors.extend(problems[:10])
+    if len(problems) > 10:
+        errors.append(f"{len(problems) - 10} more spare flop errors")
+    return set(exempt)
 
 
 # Shift simulation
@@ -626,6 +697,8 @@ def main():
     parser.add_argument("--cone", action="store_true",
                         help="simulate only the cells that the scan outputs depend on in shift")
     parser.add_argument("--jobs", type=int, default=1, help="simulations at a time")
+    parser.add_argument("--spares", action="append", default=[],
+                        help="spare list from check_spares.py, repeated for each level; its flops are exempted")
     parser.add_argument("--build", required=True)
     args = parser.parse_args()
 
@@ -666,6 +739,15 @@ def main():
         sys.exit(f"error: {args.scan_in} has {len(inputs)} bits and {args.scan_out} {len(outputs)}")
 
     errors = []
+    spares = {}
+    for path in args.spares:
+        try:
+            for module_name, names in read_spare_list(path).items():
+                spares.setdefault(module_name, set()).update(names)
+        except (OSError, ValueError) as error:
+            errors.append(f"spare list: {error}")
+    exempt = spare_flops(design, args.design, spares, errors)
+
     memo = {}
     chains = []
     for chain, (first, last) in enumerate(zip(inputs, outputs)):
@@ -681,7 +763,7 @@ def main():
             if flop in placed:
                 errors.append(f"{flop} is on chains {placed[flop]} and {chain}")
             placed[flop] = chain
-    every_flop = design.flops(args.design)
+    every_flop = [(name, cell) for name, cell in design.flops(args.design) if name not in exempt]
     orphans = [f"{name} ({cell})" for name, cell in every_flop if name not in placed]
     if orphans:
         errors.append(f"{len(orphans)} flops on no chain, for example {', '.join(orphans[:5])}")
@@ -712,14 +794,14 @@ def main():
         if name in checked:
             continue
         checked.add(name)
-        enables += check_enables(design, name, args.scan_enable, enable_errors)
+        enables += check_enables(design, name, args.scan_enable, enable_errors, spares)
         stack.extend(cell for cell, _ in design.pins[name].values() if cell in design.modules)
     errors.extend(enable_errors[:10])
     if len(enable_errors) > 10:
         errors.append(f"{len(enable_errors) - 10} more scan enable errors")
 
     print(f"{args.design}: {len(every_flop)} flops, {len(placed)} on {len(chains)} chains, "
-          f"{enables} scan enable pins checked")
+          f"{enables} scan enable pins checked, {len(exempt)} listed spare flops exempted")
 
     # Shift simulation
     kit_files = (cell_models, sram_text)

@@ -29,16 +29,73 @@ foreach lane $lanes {
     if {![get_property $lane is_hierarchical]} { fail "[get_full_name $lane] is a black box, not the $flat(lane) netlist" }
 }
 
+# Spare cells
+# SPARES names the lists that check_spares.py wrote for the top and the lane, and a lane's list applies
+# in every lane. Spare flops have their clock tied, so they are no sinks. Each must have CLK, SE, SI
+# and D on a net that a tie cell drives instead.
+set spares {}
+set top_design [current_design]
+if {[info exists ::env(SPARES)]} {
+    foreach list_file $::env(SPARES) {
+        if {[catch {open $list_file} handle]} {
+            fail "cannot read spare list $list_file"
+            continue
+        }
+        foreach line [split [read $handle] "\n"] {
+            if {[regexp {^\s*(#.*)?$} $line]} continue
+            if {![regexp {^(\S+)\s+(\S+)$} $line -> design name]} {
+                fail "unparsed line in spare list $list_file: $line"
+            } elseif {$design eq $flat(lane)} {
+                foreach lane $lanes { dict set spares "[get_full_name $lane]/$name" 1 }
+            } elseif {$design eq $top_design} {
+                dict set spares $name 1
+            } else {
+                fail "spare list $list_file names design $design, neither $top_design nor $flat(lane)"
+            }
+        }
+        close $handle
+    }
+    set missing {}
+    foreach name [dict keys $spares] {
+        if {![llength [get_cells -quiet $name]]} { lappend missing $name }
+    }
+    if {[llength $missing]} { fail "[llength $missing] listed spares are not in the netlists, first [lindex $missing 0]" }
+}
+
+proc tie_problem {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} { return "is missing" }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} { return "is unconnected" }
+    foreach driver [get_pins -quiet -of_objects $net] {
+        if {[get_property $driver direction] eq "output" && [regexp {^TIE(LO|HI)} [get_property [$driver instance] ref_name]]} {
+            return ""
+        }
+    }
+    return "is on net [get_full_name $net], which no tie cell drives"
+}
+
 # Arrival and clock buffers of every register and SRAM clock pin
 set sinks [all_registers -clock_pins]
 set arrivals {}
 set direct {}
 set dark 0
 set buffer_cells {}
+set exempted 0
+set untied {}
 set table [open $flat(reports)/sinks.tsv w]
 puts $table "sink\tclock\tarrival_ps\tbuffers"
 foreach pin $sinks {
     set sink [get_full_name $pin]
+    set instance [get_full_name [$pin instance]]
+    if {[dict exists $spares $instance]} {
+        incr exempted
+        foreach name {CLK SE SI D} {
+            set problem [tie_problem $instance/$name]
+            if {$problem ne ""} { lappend untied "$instance/$name $problem" }
+        }
+        continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     set clocks [get_property $pin clocks]
     if {![llength $clocks] || ![valid $arrival]} {
@@ -67,7 +124,9 @@ foreach pin $sinks {
     }
 }
 close $table
-if {$dark} { fail "$dark of [llength $sinks] register and SRAM clock pins get no rising clock edge" }
+puts "flat $tag: [llength $sinks] register and SRAM clock pins, $exempted on listed spare flops exempted"
+if {[llength $untied]} { fail "[llength $untied] pins of listed spare flops are not tied, first [lindex $untied 0]" }
+if {$dark} { fail "$dark of [expr {[llength $sinks] - $exempted}] register and SRAM clock pins get no rising clock edge" }
 
 # Insertion delay and skew over all sinks
 foreach clock [all_clocks] {

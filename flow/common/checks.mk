@@ -24,30 +24,38 @@ check-xprop-fault:
 	grep '^XPROP unknown s_axi_awready' $(CHECKS)/xprop_fault/check.log | head -n 2
 	@echo "check-xprop-fault: PASS, the check failed on the patched RTL"
 
-# Scan shift through every chain of the placed lane
+# Scan shift through every chain of the placed lane. The spare flops that the spare check lists in
+# the DEF beside the netlist are exempted.
 SCAN_LANE_NETLIST ?= $(BUILD)/racc_lane/place/racc_lane.v
+SCAN_LANE_DEF ?= $(SCAN_LANE_NETLIST:.v=.def)
 
 check-scan-lane:
+	$(call spare_list,$(SPARES_LANE_RUN),$(SCAN_LANE_DEF),$(CHECKS)/scan_racc_lane/spares.txt)
 	python3 $(ROOT)/scripts/check_scan.py --design racc_lane --netlist $(SCAN_LANE_NETLIST) --clock clk \
-	  --build $(CHECKS)/scan_racc_lane
+	  --spares $(CHECKS)/scan_racc_lane/spares.txt --build $(CHECKS)/scan_racc_lane
 
 check-scan-fault:
 	rm -rf $(CHECKS)/scan_fault
 	mkdir -p $(CHECKS)/scan_fault
+	$(call spare_list,$(SPARES_LANE_RUN),$(SCAN_LANE_DEF),$(CHECKS)/scan_fault/spares.txt)
 	sed -f $(FAULTS)/scan_chain_break.sed $(SCAN_LANE_NETLIST) > $(CHECKS)/scan_fault/racc_lane.v
 	! cmp -s $(SCAN_LANE_NETLIST) $(CHECKS)/scan_fault/racc_lane.v
 	if python3 $(ROOT)/scripts/check_scan.py --design racc_lane --netlist $(CHECKS)/scan_fault/racc_lane.v \
-	  --clock clk --build $(CHECKS)/scan_fault/run > $(CHECKS)/scan_fault/check.log 2>&1; then \
+	  --clock clk --spares $(CHECKS)/scan_fault/spares.txt --build $(CHECKS)/scan_fault/run \
+	  > $(CHECKS)/scan_fault/check.log 2>&1; then \
 	  echo "check-scan-fault: FAIL, the check passed on the broken chain"; exit 1; fi
 	grep -E '^FAIL .*(traces back|on no chain)' $(CHECKS)/scan_fault/check.log
 	@echo "check-scan-fault: PASS, the check failed on the broken chain"
 
 # Scan shift through every chain of the top and down into its lanes. SCAN_TOP_DB names a database
-# of the top, a placed one for example, whose netlist then stands in for the final netlist.
+# of the top, a placed one for example, whose netlist then stands in for the final netlist. The
+# spare lists come from the DEF beside each netlist.
 SCAN_TOP_DB ?=
 SCAN_TOP_DB_NETLIST := $(CHECKS)/scan_top_db/racc.v
 SCAN_TOP_NETLIST ?= $(if $(SCAN_TOP_DB),$(SCAN_TOP_DB_NETLIST),$(BUILD)/racc/final/racc.v)
 SCAN_TOP_LANE_NETLIST ?= $(BUILD)/racc_lane/final/racc_lane.v
+SCAN_TOP_DEF ?= $(SCAN_TOP_NETLIST:.v=.def)
+SCAN_TOP_LANE_DEF ?= $(SCAN_TOP_LANE_NETLIST:.v=.def)
 SCAN_TOP_RUN = python3 $(ROOT)/scripts/check_scan.py --design racc --clock clk --clock cfg_clk \
   --synchronizer 'u_(clk|cfg)_sync/first_stage' --cone --jobs $(NUM_CORES)
 
@@ -57,17 +65,23 @@ $(SCAN_TOP_DB_NETLIST): FORCE
 	mkdir -p $(@D)
 	echo 'read_db $(SCAN_TOP_DB)' > $(@D)/write_netlist.tcl
 	echo 'write_verilog $@' >> $(@D)/write_netlist.tcl
+	echo 'write_def $(@:.v=.def)' >> $(@D)/write_netlist.tcl
 	openroad -threads $(NUM_CORES) -no_splash -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
 
 check-scan-top: $(if $(SCAN_TOP_DB),$(SCAN_TOP_DB_NETLIST))
-	$(SCAN_TOP_RUN) --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_TOP_LANE_NETLIST) --build $(CHECKS)/scan_top
+	$(call spare_list,$(SPARES_TOP_RUN),$(SCAN_TOP_DEF),$(CHECKS)/scan_top/racc.txt)
+	$(call spare_list,$(SPARES_LANE_RUN),$(SCAN_TOP_LANE_DEF),$(CHECKS)/scan_top/racc_lane.txt)
+	$(SCAN_TOP_RUN) --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_TOP_LANE_NETLIST) \
+	  --spares $(CHECKS)/scan_top/racc.txt --spares $(CHECKS)/scan_top/racc_lane.txt --build $(CHECKS)/scan_top
 
 check-scan-top-fault: $(if $(SCAN_TOP_DB),$(SCAN_TOP_DB_NETLIST))
 	rm -rf $(CHECKS)/scan_top_fault
-	mkdir -p $(CHECKS)/scan_top_fault
+	$(call spare_list,$(SPARES_TOP_RUN),$(SCAN_TOP_DEF),$(CHECKS)/scan_top_fault/racc.txt)
+	$(call spare_list,$(SPARES_LANE_RUN),$(SCAN_TOP_LANE_DEF),$(CHECKS)/scan_top_fault/racc_lane.txt)
 	sed -f $(FAULTS)/scan_top_lane_link.sed $(SCAN_TOP_NETLIST) > $(CHECKS)/scan_top_fault/racc.v
 	! cmp -s $(SCAN_TOP_NETLIST) $(CHECKS)/scan_top_fault/racc.v
 	if $(SCAN_TOP_RUN) --netlist $(CHECKS)/scan_top_fault/racc.v --netlist $(SCAN_TOP_LANE_NETLIST) \
+	  --spares $(CHECKS)/scan_top_fault/racc.txt --spares $(CHECKS)/scan_top_fault/racc_lane.txt \
 	  --build $(CHECKS)/scan_top_fault/run \
 	  > $(CHECKS)/scan_top_fault/check.log 2>&1; then \
 	  echo "check-scan-top-fault: FAIL, the check passed with the link into u_lane5 cut"; exit 1; fi

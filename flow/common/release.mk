@@ -24,8 +24,9 @@ signoff-top-run:
 FLOORPLAN_LANE_DEF ?= $(LANE)/final/racc_lane.def
 
 check-floorplan-lane:
+	$(call spare_list,$(SPARES_LANE_RUN),$(FLOORPLAN_LANE_DEF),$(SPARE_CHECKS)/floorplan_lane/racc_lane.txt)
 	python3 $(ROOT)/scripts/check_floorplan.py --def $(FLOORPLAN_LANE_DEF) --config $(LANE_FLOW)/config.mk \
-	  --synth-report $(LANE_REPORTS)/synth_stat.txt
+	  --synth-report $(LANE_REPORTS)/synth_stat.txt --spares $(SPARE_CHECKS)/floorplan_lane/racc_lane.txt
 
 # Own checks of each level, beside its sign-off command. They read the flow's final files, not the
 # command's. The spare checks come from spares.mk.

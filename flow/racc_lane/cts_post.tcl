@@ -123,6 +123,56 @@ foreach {leaf pin} $far {
   set buffer [twin $leaf $pin [incr twins]]
   utl::info FLW 945 "[[$pin getInst] getName] clocked by [$buffer getName], a twin of [$leaf getName]"
 }
+
+# Largest clock buffers apart
+# Two BUFx12f of the register tree in abutting rows share a rail. In run lane-b1 the tree builder put
+# clkbuf_2_2_0_clk_regs and clkbuf_2_3_0_clk_regs on one rail beside the SRAM at x = 48 um, where the
+# rail ends at the halo and is fed from one side, and the static drop on VSS read 0.52% against 0.5%.
+# A buffer within one row and 3 um of a larger-numbered one moves 5.4 um (one M5 strap pitch) away
+# from the nearer SRAM; detailed placement below legalizes it.
+set large {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [string match BUFx12f* [[$inst getMaster] getName]]} {
+    lappend large $inst
+  }
+}
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams [$inst getBBox]
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved 0
+foreach first $large {
+  foreach second $large {
+    if {[string compare [$first getName] [$second getName]] >= 0} {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {abs([$a yMin] - [$b yMin]) > $row_height || abs([$a xMin] - [$b xMin]) > 3 * $dbu} {
+      continue
+    }
+    lassign [centre $b] x y
+    set nearest_edge ""
+    set best 0
+    foreach sram $srams {
+      foreach edge [list [$sram xMin] [$sram xMax]] {
+        if {$nearest_edge eq "" || abs($edge - $x) < $best} {
+          set nearest_edge $edge
+          set best [expr {abs($edge - $x)}]
+        }
+      }
+    }
+    set step [expr {round(5.4 * $dbu)}]
+    set new_x [expr {$nearest_edge > $x ? [$b xMin] - $step : [$b xMin] + $step}]
+    $second setLocation $new_x [$b yMin]
+    incr moved
+    utl::info FLW 946 "[$second getName] moved [expr {$nearest_edge > $x ? "west" : "east"}] 5.4 um, off the rail of [$first getName]"
+  }
+}
+utl::info FLW 947 "$moved of [llength $large] BUFx12f clock buffers moved off a shared rail"
 global_connect
 
 # Constraints with the tree built

@@ -149,8 +149,9 @@ lane-ci: $(LANE)/stamps/gp.done
 	$(LANE_CI_RUN) RUN_SCRIPT=$(ROOT)/flow/common/ci_constraints.tcl RUN_LOG_NAME_STEM=ci_shift GATES_HELD_OPEN=1 \
 	  CI_SDC=$(ROOT)/constraints/racc_lane_shift.sdc CI_REPORT=$(LANE)/ci/check_setup_shift.txt
 	$(LANE_CI_RUN) RUN_SCRIPT=$(ROOT)/flow/common/export.tcl RUN_LOG_NAME_STEM=ci_export EXPORT_TO=$(LANE)/ci/racc_lane
+	$(call spare_list,$(SPARES_LANE_RUN),$(LANE)/ci/racc_lane.def,$(SPARES_CI_LIST))
 	python3 $(ROOT)/scripts/check_floorplan.py --def $(LANE)/ci/racc_lane.def --config $(LANE_FLOW)/config.mk \
-	  --synth-report $(LANE_REPORTS)/synth_stat.txt
+	  --synth-report $(LANE_REPORTS)/synth_stat.txt --spares $(SPARES_CI_LIST)
 
 # Placed timing in both modes
 LANE_TIMING_RUN = $(LANE_RUN) run FLOW_DB=3_place.odb RUN_SCRIPT=$(ROOT)/flow/common/timing.tcl
@@ -166,5 +167,6 @@ lane-timing: $(LANE)/stamps/place.done
 # Floorplan and scan targets on the placed lane
 .PHONY: lane-check
 lane-check: $(LANE)/stamps/place.done
+	$(call spare_list,$(SPARES_LANE_RUN),$(LANE)/place/racc_lane.def,$(SPARE_CHECKS)/place/racc_lane.txt)
 	python3 $(ROOT)/scripts/check_floorplan.py --def $(LANE)/place/racc_lane.def --config $(LANE_FLOW)/config.mk \
-	  --synth-report $(LANE_REPORTS)/synth_stat.txt
+	  --synth-report $(LANE_REPORTS)/synth_stat.txt --spares $(SPARE_CHECKS)/place/racc_lane.txt

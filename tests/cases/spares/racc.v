@@ -1,0 +1,30 @@
+module racc (clk, cfg_clk, scan_en, scan_in, scan_out);
+  input clk;
+  input cfg_clk;
+  input scan_en;
+  input [32:0] scan_in;
+  output [32:0] scan_out;
+  wire config_d;
+  wire lane_link;
+  wire spare_000_lo;
+
+  racc_lane u_lane0 (.clk(clk), .scan_en(scan_en), .scan_in(scan_in[0]), .scan_out(lane_link));
+  racc_lane u_lane1 (.clk(clk), .scan_en(scan_en), .scan_in(lane_link), .scan_out(scan_out[0]));
+  SDFHx1_ASAP7_75t_L u_config (.CLK(cfg_clk), .D(config_d), .SE(scan_en), .SI(scan_in[32]), .QN(scan_out[32]));
+  INVx1_ASAP7_75t_L u_config_invert (.A(scan_out[32]), .Y(config_d));
+  TIELOx1_ASAP7_75t_L spare_000_tie (.L(spare_000_lo));
+  NAND2x1_ASAP7_75t_L spare_000_nand2_0 (.A(spare_000_lo), .B(spare_000_lo));
+  NAND2x1_ASAP7_75t_L spare_000_nand2_1 (.A(spare_000_lo), .B(spare_000_lo));
+  NOR2x1_ASAP7_75t_L spare_000_nor2_0 (.A(spare_000_lo), .B(spare_000_lo));
+  NOR2x1_ASAP7_75t_L spare_000_nor2_1 (.A(spare_000_lo), .B(spare_000_lo));
+  INVx1_ASAP7_75t_L spare_000_inv_0 (.A(spare_000_lo));
+  INVx1_ASAP7_75t_L spare_000_inv_1 (.A(spare_000_lo));
+  BUFx2_ASAP7_75t_L spare_000_buf_0 (.A(spare_000_lo));
+  BUFx2_ASAP7_75t_L spare_000_buf_1 (.A(spare_000_lo));
+  HB4xp67_ASAP7_75t_L spare_000_hb_0 (.A(spare_000_lo));
+  HB4xp67_ASAP7_75t_L spare_000_hb_1 (.A(spare_000_lo));
+  AOI22x1_ASAP7_75t_L spare_000_aoi22 (.A1(spare_000_lo), .A2(spare_000_lo), .B1(spare_000_lo), .B2(spare_000_lo));
+  OAI22x1_ASAP7_75t_L spare_000_oai22 (.A1(spare_000_lo), .A2(spare_000_lo), .B1(spare_000_lo), .B2(spare_000_lo));
+  XOR2x1_ASAP7_75t_L spare_000_xor2 (.A(spare_000_lo), .B(spare_000_lo));
+  SDFHx1_ASAP7_75t_L spare_000_sdff (.CLK(spare_000_lo), .D(spare_000_lo), .SE(spare_000_lo), .SI(spare_000_lo));
+endmodule
