@@ -22,29 +22,6 @@ racc,setup_slack_ns,0.016509
 racc,synth_cells,28930
 racc,timed_endpoints,42942
 racc,wire_length_um,770056
-racc_eco1,bench_cycles,9249
-racc_eco1,bench_drain_hazard_cycles,3093
-racc_eco1,bench_drain_hazard_pass_cycles,1024
-racc_eco1,bench_drain_hazard_ref_cycles,3093
-racc_eco1,bench_galois_cycles,5147
-racc_eco1,bench_galois_pass_cycles,1024
-racc_eco1,bench_galois_ref_cycles,5147
-racc_eco1,bench_pass_cycles,1024
-racc_eco1,bench_ref_cycles,9249
-racc_eco1,cell_area_um2,7443.82
-racc_eco1,core_area_um2,136063
-racc_eco1,cycles_over_reference,1
-racc_eco1,die_area_um2,139160
-racc_eco1,excepted_endpoints,4
-racc_eco1,exceptions,4
-racc_eco1,hold_slack_ns,0.002419
-racc_eco1,max_delays_ns,0.941
-racc_eco1,period_ns,0.941
-racc_eco1,power_mw,447.848
-racc_eco1,setup_slack_ns,0.000766
-racc_eco1,synth_cells,29868
-racc_eco1,timed_endpoints,43098
-racc_eco1,wire_length_um,779641
 racc_lane,bench_cycles,9249
 racc_lane,bench_drain_hazard_cycles,3093
 racc_lane,bench_drain_hazard_pass_cycles,1024

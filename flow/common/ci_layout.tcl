@@ -79,7 +79,14 @@ foreach inst [$block getInsts] {
 }
 
 # Legality and grid, with only macros, taps and end caps left in this session.
-# Logic cells are not legalized before detailed placement.
+# Logic cells are not legalized before detailed placement. The spares and their tie nets are
+# dont_touch, which this session, writing no database, clears first.
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] && ![string match *WELLTAP [$master getType]] && ![string match *ENDCAP* [$master getType]]} {

@@ -144,12 +144,18 @@ LANE_CI_RUN = $(LANE_RUN) run FLOW_DB=3_3_place_gp.odb
 lane-ci: $(LANE)/stamps/gp.done
 	mkdir -p $(LANE)/ci
 	$(LANE_CI_RUN) RUN_SCRIPT=$(ROOT)/flow/common/ci_layout.tcl RUN_LOG_NAME_STEM=ci_layout
-	$(LANE_CI_RUN) RUN_SCRIPT=$(ROOT)/flow/common/ci_constraints.tcl RUN_LOG_NAME_STEM=ci_func \
-	  CI_SDC=$(ROOT)/constraints/racc_lane_func.sdc CI_REPORT=$(LANE)/ci/check_setup_func.txt
-	$(LANE_CI_RUN) RUN_SCRIPT=$(ROOT)/flow/common/ci_constraints.tcl RUN_LOG_NAME_STEM=ci_shift GATES_HELD_OPEN=1 \
-	  CI_SDC=$(ROOT)/constraints/racc_lane_shift.sdc CI_REPORT=$(LANE)/ci/check_setup_shift.txt
 	$(LANE_CI_RUN) RUN_SCRIPT=$(ROOT)/flow/common/export.tcl RUN_LOG_NAME_STEM=ci_export EXPORT_TO=$(LANE)/ci/racc_lane
 	$(call spare_list,$(SPARES_LANE_RUN),$(LANE)/ci/racc_lane.def,$(SPARES_CI_LIST))
+	$(LANE_CI_RUN) RUN_SCRIPT=$(ROOT)/flow/common/ci_constraints.tcl RUN_LOG_NAME_STEM=ci_func SPARES=$(SPARES_CI_LIST) \
+	  CI_SDC=$(ROOT)/constraints/racc_lane_func.sdc CI_REPORT=$(LANE)/ci/check_setup_func.txt
+	$(LANE_CI_RUN) RUN_SCRIPT=$(ROOT)/flow/common/ci_constraints.tcl RUN_LOG_NAME_STEM=ci_shift GATES_HELD_OPEN=1 \
+	  SPARES=$(SPARES_CI_LIST) CI_SDC=$(ROOT)/constraints/racc_lane_shift.sdc CI_REPORT=$(LANE)/ci/check_setup_shift.txt
+	: > $(LANE)/ci/no_spares.txt
+	if $(LANE_CI_RUN) RUN_SCRIPT=$(ROOT)/flow/common/ci_constraints.tcl RUN_LOG_NAME_STEM=ci_func_unlisted \
+	  SPARES=$(LANE)/ci/no_spares.txt CI_SDC=$(ROOT)/constraints/racc_lane_func.sdc \
+	  CI_REPORT=$(LANE)/ci/check_setup_unlisted.txt > $(LANE)/ci/unlisted.log 2>&1; then \
+	  echo "ci_constraints.tcl passed the spare flops with none listed"; exit 1; fi
+	grep -q 'FAIL check_setup: .*spare_000_sdff/CLK is not a listed spare' $(LANE)/ci/unlisted.log
 	python3 $(ROOT)/scripts/check_floorplan.py --def $(LANE)/ci/racc_lane.def --config $(LANE_FLOW)/config.mk \
 	  --synth-report $(LANE_REPORTS)/synth_stat.txt --spares $(SPARES_CI_LIST)
 
