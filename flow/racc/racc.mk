@@ -42,7 +42,7 @@ $(eval $(call content_stamp,$(TOP)/stamps/floorplan.hash,\
   $(addprefix $(TOP_FLOW)/,floorplan.tcl outline.tcl pins.tcl lanes.tcl pdn.tcl) $(ROOT)/flow/racc_lane/scan_swap.tcl,))
 
 $(eval $(call content_stamp,$(TOP)/stamps/gp.hash,\
-  $(TOP)/stamps/floorplan.hash $(addprefix $(TOP_FLOW)/,drain_band.tcl port_registers.tcl gates_to_sinks.tcl scan_stitch.tcl gp_post.tcl) \
+  $(TOP)/stamps/floorplan.hash $(addprefix $(TOP_FLOW)/,drain_band.tcl port_registers.tcl reset_tree.tcl gates_to_sinks.tcl scan_stitch.tcl gp_post.tcl) \
   $(ROOT)/flow/common/spares.tcl,))
 
 $(eval $(call content_stamp,$(TOP)/stamps/place.hash,\
