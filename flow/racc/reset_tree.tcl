@@ -14,10 +14,12 @@ set routes [list [expr {$column_x(0) / 2}] [expr {($array_ux + $die_ux) / 2}]]
 for {set c 1} {$c < 4} {incr c} {
   lappend routes [expr {($column_x([expr {$c - 1}]) + $lane_width + $column_x($c)) / 2}]
 }
-set lane_boxes {}
+# The flow sources this file inside a procedure, so the lane boxes that the procedures below read
+# are kept in a global variable.
+set ::lane_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "racc_lane"} {
-    lappend lane_boxes [$inst getBBox]
+    lappend ::lane_boxes [$inst getBBox]
   }
 }
 
