@@ -364,3 +364,94 @@ below changed the plan. A row stays open until its run is recorded in
        to 31 set read back exactly; its fault target sees 0x1000_0000
        read as 0x5000_0000), and sign-off equiv on ``racc_eco1`` in run
        eco1-c3 (9,588 of 9,588 registers, 492 of 492 outputs)
+
+Release 2.0 plan
+----------------
+
+The plan for release 2.0, which takes the CYCLES register of release 1.1
+into the RTL and adds spare cells at both levels, was read against the
+statement of work and release 1.1 before any work on it. Each case below
+changed the plan. Runs lane-b2 and top-b5 are the first build of release
+2.0 (``runs/release2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Taking ``eco/eco1`` into ``rtl/`` changes four files that the RTL
+       lock held for the ECO, so the lock check would fail in CI and in
+       every sign-off. The release run's record check would fail too,
+       since ``runs/signoff.csv`` held 28,930 synthesized cells for
+       ``racc`` and the new top gives about 29,870 (3.2% against a 2%
+       tolerance).
+     - high
+     - The lock no longer holds ``rtl/``. One build of release 2.0 is
+       signed off with ``--record`` and its figures land before the
+       release run, which starts a later session from an empty build
+       folder.
+     - ``signoff lock`` passes in CI on the new RTL; the ``--record``
+       sign-offs of runs lane-b2 and top-b5 (29,876 synthesized cells at
+       the top); the release run's record check is still to run
+   * - S2
+     - The sign-off testbench already has the twelve runs that the
+       sign-off command allows. The extra testbench's scan cases hold only
+       on the RTL, where ``scan_out`` is tied, so at gate level they would
+       fail every run, and its 32-limb groups would add about 133,000
+       cycles to the 142,000 of the testbench, doubling gate-level and
+       mutant time.
+     - high
+     - The extra testbench stays a check of our own on the RTL, in CI and
+       in ``make signoff``. The sign-off testbench takes only release
+       1.1's CYCLES checks, and scan on the netlist stays with the scan
+       check.
+     - ``make check-extra-bench`` and its fault target on the release 2.0
+       RTL (all four faulty copies caught), ``make check-cycles-top`` and
+       its fault target on ``rtl/``; the sign-off testbench (twelve runs,
+       9,249 cycles) and its mutants (30 of 30, 19 of 20) in CI, and at
+       gate level in run top-b5
+   * - S3
+     - A spare scan flop with clock, scan enable and scan input tied and
+       on no chain fails ``check_scan.py`` (flops on no chain, an SE not
+       from ``scan_en``), ``check_floorplan.py`` on the placed lane in
+       CI, ``check_floorplan_top.py``, and ``clock_tree_flat.tcl``, which
+       counts every register clock pin without a rising edge as a
+       failure. CI's constraint gate and layout check failed on the
+       spares too.
+     - high
+     - Spares carry the instance prefix ``spare_``. The checks that judge
+       flops exempt exactly the spares that the spare check lists and
+       require their pins tied, and each change has a fault case.
+     - ``make spares-exempt-fault`` and the unlisted case of ``make
+       lane-ci`` in CI; the scan, floorplan and flat clock checks on runs
+       lane-b2 and top-b5
+   * - S4
+     - With top clusters only in the bands and units, the cells in the
+       channels (column clock buffers near y = 123 um, lane reset stages,
+       scan repeaters, hold buffers) lie 48 to about 100 um from any
+       cluster, beyond the 40 um rule, so the spare check would fail on
+       the first final top.
+     - medium
+     - Clusters also every about 40 um along the middle channel (12) and
+       in each vertical channel at each lane row's mid-height (6).
+     - the spare check on the final top of run top-b5
+   * - S5
+     - A metal-only fix that routes only its changed nets among ordinary
+       held wires leaves spacing violations (568 in run top-e1, finding
+       E2), and a reroute can move a scan hop by tens of ps (+37.1 to
+       -3.7 ps in release 1.0's patch session, a setup figure in that run
+       record), which frozen base layers cannot repair with a new buffer.
+       A cluster with one small buffer and no hold cell leaves such a fix
+       no means to repair its own timing.
+     - medium
+     - Clusters get two BUF and two hold buffers. The integration notes
+       give the held-wire method (held nets as special wires in a scratch
+       session from the DEF, changed nets routed alone, wiring spliced
+       back) and say that it is untried on this block.
+     - the spare check (cluster contents) on runs lane-b2 and top-b5; the
+       method itself waits for the first metal-only fix

@@ -1229,6 +1229,11 @@ them.
 Release 1.1 testbench
 ---------------------
 
+This section and the next ones describe release 1.1, whose testbench and
+RTL changes were patches on a copy of the tree. Release 2.0 takes those
+patches into ``tb/racc_tb.sv`` and ``rtl/``, and the section Release 2.0
+says what changed in the checks.
+
 Release 1.1 adds the read-only register CYCLES (0x014), the cycle count of
 the running or last group, as a functional ECO on the routed top of
 release 1.0. The testbench change is a patch, ``eco/eco1/tb.patch``, which
@@ -1658,3 +1663,89 @@ numbers in the table above still name them. The lines of both draws for
 these mutants are in ``runs/eco1_review_draws.txt``. The sign-off command
 notes for both draws that the testbench alone catches 90% of the first
 thirty, which is what would bind at a release.
+
+Release 2.0
+-----------
+
+CYCLES in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 builds CYCLES from ``rtl/``, and ``tb/racc_tb.sv`` holds the
+CYCLES checks that release 1.1's patch added (section Checks in the
+runs): after every group that runs to its end and before each START,
+while a group runs (the second pass, the stress polls, BUSY in the axi
+run, the ``reset_clk`` and stall runs), and after power-on, each
+``rst_n``, each ``cfg_rst_n`` abort and each pulse of both resets. The
+sign-off configuration ``racc`` runs them in the same twelve runs with the
+same plusargs, so no run was added. A group cut short by a reset is judged
+on the value read after the reset, not on its own count.
+
+On the release 2.0 RTL the sign-off command's testbench, coverage and
+mutant checks (``--only lock,design,bench,coverage,mutants``, as CI runs
+them) give twelve passing runs, 9,249 cycles against the reference's
+9,249, one pass of 1,024 cycles, 515 of 517 lines and 184 of 185 branches,
+and 30 of 30 and 19 of 20 mutants. The one survivor is 109 (Known
+survivors, Drain stage valids). The draw puts no mutant into the CYCLES
+logic, so the review draws of release 1.1 (``runs/eco1_review_draws.txt``,
+repeatable at commit ``7b9a8c2``) stay the mutant record of that logic.
+
+``make check-cycles-top`` and its fault target now run on ``rtl/`` itself,
+in CI (steps ``cycles`` and ``cycles-fault``) and in ``make signoff``. On
+the release 2.0 RTL both offsets pass after 2,067 cycles, and the fault
+target sees 0x1000_0000 read as 0x5000_0000 and a count that runs past
+the top read 0x0000_0711. On the netlist, bits 28 to 31 and the stop are
+covered by the equivalence check of ``racc``'s sign-off against its own
+synthesis.
+
+Extra testbench on the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The extra testbench stays a check of our own on the RTL. Its scan cases
+hold only where ``scan_out`` is tied, which is not so in a netlist, and
+its 32-limb groups would about double the gate-level and mutant time of
+the sign-off command (Design review, finding S2). ``make
+check-extra-bench`` builds it on ``rtl/`` and runs its four tests, in CI
+and in ``make signoff``. On the release 2.0 RTL the build takes 25 s and
+the tests 12 s (limbs), 1 s (tables), under 1 s (scan_out) and 1 s
+(scan_en), and the fault target fails each of its four faulty copies with
+its message. The review configuration ``racc_eco1_new_logic`` left main
+with release 1.1, so the five survivors that this bench catches count in
+no sign-off figure, only in this check.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells for metal-only fixes
+(Integration notes, Spare cells and metal-only fixes). ``make
+check-spares-lane`` and ``make check-spares-top`` run
+``scripts/check_spares.py`` on each level's final DEF. The check lists
+every spare with its cluster, kind, master and place, and prints one
+summary line per level. It fails when a spare input is not on its
+cluster's tie net, a spare output has a load, a spare pin shares a net
+with a cell that is not a spare or with a port, a spare pin is on a clock
+net (``USE CLOCK`` or the net of ``clk`` or ``cfg_clk``), a cluster lacks
+one of its fifteen cells, or a logic cell is farther than the spacing from
+the centroid of a full cluster (30 um in the lane, 40 um at the top). It
+also fails when the DEF has no spare or a ``spare_`` name that does not
+fit the plan. In CI, ``make check-spares-ci`` holds the lane at global
+placement to the same 30 um. Later stages add cells and move them, so
+that margin is no bound on the final layout, which the check judges again.
+
+The check writes the list of spares only when it passes. The scan check,
+both floorplan checks, the flat clock check and CI's constraint gate read
+the list of the same database, exempt exactly the flops on it and require
+their clock, scan enable, scan input and data pins on a net that a tie
+cell drives. A ``spare_`` flop missing from the list fails as before.
+
+``make check-spares-fault`` changes the CI lane eight times (an input left
+open, an output on the tie net, a scan input on ``scan_in[0]``, a clock
+pin on ``clk``, a cluster without its XOR2, the lowest row of clusters
+moved 40 um north, a spare renamed, every spare renamed), and each change
+must fail with its own message. ``make spares-exempt-fault`` runs each of
+the four checks on a good input and then with a spare flop's scan enable
+or clock moved off its tie net, and with the first spare flop left out of
+the list. The scan and lane floorplan checks read the CI lane. The top
+floorplan and flat clock checks read the small case in
+``tests/cases/spares``, written by its ``make_case.py``. ``make lane-ci``
+also runs the constraint gate with an empty list, which must fail on the
+first spare flop's clock pin.
