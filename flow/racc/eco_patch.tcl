@@ -14,6 +14,16 @@
 # Both patches add delay on paths with slack to spare (the scan hop at the shift period, the outputs
 # at about 690 ps in the functional mode); the session reports timing before and after on its own
 # extraction, and routes and checks the top as the repair rounds do.
+#
+# Run top-b5 (release 2.0) showed two more misses that the session now patches:
+# - Slew at a pin inside the top. The repair rounds left wire14629/A at 364 ps against 320 ps: its net
+#   ran 138 um from the north band across lane 2's column to the middle channel, and the rounds put
+#   repeaters only at its ends. Every cell input over its limit gets a repeater halfway along its net
+#   outside every lane, as a lane input does.
+# - Setup lost to the reroute. The session routes every signal wire again, which took the sequencer's
+#   modulus setting path from +1.7 to -2.7 ps. Before the route, gates on paths with less than 10 ps of
+#   setup are sized up (no buffer added or removed, no threshold swap), so that the reroute's few ps
+#   fall inside that margin. Sizing keeps every net, so the patches above stay as they are.
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 set_thread_count $::env(NUM_CORES)
@@ -83,8 +93,8 @@ proc outside_lanes {block x y} {
 set count 0
 foreach name [slew_violators] {
   set iterm [$block findITerm $name]
-  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] ne "racc_lane" || ![$iterm isInputSignal]} {
-    utl::warn FLW 976 "the patch has no repeater for $name: not a lane input"
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+    utl::warn FLW 976 "the patch has no repeater for $name: not a cell or lane input"
     continue
   }
   set driver {}
@@ -109,7 +119,7 @@ foreach name [slew_violators] {
     -buffer_name eco_patch_repeater_$count -net_name eco_patch_repeater_net_$count
   utl::report "ECO patch: repeater at ([format %.1f $bx], [format %.1f $by]) for $name"
 }
-utl::report "ECO patch: $count lane inputs got a repeater"
+utl::report "ECO patch: $count lane or cell inputs got a repeater"
 step_done lane_repeaters
 
 # Outputs whose driver sits more than 50 um from the pin: a buffer beside the pin
@@ -144,6 +154,16 @@ foreach port [$block getBTerms] {
 }
 utl::report "ECO patch: $count outputs got a buffer beside the pin"
 step_done port_buffers
+
+# Setup margin for the reroute: gates sized up on paths under 10 ps, nothing inserted or removed. The
+# parasitics are the extraction's, with the placement estimate on the nets that the patches changed.
+set before [sta::network_leaf_instance_count]
+repair_timing -setup -setup_margin 10 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_size_down \
+  -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp -verbose
+if {[sta::network_leaf_instance_count] != $before} {
+  utl::error FLW 987 "the setup sizing changed the cell count"
+}
+step_done setup_sizing
 
 eco_legalize $block
 step_done legalization
