@@ -44,8 +44,9 @@ if {$flat(mode) eq "shift"} {
     puts "flat $tag: scan_en held at 1 on $held scan flops, clock gates left open"
 }
 
-# Clock reaches every register
-set sinks [all_registers -clock_pins]
+# Clock reaches every register but the listed spare flops
+source [file join [file dirname [info script]] flat_spares.tcl]
+set sinks [spare_free_sinks [all_registers -clock_pins]]
 set dark 0
 foreach pin $sinks {
     if {![valid [get_property $pin arrival_max_rise]]} { incr dark }

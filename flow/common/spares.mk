@@ -41,8 +41,8 @@ $(SPARES_LANE_LIST): $(SPARES_LANE_DEF) $(ROOT)/scripts/check_spares.py
 $(SPARES_TOP_LIST): $(SPARES_TOP_DEF) $(ROOT)/scripts/check_spares.py
 	$(call spare_list,$(SPARES_TOP_RUN),$<,$@)
 
-clock-flat clock-flat-fault: $(SPARES_TOP_LIST) $(SPARES_LANE_LIST)
-clock-flat clock-flat-fault: export SPARES = $(SPARES_TOP_LIST) $(SPARES_LANE_LIST)
+clock-flat clock-flat-fault flat-timing flat-timing-fault worst-paths worst-paths-fault: $(SPARES_TOP_LIST) $(SPARES_LANE_LIST)
+clock-flat clock-flat-fault flat-timing flat-timing-fault worst-paths worst-paths-fault: export SPARES = $(SPARES_TOP_LIST) $(SPARES_LANE_LIST)
 
 # Bad inputs for the spare check, each made from the CI lane and each with its own failure: the six
 # rules of the check, a spare named off the plan and a lane without spares. The unchanged DEF must
@@ -86,6 +86,8 @@ SPARES_FLOORPLAN_TOP_RUN = python3 $(ROOT)/scripts/check_floorplan_top.py --conf
 SPARES_CASE_TOP_RUN = python3 $(ROOT)/scripts/check_spares.py --spacing 40 --clock clk --clock cfg_clk \
   --lef $(SPARES_CASE)/racc_lane.lef
 SPARES_FLAT_RUN = python3 $(ROOT)/scripts/flat_timing.py --check clock --corners SS --modes func --no-spef --threads 1 \
+  --constraints $(SPARES_CASE) --top-netlist $(SPARES_CASE)/racc.v --lane-netlist
+SPARES_TIMING_RUN = python3 $(ROOT)/scripts/flat_timing.py --check timing --corners SS --modes func --no-spef --threads 1 \
   --constraints $(SPARES_CASE) --top-netlist $(SPARES_CASE)/racc.v --lane-netlist
 
 spares-exempt-fault:
@@ -167,4 +169,18 @@ spares-exempt-fault:
 	  $(SPARES_CASE)/racc_lane.v --build $(SPARES_EXEMPT)/flat_unlisted > $(SPARES_EXEMPT)/flat_unlisted.log 2>&1; then \
 	  echo "spares-exempt-fault: FAIL, clock_tree_flat.tcl passed with a spare flop left out of the list"; exit 1; fi
 	grep -E '^FAIL SS func: 2 of 5 register and SRAM clock pins get no rising clock edge' $(SPARES_EXEMPT)/flat_unlisted.log
-	@echo "spares-exempt-fault: PASS, the four checks exempted the listed spare flops and failed on both bad inputs each"
+# flat_timing.tcl, which worst_paths.tcl shares the exemption with (scripts/flat_spares.tcl)
+	SPARES='$(SPARES_EXEMPT)/case/racc.txt $(SPARES_EXEMPT)/case/racc_lane.txt' $(SPARES_TIMING_RUN) $(SPARES_CASE)/racc_lane.v \
+	  --build $(SPARES_EXEMPT)/timing_good > $(SPARES_EXEMPT)/timing_good.log 2>&1 || true
+	grep -E '^flat SS func: 6 register and SRAM clock pins, 3 on listed spare flops exempted' $(SPARES_EXEMPT)/timing_good.log
+	! grep -E '^FAIL .*(spare|not tied|no rising clock edge)' $(SPARES_EXEMPT)/timing_good.log
+	if SPARES='$(SPARES_EXEMPT)/case/racc.txt $(SPARES_EXEMPT)/case/racc_lane.txt' $(SPARES_TIMING_RUN) \
+	  $(SPARES_EXEMPT)/case/clock.v --build $(SPARES_EXEMPT)/timing_clock > $(SPARES_EXEMPT)/timing_clock.log 2>&1; then \
+	  echo "spares-exempt-fault: FAIL, flat_timing.tcl passed with the clock pin of a spare flop on clk"; exit 1; fi
+	grep -E '^FAIL SS func: 2 pins of listed spare flops are not tied, first u_lane0/spare_000_sdff/CLK is on net u_lane0/clk,' \
+	  $(SPARES_EXEMPT)/timing_clock.log
+	if SPARES='$(SPARES_EXEMPT)/case/racc.txt $(SPARES_EXEMPT)/case/racc_lane.unlisted.txt' $(SPARES_TIMING_RUN) \
+	  $(SPARES_CASE)/racc_lane.v --build $(SPARES_EXEMPT)/timing_unlisted > $(SPARES_EXEMPT)/timing_unlisted.log 2>&1; then \
+	  echo "spares-exempt-fault: FAIL, flat_timing.tcl passed with a spare flop left out of the list"; exit 1; fi
+	grep -E '^FAIL SS func: 2 of 5 register and SRAM clock pins get no rising clock edge' $(SPARES_EXEMPT)/timing_unlisted.log
+	@echo "spares-exempt-fault: PASS, the five checks exempted the listed spare flops and failed on both bad inputs each"
