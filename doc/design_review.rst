@@ -396,8 +396,10 @@ changed the plan. Runs lane-b2 and top-b5 are the first build of release
        release run, which starts a later session from an empty build
        folder.
      - ``signoff lock`` passes in CI on the new RTL; the ``--record``
-       sign-offs of runs lane-b2 and top-b5 (29,876 synthesized cells at
-       the top); the release run's record check is still to run
+       sign-offs of runs lane-b2 and top-b5 (29,868 synthesized cells
+       recorded at the top), and lane-b2's ``--release`` sign-off with
+       the record check 23 of 23; the release run's record check is
+       still to run
    * - S2
      - The sign-off testbench already has the twelve runs that the
        sign-off command allows. The extra testbench's scan cases hold only

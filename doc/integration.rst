@@ -23,8 +23,716 @@ passes at each level. Pin places and views are those that run c2 built.
 Figures at SS are at 0.63 V and 100 C. Figures that rest on the SRAM model
 are estimates (What was not checked).
 
+Release 2.0
+-----------
+
+Release 2.0 is the block's second base revision, commit ``d530470``. It
+builds CYCLES from ``rtl/`` instead of adding it as an ECO, and puts
+clusters of spare cells at both levels (Spare cells and metal-only fixes,
+below). Ports, pins and their order, the outline, the lane array, the SRAM
+places, clocks, modes, constraints, the supply grid and the register map
+(with CYCLES at 0x014) are those of release 1.1, and the register's
+behaviour is as the section CYCLES below gives it. The layout is new: both
+levels were placed and routed again. The figures of this section come from
+runs lane-b2 and top-b5 (the run records of release 2.0), whose sign-off
+with ``--record`` gives SIGNOFF PASS at both levels. Where this section
+gives no figure, the rest of these notes describe release 1.0's layout and
+hold for release 2.0 only in kind.
+
+Layout and timing
+~~~~~~~~~~~~~~~~~
+
+The top was synthesized again with CYCLES in the RTL: 29,876 cells
+against release 1.0's 28,930. The counter and its four clock gates of
+eight flops stand with the sequencer, and the read data registers of
+``rdata`` bits 29 to 31 with the register file's other read data
+registers, where the placer put them. Three placement steps are new (the
+run records of release 2.0): the scan hops start at the band corners, the
+repeaters of the ``clk`` reset tree keep off the lane columns, and the
+reset register ``u_reset/clk_reset`` stands beside the tree's inverter in
+the south band (x = 263.8 um), not at the southwest corner. The patch
+session of the routed ECO also puts a repeater on any cell input over its
+slew limit and sizes up gates on paths under 10 ps of setup before its
+reroute.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 30 24
+
+   * - figure
+     - limit
+     - run top-b5
+     - release 1.0, run c2
+   * - setup slack at SS (sign-off)
+     - at least 0 ps
+     - +5.8 ps, lane 1's scan hop from ``lane_scan_in[5]`` (+15.1 ps on
+       the worst functional path, a modulus setting of the sequencer)
+     - +16.5 ps
+   * - hold slack at SS and FF (sign-off)
+     - at least 0 ps
+     - +17.6 ps and +7.4 ps, at operand port registers
+     - +21.5 ps and +14.1 ps
+   * - flat timing, setup at SS; hold at FF, functional and shift
+     - at least 0 ps
+     - +15.1 ps; +6.0 ps and +6.0 ps, at the scan input of
+       ``u_lane6/ct_q[0]``
+     - +16.5 ps; +10.3 ps and +5.3 ps
+   * - ``clk`` insertion over all sinks, flat, SS
+     - at most 595 ps
+     - 509.9 to 573.0 ps over 19,699 sinks, skew 63.1 ps
+     - 510.4 to 576.2 ps over 19,666, skew 65.8 ps
+   * - ``cfg_clk`` insertion, flat, SS
+     - at most 595 ps
+     - 513.4 to 561.2 ps over 2,145 sinks, skew 47.7 ps
+     - 502.1 to 571.7 ps, skew 69.6 ps
+   * - top registers, flat, SS
+     - 495 to 590 ps
+     - ``clk`` 517.6 to 573.0 ps (7,443), the 33 counter flops 547.0 to
+       558.5 ps; ``cfg_clk`` 513.4 to 561.2 ps (2,145), the read data
+       registers of bits 29 to 31 525.9 to 528.5 ps
+     - 510.4 to 576.2 ps, 502.1 to 571.7 ps
+   * - top tree to the lane pins; lane tree, flat, SS
+     - at most 380 ps; at most 210 ps
+     - 346.5 to 355.4 ps; 163.3 to 215.8 ps, over its limit in every lane
+       (212.5 to 215.8 ps)
+     - 349.5 to 357.6 ps; 164.2 to 207.1 ps
+   * - pins over their slew limit
+     - 0
+     - 0; every lane input at least 10 ps under 150 ps
+     - 0; worst lane input 143.2 ps
+   * - static IR drop at the top
+     - at most 2.5%
+     - 1.96% VDD, 2.02% VSS
+     - 1.96%, 2.02%
+   * - power, sustained workload at TT (an estimate)
+     -
+     - 448 mW
+     - 447.8 mW
+
+Scan chains
+~~~~~~~~~~~
+
+The stitch runs again from placement, so every chain changes. Chains 0 to
+31 hold 613 or 614 flops (381 in the lane and 230 or 231 top flops with
+the port registers), and chains 32 to 35 hold 536 or 537 ``cfg_clk``
+flops. A pattern takes 614 shift cycles (613 in release 1.0, 646 in
+release 1.1). The 57 spare flops of the top and the 16 of each lane are
+on no chain, so the scan check counts 21,780 flops on 36 chains and
+exempts 185. Pattern tools must take the chains and their inversions
+from release 2.0's final netlist; ``check_scan`` shifted all 36 in run
+top-b5 and passed.
+
+Views
+~~~~~
+
+``make handoff`` writes both levels' views from run top-b5's and run
+lane-b2's final databases, the same files as in release 1.0 (Hand-off
+views). The view check passes at SS, TT and FF: all 1,326 signal pins on
+their planned edge and layer, 65 VDD and 66 VSS straps on M9, and none of
+the 1,324 timed ports more than 5 ps from the flat layout (the largest,
+-2.2 ps at SS, at ``dr_valid``). The earliest clock-to-output lies
+234.1 ps (SS), 183.2 ps (TT) and 160.1 ps (FF) below the view, at
+``dr_data[400]`` (SS) and ``dr_data[219]``, so hold at the chip's
+registers must still be checked flat.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 2.0 on, both levels carry clusters of spare cells, so that a
+later functional fix can be made in the metal layers alone. Every cell of
+the release then stays where it is, and the base layers of the mask set
+are reused. A cluster holds fifteen cells of the kit's LVT flavour
+(``_ASAP7_75t_L``), named after the cluster number NNN:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - cell
+   * - ``spare_NNN_nand2_0``, ``spare_NNN_nand2_1``
+     - ``NAND2x1``
+   * - ``spare_NNN_nor2_0``, ``spare_NNN_nor2_1``
+     - ``NOR2x1``
+   * - ``spare_NNN_inv_0``, ``spare_NNN_inv_1``
+     - ``INVx1``
+   * - ``spare_NNN_buf_0``, ``spare_NNN_buf_1``
+     - ``BUFx2``
+   * - ``spare_NNN_hb_0``, ``spare_NNN_hb_1``
+     - ``HB4xp67``, hold buffer
+   * - ``spare_NNN_aoi22``, ``spare_NNN_oai22``, ``spare_NNN_xor2``
+     - ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
+   * - ``spare_NNN_sdff``
+     - ``SDFHx1``, the scan flop that the rest of the design uses
+   * - ``spare_NNN_tie``
+     - ``TIELOx1``, driving the tie net ``spare_NNN_lo``
+
+All 28 inputs of a cluster, among them the flop's clock, data, scan input
+and scan enable, are tied low through ``spare_NNN_lo``, and every output
+is left open. The flop has no reset pin. No spare is on a scan chain or a
+clock net, and none counts in the scan balance. The gates, the tie cell
+and the tie net are dont_touch, so that no repair removes, resizes or
+reuses them. The flops are not dont_touch, because the clock tree builder
+stops on a dont_touch flop. With its clock and data pins tied, no timing
+path reaches a spare flop, and no stage removes it.
+
+A metal-only fix can add no cell, so it has to repair whatever its new
+wires do to timing with the spares near them. Hold is the risk, because
+its margins are thin. Flat shift hold at FF was +5.3 ps in release 1.0 and
++2.4 ps in release 1.1. A reroute moves paths by far more. The route
+session of the release 1.1 ECO took the worst setup slack from +16.8 ps to
++1.3 ps, and other path groups moved by 3 to 32 ps (Release 1.1 ECO, run
+eco1-a). In the first try of release 1.0's patch session a repeater and
+the reroute around it took a scan hop from +37.1 ps to -3.7 ps (Top routed
+ECO, run top-r9). A cluster with one small buffer and no hold cell would
+leave a fix no means to repair its own hold (Design review, finding S5).
+That is why each cluster has two buffers and two hold buffers. A fix can
+rebuffer one changed net and delay another, or put both hold buffers in
+series on one path.
+
+Cluster places
+~~~~~~~~~~~~~~
+
+``flow/common/spares.tcl`` creates the clusters after global placement and
+the scan stitch. Each cluster starts as a block of cells around its point,
+four to a row, and detailed placement legalizes it with the rest. Clusters
+are numbered from south to north by the y of their points. A logic cell
+here is any placed standard cell other than taps, fill and spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - ``racc_lane``
+     - ``racc``
+   * - regular points
+     - The core is cut into tiles of about 30 um (4 x 4 tiles of
+       27.6 x 23.0 um). A tile with at least 40 logic cells gets a
+       cluster at the logic cell nearest their centroid.
+     - Points about every 40 um along the middle of each band, kept
+       where at least 20 logic cells lie within 20 um. Points about every
+       40 um along the middle channel, and one in each vertical channel
+       at each lane row's mid-height, always kept.
+   * - named units
+     - none
+     - A cluster at the cell of ``u_regfile``, ``u_sequencer``,
+       ``u_drain``, ``u_operand_dist`` and ``u_index_gen`` nearest the
+       unit's centroid, unless one stands within 15 um.
+   * - coverage at creation
+     - Every logic cell within 22 um of a cluster.
+     - Every logic cell within 30 um of a cluster.
+   * - spacing on the final layout (spare check)
+     - 30 um
+     - 40 um
+
+Where the coverage rule finds logic cells farther than its reach, it adds
+a cluster at the logic cell nearest the centroid of the uncovered cells
+around them, until none is left. The reach is kept below the spacing that
+the spare check judges, to leave room for the cells that later stages add
+and for the legalizer's moves. The channel points are kept even where no
+logic stands at global placement, because the column clock buffers, reset
+stages, scan repeaters and hold buffers that later stages add stand there
+(Design review, finding S4).
+
+At global placement in runs lane-b1 and top-b5 the clusters came out as
+follows, by the log of ``spares.tcl`` (``runs/release2.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``racc_lane``
+     - ``racc``
+   * - clusters
+     - 16
+     - 57
+   * - spare cells, share of the logic cells
+     - 240, 1.02% of 23,432
+     - 855, 2.63% of 32,524
+   * - spare cell area, utilization added outside the macros
+     - 26.6 um2, 0.36%
+     - 94.7 um2, 0.19%
+   * - farthest logic cell from a cluster
+     - 19.8 um
+     - 29.6 um
+
+Spare map
+~~~~~~~~~
+
+The tables below list every cluster of each level's final layout, and
+``make spare-pictures`` draws both layouts with each cluster ringed and
+numbered as here (``build/racc_lane/final/racc_lane_spares.png`` and
+``build/racc/final/racc_spares.png``; those of runs lane-b2 and top-b5 are
+``runs/release2_lane_spares.png`` and ``runs/release2_top_spares.png``).
+``scripts/spare_map.py`` writes
+each table from the level's final DEF, with the lane's LEF for the top::
+
+    scripts/spare_map.py build/racc_lane/final/racc_lane.def
+    scripts/spare_map.py build/racc/final/racc.def --lef build/racc_lane/views/racc_lane.lef
+
+A cluster's place is the centroid of its fifteen cells after legalization.
+The nearest logic is found among the 24 nearest cells that carry a name
+from the RTL, within 12 um in the lane and 25 um at the top, and every
+unit that holds at least a quarter of them is named. In the lane those
+cells are the registers and clock gates, since the gates of the flat lane
+netlist are numbered. At the top the cells of the units count, by their
+first level of hierarchy, and the top's own buffers do not count. Every
+cluster of the lane holds the fifteen cells above, so its table has no
+contents column. The script adds one when a cluster differs from the rest.
+
+``racc_lane``, from the final DEF of run lane-b2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 34 18
+
+   * - cluster
+     - x, y (um)
+     - nearest logic
+     - tie net
+   * - ``spare_000``
+     - 21.7, 14.4
+     - ``gen_component[0].u_multiplier``, ``gen_component[0].u_mod_add``
+     - ``spare_000_lo``
+   * - ``spare_001``
+     - 90.3, 14.5
+     - ``gen_component[1].u_multiplier``
+     - ``spare_001_lo``
+   * - ``spare_002``
+     - 76.6, 14.6
+     - ``gen_component[1].u_multiplier``, ``gen_component[1].u_mod_add``
+     - ``spare_002_lo``
+   * - ``spare_003``
+     - 35.9, 14.8
+     - ``gen_component[0].u_multiplier``
+     - ``spare_003_lo``
+   * - ``spare_004``
+     - 35.9, 35.7
+     - ``gen_component[0].u_multiplier``
+     - ``spare_004_lo``
+   * - ``spare_005``
+     - 91.0, 36.5
+     - ``gen_component[1].u_multiplier``
+     - ``spare_005_lo``
+   * - ``spare_006``
+     - 76.7, 36.6
+     - ``gen_component[1].u_multiplier``
+     - ``spare_006_lo``
+   * - ``spare_007``
+     - 21.0, 36.7
+     - ``gen_component[0].u_multiplier``
+     - ``spare_007_lo``
+   * - ``spare_008``
+     - 90.6, 59.4
+     - ``gen_component[1].u_multiplier``
+     - ``spare_008_lo``
+   * - ``spare_009``
+     - 76.5, 59.4
+     - ``gen_component[0].u_multiplier``, ``gen_component[1].u_multiplier``
+     - ``spare_009_lo``
+   * - ``spare_010``
+     - 21.5, 59.5
+     - ``gen_component[0].u_multiplier``
+     - ``spare_010_lo``
+   * - ``spare_011``
+     - 35.4, 59.7
+     - ``u_hazard``, ``gen_component[1].u_multiplier``
+     - ``spare_011_lo``
+   * - ``spare_012``
+     - 73.8, 83.6
+     - ``gen_component[1].u_multiplier``
+     - ``spare_012_lo``
+   * - ``spare_013``
+     - 18.3, 83.8
+     - ``gen_component[0].u_multiplier``
+     - ``spare_013_lo``
+   * - ``spare_014``
+     - 93.9, 84.0
+     - ``gen_component[1].u_multiplier``
+     - ``spare_014_lo``
+   * - ``spare_015``
+     - 39.3, 83.9
+     - ``gen_component[0].u_bank_steer``, ``gen_component[1].u_bank_steer``
+     - ``spare_015_lo``
+
+``racc``, from the final DEF of run top-b5, with the area of the top that
+each cluster lies in:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 30 34 18
+
+   * - cluster
+     - x, y (um)
+     - area
+     - nearest logic
+     - tie net
+   * - ``spare_000``
+     - 504.7, 9.3
+     - south band
+     - ``u_drain``, ``clkbuf_2_0__f_u_drain``
+     - ``spare_000_lo``
+   * - ``spare_001``
+     - 466.4, 10.8
+     - south band
+     - ``u_drain``
+     - ``spare_001_lo``
+   * - ``spare_002``
+     - 222.6, 11.3
+     - south band
+     - ``u_drain``
+     - ``spare_002_lo``
+   * - ``spare_003``
+     - 182.1, 11.4
+     - south band
+     - ``u_drain``
+     - ``spare_003_lo``
+   * - ``spare_004``
+     - 61.7, 11.5
+     - south band
+     - ``u_drain``
+     - ``spare_004_lo``
+   * - ``spare_005``
+     - 102.4, 11.4
+     - south band
+     - ``u_drain``
+     - ``spare_005_lo``
+   * - ``spare_006``
+     - 17.8, 11.4
+     - south band
+     - ``u_drain``
+     - ``spare_006_lo``
+   * - ``spare_007``
+     - 141.5, 11.6
+     - south band
+     - ``u_drain``
+     - ``spare_007_lo``
+   * - ``spare_008``
+     - 383.9, 11.6
+     - south band
+     - ``u_drain``
+     - ``spare_008_lo``
+   * - ``spare_009``
+     - 424.5, 11.5
+     - south band
+     - ``u_drain``
+     - ``spare_009_lo``
+   * - ``spare_010``
+     - 344.9, 11.4
+     - south band
+     - ``u_drain``
+     - ``spare_010_lo``
+   * - ``spare_011``
+     - 304.3, 11.7
+     - south band
+     - ``u_drain``
+     - ``spare_011_lo``
+   * - ``spare_012``
+     - 262.3, 12.1
+     - south band
+     - ``u_drain``
+     - ``spare_012_lo``
+   * - ``spare_013``
+     - 2.2, 41.8
+     - west band
+     - ``u_regfile``, ``u_reset``
+     - ``spare_013_lo``
+   * - ``spare_014``
+     - 517.5, 41.7
+     - east band
+     - ``u_drain``, ``lane_scan_in``
+     - ``spare_014_lo``
+   * - ``spare_015``
+     - 138.8, 68.8
+     - channel between ``u_lane0`` and ``u_lane4``
+     - ``u_drain``, ``u_sequencer``
+     - ``spare_015_lo``
+   * - ``spare_016``
+     - 263.6, 68.8
+     - channel between ``u_lane4`` and ``u_lane2``
+     - ``u_drain``, ``u_regfile``
+     - ``spare_016_lo``
+   * - ``spare_017``
+     - 388.6, 68.8
+     - channel between ``u_lane2`` and ``u_lane6``
+     - ``u_drain``
+     - ``spare_017_lo``
+   * - ``spare_018``
+     - 517.5, 80.8
+     - east band
+     - ``lane_scan_in``, ``lane_scan_out_q``
+     - ``spare_018_lo``
+   * - ``spare_019``
+     - 2.6, 84.4
+     - west band
+     - ``u_regfile``
+     - ``spare_019_lo``
+   * - ``spare_020``
+     - 10.1, 122.8
+     - west band
+     - ``u_regfile``
+     - ``spare_020_lo``
+   * - ``spare_021``
+     - 40.4, 122.8
+     - middle channel, between ``u_lane0`` and ``u_lane1``
+     - ``u_regfile``
+     - ``spare_021_lo``
+   * - ``spare_022``
+     - 80.8, 122.7
+     - middle channel, between ``u_lane0`` and ``u_lane1``
+     - ``u_operand_dist``
+     - ``spare_022_lo``
+   * - ``spare_023``
+     - 121.3, 122.7
+     - middle channel, between ``u_lane0`` and ``u_lane1``
+     - ``u_operand_dist``
+     - ``spare_023_lo``
+   * - ``spare_024``
+     - 162.1, 122.7
+     - middle channel, between ``u_lane4`` and ``u_lane5``
+     - ``u_operand_dist``
+     - ``spare_024_lo``
+   * - ``spare_025``
+     - 202.6, 122.8
+     - middle channel, between ``u_lane4`` and ``u_lane5``
+     - ``u_operand_dist``
+     - ``spare_025_lo``
+   * - ``spare_026``
+     - 243.2, 122.9
+     - middle channel, between ``u_lane4`` and ``u_lane5``
+     - ``u_operand_dist``
+     - ``spare_026_lo``
+   * - ``spare_027``
+     - 283.9, 122.9
+     - middle channel, between ``u_lane2`` and ``u_lane3``
+     - ``u_operand_dist``, ``u_sequencer``
+     - ``spare_027_lo``
+   * - ``spare_028``
+     - 324.8, 122.8
+     - middle channel, between ``u_lane2`` and ``u_lane3``
+     - ``u_operand_dist``, ``u_sequencer``
+     - ``spare_028_lo``
+   * - ``spare_029``
+     - 365.2, 122.8
+     - middle channel, between ``u_lane2`` and ``u_lane3``
+     - ``u_operand_dist``
+     - ``spare_029_lo``
+   * - ``spare_030``
+     - 405.8, 122.9
+     - middle channel, between ``u_lane6`` and ``u_lane7``
+     - ``u_operand_dist``
+     - ``spare_030_lo``
+   * - ``spare_031``
+     - 446.6, 122.8
+     - middle channel, between ``u_lane6`` and ``u_lane7``
+     - ``u_operand_dist``
+     - ``spare_031_lo``
+   * - ``spare_032``
+     - 487.3, 122.8
+     - middle channel, between ``u_lane6`` and ``u_lane7``
+     - ``u_drain``
+     - ``spare_032_lo``
+   * - ``spare_033``
+     - 517.7, 123.0
+     - east band
+     - ``lane_scan_out_q``, ``lane_scan_in``
+     - ``spare_033_lo``
+   * - ``spare_034``
+     - 10.6, 163.8
+     - west band
+     - ``u_regfile``
+     - ``spare_034_lo``
+   * - ``spare_035``
+     - 517.6, 164.9
+     - east band
+     - ``lane_scan_in``, ``lane_scan_out_q``
+     - ``spare_035_lo``
+   * - ``spare_036``
+     - 138.7, 176.8
+     - channel between ``u_lane1`` and ``u_lane5``
+     - ``u_operand_dist``
+     - ``spare_036_lo``
+   * - ``spare_037``
+     - 263.7, 176.8
+     - channel between ``u_lane5`` and ``u_lane3``
+     - ``u_operand_dist``
+     - ``spare_037_lo``
+   * - ``spare_038``
+     - 388.6, 176.9
+     - channel between ``u_lane3`` and ``u_lane7``
+     - ``u_operand_dist``
+     - ``spare_038_lo``
+   * - ``spare_039``
+     - 517.6, 201.1
+     - east band
+     - ``lane_scan_out_q``, ``lane_scan_in``
+     - ``spare_039_lo``
+   * - ``spare_040``
+     - 10.1, 203.8
+     - west band
+     - ``u_regfile``
+     - ``spare_040_lo``
+   * - ``spare_041``
+     - 168.9, 230.0
+     - north band
+     - ``u_sequencer``, ``u_operand_dist``
+     - ``spare_041_lo``
+   * - ``spare_042``
+     - 104.5, 233.5
+     - north band
+     - ``u_operand_dist``
+     - ``spare_042_lo``
+   * - ``spare_043``
+     - 432.1, 236.8
+     - north band
+     - ``u_sequencer``, ``u_operand_dist``
+     - ``spare_043_lo``
+   * - ``spare_044``
+     - 463.9, 238.9
+     - north band
+     - ``u_operand_dist``, ``u_sequencer``
+     - ``spare_044_lo``
+   * - ``spare_045``
+     - 182.9, 242.6
+     - north band
+     - ``u_operand_dist``
+     - ``spare_045_lo``
+   * - ``spare_046``
+     - 304.2, 242.7
+     - north band
+     - ``u_operand_dist``
+     - ``spare_046_lo``
+   * - ``spare_047``
+     - 61.7, 243.2
+     - north band
+     - ``u_regfile``
+     - ``spare_047_lo``
+   * - ``spare_048``
+     - 141.9, 243.3
+     - north band
+     - ``u_index_gen``
+     - ``spare_048_lo``
+   * - ``spare_049``
+     - 383.6, 243.4
+     - north band
+     - ``u_operand_dist``
+     - ``spare_049_lo``
+   * - ``spare_050``
+     - 508.6, 243.3
+     - north band
+     - none within 25 um
+     - ``spare_050_lo``
+   * - ``spare_051``
+     - 263.4, 243.5
+     - north band
+     - ``u_operand_dist``
+     - ``spare_051_lo``
+   * - ``spare_052``
+     - 344.3, 243.5
+     - north band
+     - ``u_operand_dist``
+     - ``spare_052_lo``
+   * - ``spare_053``
+     - 222.7, 243.5
+     - north band
+     - ``u_index_gen``
+     - ``spare_053_lo``
+   * - ``spare_054``
+     - 21.4, 243.5
+     - north band
+     - ``u_regfile``
+     - ``spare_054_lo``
+   * - ``spare_055``
+     - 88.0, 259.1
+     - north band
+     - ``u_index_gen``, ``u_regfile``
+     - ``spare_055_lo``
+   * - ``spare_056``
+     - 409.3, 259.4
+     - north band
+     - ``u_operand_dist``
+     - ``spare_056_lo``
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A metal-only fix changes connections and wires only. Every cell of the
+release keeps its place and orientation, fill and tap cells included. The
+method below has not been tried on ``racc`` or ``racc_lane``. The first
+metal-only fix will try it, and its run record will say what held and what
+had to change.
+
+1. The fix is a script on the release's final database, as the release
+   1.1 ECO was. It takes the spares that it needs from the nearest
+   clusters in the map and clears dont_touch on exactly those cells and
+   their tie nets, because a dont_touch net takes no new connection. It
+   moves the inputs that it uses from the tie net to functional nets,
+   connects the outputs, and reconnects existing cells where the change
+   needs it. It adds, removes, moves and resizes no cell. Every net that
+   gains or loses a pin is a changed net, and every other net is held.
+2. The changed nets are routed in a scratch session that reads the final
+   DEF. There every held net is made a special net, with its shapes as
+   special wires, which the router takes as fixed. The changed nets lose
+   their old wires and are routed alone, by global and detailed route.
+3. The wiring of the changed nets is spliced back into the fix's DEF,
+   beside the held nets' wiring as released, and the fix's database is
+   read from that DEF.
+4. The fix is extracted and timed at SS and FF in both modes. Only paths
+   through changed nets can move. Where hold fails on them, buffers and
+   hold buffers of nearby clusters are connected in and routed the same
+   way.
+
+We hold the other wires because the alternative moves every path. Release
+1.0's patch session and the release 1.1 ECO route every signal wire of the
+top again, which needs no held wires but moves timing as above, and a fix
+without new cells may have nothing left to repair such a loss with.
+Routing only the changed nets was tried once, in run top-e1 on a copy of
+run top-r3's routed top (Top routed ECO, run top-e1). There the held nets
+were made special inside the database session, but their wires stayed
+ordinary wiring, which the router neither sees nor keeps, so they waited
+in a copy during the route. Sign-off then found 568 corner, end-of-line
+and spacing violations between routed and held nets, none of which the
+router had counted. In the method above the held shapes become special
+wiring themselves. Whether the router then keeps clear of them on this
+block is exactly what has not been tried.
+
+A fix that uses a spare flop also puts it on a clock net and, if it is to
+be tested, on a scan chain. Our checks that judge flops exempt the spare
+flops that the spare check lists and require their pins tied, so such a
+fix must take that flop off the list, and the scan and clock checks then
+judge it as a design flop. No fix has done this yet.
+
+Sign-off of a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix gets a sign-off configuration of its own, with the locked
+limits of its level, as ``racc_eco1`` had in release 1.1. Its
+``files.synth`` is the synthesis of the patched RTL, which equivalence
+compares with the fixed netlist. Its ``[frozen]`` table starts from the
+release's final database and keeps the base layers with the ports, pins
+and outline:
+
+::
+
+    [frozen]
+    start = "build/racc/final/racc.odb"
+    keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+    reason = "metal-only fix: every cell of release 2.0 in its place, fill included"
+
+``base_layers`` requires the same cells in the same places, fill included,
+so goals on cells added, removed or moved would add nothing. A goal of at
+most the number of changed nets on ``nets_rerouted`` shows that no held
+net lost its wiring in the splice. The rest of the sign-off is that of the
+level (routing, timing at SS and FF in both modes, DRC, LVS and our own
+checks on the fixed layout), with the spare check on the final database as
+in the release.
+
 Release 1.1
 -----------
+
+This section describes release 1.1 as it was released. Its ECO scripts
+and the targets that it names (``make eco1-tree``, ``make handoff-eco1``
+and the rest) left the main line with release 2.0 and are found at commit
+``7b9a8c2``.
 
 Release 1.1 adds one register to ``racc``, the group cycle count CYCLES at
 0x014, as a functional ECO on the routed top of release 1.0. The ports,
@@ -60,8 +768,8 @@ return a smaller value. The count stops at 0xFFFF_FFFF. A write to CYCLES
 is answered OKAY and changes nothing. Note that 0x014 answered SLVERR in
 release 1.0 and answers OKAY now. The interface specification (Rotation
 accumulator interface, Group cycle count) gives what START, each reset and
-an abort do to the count. Its release 1.1 rows come with the ECO as a patch,
-which ``make eco1-tree`` applies.
+an abort do to the count. In release 1.1 those rows came with the ECO as a
+patch; from release 2.0 on they are part of the specification.
 
 Layout and timing
 ~~~~~~~~~~~~~~~~~

@@ -1732,7 +1732,8 @@ placement to the same 30 um. Later stages add cells and move them, so
 that margin is no bound on the final layout, which the check judges again.
 
 The check writes the list of spares only when it passes. The scan check,
-both floorplan checks, the flat clock check and CI's constraint gate read
+both floorplan checks, the flat clock check, flat timing, the worst paths
+and CI's constraint gate read
 the list of the same database, exempt exactly the flops on it and require
 their clock, scan enable, scan input and data pins on a net that a tie
 cell drives. A ``spare_`` flop missing from the list fails as before.
@@ -1742,10 +1743,12 @@ open, an output on the tie net, a scan input on ``scan_in[0]``, a clock
 pin on ``clk``, a cluster without its XOR2, the lowest row of clusters
 moved 40 um north, a spare renamed, every spare renamed), and each change
 must fail with its own message. ``make spares-exempt-fault`` runs each of
-the four checks on a good input and then with a spare flop's scan enable
-or clock moved off its tie net, and with the first spare flop left out of
-the list. The scan and lane floorplan checks read the CI lane. The top
-floorplan and flat clock checks read the small case in
+five checks (the scan check, both floorplan checks, the flat clock check
+and flat timing, whose exemption the worst paths share) on a good input
+and then with a spare flop's scan enable or clock moved off its tie net,
+and with the first spare flop left out of the list. The scan and lane
+floorplan checks read the CI lane. The top floorplan, flat clock and flat
+timing checks read the small case in
 ``tests/cases/spares``, written by its ``make_case.py``. ``make lane-ci``
 also runs the constraint gate with an empty list, which must fail on the
 first spare flop's clock pin.

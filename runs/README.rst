@@ -473,6 +473,89 @@ fakeram model with its single typical view and are estimates.
      - 0 in 287 of 1,431 windows
      - 350 cells added, 0 moved, 2 removed; record check 25 of 25
      - `release.rst`, `eco1.rst`, `release_c4_eco1.txt`
+   * - lane-b1
+     - racc_lane
+     - release 2.0, spares (``bd41b81``): routed, GDS, whole sign-off run
+       with ``--record``: SIGNOFF FAIL, static VSS drop 0.52% against
+       0.5% at two clock buffers on one rail beside an SRAM
+     - +37.1 (flow)
+     - 0
+     - +11.0 at FF (flow)
+     - 0
+     - not judged
+     - 16 clusters, 240 spare cells; nothing recorded
+     - `release2.rst`
+   * - lane-b2
+     - racc_lane
+     - release 2.0 (``4e18575``), from the clock tree: SIGNOFF PASS, 28
+       checks, with ``--record``; every own check passing, the spare
+       check included
+     - +38.0
+     - 0
+     - +9.7 at FF, +18.4 at SS
+     - 0
+     - 0 in 36 of 120 windows (stock rules only)
+     - 23,614 synthesized, 3,487.3 um2; 240 spare cells, 0.94% of 25,557;
+       then SIGNOFF PASS with ``--release``, 29 checks, record 23 of 23
+     - `release2.rst`, `release2_b2_lane.txt`, `release2_b2_lane_release.txt`
+   * - top-b1
+     - racc
+     - release 2.0 with lane-b1's views: stopped in detailed route
+     - -41.7 (global route, flow)
+     - not taken
+     - +0.24 at FF (global route)
+     - 0
+     - not run
+     - 29,876 synthesized; 855 spare cells; 1,366 hold buffers at global
+       route
+     - `release2.rst`
+   * - top-b2
+     - racc
+     - release 2.0 with lane-b2's views: stopped by the global-route gate
+       (reset tree over lane 4)
+     - -137.2 (global route, flow)
+     - not taken
+     - +4.1 at FF (global route)
+     - 0
+     - not run
+     - 885 spare cells; 1,471 hold buffers at global route
+     - `release2.rst`
+   * - top-b3
+     - racc
+     - scan hops at the band corners (``708c752``): stopped by the gate
+     - -178.5 (global route, flow)
+     - not taken
+     - +4.3 at FF (global route)
+     - 0
+     - not run
+     - 855 spare cells; 1,463 hold buffers at global route
+     - `release2.rst`
+   * - top-b4
+     - racc
+     - reset tree off the lane columns (``23ce9d9``): stopped by hand after
+       global route (the reset register at the corner)
+     - -77.6 (global route, flow)
+     - not taken
+     - +4.9 (global route, both corners)
+     - 0
+     - not run
+     - 855 spare cells; 1,668 hold buffers at global route
+     - `release2.rst`
+   * - top-b5
+     - racc
+     - release 2.0 (``f98e0a7``, patch session of ``0dbab2a``), lane-b2's
+       views: routed, GDS, whole sign-off run with ``--record``: SIGNOFF
+       PASS, 29 checks; every own check passing but the flat clock
+       check's lane tree (212.5 to 215.8 ps against 210 ps)
+     - +5.8
+     - 0
+     - +7.4 at FF, +17.6 at SS
+     - 0
+     - 0 in 287 of 1,431 windows (stock rules only)
+     - 29,868 synthesized, 7,512.1 um2; 855 spare cells, 2.01% of
+       42,607; 1,465 hold buffers at global route and 984 in the routed
+       ECO
+     - `release2.rst`, `release2_b5_top.txt`
    * - top-g0 to top-g3
      - racc
      - run top-r3's routed database with its supply grid rebuilt, sign-off
@@ -485,6 +568,10 @@ fakeram model with its single typical view and are estimates.
      - not run
      -
      - `top_ir.rst`
+
+Pictures of release 2.0: ``release2_layout.png`` (runs top-b5 and lane-b2, ``make
+layout-picture``), ``release2_top_spares.png`` and ``release2_lane_spares.png`` (the spare
+clusters of both levels, ``make spare-pictures``).
 
 Pictures: ``lane_final.png`` (run lane-r3), ``lane_place.png`` (run lane-p2), ``top_place.png`` (run
 top-p3) and ``top_final_units.png`` (run top-r3), made with ``scripts/layout_png.py``, and

@@ -79,6 +79,13 @@ into the scan input of ``ct_q[0]`` (4.5 ps of wire), with the capture
 clock 31.7 ps later than the launch clock (135.3 against 103.6 ps at FF).
 Run lane-b2 is the lane of release 2.0 in every top run below.
 
+With its figures recorded, the same final lane was signed off again with
+the release bars, ``signoff run signoff/racc_lane.toml --release -j 4``
+from a checkout of commit ``5ab8a2c`` (15:55 to 16:13): **SIGNOFF PASS
+racc_lane: 29 passed**, release true in its report, the record check 23
+of 23 (``runs/release2_b2_lane_release.txt``). This is not the release
+run, which builds the lane from an empty build folder.
+
 The layout picture with the spare clusters ringed is
 ``runs/release2_lane_spares.png`` (``make spare-pictures``, drawn from
 run lane-b2's final DEF).
@@ -188,3 +195,179 @@ drain enable after the tree, and +10.2 ps over all endpoints at global
 route), with the register at the same corner. The margin there came from where the placer
 happened to leave the tree's repeaters, and a lane view that changed the
 placement was enough to lose it.
+
+
+The top: run top-b5
+-------------------
+
+Commit ``f98e0a7`` with lane-b2's views, in the build folder of run
+top-b4, so the top ran again from global placement (15:04). The patch
+session then ran twice: its first form stopped the run (below), and
+commit ``0dbab2a`` changed it, so that only the patch session and the
+final stage ran again (18:36). No other stage input changed between the
+two, by the stamps.
+
+- Global placement: the reset step moved 6 of 53 repeaters off the lane
+  columns and then the register and 2 repeaters 258.8 um to the tree's
+  inverter (FLW-0986). 61 scan-hop repeaters at the band corners. Spares:
+  57 clusters, 855 cells, 2.63% of 32,545 logic cells, 94.7 um2, +0.19%
+  of the core outside the lanes, farthest logic cell 29.8 um.
+- Scan stitch: 230 or 231 top flops on each ``clk`` chain, 536 or 537 on
+  each ``cfg_clk`` chain.
+- After the tree: setup +5.6 ps (a drain address gate enable, a
+  functional path); the reset paths into the enables, -45.7 ps in run
+  top-b4, had +13.8 ps and more.
+- Global route: setup +10.5 ps and hold +5.1 ps after repair, both
+  corners, no overflow, 1,465 hold buffers (1,867 in release 1.0).
+- Routed ECO, clock step: ``clk`` top registers from 449.8 to 546.6 ps
+  before and 518.1 to 572.8 ps after, ``cfg_clk`` from 517.5 to 592.6 ps
+  (11 after 578 ps) to 513.3 to 561.3 ps; 10 branches hoisted, 3 early
+  branches delayed.
+- First repair round: before it setup -27.6 ps and hold -15.1 ps (SS) and
+  -14.2 ps (FF), 12 and 93 endpoints over and 81 pins over their slew
+  limit; 1,443 endpoints under the 5 ps hold margin took 866 hold
+  buffers. After its route: setup +8.6 ps, hold +4.6 ps at FF, 7 pins over
+  their slew limit.
+- Second round: 118 hold buffers; after its whole reroute setup +1.7 ps,
+  hold +6.8 ps at FF, one pin over its limit, ``wire14629/A`` at 364 ps
+  against 320 ps.
+
+The routed ECO thus added 984 hold buffers, against 566 in release 1.0,
+while global route added 1,465 against 1,867. The total, 2,449, is within
+1% of release 1.0's 2,433: the same misses were repaired later. Before the
+first round 1,443 endpoints lay under the repair's 5 ps margin, against
+1,606 in release 1.0, but fewer of them took a shared buffer.
+
+**First patch session.** It put the buffers beside four outputs, found no
+lane input over its limit, and warned that ``wire14629/A`` was not a lane
+input. After its reroute setup was -2.7 ps at SS, at
+``u_sequencer/g_column[2].u_settings/mod_qinv[1]``: from
+``u_sequencer/limb_select[0]`` through the register file's modulus table
+read (a ``BUFx6f`` with ten loads, 132.9 ps, and an ``OR3x1`` with a
+135 ps output slew) to the sequencer's settings in the north band. The
+session stopped on the pin over its slew limit (FLW-0977). The net of
+``wire14629/A`` ran 138 um from ``wire18943`` in the north band (298.7,
+243.7 um) across lane 2's column to ``wire14629`` in the middle channel
+(321.1, 127.6 um), which drives ``u_lane2/beat_pt[15]``; the rounds can
+put a repeater only at the ends of such a net.
+
+**Second patch session** (commit ``0dbab2a``). A cell input over its
+limit now gets a repeater halfway along its net outside the lanes, as a
+lane input does: here at (309.9, 226.0 um), at the lane row's north edge.
+Before the reroute, gates on paths under 10 ps of setup are sized up,
+with nothing inserted, removed or swapped to another threshold: 2 gates
+sized up and 1 pin swap took the estimate from +1.7 to +11.6 ps.
+After its reroute: setup +5.8 ps and hold +20.8 ps at SS, hold +7.3 ps at
+FF, no endpoint and no pin over its limit. The final stage ended at
+19:23.
+
+Sign-off of run top-b5
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/racc.toml --record -j 8`` on the final top, from a
+checkout of commit ``5ab8a2c`` with the stage scripts of ``0dbab2a``
+(19:23 to 20:04): **SIGNOFF PASS racc: 29 passed**; the record check is
+not applicable in a run that records, and its 23 figures went to
+``runs/signoff.csv``. The excerpt is ``runs/release2_b5_top.txt``.
+
+- Setup +5.8 ps at SS, +167.8 ps at TT, +242.4 ps at FF; hold +17.6 ps at
+  SS and +7.4 ps at FF. 0 pins over their slew limit; the least margin is
+  ``wire14629/A``, 309.9 ps against 320 ps at SS, and every lane input
+  keeps at least 10 ps under 150 ps (``u_lane2/beat_ct1[0]``, 128.2 ps at
+  TT).
+- IR drop 1.96% on VDD and 2.02% on VSS. DRC: 0 markers outside the
+  stock rules on 287 of 1,431 windows. LVS: 0 shorts and 0 opens of
+  42,565 nets.
+- 29,868 synthesized cells by the command's count (29,876 in the flow's
+  synthesis report), 7,512.1 um2 of cells, 772,161 um of wire, 448 mW.
+- Bench 9,249 of 9,249 reference cycles; all twelve runs pass on the
+  RTL, the synthesized and the final netlist; coverage 515 of 517 lines
+  and 184 of 185 branches; mutants 30 of 30 and 19 of 20 (survivor 109,
+  argued in the verification plan).
+
+Our own checks on the final top (``make top-checks``, beside the
+sign-off, and then the flat checks), from the same checkout:
+
+- ``check_scan``: PASS, 21,780 flops on 36 chains, 185 listed spare flops
+  exempted; chains 0 to 31 hold 613 or 614 flops and chains 32 to 35
+  536 or 537; the longest takes 614 shift cycles.
+- ``check_vt``: PASS, SLVT 0% of the top's cells. ``check_xprop``: PASS.
+- ``check_floorplan_top``: PASS, and its fault target fails on
+  ``dr_data[279]`` moved to the north edge.
+- The spare check: PASS, 57 full clusters, 855 cells with 57 flops,
+  94.7 um2, 2.01% of 42,607 standard cells (fill, taps and decaps aside);
+  of 41,752 logic cells the farthest, ``wire16481``, is 33.4 um from the
+  full cluster ``spare_051`` (limit 40 um).
+- The view check on the hand-off views that ``make handoff`` wrote:
+  PASS at SS, TT and FF, 1,324 ports, none outside the 5 ps margin
+  (largest -2.2 ps, ``dr_valid`` at SS).
+- The extra testbench and the CYCLES check on the RTL: PASS, and their
+  fault targets fail on all four and both faulty copies.
+- Flat timing: PASS at SS and FF in both modes: setup +15.1 ps at SS
+  (``u_sequencer/g_column[3].u_settings/mod_qinv[0]``); hold +14.0 ps
+  (functional) and +26.0 ps (shift) at SS, +6.0 ps in both modes at FF at
+  the scan input of ``u_lane6/ct_q[0]``, the lane's own worst hold path,
+  with the top's clock at the lane pin.
+- Flat clock tree at SS: ``clk`` 509.9 to 573.0 ps over 19,699 sinks,
+  skew 63.1 ps; ``cfg_clk`` 513.4 to 561.2 ps, skew 47.7 ps; top
+  registers 517.6 to 573.0 ps (``clk``, 7,443) and 513.4 to 561.2 ps
+  (``cfg_clk``, 2,145), with the 33 counter flops at 547.0 to 558.5 ps
+  and the read data registers of ``rdata`` bits 29 to 31 at 525.9 to
+  528.5 ps; the top tree reaches the lane clock pins at 346.5 to
+  355.4 ps. **The check fails** on the lane tree: in every lane the
+  latest sink arrives 212.5 to 215.8 ps after the lane's clock pin,
+  against 210 ps (207.1 ps in release 1.0). The latest sinks are the
+  clock pins of the SRAMs of ``gen_component[1]``'s banks 0 and 1 and
+  the ``ct_q`` registers. The tree of run lane-b2 is not that of release
+  1.0: its step moved 10 ``BUFx12f`` buffers 5.4 um off the SRAMs' rails
+  for the IR drop of run lane-b1. Which branch took the extra 5 to 9 ps
+  was not traced in this session.
+
+``make worst-paths`` (clock points and worst path groups at SS, TT and
+FF in both modes): PASS in all six sessions.
+
+The first runs of ``make flat-timing`` and ``make worst-paths`` on this
+top failed: both counted the 185 spare flops as untimed clock pins,
+since only ``clock_tree_flat.tcl`` exempted them. Commit ``d530470``
+gives both the same exemption, with a fault case; the figures above come
+from the runs with it.
+
+Figures against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three figures came out more than about 5 ps worse than release 1.0's:
+
+- Top setup, +5.8 against +16.5 ps. The worst path is lane 1's scan hop:
+  from ``lane_scan_in[5]`` in the east band across the die to
+  ``u_lane1/scan_in[1]`` at the west column, 627 ps of data through 14
+  cells, two of its wires with 140 and 162 ps of slew (46 and 52 ps),
+  the second into the routed ECO's lane-input repeater. The lane view
+  times its scan inputs at the functional period, though the hop is used
+  only in shift; flat, the same hop into the lane flops keeps +50.4 ps.
+  The worst functional path keeps +15.1 ps (flat and sign-off alike), a
+  modulus setting of the sequencer from ``u_sequencer/limb_select[0]``
+  through the register file's table read, 1.4 ps less than release 1.0.
+- Top hold at FF, +7.4 against +14.1 ps, from ``op_data[647]`` into the
+  operand port register ``u_operand_dist/g_entry[7].port_bits[59]``: an
+  input port's hold, set by the port's input delay, the short wire from
+  the north pins and the register's clock. The routed ECO's hold repair
+  works to a 5 ps margin and left these port registers at +7 to +9 ps.
+  Why release 1.0 kept 14.1 ps there was not traced in this session.
+- The lane tree, above.
+
+The lane's hold at FF (+9.7 against +14.2 ps) is within the 5 ps. Flat
+hold at FF is +6.0 ps in both modes, against +10.3 ps (functional) and
++5.3 ps (shift) in release 1.0: 4.3 ps less in the functional mode, 0.7 ps
+more in shift.
+
+
+What was not run
+----------------
+
+- The release run: ``make signoff RELEASE=1`` on a clean checkout with
+  an empty build folder has not been made for release 2.0. Runs lane-b2
+  and top-b5 reused stages of earlier runs by their content stamps, and
+  their sign-offs recorded figures; the top has not had the release bars.
+- Seeded DRC draws on the release 2.0 databases.
+- Mutant review draws of the CYCLES logic with the release 2.0 RTL; those
+  of release 1.1 stand for that logic.
