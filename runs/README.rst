@@ -555,7 +555,8 @@ fakeram model with its single typical view and are estimates.
      - 29,868 synthesized, 7,512.1 um2; 855 spare cells, 2.01% of
        42,607; 1,465 hold buffers at global route and 984 in the routed
        ECO
-     - `release2.rst`, `release2_b5_top.txt`
+     - `release2.rst`, `release2_b5_top.txt`, `release2_b5_top_release.txt`
+       (then SIGNOFF PASS with ``--release``, 30 checks, record 25 of 25)
    * - top-g0 to top-g3
      - racc
      - run top-r3's routed database with its supply grid rebuilt, sign-off

@@ -332,6 +332,13 @@ since only ``clock_tree_flat.tcl`` exempted them. Commit ``d530470``
 gives both the same exemption, with a fault case; the figures above come
 from the runs with it.
 
+With its figures recorded, the same final top was signed off with the
+release bars, ``signoff run signoff/racc.toml --release -j 6`` from a
+checkout of commit ``f6240d8`` (20:31 to 21:28): **SIGNOFF PASS racc: 30
+passed**, release true and nothing unrun in its report, the record check
+25 of 25 (``runs/release2_b5_top_release.txt``). This is not the release
+run.
+
 Figures against release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -366,8 +373,10 @@ What was not run
 
 - The release run: ``make signoff RELEASE=1`` on a clean checkout with
   an empty build folder has not been made for release 2.0. Runs lane-b2
-  and top-b5 reused stages of earlier runs by their content stamps, and
-  their sign-offs recorded figures; the top has not had the release bars.
+  and top-b5 reused stages of earlier runs by their content stamps. Their
+  sign-offs recorded figures, and separate runs then applied the release
+  bars to the same databases (below). As the flow stands, the release
+  run's flat clock check would fail on the lane tree.
 - Seeded DRC draws on the release 2.0 databases.
 - Mutant review draws of the CYCLES logic with the release 2.0 RTL; those
   of release 1.1 stand for that logic.

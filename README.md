@@ -46,7 +46,7 @@ column is release 1.0's (run c2), the reference of this revision.
 | lane setup slack, both modes, extracted | >= 0 at 941 ps | +38.0 ps | lane-b2 | +26.4 ps |
 | lane hold slack at FF, 8 ps uncertainty | >= 0 | +9.7 ps | lane-b2 | +14.2 ps |
 | lane static IR drop (share of 3%) | 0.5% | 0.27% VDD, 0.29% VSS | lane-b2 | 0.29% |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record` (`runs/release2_b5_top.txt`); the release bars not yet applied | top-b5 | SIGNOFF PASS, 30 checks |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record` (`runs/release2_b5_top.txt`); 30 with `--release` and the record check 25 of 25 (`runs/release2_b5_top_release.txt`) | top-b5 | SIGNOFF PASS, 30 checks |
 | top setup slack, extracted, lanes by their views | >= 0 at 941 ps | +5.8 ps at SS (+167.8 ps at TT, +242.4 ps at FF); the worst path is lane 1's scan hop, timed by the lane view at the functional period; the worst functional path has +15.1 ps | top-b5 | +16.5 ps |
 | top hold slack | >= 0 | +17.6 ps at SS, +7.4 ps at FF | top-b5 | +21.5 ps at SS, +14.1 ps at FF |
 | flat timing, both levels' netlists and parasitics | >= 0 | setup +15.1 ps at SS; hold +14.0 ps (functional) and +26.0 ps (shift) at SS, +6.0 ps in both modes at FF, at `u_lane6/ct_q[0]` SI (`make flat-timing`, PASS) | top-b5 | setup +16.5 ps; hold +10.3 ps (functional) and +5.3 ps (shift) at FF |
@@ -107,8 +107,9 @@ CYCLES, the self-checking testbench (twelve runs, passing at both levels,
 with release 1.1's CYCLES checks), coverage and mutants in CI, the extra
 testbench on the RTL, spare cells at both levels with their own check,
 and one build of release 2.0 through routing and GDS with SIGNOFF PASS at
-both levels and its figures recorded (runs lane-b2 and top-b5); the lane
-also with the release bars (`runs/release2_b2_lane_release.txt`). Our own
+both levels and its figures recorded (runs lane-b2 and top-b5), then
+SIGNOFF PASS with the release bars at both levels on the same databases
+(`runs/release2_b2_lane_release.txt`, `runs/release2_b5_top_release.txt`). Our own
 checks, each seen to fail on a bad input, pass on that build's final
 layouts: scan shift through every chain at both levels, four-state reset, SLVT share, the floorplan and scan targets at both levels, the spare check at both levels, the view check on both levels' hand-off views (`make handoff`), the extra testbench and the CYCLES check on the RTL, flat timing and the worst paths at SS, TT and FF. The flat clock check fails on the lane tree and passes
 its other limits (Open). Releases 1.0, 1.0.1 and 1.1 are closed at their
@@ -131,8 +132,9 @@ Open:
   eight threads, to be started at the beginning of a session. Until it
   passes, release 2.0 is signed off by one build (runs lane-b2 and
   top-b5), whose stages ran from build folders that held earlier runs'
-  stages with matching content stamps, not from an empty one. The top's
-  release bars have not been applied to it;
+  stages with matching content stamps, not from an empty one. Its
+  sign-offs with the release bars were separate runs on those databases;
+  the release run must also pass the flat clock check (next item);
 - the lane tree misses its 210 ps at SS in the flat clock check: every
   lane's latest sink arrives 212.5 to 215.8 ps after its clock pin (207.1
   ps in release 1.0), at the clock pins of the SRAMs of component 1's
