@@ -38,7 +38,7 @@ $(eval $(call content_stamp,$(TOP)/stamps/lane_views.hash,\
 $(TOP)/stamps/lane_views.hash: $(BUILD)/racc_lane/stamps/place.hash
 
 $(eval $(call content_stamp,$(TOP)/stamps/floorplan.hash,\
-  $(TOP)/stamps/synth.hash $(TOP_LANE_VIEWS_STAMP:%=%.hash) $(TOP_LANE_VIEWS).lef \
+  $(TOP)/stamps/synth.hash $(TOP_LANE_VIEWS_STAMP:%=%.hash) $(TOP_LANE_VIEWS).lef $(TOP_LANE_VIEWS)_slow.lib \
   $(addprefix $(TOP_FLOW)/,floorplan.tcl outline.tcl pins.tcl lanes.tcl pdn.tcl) $(ROOT)/flow/racc_lane/scan_swap.tcl,))
 
 $(eval $(call content_stamp,$(TOP)/stamps/gp.hash,\

@@ -124,6 +124,105 @@ foreach {leaf pin} $far {
   utl::info FLW 945 "[[$pin getInst] getName] clocked by [$buffer getName], a twin of [$leaf getName]"
 }
 
+# Register tree trunk on the shortest paths
+# The tree builder puts a trunk buffer at a point of its own geometry and legalizes it beside whatever
+# stands there. The middle SRAM pair (x = 48 to 65 um) lies under the centre of the register tree, so
+# the root came out on one side of it or the other as the placement moved: east in release 1.0 and
+# west in run lane-b2, where the whole tree then started west and the east branch with the SRAM twins
+# of gen_component[1] and the ct_q port registers (x = 67 to 108 um) ran back across the pair. The lane
+# tree read 212.5 to 215.8 ps in the flat clock check against 210 ps, against 207.1 ps in release 1.0.
+# A trunk buffer (one that drives only buffers) moves, deepest first, to the point nearest the centre
+# of its loads among the points that lie on a shortest path from its driver to every load, so no load
+# gets a longer wire and the buffer drives the shorter part of the run. On lane-b2's tree this took the
+# latest arrival at placement from 247.0 to 224.3 ps, with the earliest unchanged at 183.2 ps.
+proc trunk_buffers {root} {
+  set trunk {}
+  set pending [list [list $root 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net depth
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set loads 0
+      set buffers 0
+      foreach sink [$output getITerms] {
+        if {[$sink isInputSignal]} {
+          incr loads
+          if {[string match BUF* [[[$sink getInst] getMaster] getName]]} {
+            incr buffers
+          }
+        }
+      }
+      if {$loads && $loads == $buffers} {
+        lappend trunk [list $depth $inst]
+        lappend pending [list $output [expr {$depth + 1}]]
+      }
+    }
+  }
+  return [lsort -integer -decreasing -index 0 $trunk]
+}
+set relocated 0
+foreach entry [trunk_buffers [$block findNet clk_regs]] {
+  set inst [lindex $entry 1]
+  set driver ""
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    utl::error FLW 943 "no driver for trunk buffer [$inst getName]"
+  }
+  lassign [centre [$driver getBBox]] driver_x driver_y
+  set x_low $driver_x
+  set x_high $driver_x
+  set y_low $driver_y
+  set y_high $driver_y
+  set first 1
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    lassign [centre [[$sink getInst] getBBox]] x y
+    # A point on a shortest path to this load lies between driver and load in each direction.
+    set low_x [expr {min($driver_x, $x)}]
+    set high_x [expr {max($driver_x, $x)}]
+    set low_y [expr {min($driver_y, $y)}]
+    set high_y [expr {max($driver_y, $y)}]
+    if {$first} {
+      lassign [list $low_x $high_x $low_y $high_y 0] x_low x_high y_low y_high first
+    } else {
+      set x_low [expr {max($x_low, $low_x)}]
+      set x_high [expr {min($x_high, $high_x)}]
+      set y_low [expr {max($y_low, $low_y)}]
+      set y_high [expr {min($y_high, $high_y)}]
+    }
+    incr sum_x $x
+    incr sum_y $y
+    incr loads
+  }
+  set x [expr {min(max($sum_x / $loads, $x_low), $x_high)}]
+  set y [expr {min(max($sum_y / $loads, $y_low), $y_high)}]
+  lassign [centre [$inst getBBox]] old_x old_y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  incr relocated
+  utl::info FLW 949 [format "%s moved from (%.1f, %.1f) to (%.1f, %.1f) um" [$inst getName] \
+    [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+utl::info FLW 939 "$relocated trunk buffers of the register tree placed on the shortest paths to their loads"
+
 # Largest clock buffers apart
 # Two BUFx12f of the register tree in abutting rows share a rail. In run lane-b1 the tree builder put
 # clkbuf_2_2_0_clk_regs and clkbuf_2_3_0_clk_regs on one rail beside the SRAM at x = 48 um, where the
@@ -132,7 +231,8 @@ foreach {leaf pin} $far {
 # from the nearer SRAM; detailed placement below legalizes it.
 set large {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]] && [string match BUFx12f* [[$inst getMaster] getName]]} {
+  if {([string match clkbuf_* [$inst getName]] || [string match clock_twin_* [$inst getName]])
+      && [string match BUFx12f* [[$inst getMaster] getName]]} {
     lappend large $inst
   }
 }
