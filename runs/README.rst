@@ -557,6 +557,44 @@ fakeram model with its single typical view and are estimates.
        ECO
      - `release2.rst`, `release2_b5_top.txt`, `release2_b5_top_release.txt`
        (then SIGNOFF PASS with ``--release``, 30 checks, record 25 of 25)
+   * - lane-b3a
+     - racc_lane
+     - ``da08819`` without the SRAM twins in the rail step, from the clock
+       tree: sign-off ir only, static drop 0.457% VDD and 0.499% VSS at
+       ``clock_twin_4``; not adopted
+     - +29.8
+     - 0
+     - +12.7 at FF
+     - not run
+     - not run
+     - latest clock arrival 218.1 ps at SS (lane-b2 228.7 ps)
+     - `release2.rst`
+   * - lane-b3b
+     - racc_lane
+     - release 2.0 with the lane tree's trunk moved (``da08819``), from the
+       clock tree: SIGNOFF PASS, 28 checks, with ``--record``; the lane's
+       own checks passing, the spare check included
+     - +30.3
+     - 0
+     - +12.6 at FF
+     - 0
+     - 0 in 74 of 120 windows over the sign-off draw and seeds 1 to 3
+       (stock rules only)
+     - 23,614 synthesized, 3,474.4 um2; latest clock arrival 217.6 ps at
+       SS; static drop 0.26% VDD, 0.30% VSS
+     - `release2.rst`, `release2_b3b_lane.txt`, `release2_lane_drc_windows.txt`
+   * - top-b6
+     - racc
+     - ``da08819``, lane-b3b's views, from the floorplan: stopped in the
+       routed ECO's first round, whose incremental global route ended with
+       congestion (GRT-0116)
+     - -34.9 at SS before the ECO
+     - -466.6 before the ECO
+     - -13.6 at FF before the ECO
+     - 0 at global route; congestion in the ECO's incremental route
+     - not run
+     - 1,871 hold buffers at global route
+     - `release2.rst`
    * - top-g0 to top-g3
      - racc
      - run top-r3's routed database with its supply grid rebuilt, sign-off

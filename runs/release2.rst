@@ -368,6 +368,110 @@ hold at FF is +6.0 ps in both modes, against +10.3 ps (functional) and
 more in shift.
 
 
+The lane tree: runs lane-b3a and lane-b3b
+-----------------------------------------
+
+Run top-b5's flat clock check failed on the lane tree: in every lane the
+latest sink arrived 212.5 to 215.8 ps after the lane's clock pin, against
+210 ps (207.1 ps in release 1.0). Traced on lane-b2's routed database
+(SS, derates off), the latest sinks were the clock pins of the SRAMs of
+``gen_component[1]``'s banks 0 and 1 (217.8 and 216.9 ps, through
+``clock_twin_6`` and ``clock_twin_5``) and the ``ct_q`` port registers
+on the north edge at x = 78 to 108 um (213 to 216 ps). All hang below
+``clkbuf_2_3_0_clk_regs``, which stood at (40.6, 75.1) um, west of the
+middle SRAM pair (x = 48 to 65 um), while its loads lay at x = 67 to
+101 um: from the buffer's output to the twins' outputs took 52.6 and
+53.5 ps. The root of the
+register tree, ``clkbuf_0_clk_regs``, stood at (46.3, 48.3) um, also west
+of the pair, and all four level-2 buffers had followed it there. In
+release 1.0's lane (same RTL, no spares) the root stood east of the pair
+at (65.9, 48.1) um and ``clkbuf_2_3_0_clk_regs`` at (67.6, 75.3) um, and
+the same twins took 46.6 and 43.9 ps. The tree builder places a trunk buffer at a
+point of its own geometry, here inside the middle SRAM pair, and
+legalizes it to one side; the spares moved the placement enough to tip it
+west. The ``BUFx12f`` moves of run lane-b2 (5.4 um) were not the cause.
+
+Commit ``da08819``: after the SRAM twins and before the rail step, each
+trunk buffer of the register tree (one that drives only buffers) moves,
+deepest first, to the point nearest the centre of its loads among the
+points that lie on a shortest path from its driver to every load
+(messages FLW-0949 and FLW-0939). No load gets a longer wire, and the
+buffer drives the shorter part of each run. Tried on lane-b2's clock tree
+database at placement parasitics, the latest arrival went from 247.0 to
+224.3 ps with the earliest unchanged at 183.2 ps. Two variants ran from
+lane-b2's placement (CTS onward, 21:55 to 22:16, side by side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - rail step
+     - latest arrival, SS
+     - setup, SS
+     - hold, FF
+     - static drop VDD, VSS
+   * - lane-b2
+     - clock buffers
+     - 228.7 ps
+     - +38.0 ps
+     - +9.7 ps
+     - 0.27%, 0.29%
+   * - lane-b3a
+     - clock buffers
+     - 218.1 ps
+     - +29.8 ps
+     - +12.7 ps
+     - 0.457%, **0.499%** at ``clock_twin_4``
+   * - lane-b3b
+     - clock buffers and SRAM twins
+     - 217.6 ps
+     - +30.3 ps
+     - +12.6 ps
+     - 0.26%, 0.30%
+
+(Latest arrival: the lane's own final timing at SS with its derate,
+219.1 ps in release 1.0. Drop: ``signoff run --only ir`` on each final
+database.) In lane-b3a, ``clkbuf_2_2_0_clk_regs`` moved to (46.6, 85.9)
+um and ``clkbuf_2_1_0_clk_regs`` to (41.1, 85.9) um, in the row of
+``clock_twin_4``, beside the SRAM at x = 48 um where the rail is fed from
+one side: the case of run lane-b1 again, with a twin as the second
+buffer. The rail step took only tree buffers; in lane-b3b it takes the
+twins too (13 of 61 ``BUFx12f`` moved, ``clock_twin_4`` twice), and the
+drop went back to 0.30%. Lane-b3b is the commit's lane.
+
+Run lane-b3b's sign-off, ``signoff run signoff/racc_lane.toml --record
+-j 6`` (22:26 to 22:35): **SIGNOFF PASS racc_lane: 28 passed**, figures
+recorded in ``runs/signoff.csv``: setup +30.3 ps at SS (endpoint
+``gen_component[0].gen_multiplier.u_multiplier.mq_sum_5[29]``), hold
++12.6 ps at FF, 53.15 mW, 23,614 synthesized cells, 3,474.4 um2 of cells.
+Setup is 7.7 ps below lane-b2's and 3.9 ps above release 1.0's. The
+lane's checks (``make lane-checks``) pass: scan (1,524 flops on four
+chains of 381, 16 spare flops exempted), SLVT 9.2%, the floorplan and
+scan targets, and the spare check (16 full clusters, 240 cells, 0.94% of
+25,445 cells, farthest logic cell 20.0 um from a full cluster).
+
+The top on lane-b3b: run top-b6 (stopped)
+-----------------------------------------
+
+Commit ``da08819``, the build folder of run top-b5 with lane-b3b's lane.
+The top's floorplan stamp now holds the lane's slow view, so every top
+stage from the floorplan on ran again (22:26 on). Placement 22:30, clock
+tree 22:43, global route 23:00 (setup +4.7 ps at SS and hold +3.4 ps at
+FF after repair; 1,871 hold buffers in the database, against 1,465
+in run top-b5 and 1,867 in release 1.0), detailed route 23:28.
+
+The routed ECO stopped in its first round at 23:35: after the clock step
+(10 branches hoisted, ``clk`` top registers 514.7 to 575.6 ps) the routed
+top read setup -34.9 ps at SS (27 endpoints over) and hold -13.6 ps at FF (39 over); the repair added 1,610
+cells, and the incremental global route of the changed nets ended with
+congestion (GRT-0116), which stops the stage. Run top-b5's first round
+had added 1,765 cells and routed. A probe with the same script and
+``-allow_congestion`` reached the same state (GRT-0115); where the
+overflow lies was not traced in this session, and no further top run was
+started, since the rest of the top flow and its sign-off take about four
+hours. The flat clock check has therefore not yet run on lane-b3b's lane.
+
+
 What was not run
 ----------------
 
@@ -375,8 +479,12 @@ What was not run
   an empty build folder has not been made for release 2.0. Runs lane-b2
   and top-b5 reused stages of earlier runs by their content stamps. Their
   sign-offs recorded figures, and separate runs then applied the release
-  bars to the same databases (below). As the flow stands, the release
-  run's flat clock check would fail on the lane tree.
-- Seeded DRC draws on the release 2.0 databases.
+  bars to the same databases (below). The lane of commit
+  ``da08819`` (run lane-b3b) is signed off with its figures recorded; the
+  top on it (run top-b6) stopped in the routed ECO, so neither its
+  sign-off nor the flat checks on it have run.
+- Seeded DRC draws on the top. Three seeded draws ran on lane-b3b's
+  final lane (``runs/release2_lane_drc_windows.txt``): all pass, 74 of
+  the lane's 120 windows checked at least once.
 - Mutant review draws of the CYCLES logic with the release 2.0 RTL; those
   of release 1.1 stand for that logic.

@@ -31,15 +31,15 @@ racc_lane,bench_galois_pass_cycles,1024
 racc_lane,bench_galois_ref_cycles,5147
 racc_lane,bench_pass_cycles,1024
 racc_lane,bench_ref_cycles,9249
-racc_lane,cell_area_um2,3487.35
+racc_lane,cell_area_um2,3474.36
 racc_lane,core_area_um2,10122.6
 racc_lane,die_area_um2,10838.8
 racc_lane,excepted_endpoints,0
 racc_lane,exceptions,2
-racc_lane,hold_slack_ns,0.009698
+racc_lane,hold_slack_ns,0.0126
 racc_lane,period_ns,0.941
-racc_lane,power_mw,53.2152
-racc_lane,setup_slack_ns,0.038039
+racc_lane,power_mw,53.1546
+racc_lane,setup_slack_ns,0.030309
 racc_lane,synth_cells,23614
 racc_lane,timed_endpoints,6906
-racc_lane,wire_length_um,113610
+racc_lane,wire_length_um,113068

@@ -134,7 +134,8 @@ foreach {leaf pin} $far {
 # A trunk buffer (one that drives only buffers) moves, deepest first, to the point nearest the centre
 # of its loads among the points that lie on a shortest path from its driver to every load, so no load
 # gets a longer wire and the buffer drives the shorter part of the run. On lane-b2's tree this took the
-# latest arrival at placement from 247.0 to 224.3 ps, with the earliest unchanged at 183.2 ps.
+# latest arrival at placement from 247.0 to 224.3 ps, with the earliest unchanged at 183.2 ps, and in
+# run lane-b3b the routed lane's latest at SS from 228.7 to 217.6 ps (219.1 ps in release 1.0).
 proc trunk_buffers {root} {
   set trunk {}
   set pending [list [list $root 0]]
@@ -228,7 +229,10 @@ utl::info FLW 939 "$relocated trunk buffers of the register tree placed on the s
 # clkbuf_2_2_0_clk_regs and clkbuf_2_3_0_clk_regs on one rail beside the SRAM at x = 48 um, where the
 # rail ends at the halo and is fed from one side, and the static drop on VSS read 0.52% against 0.5%.
 # A buffer within one row and 3 um of a larger-numbered one moves 5.4 um (one M5 strap pitch) away
-# from the nearer SRAM; detailed placement below legalizes it.
+# from the nearer SRAM; detailed placement below legalizes it. The SRAM twins are BUFx12f as well and
+# stand on the same rails by the SRAMs, so they count too: with the trunk moved as above and the twins
+# left out (run lane-b3a), clock_twin_4 beside clkbuf_2_2_0_clk_regs read 0.499% on VSS; with them
+# (run lane-b3b), 0.30%.
 set large {}
 foreach inst [$block getInsts] {
   if {([string match clkbuf_* [$inst getName]] || [string match clock_twin_* [$inst getName]])

@@ -33,8 +33,11 @@ later functional fix can be made in the metal layers alone
 clocks, modes, the register map, constraints, outlines, the lane array,
 the SRAM places, the supply grid, the flow's stages and every target are
 those of release 1.1. Runs lane-b2 and top-b5 (`runs/release2.rst`) are
-one build of it, signed off with `--record` at both levels; their figures
-are the recorded ones in `runs/signoff.csv`. The release run, `make
+one build of it, signed off with `--record` at both levels. Commit
+`da08819`, after it, moves the trunk of the lane's register tree (Open);
+its lane, run lane-b3b, is signed off with `--record`, so the lane's
+recorded figures in `runs/signoff.csv` are now lane-b3b's and the top's
+are still top-b5's. The release run, `make
 signoff RELEASE=1` on a clean checkout with an empty build folder, has
 not yet been made for release 2.0 (Status, Open). The figures below come
 from runs lane-b2 and top-b5 unless a row names another run; the last
@@ -135,14 +138,22 @@ Open:
   stages with matching content stamps, not from an empty one. Its
   sign-offs with the release bars were separate runs on those databases;
   the release run must also pass the flat clock check (next item);
-- the lane tree misses its 210 ps at SS in the flat clock check: every
-  lane's latest sink arrives 212.5 to 215.8 ps after its clock pin (207.1
-  ps in release 1.0), at the clock pins of the SRAMs of component 1's
-  banks 0 and 1 and the `ct_q` registers. Insertion (573.0 ps against 595
-  ps) and skew (63.1 ps against 100 ps) pass. The cause has not been
-  traced; lane-b2's tree step moved 10 `BUFx12f` buffers 5.4 um off the
-  SRAMs' rails to bring the static VSS drop under 0.5% (run lane-b1), and
-  a fix needs the lane's tree and route again, then the top;
+- the lane tree misses its 210 ps at SS in the flat clock check of
+  release 2.0 (run top-b5): every lane's latest sink arrives 212.5 to
+  215.8 ps after its clock pin (207.1 ps in release 1.0). Insertion
+  (573.0 ps against 595 ps) and skew (63.1 ps against 100 ps) pass. The
+  cause is traced (`runs/release2.rst`, The lane tree): the tree builder
+  put the register tree's trunk west of the middle SRAM pair, and the
+  branch to the east SRAM twins and `ct_q` registers ran back across it.
+  Commit `da08819` moves each trunk buffer onto the shortest paths to its
+  loads: run lane-b3b takes the lane's latest arrival at SS from 228.7 to
+  217.6 ps (219.1 ps in release 1.0) and gives SIGNOFF PASS with setup
+  +30.3 ps, hold +12.6 ps and a static drop of 0.30%. The top on that
+  lane, run top-b6, stopped in the routed ECO's first round: its
+  incremental global route ended with congestion (GRT-0116) after the
+  repair added 1,610 cells. The cause has not been traced, so the flat
+  clock check has not yet run on the new lane, and the top's recorded
+  figures are still top-b5's;
 - margins that are thin though met: top setup +5.8 ps at SS on lane 1's
   scan hop across the die (+15.1 ps on the worst functional path, +16.5
   ps in release 1.0), top hold +7.4 ps at FF at an operand port register
@@ -156,8 +167,10 @@ Open:
   points that the plan asks for give 57 clusters;
 - the method for a metal-only fix (`doc/integration.rst`) has not been
   tried on this block;
-- the DRC deck ran on 287 of the top's 1,431 windows and 36 of the lane's
-  120, as the command draws them; no seeded draw was run on release 2.0;
+- the DRC deck ran on 287 of the top's 1,431 windows, as the command
+  draws them, and no seeded draw was run on the release 2.0 top; on run
+  lane-b3b's lane the sign-off draw and three seeded draws checked 74 of
+  the 120 windows (`runs/release2_lane_drc_windows.txt`);
 - the extra testbench holds on the RTL only, and survivors 96 (lane) and
   109 (top) are argued, not tested;
 - `check_spares.py` accepts a spare of any threshold flavour, and
