@@ -466,10 +466,18 @@ top read setup -34.9 ps at SS (27 endpoints over) and hold -13.6 ps at FF (39 ov
 cells, and the incremental global route of the changed nets ended with
 congestion (GRT-0116), which stops the stage. Run top-b5's first round
 had added 1,765 cells and routed. A probe with the same script and
-``-allow_congestion`` reached the same state (GRT-0115); where the
-overflow lies was not traced in this session, and no further top run was
-started, since the rest of the top flow and its sign-off take about four
-hours. The flat clock check has therefore not yet run on lane-b3b's lane.
+``-allow_congestion`` reached the same state (GRT-0115), and a global
+route of its unrouted nets with a congestion report (03:14) put all the
+overflow on four nets: ``u_operand_dist/net17689``, ``net17690`` and
+``net17691`` and ``net17697``. Each is driven by a ``BUFx8`` that the
+round's slew repair put in the north band (y = 226 to 234 um) and loads
+a cell in the middle channel between the lane rows (y = 118 to 127 um),
+and the router took each straight down across a lane (lanes 3 and 5),
+where no track is free (capacity 0), instead of round it through a
+vertical channel. A fix would keep such a buffer on the loads' side of
+the lane or route its net round the lane; none was tried, since the
+rest of the top flow and its sign-off take about four hours and the
+session had less left. The flat clock check has therefore not yet run on lane-b3b's lane.
 
 
 What was not run

@@ -151,8 +151,10 @@ Open:
   +30.3 ps, hold +12.6 ps and a static drop of 0.30%. The top on that
   lane, run top-b6, stopped in the routed ECO's first round: its
   incremental global route ended with congestion (GRT-0116) after the
-  repair added 1,610 cells. The cause has not been traced, so the flat
-  clock check has not yet run on the new lane, and the top's recorded
+  repair added 1,610 cells: four nets from slew-repair buffers in the
+  north band to cells in the middle channel were routed straight across
+  lanes 3 and 5, where no track is free. No fix has been tried, so the
+  flat clock check has not yet run on the new lane, and the top's recorded
   figures are still top-b5's;
 - margins that are thin though met: top setup +5.8 ps at SS on lane 1's
   scan hop across the die (+15.1 ps on the worst functional path, +16.5
