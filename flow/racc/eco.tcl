@@ -101,6 +101,91 @@ proc lane_input_repeaters {block} {
   utl::report "ECO $count lane inputs got a repeater"
 }
 
+# Repair cells beyond a lane from their own pins
+# A lane's area holds no top track, so a net whose driver and load lie on opposite sides of a lane,
+# both within its columns (or both within its rows), has to go round it through a channel. On run
+# top-b6 the first round's slew repair put four BUFx8 in the north band next to their drivers, each
+# with its single load in the middle channel below lane 3 or lane 5; the incremental global route
+# took each new net straight across the lane and the stage stopped on congestion (GRT-0116), with
+# all of its overflow on those four nets. Every cell that the round added, with a pin of its nets
+# beyond a lane from it, moves into the channel beside that lane on the side of the shorter way round,
+# halfway along the lane, so that each of its nets takes one half of the way round and its bounding
+# box holds the channel. A lane pin counts as beyond the lane from a cell on the other side of it. The
+# lane input repeaters stay by their pins; a new driver of one moves. The legalization then gives
+# each moved cell a site.
+proc lane_crossing_moves {block step} {
+  set dbu [$block getDbUnitsPerMicron]
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "racc_lane"} {
+      set box [$inst getBBox]
+      lappend lanes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $::eco_masters [$inst getName]] || [[$inst getMaster] isBlock]
+        || [string match lane_repeater_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          set pin [$other getBBox]
+          lappend pins [list [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}] [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]]
+        }
+      }
+      foreach port [$net getBTerms] {
+        set pin [$port getBBox]
+        lappend pins [list [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}] [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]]
+      }
+    }
+    set target {}
+    foreach lane $lanes {
+      lassign $lane lx0 ly0 lx1 ly1
+      foreach pin $pins {
+        lassign $pin px py
+        if {$x > $lx0 && $x < $lx1 && $px > $lx0 && $px < $lx1 && min($y, $py) <= $ly0 + 2.0 && max($y, $py) >= $ly1 - 2.0} {
+          # Across the lane's rows: into the channel west or east of it, halfway up
+          set west [expr {$x + $px - 2.0 * $lx0}]
+          set east [expr {2.0 * $lx1 - $x - $px}]
+          set target [list [expr {$west <= $east ? $lx0 - 6.0 : $lx1 + 6.0}] [expr {($ly0 + $ly1) / 2.0}]]
+        } elseif {$y > $ly0 && $y < $ly1 && $py > $ly0 && $py < $ly1 && min($x, $px) <= $lx0 + 2.0 && max($x, $px) >= $lx1 - 2.0} {
+          # Across its columns: into the channel south or north of it, halfway along
+          set south [expr {$y + $py - 2.0 * $ly0}]
+          set north [expr {2.0 * $ly1 - $y - $py}]
+          set target [list [expr {($lx0 + $lx1) / 2.0}] [expr {$south <= $north ? $ly0 - 6.0 : $ly1 + 6.0}]]
+        }
+        if {$target ne ""} {
+          break
+        }
+      }
+      if {$target ne ""} {
+        break
+      }
+    }
+    if {$target eq ""} {
+      continue
+    }
+    lassign $target tx ty
+    utl::report [format "ECO %s: %s moves from (%.1f, %.1f) to (%.1f, %.1f), clear of the lane at (%.1f, %.1f)" \
+      $step [$inst getName] $x $y $tx $ty [lindex $lane 0] [lindex $lane 1]]
+    $inst setLocation [expr {round($tx * $dbu - ([$box xMax] - [$box xMin]) / 2.0)}] \
+      [expr {round($ty * $dbu - ([$box yMax] - [$box yMin]) / 2.0)}]
+    incr moved
+  }
+  utl::report "ECO $step: $moved new cells moved clear of a lane"
+}
+
 # Cells and pins before the repair
 eco_snapshot $block
 step_done snapshot
@@ -115,6 +200,8 @@ if {$incremental} {
 }
 repair_design_helper
 step_done repair_design
+lane_crossing_moves $block repair_design
+step_done lane_crossing_design
 lane_input_repeaters $block
 step_done lane_repeaters
 repair_timing_helper -setup
@@ -141,19 +228,23 @@ foreach sync {u_clk_sync u_cfg_sync} {
   }
 }
 step_done reset_hold
+lane_crossing_moves $block repair_timing
+step_done lane_crossing_timing
 
 eco_legalize $block
 step_done legalization
 
 # Global route of the changed nets
-# The wires of every net whose pins changed or moved go, and the incremental global route lays
-# guides for them.
+# The wires of every net whose pins changed or moved go, and a global route lays guides for them
+# round the wires of the others, which keep their guides. The first round ends its incremental route
+# first; that route has no iterations to clear overflow, and on a probe of run top-b6's first round,
+# with the cells moved clear of the lanes, it still ended with congestion, where the global route
+# below cleared it in three extra iterations. The global route's verdict stands.
 eco_unroute_changed $block
 if {$incremental} {
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_NAME)_congestion.rpt
-} else {
-  global_route -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_NAME)_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  global_route -end_incremental -allow_congestion
 }
+global_route -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_NAME)_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 step_done global_route
 
 # Detailed route with the flow's settings
