@@ -24,6 +24,13 @@
 #   modulus setting path from +1.7 to -2.7 ps. Before the route, gates on paths with less than 10 ps of
 #   setup are sized up (no buffer added or removed, no threshold swap), so that the reroute's few ps
 #   fall inside that margin. Sizing keeps every net, so the patches above stay as they are.
+#
+# Run top-b7 showed that the session's own reroute can take a cell input over its limit: it moved
+# wire14463/A from 291.2 to 323.3 ps (net9328, 174 um along the north band carrying mod_qinv[4] to the
+# sequencer's columns 1 to 3), and the column 3 register behind it, at -3.8 ps before the sizing and
+# over +10 ps after it on the session's estimate, to -2.2 ps of setup; no lane input moved by more
+# than 1 ps. Cell inputs of the top within 10% of
+# their limit now get the repeater halfway too; lane inputs get it over their limit, as before.
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 set_thread_count $::env(NUM_CORES)
@@ -46,14 +53,22 @@ load_parasitics $spef
 step_done parasitics
 report_eco_timing before
 
-# Pins over their slew limit, as the slew check lists them, at either corner
-proc slew_violators {} {
+# Pins over their slew limit, as the slew check lists them, at either corner. With a margin, a cell
+# input of the top counts from that share below its limit; a lane input counts from its limit.
+proc slew_violators {{margin 0.0}} {
+  set block [ord::get_db_block]
   sta::redirect_string_begin
-  report_check_types -max_slew -violators
+  report_check_types -max_slew -max_count 1000000 -no_line_splits
   set report [sta::redirect_string_end]
   set pins {}
   foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin] && $pin ni $pins} {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((VIOLATED|MET)\)} $line -> pin limit slew slack state]
+        || $pin in $pins} {
+      continue
+    }
+    set iterm [$block findITerm $pin]
+    set lane [expr {$iterm ne "NULL" && [[[$iterm getInst] getMaster] getName] eq "racc_lane"}]
+    if {$state eq "VIOLATED" || (!$lane && $slew > (1.0 - $margin) * $limit)} {
       lappend pins $pin
     }
   }
@@ -91,7 +106,7 @@ proc outside_lanes {block x y} {
 }
 
 set count 0
-foreach name [slew_violators] {
+foreach name [slew_violators 0.1] {
   set iterm [$block findITerm $name]
   if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
     utl::warn FLW 976 "the patch has no repeater for $name: not a cell or lane input"
