@@ -78,60 +78,6 @@ proc slew_violators {{margin 0.0}} {
 eco_snapshot $block
 step_done snapshot
 
-# Register clock pins over the clock slew limit: a twin of their leaf beside them
-# The sign-off holds every register clock pin to 60 ps at TT. Run top-b7's final top had two over it,
-# u_operand_dist/g_partition[3].residues[17] and [18], at 98.2 ps: the tree builder had left them on
-# a leaf of that partition's gated clock 40 um west of its buffer, in the channel between lanes 5 and
-# 3, where the other twelve registers of the leaf stand within 5 um of it. Read here at SS, which is
-# slower than TT, they were at 107 ps and every other register clock pin at 55 ps or less. Each leaf
-# with such pins gets a twin, the same master on the same input net, placed among those pins, as the
-# clock step of the tree builder gives registers far from their leaf (cts_post.tcl).
-set twins 0
-set slow_leaves [dict create]
-foreach inst [$block getInsts] {
-  set clock [$inst findITerm CLK]
-  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]
-      || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
-    continue
-  }
-  set slew [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name==CLK"] slew_max]
-  if {$slew <= 60.0} {
-    continue
-  }
-  foreach driver [[$clock getNet] getITerms] {
-    if {[$driver isOutputSignal]} {
-      dict lappend slow_leaves [[$driver getInst] getName] $clock
-      utl::report [format "ECO patch: clock pin of %s at %.1f ps" [$inst getName] $slew]
-    }
-  }
-}
-dict for {leaf_name pins} $slow_leaves {
-  set leaf [$block findInst $leaf_name]
-  incr twins
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    set box [$pin getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
-  }
-  set buffer [odb::dbInst_create $block [$leaf getMaster] eco_patch_clock_twin_$twins]
-  set net [odb::dbNet_create $block eco_patch_clknet_twin_$twins]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $net
-  }
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  utl::report [format "ECO patch: twin of %s at (%.1f, %.1f) for %d register clock pins" $leaf_name \
-    [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $pins]]
-}
-utl::report "ECO patch: $twins clock leaves got a twin"
-step_done clock_twins
-
 # Lane inputs over their limit: a repeater halfway along the net, outside every lane
 # The first try of this patch put it one micron outside the lane edge, as the repair rounds do: the
 # pin then met its limit, but the repeater's delay on top of the whole 113 um wire before it took the
@@ -233,6 +179,63 @@ if {[sta::network_leaf_instance_count] != $before} {
   utl::error FLW 987 "the setup sizing changed the cell count"
 }
 step_done setup_sizing
+
+# Register clock pins over the clock slew limit: a twin of their leaf beside them
+# The sign-off holds every register clock pin to 60 ps at TT. Run top-b7's final top had two over it,
+# u_operand_dist/g_partition[3].residues[17] and [18], at 98.2 ps: the tree builder had left them on
+# a leaf of that partition's gated clock 40 um west of its buffer, in the channel between lanes 5 and
+# 3, where the other twelve registers of the leaf stand within 5 um of it. Read here at SS, which is
+# slower than TT, they were at 107 ps and every other register clock pin at 55 ps or less. Each leaf
+# with such pins gets a twin, the same master on the same input net, placed among those pins, as the
+# clock step of the tree builder gives registers far from their leaf (cts_post.tcl). The twin is made
+# in the database after the sizing, the session's last resizer step: made before it, it left the
+# resizer's parasitics in a state that the next repeater refused (EST-0104), as the clock ECO's edits
+# did (eco_clock.tcl).
+set twins 0
+set slow_leaves [dict create]
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]
+      || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  set slew [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name==CLK"] slew_max]
+  if {$slew <= 60.0} {
+    continue
+  }
+  foreach driver [[$clock getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      dict lappend slow_leaves [[$driver getInst] getName] $clock
+      utl::report [format "ECO patch: clock pin of %s at %.1f ps" [$inst getName] $slew]
+    }
+  }
+}
+dict for {leaf_name pins} $slow_leaves {
+  set leaf [$block findInst $leaf_name]
+  incr twins
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [$pin getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
+  }
+  set buffer [odb::dbInst_create $block [$leaf getMaster] eco_patch_clock_twin_$twins]
+  set net [odb::dbNet_create $block eco_patch_clknet_twin_$twins]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  utl::report [format "ECO patch: twin of %s at (%.1f, %.1f) for %d register clock pins" $leaf_name \
+    [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $pins]]
+}
+utl::report "ECO patch: $twins clock leaves got a twin"
+step_done clock_twins
 
 eco_legalize $block
 step_done legalization
