@@ -480,6 +480,118 @@ rest of the top flow and its sign-off take about four hours and the
 session had less left. The flat clock check has therefore not yet run on lane-b3b's lane.
 
 
+The top on lane-b3b: run top-b7
+-------------------------------
+
+The checkout of run top-b6, brought to each commit named below. At
+``688ee83`` the lane's clock stage ran again (its script's comment had
+changed) from 04:23 to 04:45: every lane database came out byte for byte
+as lane-b3b's (SHA-1 ``29f794a7`` after the tree, ``ad10e9fe`` at global
+route, ``bc1b4a52`` routed, ``e76bb15e`` filled) and the views did not
+change, so by their stamps the top kept top-b6's stages up to the
+detailed route and ran again from the routed ECO.
+
+**The cause of top-b6's stop, traced further.** A probe ran top-b6's
+first ECO round to its global route. With the four buffers of top-b6
+(and six more like them) moved clear of the lanes, the incremental route
+still ended with congestion. The congestion markers stored in the
+database are the global-route stage's own (12,972, all from its fifth
+iteration), not the ECO's, and no guide of the ECO's route runs inside a
+lane. A global route of the same database in a session of its own routes
+only the 3,202 nets without wires, round the wires of the others, and
+cleared its overflow in three extra iterations with 0 overflow left; it
+kept the guides of every other net (39,835 nets with guides before and
+after, a sample net's guides unchanged). The incremental route has no
+such iterations.
+
+**Commit ``32f759d``** (``flow/racc/eco.tcl``):
+
+- every cell that a repair round adds, with a pin of its nets beyond a
+  lane from it (both within the lane's columns and on either side of its
+  rows, or the same across), moves into the channel beside that lane on
+  the side of the shorter way round, halfway along the lane; the lane
+  input repeaters stay by their pins;
+- the first round ends its incremental route with ``-allow_congestion``
+  and then routes the changed nets with the flow's global route, whose
+  verdict stands, as the second round already did.
+
+Routed ECO (04:52 to 05:59):
+
+- First round: before it setup -34.9 ps at SS (27 endpoints) and hold
+  -13.6 ps at FF (39), 62 pins over their slew limit. The slew repair
+  inserted 198 buffers in 195 nets, and 10 of them moved clear of a lane
+  (for example ``u_operand_dist/wire17691`` from (327.2, 231.8) to
+  (388.7, 177.0) um); 124 lane inputs got a repeater; 13 hold buffers;
+  1,607 cells more. Global route of 3,202 nets: 0 overflow, 21 s.
+  Detailed route 27 min, 0 violations. After: setup -7.6 ps (2
+  endpoints), hold -4.9 ps at FF (1), 2 pins over their limit.
+- Second round: 25 buffers, 20 lane-input repeaters and 79 hold buffers,
+  168 cells; after its reroute setup -6.1 ps at SS (three endpoints: the
+  sequencer's ``mod_q[16]`` of columns 2 and 3 and ``mod_qinv[4]`` of
+  column 3), hold +27.8 ps at SS and +14.1 ps at FF, 2 pins over their
+  limit (``u_lane1/scan_in[0]`` 192.8 ps and ``[1]`` 183.3 ps);
+  ``clk`` top registers 512.9 to 578.0 ps, ``cfg_clk`` 520.2 to 577.7 ps.
+
+The routed ECO added 92 hold buffers (13 and 79), against 566 in release
+1.0 and 984 in run top-b5; global route had added 1,871 (1,867 in
+release 1.0), so 1,963 in all against 2,433.
+
+**First patch session** (commit ``32f759d``, 06:07 to 06:30): repeaters
+halfway for the two lane scan inputs, buffers beside four outputs, 5
+gates sized up and a pin swap (estimate +11.3 ps). After its reroute:
+setup -2.2 ps at SS at ``u_sequencer/g_column[3].u_settings/mod_qinv[4]``,
+and the session stopped on ``wire14463/A`` at 323.3 ps against 320 ps
+(FLW-0977). Before the session that pin read 291.2 ps: its net,
+``net9328``, runs 174 um along the north band from ``place9329`` at x =
+95.6 um to ``wire14463`` at x = 269.5 um, carrying ``mod_qinv[4]`` to the
+sequencer's columns 1 to 3, and the session's reroute alone took it up
+32 ps; no lane input moved by more than 1 ps, and no other cell input
+of the top lay within 10% of its limit.
+
+**Second patch session** (commit ``9054742``, 06:55 to 07:31): a cell
+input of the top within 10% of its limit gets the repeater halfway too,
+here ``wire14463/A`` at (182.7, 228.7) um; 6 gates sized up. After its
+reroute: setup +2.3 ps and hold +26.3 ps at SS, hold +13.1 ps at FF, no
+endpoint and no pin over its limit. Final stage 07:31.
+
+Its sign-off, ``signoff run signoff/racc.toml --record -j 8`` beside
+``make top-checks`` (07:31 to 08:04): **SIGNOFF FAIL racc, 27 passed**,
+failed ``clocks`` and ``levels``. The clock check found two register
+clock pins over 60 ps at TT, ``u_operand_dist/g_partition[3].residues[17]``
+and ``[18]`` at 98.2 ps: the tree builder had left them on a leaf of that
+partition's gated clock 40 um west of its buffer, in the channel between
+lanes 5 and 3, while the other twelve registers of the leaf stand within
+5 um of it (read at SS in the patch session: 103 to 107 ps, every other
+register clock pin 55 ps or less). The level check found no lane run on
+the lane's GDS, which the lane's clock stage had written again with a new
+date; and without it the power check counted no lane power (22.2 mW). The
+other checks passed, with setup +2.3 ps at SS and hold +14.3 ps at FF;
+``make top-checks`` passed. These figures were not kept in
+``runs/signoff.csv``.
+
+**Third patch session** (commit ``e2545b7``, then ``ddcbde8``): each
+clock leaf with a register clock pin over 60 ps gets a twin, the same
+master on the same input net, among those pins, as the tree's clock
+step gives registers far from their leaf. Made before the repeaters,
+the twin stopped the session at the next repeater on the resizer's
+parasitics (EST-0104, 08:13); commit ``ddcbde8`` makes it after the
+sizing, the session's last resizer step (08:19 on). The lane's sign-off
+ran again on its GDS, ``signoff run signoff/racc_lane.toml -j 6`` into
+``build/racc_lane/signoff_full``, where the top's level check reads it:
+**SIGNOFF PASS racc_lane, 29 passed**, the record check 23 of 23 (setup
++30.3 ps, hold +12.6 ps, 53.2 mW), ending at 08:26.
+
+The session, its final stage and the top's sign-off with ``--record``
+then ran unattended. The machine was replaced before their results were
+read, and the build folder went with it: the patch session's log, the
+verdict and the report are lost. The only trace is the checkout's
+``runs/signoff.csv``, whose ``racc`` rows that sign-off wrote: setup
+-6.7 ps at SS, hold +7.8 ps at FF, 447.4 mW (the lanes counted), wire
+769,844 um, 43,104 timed endpoints. A negative setup slack fails the
+timing check, so run top-b7 did not pass, and those rows were not kept.
+Against the second session's +2.3 ps and +14.3 ps, setup lost 9.0 ps
+and hold 6.5 ps; the cause was not read, since the databases are gone.
+
 What was not run
 ----------------
 
