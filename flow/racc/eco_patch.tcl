@@ -170,6 +170,64 @@ foreach port [$block getBTerms] {
 utl::report "ECO patch: $count outputs got a buffer beside the pin"
 step_done port_buffers
 
+# Register clock pins over the clock slew limit: a buffer beside them on their leaf's net
+# The sign-off holds every register clock pin to 60 ps at TT. Run top-b7's final top had two over it,
+# u_operand_dist/g_partition[3].residues[17] and [18], at 98.2 ps: the tree builder had left them on
+# a leaf of that partition's gated clock 40 um west of its buffer, in the channel between lanes 5 and
+# 3, where the other twelve registers of the leaf stand within 5 um of it. Read here at SS, which is
+# slower than TT, they were at 107 ps and every other register clock pin at 55 ps or less. The pins of
+# each leaf net over 60 ps get a buffer of the leaf's own master among them, on that net. The first
+# try, a twin of the leaf on the leaf's input net, left the sign-off of run top-b7's third patch
+# session at -6.7 ps of setup (+2.3 ps without it): the twin takes the 40 um wire's delay and slow
+# edge out of those registers' clock, so their clock comes that much earlier than the tree's. The
+# buffer puts a short stage in place of the wire, so their clock stays near the tree's; it is made
+# with the resizer ahead of the setup sizing, which then times it.
+set clock_buffers 0
+set slow_leaves [dict create]
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]
+      || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name==CLK"]
+  set slew [get_property $pin slew_max]
+  if {$slew <= 60.0} {
+    continue
+  }
+  foreach driver [[$clock getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      dict lappend slow_leaves [[$driver getInst] getName] $clock
+      utl::report [format "ECO patch: clock pin of %s at %.1f ps, arrival %.1f ps" [$inst getName] $slew \
+        [get_property $pin arrival_max_rise]]
+    }
+  }
+}
+dict for {leaf_name pins} $slow_leaves {
+  set leaf [$block findInst $leaf_name]
+  incr clock_buffers
+  set x 0.0
+  set y 0.0
+  set names {}
+  foreach pin $pins {
+    set box [$pin getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins] / $dbu}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins] / $dbu}]
+    lappend names [$pin getName]
+  }
+  insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [get_pins $names] -location [list $x $y] \
+    -buffer_name eco_patch_clock_buffer_$clock_buffers -net_name eco_patch_clknet_$clock_buffers
+  utl::report [format "ECO patch: buffer beside %d register clock pins of %s at (%.1f, %.1f)" [llength $pins] \
+    $leaf_name $x $y]
+  foreach name $names {
+    set pin [get_pins $name]
+    utl::report [format "ECO patch: clock pin %s now at %.1f ps, arrival %.1f ps" $name \
+      [get_property $pin slew_max] [get_property $pin arrival_max_rise]]
+  }
+}
+utl::report "ECO patch: $clock_buffers clock leaves got a buffer beside their far pins"
+step_done clock_buffers
+
 # Setup margin for the reroute: gates sized up on paths under 10 ps, nothing inserted or removed. The
 # parasitics are the extraction's, with the placement estimate on the nets that the patches changed.
 set before [sta::network_leaf_instance_count]
@@ -180,62 +238,6 @@ if {[sta::network_leaf_instance_count] != $before} {
 }
 step_done setup_sizing
 
-# Register clock pins over the clock slew limit: a twin of their leaf beside them
-# The sign-off holds every register clock pin to 60 ps at TT. Run top-b7's final top had two over it,
-# u_operand_dist/g_partition[3].residues[17] and [18], at 98.2 ps: the tree builder had left them on
-# a leaf of that partition's gated clock 40 um west of its buffer, in the channel between lanes 5 and
-# 3, where the other twelve registers of the leaf stand within 5 um of it. Read here at SS, which is
-# slower than TT, they were at 107 ps and every other register clock pin at 55 ps or less. Each leaf
-# with such pins gets a twin, the same master on the same input net, placed among those pins, as the
-# clock step of the tree builder gives registers far from their leaf (cts_post.tcl). The twin is made
-# in the database after the sizing, the session's last resizer step: made before it, it left the
-# resizer's parasitics in a state that the next repeater refused (EST-0104), as the clock ECO's edits
-# did (eco_clock.tcl).
-set twins 0
-set slow_leaves [dict create]
-foreach inst [$block getInsts] {
-  set clock [$inst findITerm CLK]
-  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]
-      || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
-    continue
-  }
-  set slew [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name==CLK"] slew_max]
-  if {$slew <= 60.0} {
-    continue
-  }
-  foreach driver [[$clock getNet] getITerms] {
-    if {[$driver isOutputSignal]} {
-      dict lappend slow_leaves [[$driver getInst] getName] $clock
-      utl::report [format "ECO patch: clock pin of %s at %.1f ps" [$inst getName] $slew]
-    }
-  }
-}
-dict for {leaf_name pins} $slow_leaves {
-  set leaf [$block findInst $leaf_name]
-  incr twins
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    set box [$pin getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
-  }
-  set buffer [odb::dbInst_create $block [$leaf getMaster] eco_patch_clock_twin_$twins]
-  set net [odb::dbNet_create $block eco_patch_clknet_twin_$twins]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $net
-  }
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  utl::report [format "ECO patch: twin of %s at (%.1f, %.1f) for %d register clock pins" $leaf_name \
-    [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $pins]]
-}
-utl::report "ECO patch: $twins clock leaves got a twin"
-step_done clock_twins
 
 eco_legalize $block
 step_done legalization
