@@ -197,7 +197,7 @@ foreach inst [$block getInsts] {
   }
   foreach driver [[$clock getNet] getITerms] {
     if {[$driver isOutputSignal]} {
-      dict lappend slow_leaves [[$driver getInst] getName] $clock
+      dict lappend slow_leaves [[$driver getInst] getName] [list $clock $pin]
       utl::report [format "ECO patch: clock pin of %s at %.1f ps, arrival %.1f ps" [$inst getName] $slew \
         [get_property $pin arrival_max_rise]]
     }
@@ -208,21 +208,31 @@ dict for {leaf_name pins} $slow_leaves {
   incr clock_buffers
   set x 0.0
   set y 0.0
-  set names {}
-  foreach pin $pins {
-    set box [$pin getBBox]
+  # The pins go to the resizer as the timer's own objects, since their database names carry escaped
+  # brackets that a pin search would escape again
+  set loads {}
+  foreach pair $pins {
+    lassign $pair iterm pin
+    set box [$iterm getBBox]
     set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins] / $dbu}]
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins] / $dbu}]
-    lappend names [$pin getName]
+    lappend loads $pin
   }
-  insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [get_pins $names] -location [list $x $y] \
+  insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins $loads -location [list $x $y] \
     -buffer_name eco_patch_clock_buffer_$clock_buffers -net_name eco_patch_clknet_$clock_buffers
-  utl::report [format "ECO patch: buffer beside %d register clock pins of %s at (%.1f, %.1f)" [llength $pins] \
-    $leaf_name $x $y]
-  foreach name $names {
-    set pin [get_pins $name]
-    utl::report [format "ECO patch: clock pin %s now at %.1f ps, arrival %.1f ps" $name \
-      [get_property $pin slew_max] [get_property $pin arrival_max_rise]]
+  foreach pair $pins {
+    lassign $pair iterm pin
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL" || [$driver getName] eq $leaf_name} {
+      utl::error FLW 988 "the clock buffer beside [$iterm getName] did not take that pin from $leaf_name"
+    }
+    utl::report [format "ECO patch: clock pin %s on %s at (%.1f, %.1f), now at %.1f ps, arrival %.1f ps" \
+      [get_full_name $pin] [$driver getName] $x $y [get_property $pin slew_max] [get_property $pin arrival_max_rise]]
   }
 }
 utl::report "ECO patch: $clock_buffers clock leaves got a buffer beside their far pins"
