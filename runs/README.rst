@@ -595,6 +595,23 @@ fakeram model with its single typical view and are estimates.
      - not run
      - 1,871 hold buffers at global route
      - `release2.rst`
+   * - top-b7
+     - racc
+     - top-b6's stages to the detailed route, then the routed ECO of
+       ``32f759d`` and patch sessions of ``32f759d``, ``9054742`` and
+       ``ddcbde8``: the second session's sign-off with ``--record``
+       SIGNOFF FAIL, 27 passed (clocks: two register clock pins at 98.2 ps
+       against 60 ps at TT; levels: no lane run on the rewritten lane
+       GDS); the third session's sign-off wrote setup -6.7 ps, its verdict
+       lost with the machine
+     - +2.3 (second session), -6.7 (third)
+     - 0 (second session)
+     - +14.3 at FF (second session), +7.8 (third)
+     - 0
+     - passed in the second session's sign-off (window count not kept)
+     - 1,871 hold buffers at global route and 92 in the routed ECO; 29,868
+       synthesized
+     - `release2.rst`
    * - top-g0 to top-g3
      - racc
      - run top-r3's routed database with its supply grid rebuilt, sign-off
