@@ -370,7 +370,7 @@ that the interface specification allows.
    * - ``racc``
      - seed 1
      - 7
-     - ``rtl/top/racc_sequencer.sv:94``: ``state == IDLE`` stuck at 1 in
+     - ``rtl/top/racc_sequencer.sv:94`` (line 98 in release 2.0): ``state == IDLE`` stuck at 1 in
        ``group_start``
      - equivalent under the interface, below
    * - ``racc``
@@ -1688,6 +1688,17 @@ and 30 of 30 and 19 of 20 mutants. The one survivor is 109 (Known
 survivors, Drain stage valids). The draw puts no mutant into the CYCLES
 logic, so the review draws of release 1.1 (``runs/eco1_review_draws.txt``,
 repeatable at commit ``7b9a8c2``) stay the mutant record of that logic.
+
+The seeded draws were drawn again on the release 2.0 RTL, ``signoff run
+signoff/NAME.toml --only mutants --seed N -j 4`` for seeds 1 and 2 at each
+level (commit ``d3db977``, whose RTL and testbench are release 2.0's). All
+four pass the bars and leave the survivors of the table above and no
+other: 93 and 104 (lane, seed 1), 105 and 107 (lane, seed 2), 7 (top, seed
+1, now at line 98 of ``racc_sequencer.sv``) and 13 (top, seed 2). The
+lane's RTL did not change. At the top, one mutant of these draws fell
+into the CYCLES logic: mutant 24 of seed 1 inverts a bit of the
+``CYCLES_INDEX`` constant in the register file's read select, and the
+``drain_hazard`` run catches it.
 
 ``make check-cycles-top`` and its fault target now run on ``rtl/`` itself,
 in CI (steps ``cycles`` and ``cycles-fault``) and in ``make signoff``. On

@@ -606,5 +606,8 @@ What was not run
 - Seeded DRC draws on the top. Three seeded draws ran on lane-b3b's
   final lane (``runs/release2_lane_drc_windows.txt``): all pass, 74 of
   the lane's 120 windows checked at least once.
-- Mutant review draws of the CYCLES logic with the release 2.0 RTL; those
-  of release 1.1 stand for that logic.
+- Review draws of the CYCLES logic alone with the release 2.0 RTL; those
+  of release 1.1 stand for that logic. The seeded draws of both levels
+  (seeds 1 and 2) did run on the release 2.0 RTL and leave only the argued
+  survivors (``runs/release2_review_draws.txt``; Verification plan,
+  Release 2.0).
