@@ -612,6 +612,44 @@ fakeram model with its single typical view and are estimates.
      - 1,871 hold buffers at global route and 92 in the routed ECO; 29,868
        synthesized
      - `release2.rst`
+   * - c5 (lane)
+     - racc_lane
+     - release run of release 2.0 (``2ae152c``, ``make signoff RELEASE=1``
+       from an empty build folder): every database as lane-b3b's; SIGNOFF
+       PASS, 29 checks, release true, record 23 of 23; own checks pass
+     - +30.3
+     - 0
+     - +12.6 at FF
+     - 0
+     - passed (sign-off draw)
+     - 23,614 synthesized, 3,474.4 um2
+     - `release2.rst`, `release2_c5.txt`
+   * - c5 (top)
+     - racc
+     - release run of release 2.0, on c5's lane: routed, GDS, sign-off with
+       ``--release``: SIGNOFF FAIL, 29 passed, failed slack; own checks
+       pass but flat timing (the same path) and the flat clock check (two
+       registers at 591.1 ps against 590 ps); the lane tree 163.5 to
+       204.7 ps against 210 ps
+     - -1.3
+     - -2.3
+     - +13.9 at FF, +22.0 at SS
+     - 0
+     - passed (sign-off draw)
+     - 29,868 synthesized, 7,510.2 um2; 1,871 hold buffers at global
+       route and 92 in the routed ECO; 447.4 mW
+     - `release2.rst`, `release2_c5.txt`
+   * - top-b8
+     - racc
+     - a copy of c5's build with the patch session of ``848efd7`` (sizing
+       under 20 ps): the session's own timing after its reroute
+     - -2.4 (session)
+     - -4.4 (session)
+     - +12.1 at FF (session)
+     - 0
+     - not read
+     - 17 gates sized
+     - `release2.rst`
    * - top-g0 to top-g3
      - racc
      - run top-r3's routed database with its supply grid rebuilt, sign-off

@@ -592,17 +592,138 @@ timing check, so run top-b7 did not pass, and those rows were not kept.
 Against the second session's +2.3 ps and +14.3 ps, setup lost 9.0 ps
 and hold 6.5 ps; the cause was not read, since the databases are gone.
 
+Release 2.0: run c5, from an empty build folder
+-----------------------------------------------
+
+Run c5 is ``make signoff NUM_CORES=8 RELEASE=1`` on a clean clone of
+commit ``2ae152c`` beside the locked limits, with an empty build folder,
+started 2026-12-29 at 14:56, after a machine change had emptied every
+build folder. Nothing was started by hand inside it. Two earlier starts
+of the same command were stopped within minutes: at ``ddcbde8`` (14:30
+to 14:32), to take the clock buffer below in place of the twin whose
+sign-off had read -6.7 ps, and at ``e872aae`` (14:33 to 14:56), when a
+probe of that buffer on its lane's global-route database (the lane's
+clock pins with a 15 ps threshold, one leaf) showed that a pin search
+missed every pin whose name holds brackets; ``2ae152c`` passes the
+timer's own pin objects instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - from
+     - to
+     - result
+   * - ``racc_lane`` through routing, views, sign-off and own checks
+     - 14:56
+     - 15:28
+     - every database byte for byte as lane-b3b's (SHA-1 ``29f794a7``
+       after the tree, ``ad10e9fe`` at global route, ``bc1b4a52`` routed,
+       ``e76bb15e`` filled); **SIGNOFF PASS racc_lane, 29 passed**,
+       release true, record 23 of 23 (setup +30.3 ps, hold +12.6 ps, 53.2
+       mW); ``check_scan``, ``check_vt`` (SLVT 9.2%), the floorplan check
+       and the spare check pass
+   * - ``racc`` to its final database
+     - 15:28
+     - 18:22
+     - synthesis 15:29 (29,868 cells), placement 15:34, clock tree 15:50,
+       global route 16:10, detailed route 16:37, routed ECO 16:39 to 17:43,
+       patch session 17:43 to 18:13, final 18:22
+   * - ``racc`` sign-off with the release bars, beside its own checks
+     - 18:22
+     - 19:03
+     - **SIGNOFF FAIL racc, 29 passed, failed: slack** (setup -1.3 ps
+       at SS, 2 of 21,026 endpoints); clocks 16 of 16, levels, DRC, LVS,
+       IR (2.015%), power (447.4 mW), record 25 of 25 pass; every own
+       check passes: scan, SLVT (0%), four-state, floorplan and its fault
+       target, views (1,324 ports at SS, TT and FF, 0 outside the margin),
+       spares, the extra testbench and the CYCLES check with their fault
+       targets
+   * - flat checks (flat timing, flat clock tree, worst paths)
+     - 19:03
+     -
+     - flat timing fails at SS in the functional mode (-1.3 ps, the same
+       path) and passes the shift mode and FF; the flat clock check fails
+       on two registers past the window and passes the rest (below)
+
+Up to the patch session the top came out as run top-b7: the routed ECO's
+figures are the same to the tenth of a picosecond (before it setup -34.9
+ps at SS and hold -13.6 ps at FF; after the first round -7.6 ps; after the
+second -6.1 ps, hold +14.1 ps at FF, two lane scan inputs over 150 ps).
+
+**Patch session.** Repeaters for ``u_lane1/scan_in[0]``, ``[1]`` and
+``wire14463/A``, buffers beside four outputs, and a clock buffer (the
+leaf's master, ``BUFx8``) beside ``u_operand_dist/g_partition[3].residues[17]``
+and ``[18]``, at (262.5, 227.3) um on their leaf's net: their clock pins
+went from 103.4 to 12.9 ps at SS and their clock from 606.8 to 614.7 ps
+on the session's own measure. The sizing sized up 6 gates. After the
+session's reroute: setup -1.3 ps at SS, hold +25.3 ps at SS and +12.8 ps
+at FF, no pin over its limit.
+
+**The setup miss.** ``u_sequencer/limb_select[1]`` to
+``u_sequencer/g_column[3].u_settings/mod_q[27]`` (-1.3 ps; column 2's
+register -1.1 ps). The launch register's clock arrives at 577.1 ps, on
+the north band's register tree; the capture register sits behind column
+3's modulus clock gate and its clock arrives at 490.2 ps with the early
+derate, 87 ps before the launch. The data path takes 839 ps: through the
+register file's modulus table select (``u_regfile``, 7 levels) and five
+repeaters about 170 um along the north band to column 3. It read +6.7 ps
+before the session; the session destroys and lays again every signal
+wire, as the router cannot route part of a routed top (``flow/racc/eco.tcl``),
+and that took 8.0 ps from it. The sizing had taken ``mod_q[16]`` and
+``mod_qinv[4]`` of the same columns from -6.1 and -3.8 ps to +8.6 and
++18.6 ps.
+
+**Flat clock check.** The lane tree is within its limit for the first
+time in release 2.0: 163.5 to 204.7 ps at SS over every lane's 1,532 sinks
+against 210 ps (212.5 to 215.8 ps in run top-b5), with the top tree to
+the lane pins 346.7 to 357.0 ps against 380 ps. ``clk`` insertion is
+510.2 to 591.1 ps over 19,699 sinks against 595 ps, skew 80.9 ps against
+100 ps; ``cfg_clk`` 520.5 to 577.1 ps, skew 56.6 ps. It fails on the
+window of the top registers: two past 590 ps, ``residues[17]`` at 591.1
+ps and ``residues[18]``, the two registers of the clock buffer above, which
+put its own delay into their clock where the 40 um wire had been (the
+twin of run top-b7 took the wire's delay out instead). At FF every limit
+passes.
+
+The top of run c5 is therefore not signed off: two picoseconds of setup
+and one of clock window stand between it and release 2.0. Its lane is.
+
+The top again on run c5's build: run top-b8
+-------------------------------------------
+
+A copy of run c5's build folder, with the patch session of commit
+``848efd7``, which sizes gates on paths under 20 ps of setup instead of
+10 ps; by their stamps only the patch session and the final stage ran
+again (18:26 to 19:08). The sizing sized up 17 gates, and the resizer's
+last line read a worst slack of +21.0 ps on the session's estimate. After the reroute:
+setup -2.4 ps at SS at ``g_column[3].u_settings/mod_qinv[21]`` (-2.0 ps
+at column 2), which read +9.5 and +10.4 ps before the session;
+``mod_q[27]`` came to +13.2 ps; hold +12.1 ps at FF. A sized gate's nets
+take the placement's estimate in the session, and on these 170 um nets
+that estimate lies well under the routed wire, so the margin that the
+sizing sees is not the one that the reroute leaves. The clock buffer and
+its 591.1 ps are the same as in run c5.
+
+The two runs show the reroute moving the column 2 and 3 settings paths by
+8 to 23 ps either way, which no sizing margin in the session holds.
+What would hold them, neither yet tried: a later clock for the
+settings registers of columns 2 and 3, which sit at the early end of the
+window (about 515 ps without derates), as far as their hold and their
+own outgoing paths allow; or repeaters on the modulus nets along the
+north band in the routed ECO, ahead of its repair rounds. For the two
+residue registers, a clock between the twin's and the buffer's, such as
+a twin placed between the leaf and the pins, has not been tried either.
+
 What was not run
 ----------------
 
-- The release run: ``make signoff RELEASE=1`` on a clean checkout with
-  an empty build folder has not been made for release 2.0. Runs lane-b2
-  and top-b5 reused stages of earlier runs by their content stamps. Their
-  sign-offs recorded figures, and separate runs then applied the release
-  bars to the same databases (below). The lane of commit
-  ``da08819`` (run lane-b3b) is signed off with its figures recorded; the
-  top on it (run top-b6) stopped in the routed ECO, so neither its
-  sign-off nor the flat checks on it have run.
+- A passing release run. Run c5 is the release run of commit ``2ae152c``
+  from an empty build folder: its lane passes with the release bars, its
+  top fails its sign-off on 1.3 ps of setup and the flat clock check on
+  two registers 1.1 ps past the window. The last top signed off with
+  SIGNOFF PASS is still run top-b5's (lane-b2's lane), whose flat clock
+  check missed the lane tree.
 - Seeded DRC draws on the top. Three seeded draws ran on lane-b3b's
   final lane (``runs/release2_lane_drc_windows.txt``): all pass, 74 of
   the lane's 120 windows checked at least once.

@@ -24,40 +24,40 @@ the clocks and resets at the southwest corner. The spare clusters of both
 levels are drawn in `runs/release2_top_spares.png` and
 `runs/release2_lane_spares.png` (`make spare-pictures`).
 
-**Release 2.0 is commit `d530470`: the block's second base revision.** It
-takes release 1.1's group cycle count CYCLES (0x014) into `rtl/`, the
-sign-off testbench and the interface specification, instead of patching
-a routed top, and puts clusters of spare cells at both levels so that a
-later functional fix can be made in the metal layers alone
+**Release 2.0 is not yet closed.** It is the block's second base
+revision: it takes release 1.1's group cycle count CYCLES (0x014) into
+`rtl/`, the sign-off testbench and the interface specification, instead
+of patching a routed top, and puts clusters of spare cells at both levels
+so that a later functional fix can be made in the metal layers alone
 (`doc/integration.rst`, Spare cells and metal-only fixes). Ports, pins,
 clocks, modes, the register map, constraints, outlines, the lane array,
 the SRAM places, the supply grid, the flow's stages and every target are
-those of release 1.1. Runs lane-b2 and top-b5 (`runs/release2.rst`) are
-one build of it, signed off with `--record` at both levels. Commit
-`da08819`, after it, moves the trunk of the lane's register tree (Open);
-its lane, run lane-b3b, is signed off with `--record`, so the lane's
-recorded figures in `runs/signoff.csv` are now lane-b3b's and the top's
-are still top-b5's. The release run, `make
-signoff RELEASE=1` on a clean checkout with an empty build folder, has
-not yet been made for release 2.0 (Status, Open). The figures below come
-from runs lane-b2 and top-b5 unless a row names another run; the last
-column is release 1.0's (run c2), the reference of this revision.
+those of release 1.1. Its release run, run c5 (`make signoff RELEASE=1
+NUM_CORES=8` on a clean clone of commit `2ae152c` with an empty build
+folder, `runs/release2.rst`), signs off the lane with the release bars
+and fails the top by 1.3 ps of setup and, in the flat clock check, by two
+registers 1.1 ps past the window (Status, Open). Runs lane-b2 and top-b5
+are the last build signed off at both levels, with `--record`; the
+lane's recorded figures in `runs/signoff.csv` are lane-b3b's, which run
+c5's lane repeats byte for byte, and the top's are still top-b5's. The
+figures below name their run; the last column is release 1.0's (run
+c2), the reference of this revision.
 
 | target (SS 0.63 V 100 C, 5% OCV) | limit | release 2.0 | run | release 1.0 (run c2) |
 |---|---|---|---|---|
-| lane sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks with `--record`; 29 with `--release` and the record check 23 of 23 | lane-b2 | SIGNOFF PASS, 29 checks |
-| lane setup slack, both modes, extracted | >= 0 at 941 ps | +38.0 ps | lane-b2 | +26.4 ps |
-| lane hold slack at FF, 8 ps uncertainty | >= 0 | +9.7 ps | lane-b2 | +14.2 ps |
-| lane static IR drop (share of 3%) | 0.5% | 0.27% VDD, 0.29% VSS | lane-b2 | 0.29% |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record` (`runs/release2_b5_top.txt`); 30 with `--release` and the record check 25 of 25 (`runs/release2_b5_top_release.txt`) | top-b5 | SIGNOFF PASS, 30 checks |
-| top setup slack, extracted, lanes by their views | >= 0 at 941 ps | +5.8 ps at SS (+167.8 ps at TT, +242.4 ps at FF); the worst path is lane 1's scan hop, timed by the lane view at the functional period; the worst functional path has +15.1 ps | top-b5 | +16.5 ps |
-| top hold slack | >= 0 | +17.6 ps at SS, +7.4 ps at FF | top-b5 | +21.5 ps at SS, +14.1 ps at FF |
-| flat timing, both levels' netlists and parasitics | >= 0 | setup +15.1 ps at SS; hold +14.0 ps (functional) and +26.0 ps (shift) at SS, +6.0 ps in both modes at FF, at `u_lane6/ct_q[0]` SI (`make flat-timing`, PASS) | top-b5 | setup +16.5 ps; hold +10.3 ps (functional) and +5.3 ps (shift) at FF |
-| clock insertion, flat, SS | <= 595 ps | 509.9 to 573.0 ps (`clk`, 19,699 sinks), 513.4 to 561.2 ps (`cfg_clk`) | top-b5 | 510.4 to 576.2 ps (`clk`), 502.1 to 571.7 ps (`cfg_clk`) |
-| top tree to the lane pins, lane tree, flat, SS | <= 380 ps, <= 210 ps | 346.5 to 355.4 ps; lane tree 163.3 to 215.8 ps: **missed**, every lane 212.5 to 215.8 ps (Status, Open) | top-b5 | 349.5 to 357.6 ps, 164.2 to 207.1 ps |
-| clock skew, flat, SS | <= 100 ps | 63.1 ps, 47.7 ps | top-b5 | 65.8 ps, 69.6 ps |
-| top and `cfg_clk` registers, flat, SS, with the counter's flops and the new read data registers | 495 to 590 ps | 517.6 to 573.0 ps (7,443), 513.4 to 561.2 ps (2,145); the 33 counter flops 547.0 to 558.5 ps, the read data registers of bits 29 to 31 525.9 to 528.5 ps | top-b5 | 510.4 to 576.2 ps, 502.1 to 571.7 ps |
-| hold buffers at global route and in the routed ECO | hundreds | 1,465 and 984 (2,449 in all) | top-b5 | 1,867 and 566 (2,433) |
+| lane sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release`, the record check 23 of 23 (`runs/release2_c5.txt`) | c5 (= lane-b3b) | SIGNOFF PASS, 29 checks |
+| lane setup slack, both modes, extracted | >= 0 at 941 ps | +30.3 ps | c5 | +26.4 ps |
+| lane hold slack at FF, 8 ps uncertainty | >= 0 | +12.6 ps | c5 | +14.2 ps |
+| lane static IR drop (share of 3%) | 0.5% | 0.26% VDD, 0.30% VSS | lane-b3b | 0.29% |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record` (`runs/release2_b5_top.txt`); 30 with `--release` and the record check 25 of 25 (`runs/release2_b5_top_release.txt`); run c5 with `--release`: **SIGNOFF FAIL**, 29 passed, failed slack (`runs/release2_c5.txt`) | top-b5, c5 | SIGNOFF PASS, 30 checks |
+| top setup slack, extracted, lanes by their views | >= 0 at 941 ps | +5.8 ps at SS (+167.8 ps at TT, +242.4 ps at FF); the worst path is lane 1's scan hop, timed by the lane view at the functional period; the worst functional path has +15.1 ps; run c5: **-1.3 ps** at SS at column 3's `mod_q[27]` (run top-b8 -2.4 ps at `mod_qinv[21]`), `runs/release2.rst` gives the path | top-b5, c5, top-b8 | +16.5 ps |
+| top hold slack | >= 0 | +17.6 ps at SS, +7.4 ps at FF; run c5: +22.0 ps at SS, +13.9 ps at FF | top-b5, c5 | +21.5 ps at SS, +14.1 ps at FF |
+| flat timing, both levels' netlists and parasitics | >= 0 | setup +15.1 ps at SS; hold +14.0 ps (functional) and +26.0 ps (shift) at SS, +6.0 ps in both modes at FF, at `u_lane6/ct_q[0]` SI (`make flat-timing`, PASS); run c5: **fails** at SS in the functional mode on the same -1.3 ps, passes the shift mode and FF | top-b5, c5 | setup +16.5 ps; hold +10.3 ps (functional) and +5.3 ps (shift) at FF |
+| clock insertion, flat, SS | <= 595 ps | 510.2 to 591.1 ps (`clk`, 19,699 sinks), 520.5 to 577.1 ps (`cfg_clk`) | c5 | 510.4 to 576.2 ps (`clk`), 502.1 to 571.7 ps (`cfg_clk`) |
+| top tree to the lane pins, lane tree, flat, SS | <= 380 ps, <= 210 ps | 346.7 to 357.0 ps; lane tree 163.5 to 204.7 ps over each lane's 1,532 sinks (run top-b5, on lane-b2: 212.5 to 215.8 ps, missed) | c5 | 349.5 to 357.6 ps, 164.2 to 207.1 ps |
+| clock skew, flat, SS | <= 100 ps | 80.9 ps, 56.6 ps | c5 | 65.8 ps, 69.6 ps |
+| top and `cfg_clk` registers, flat, SS, with the counter's flops and the new read data registers | 495 to 590 ps | run c5: 513.1 to **591.1 ps** (7,443; **missed**: `u_operand_dist/g_partition[3].residues[17]` and `[18]` past 590 ps behind the patch session's clock buffer), 520.5 to 577.1 ps (2,145); run top-b5: the 33 counter flops 547.0 to 558.5 ps, the read data registers of bits 29 to 31 525.9 to 528.5 ps | c5, top-b5 | 510.4 to 576.2 ps, 502.1 to 571.7 ps |
+| hold buffers at global route and in the routed ECO | hundreds | 1,871 and 92 (1,963 in all); run top-b5 1,465 and 984 | c5 (= top-b7) | 1,867 and 566 (2,433) |
 | spare cells, lane | about 1% to 2% of the cells | 16 clusters, 240 cells, 0.94% of 25,557 cells, 26.6 um2, utilization +0.36%; every logic cell within 20.0 um of a full cluster (limit 30 um) | lane-b2 | none |
 | spare cells, top | about 1% to 2% of the cells | 57 clusters, 855 cells, 2.01% of 42,607 cells, 94.7 um2, utilization +0.19%; every logic cell within 33.4 um (limit 40 um) | top-b5 | none |
 | scan chains, top | no `clk` chain more than one flop longer than another | `clk` chains 613 or 614 flops, `cfg_clk` 536 or 537; 21,780 flops on 36 chains, 185 spare flops exempted | top-b5 | 612 or 613, 535 or 536 |
@@ -109,14 +109,18 @@ files, the Murphi model of the lane pipeline, the RTL of both levels with
 CYCLES, the self-checking testbench (twelve runs, passing at both levels,
 with release 1.1's CYCLES checks), coverage and mutants in CI, the extra
 testbench on the RTL, spare cells at both levels with their own check,
-and one build of release 2.0 through routing and GDS with SIGNOFF PASS at
-both levels and its figures recorded (runs lane-b2 and top-b5), then
-SIGNOFF PASS with the release bars at both levels on the same databases
-(`runs/release2_b2_lane_release.txt`, `runs/release2_b5_top_release.txt`). Our own
-checks, each seen to fail on a bad input, pass on that build's final
-layouts: scan shift through every chain at both levels, four-state reset, SLVT share, the floorplan and scan targets at both levels, the spare check at both levels, the view check on both levels' hand-off views (`make handoff`), the extra testbench and the CYCLES check on the RTL, flat timing and the worst paths at SS, TT and FF. The flat clock check fails on the lane tree and passes
-its other limits (Open). Releases 1.0, 1.0.1 and 1.1 are closed at their
-commits (Earlier releases).
+and the lane of release 2.0: its release run (run c5, from an empty build
+folder) gives SIGNOFF PASS with the release bars and its own checks
+pass. One earlier build of release 2.0 went through routing and GDS with
+SIGNOFF PASS at both levels and its figures recorded (runs lane-b2 and
+top-b5), then SIGNOFF PASS with the release bars at both levels on the
+same databases (`runs/release2_b2_lane_release.txt`,
+`runs/release2_b5_top_release.txt`); its flat clock check failed on the
+lane tree, which run c5's lane now meets. On run c5's top every own check
+passes (scan shift, four-state reset, SLVT share, floorplan and scan
+targets, spares, hand-off views, extra testbench, CYCLES) but flat timing
+and the flat clock check (Open). Releases 1.0, 1.0.1 and 1.1 are closed
+at their commits (Earlier releases).
 
 The flow closes the top with a routed ECO stage (`make top-eco`,
 `runs/top_eco.rst`) between the detailed route and the final stage: it
@@ -130,40 +134,35 @@ scan hops start at the band corners, the `clk` reset tree keeps off the
 lane columns, and the reset register stands beside the tree's inverter.
 
 Open:
-- the release run of release 2.0: `make signoff RELEASE=1 NUM_CORES=8`
-  on a clean checkout with an empty build folder, about five hours on
-  eight threads, to be started at the beginning of a session. Until it
-  passes, release 2.0 is signed off by one build (runs lane-b2 and
-  top-b5), whose stages ran from build folders that held earlier runs'
-  stages with matching content stamps, not from an empty one. Its
-  sign-offs with the release bars were separate runs on those databases;
-  the release run must also pass the flat clock check (next item);
-- the lane tree misses its 210 ps at SS in the flat clock check of
-  release 2.0 (run top-b5): every lane's latest sink arrives 212.5 to
-  215.8 ps after its clock pin (207.1 ps in release 1.0). Insertion
-  (573.0 ps against 595 ps) and skew (63.1 ps against 100 ps) pass. The
-  cause is traced (`runs/release2.rst`, The lane tree): the tree builder
-  put the register tree's trunk west of the middle SRAM pair, and the
-  branch to the east SRAM twins and `ct_q` registers ran back across it.
-  Commit `da08819` moves each trunk buffer onto the shortest paths to its
-  loads: run lane-b3b takes the lane's latest arrival at SS from 228.7 to
-  217.6 ps (219.1 ps in release 1.0) and gives SIGNOFF PASS with setup
-  +30.3 ps, hold +12.6 ps and a static drop of 0.30%. The top on that
-  lane, run top-b6, stopped in the routed ECO's first round: its
-  incremental global route ended with congestion (GRT-0116) after the
-  repair added 1,610 cells: four nets from slew-repair buffers in the
-  north band to cells in the middle channel were routed straight across
-  lanes 3 and 5, where no track is free. No fix has been tried, so the
-  flat clock check has not yet run on the new lane, and the top's recorded
-  figures are still top-b5's;
+- the top of release 2.0. In its release run (run c5) the sign-off fails
+  on setup: -1.3 ps at SS from the sequencer's `limb_select[1]` to column
+  3's `mod_q[27]` (column 2's -1.1 ps), a path that read +6.7 ps before
+  the routed ECO's patch session and lost 8.0 ps when the session laid
+  every signal wire again; its capture clock, behind column 3's modulus
+  clock gate, arrives 87 ps before the launch clock. Flat timing fails on
+  the same path. The flat clock check fails on two registers,
+  `u_operand_dist/g_partition[3].residues[17]` and `[18]`, at 591.1 ps
+  against 590 ps: the patch session's clock buffer beside them, which
+  took their clock pins from 103.4 to 12.9 ps (the sign-off's limit is 60
+  ps), added its delay to their clock. Run top-b8, the same build with
+  the session sizing paths under 20 ps instead of 10 ps, moved the miss to
+  column 3's `mod_qinv[21]` at -2.4 ps, since the reroute moves these
+  170 um paths by 8 to 23 ps either way. Untried: a later clock for the
+  column 2 and 3 settings registers, repeaters on the modulus nets in the
+  routed ECO, and a clock for the two residue registers between the
+  buffer's and the twin's (`runs/release2.rst`, Release 2.0: run c5).
+  Once these pass, release 2.0 needs its release run again, from an empty
+  build folder, at the beginning of a session (about five hours);
+- the top's recorded figures in `runs/signoff.csv` are still run top-b5's;
+  run c5's record check passed against them (25 of 25);
 - margins that are thin though met: top setup +5.8 ps at SS on lane 1's
   scan hop across the die (+15.1 ps on the worst functional path, +16.5
   ps in release 1.0), top hold +7.4 ps at FF at an operand port register
-  (+14.1 ps in release 1.0), lane hold +9.7 ps at FF (+14.2 ps);
-  `runs/release2.rst` gives the paths;
-- hold repair inserts 1,465 buffers at global route and 984 more in the
-  routed ECO (2,449 in all, 2,433 in release 1.0), where the plan
-  expected hundreds;
+  (+14.1 ps in release 1.0; run c5 +13.9 ps), lane hold +12.6 ps at FF
+  in run c5 (+14.2 ps); `runs/release2.rst` gives the paths;
+- hold repair inserts 1,871 buffers at global route and 92 more in the
+  routed ECO in run c5 (1,963 in all; 2,433 in release 1.0 and 2,449 in
+  run top-b5), where the plan expected hundreds;
 - the top's spares come to 2.01% of its final cells (2.63% at global
   placement), just above the 1% to 2% planned: the band, unit and channel
   points that the plan asks for give 57 clusters;
