@@ -21,7 +21,7 @@
 #   repeaters only at its ends. Every cell input over its limit gets a repeater halfway along its net
 #   outside every lane, as a lane input does.
 # - Setup lost to the reroute. The session routes every signal wire again, which took the sequencer's
-#   modulus setting path from +1.7 to -2.7 ps. Before the route, gates on paths with less than 20 ps of
+#   modulus setting path from +1.7 to -2.7 ps. Before the route, gates on paths with less than 10 ps of
 #   setup are sized up (no buffer added or removed, no threshold swap), so that the reroute's few ps
 #   fall inside that margin. Sizing keeps every net, so the patches above stay as they are.
 #
@@ -238,14 +238,14 @@ dict for {leaf_name pins} $slow_leaves {
 utl::report "ECO patch: $clock_buffers clock leaves got a buffer beside their far pins"
 step_done clock_buffers
 
-# Setup margin for the reroute: gates sized up on paths under 20 ps, nothing inserted or removed. The
+# Setup margin for the reroute: gates sized up on paths under 10 ps, nothing inserted or removed. The
 # parasitics are the extraction's, with the placement estimate on the nets that the patches changed.
-# The reroute moves the sequencer's modulus setting paths, which run about 170 um along the north band
-# to columns 2 and 3, by up to 12 ps either way: at a margin of 10 ps the release run of release 2.0
-# sized mod_q[16] and mod_qinv[4] of those columns from -6.1 and -3.8 ps to +8.6 and +18.6 ps, and
-# the reroute took mod_q[27], at +6.7 ps before the session, to -1.3 ps.
+# The reroute still moves the sequencer's modulus setting paths to columns 2 and 3, about 170 um along
+# the north band, by 8 to 23 ps either way: it took mod_q[27] from +6.7 to -1.3 ps in release 2.0's
+# release run (run c5), and a margin of 20 ps (run top-b8) left mod_qinv[21] at -2.4 ps instead, as
+# a sized gate's nets take the placement's estimate here, which lies well under their routed wire.
 set before [sta::network_leaf_instance_count]
-repair_timing -setup -setup_margin 20 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_size_down \
+repair_timing -setup -setup_margin 10 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_size_down \
   -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp -verbose
 if {[sta::network_leaf_instance_count] != $before} {
   utl::error FLW 987 "the setup sizing changed the cell count"
