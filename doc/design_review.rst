@@ -398,8 +398,10 @@ changed the plan. Runs lane-b2 and top-b5 are the first build of release
      - ``signoff lock`` passes in CI on the new RTL; the ``--record``
        sign-offs of runs lane-b2 and top-b5 (29,868 synthesized cells
        recorded at the top), and lane-b2's ``--release`` sign-off with
-       the record check 23 of 23; the release run's record check is
-       still to run
+       the record check 23 of 23; in the release run (run c5, from an
+       empty build folder) the record check passes at both levels, 23 of
+       23 and 25 of 25, while the top's sign-off fails on setup (Open in
+       the README)
    * - S2
      - The sign-off testbench already has the twelve runs that the
        sign-off command allows. The extra testbench's scan cases hold only
