@@ -707,6 +707,17 @@ its 591.1 ps are the same as in run c5.
 
 The two runs show the reroute moving the column 2 and 3 settings paths by
 8 to 23 ps either way, which no sizing margin in the session holds.
+
+A probe of run c5's final database (its final SPEF and SDC at both
+corners, in a session of the flow) measured the room for a later clock
+on the 56 settings registers of each of columns 2 and 3: into their D
+pins setup -1.1 and -1.3 ps and hold +118.6 and +119.0 ps; out of them
+setup +240.2 ps (column 2, to ``u_lane2/mod_q[26]``) and +80.8 ps
+(column 3, to ``u_lane7/mod_qinv[17]``); the worst hold into any of their
+scan inputs +14.4 and +14.3 ps, both on a hop between two registers of
+the same column, whose clocks would move together; their clocks at 558.9
+to 572.4 ps on that session's measure, which reads the two residue
+registers about 16 ps later than the flat clock check does.
 What would hold them, neither yet tried: a later clock for the
 settings registers of columns 2 and 3, which sit at the early end of the
 window (about 515 ps without derates), as far as their hold and their
