@@ -40,8 +40,10 @@ registers 1.1 ps past the window (Status, Open). Runs lane-b2 and top-b5
 are the last build signed off at both levels, with `--record`; the
 lane's recorded figures in `runs/signoff.csv` are lane-b3b's, which run
 c5's lane repeats byte for byte, and the top's are still top-b5's. The
-figures below name their run; the last column is release 1.0's (run
-c2), the reference of this revision.
+figures below name their run: run c5 is commit `2ae152c`, lane-b3b
+`da08819`, lane-b2 `4e18575`, top-b5 `f98e0a7` with the patch session of
+`0dbab2a`, top-b8 `848efd7`; the last column is release 1.0's (run c2),
+the reference of this revision.
 
 | target (SS 0.63 V 100 C, 5% OCV) | limit | release 2.0 | run | release 1.0 (run c2) |
 |---|---|---|---|---|
