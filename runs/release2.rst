@@ -641,10 +641,13 @@ timer's own pin objects instead.
        targets
    * - flat checks (flat timing, flat clock tree, worst paths)
      - 19:03
-     -
+     - 19:28
      - flat timing fails at SS in the functional mode (-1.3 ps, the same
        path) and passes the shift mode and FF; the flat clock check fails
-       on two registers past the window and passes the rest (below)
+       on two registers past the window and passes the rest (below); the
+       worst paths pass at SS, TT and FF in both modes. The command ends
+       ``make signoff: FAIL in checks_top_after signoff_top``, 4 hours 32
+       minutes after its start
 
 Up to the patch session the top came out as run top-b7: the routed ECO's
 figures are the same to the tenth of a picosecond (before it setup -34.9
