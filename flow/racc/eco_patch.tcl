@@ -218,7 +218,7 @@ dict for {leaf_name pins} $slow_leaves {
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins] / $dbu}]
     lappend loads $pin
   }
-  insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins $loads -location [list $x $y] \
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
     -buffer_name eco_patch_clock_buffer_$clock_buffers -net_name eco_patch_clknet_$clock_buffers
   foreach pair $pins {
     lassign $pair iterm pin
@@ -237,6 +237,55 @@ dict for {leaf_name pins} $slow_leaves {
 }
 utl::report "ECO patch: $clock_buffers clock leaves got a buffer beside their far pins"
 step_done clock_buffers
+
+# A later clock for the modulus settings registers of columns 2 and 3
+# Their setting paths start at the sequencer's limb select in the north band's register tree, run
+# through the register file's modulus tables and about 170 um along the north band, and end behind
+# each column's modulus clock gates, whose clock comes 87 ps before the launch clock with the
+# derates. The session's reroute moves those paths by 8 to 23 ps either way (runs c5 and top-b8), more
+# than sizing can hold. A probe of run c5's final top found room on the other side: hold into the
+# registers' data pins +118.6 ps and more, setup out of them +80.8 ps and more, the worst hold into
+# their scan inputs +14.3 ps on hops inside each column, whose clocks move together. A BUFx2 ahead
+# of each of those clock gates gives the columns' 112 registers about 20 ps at SS; the session stops
+# if it leaves less than 3 ps of hold into them or 20 ps of setup out of them.
+set settings_regs {}
+set delayed 0
+foreach column {2 3} {
+  foreach gate [get_cells -hierarchical "u_sequencer/g_column\[$column\].u_settings/u_modulus_gate/u_icg*"] {
+    incr delayed
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins -of_objects $gate -filter "name==CLK"] \
+      -buffer_name eco_patch_settings_delay_$delayed -net_name eco_patch_settings_clknet_$delayed
+  }
+  set settings_regs [concat $settings_regs [get_cells -hierarchical "u_sequencer/g_column\[$column\].u_settings/mod_*"]]
+}
+if {$delayed != 10 || [llength $settings_regs] != 112} {
+  utl::error FLW 989 "the settings clock step found $delayed clock gates and [llength $settings_regs] registers, not 10 and 112"
+}
+set inputs [get_pins -of_objects $settings_regs -filter "name==D || name==SI"]
+set outputs [get_pins -of_objects $settings_regs -filter "name==QN"]
+# Worst slacks by pin property: a path search over these pins stopped the session (signal 11) on a
+# probe of run c5's final top
+proc worst_pin_slack {pins property} {
+  set worst 1e9
+  set where ""
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+      set where [get_full_name $pin]
+    }
+  }
+  return [list $worst $where]
+}
+lassign [worst_pin_slack $inputs slack_min] hold_slack hold_pin
+lassign [worst_pin_slack $outputs slack_max] setup_slack setup_pin
+lassign [worst_pin_slack $inputs slack_max] setup_in setup_in_pin
+utl::report [format "ECO patch: settings clock of columns 2 and 3 delayed at %d gates: hold into them %.1f ps at %s, setup through their outputs %.1f ps at %s, setup into them %.1f ps at %s" \
+  $delayed $hold_slack $hold_pin $setup_slack $setup_pin $setup_in $setup_in_pin]
+if {$hold_slack < 3.0 || $setup_slack < 20.0} {
+  utl::error FLW 990 "the settings clock delay leaves hold $hold_slack ps into the registers or setup $setup_slack ps out of them"
+}
+step_done settings_clock
 
 # Setup margin for the reroute: gates sized up on paths under 10 ps, nothing inserted or removed. The
 # parasitics are the extraction's, with the placement estimate on the nets that the patches changed.
