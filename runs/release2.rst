@@ -706,7 +706,10 @@ at column 2), which read +9.5 and +10.4 ps before the session;
 take the placement's estimate in the session, and on these 170 um nets
 that estimate lies well under the routed wire, so the margin that the
 sizing sees is not the one that the reroute leaves. The clock buffer and
-its 591.1 ps are the same as in run c5.
+its 591.1 ps are the same as in run c5. Its sign-off was stopped during
+its DRC step, to give the cores to run top-b9, so only the session's own
+figures stand for it; the commit after it takes the margin back to 10
+ps.
 
 The two runs show the reroute moving the column 2 and 3 settings paths by
 8 to 23 ps either way, which no sizing margin in the session holds.

@@ -149,12 +149,16 @@ Open:
   ps), added its delay to their clock. Run top-b8, the same build with
   the session sizing paths under 20 ps instead of 10 ps, moved the miss to
   column 3's `mod_qinv[21]` at -2.4 ps, since the reroute moves these
-  170 um paths by 8 to 23 ps either way. Untried: a later clock for the
-  column 2 and 3 settings registers, repeaters on the modulus nets in the
-  routed ECO, and a clock for the two residue registers between the
-  buffer's and the twin's (`runs/release2.rst`, Release 2.0: run c5).
-  Once these pass, release 2.0 needs its release run again, from an empty
-  build folder, at the beginning of a session (about five hours);
+  170 um paths by 8 to 23 ps either way. Commit `d090cac` gives the
+  column 2 and 3 settings registers a later clock (a `BUFx2` ahead of each
+  of their ten clock gates; on a probe of run c5's final top, setup into
+  them +17.2 ps, hold into them +4.5 ps, setup out of them +54.8 ps) and
+  makes the residue registers' clock buffer a `BUFx12f`; its run on run
+  c5's build (top-b9, the patch session onward) is not yet recorded here,
+  so the patch session as committed is unproven (`runs/release2.rst`).
+  Once a top passes, release 2.0 needs its release run again, from an
+  empty build folder, at the beginning of a session (run c5 took 4 h 32
+  min);
 - the top's recorded figures in `runs/signoff.csv` are still run top-b5's;
   run c5's record check passed against them (25 of 25);
 - margins that are thin though met: top setup +5.8 ps at SS on lane 1's
