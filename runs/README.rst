@@ -650,6 +650,20 @@ fakeram model with its single typical view and are estimates.
      - not read
      - 17 gates sized
      - `release2.rst`
+   * - top-b9
+     - racc
+     - c5's build from the routed ECO, with the patch session of
+       ``d090cac`` (later clock for the column 2 and 3 settings registers,
+       ``BUFx12f`` beside the far residue clock pins): routed, GDS, whole
+       sign-off with ``--record``: SIGNOFF PASS, 29 checks; ``make
+       top-checks`` passes
+     - +13.9
+     - 0
+     - +4.3 at FF, +13.8 at SS
+     - 0
+     - passed (sign-off draw)
+     - 29,868 synthesized, 7,510.9 um2; 447.4 mW; static drop 2.015%
+     - `release2.rst`, `release2_b9_top.txt`
    * - top-g0 to top-g3
      - racc
      - run top-r3's routed database with its supply grid rebuilt, sign-off

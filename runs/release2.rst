@@ -724,13 +724,55 @@ scan inputs +14.4 and +14.3 ps, both on a hop between two registers of
 the same column, whose clocks would move together; their clocks at 558.9
 to 572.4 ps on that session's measure, which reads the two residue
 registers about 16 ps later than the flat clock check does.
-What would hold them, neither yet tried: a later clock for the
-settings registers of columns 2 and 3, which sit at the early end of the
-window (about 515 ps without derates), as far as their hold and their
-own outgoing paths allow; or repeaters on the modulus nets along the
-north band in the routed ECO, ahead of its repair rounds. For the two
-residue registers, a clock between the twin's and the buffer's, such as
-a twin placed between the leaf and the pins, has not been tried either.
+Two things could hold them: a later clock for the settings registers of
+columns 2 and 3, which sit at the early end of the window, as far as
+their hold and their own outgoing paths allow, or repeaters on the
+modulus nets along the north band in the routed ECO, ahead of its repair
+rounds. Run top-b9 below tries the first; the second has not been
+tried.
+
+The top signed off on run c5's build: run top-b9
+-------------------------------------------------
+
+A copy of run c5's build folder in another checkout, with commit
+``d090cac``; by their stamps only the patch session (19:39 to 20:09) and
+the final stage (to 20:17) ran again, then ``signoff run signoff/racc.toml
+--record -j 8`` beside ``make top-checks`` (20:17 to 20:59), then the
+flat checks. The session differs from run c5's in two steps:
+
+- the clock buffer beside the two residue registers is a ``BUFx12f``
+  instead of the leaf's ``BUFx8``: their clock pins went from 103.4 to
+  9.2 ps at SS and their clock from 606.8 to 608.3 ps on the session's
+  measure (614.7 ps behind the ``BUFx8``);
+- a ``BUFx2`` ahead of each of the ten modulus clock gates of columns 2
+  and 3 gives their 112 settings registers a later clock. With it, before
+  the sizing, setup into them read +12.3 ps, setup out of them +63.8 ps
+  and hold into them +4.5 ps, on the scan hop into column 2's
+  ``mod_qinv[0]``; the sizing then found no path under its 10 ps margin
+  and sized nothing.
+
+After the session's reroute: setup +13.9 ps at SS (``u_lane1/scan_in[3]``,
+lane 1's scan hop timed by the lane view at the functional period; the
+settings paths +21.2 ps and more), hold +13.8 ps at SS and +4.3 ps at FF,
+no pin over its limit.
+
+Sign-off: **SIGNOFF PASS racc, 29 passed** (not applicable: frozen,
+antenna, rebuilt, faults, and record, which ``--record`` renews), its
+figures recorded in ``runs/signoff.csv``: setup +13.9 ps at SS (+205.2 ps
+at TT, +270.4 ps at FF), hold +13.8 ps at SS and +4.3 ps at FF, 447.4 mW
+with each lane at 53.15 mW, static drop 2.015%, wire 769,842 um, 29,868
+synthesized cells. ``make top-checks`` passes every check and fault
+target (``runs/release2_b9_top.txt``).
+
+Against release 1.0, setup is 2.6 ps worse (+13.9 against +16.5 ps), within
+the 5 ps that needs no path. Hold at FF is 9.8 ps worse (+4.3 against
++14.1 ps): the worst hold path is the scan hop from column 2's
+``parity_invert``, which is not behind the modulus clock gates, into the
+scan input of that column's ``mod_qinv[0]``, which is; the later clock of
+the settings registers is the capture clock of that hop, and the added
+buffer's delay at FF comes off the hop's hold. The next hold path is
++14.2 ps (``u_regfile`` ``qinv_bits[17]`` of modulus 20 into
+``qinv_bits[23]`` of modulus 19).
 
 What was not run
 ----------------
@@ -738,9 +780,9 @@ What was not run
 - A passing release run. Run c5 is the release run of commit ``2ae152c``
   from an empty build folder: its lane passes with the release bars, its
   top fails its sign-off on 1.3 ps of setup and the flat clock check on
-  two registers 1.1 ps past the window. The last top signed off with
-  SIGNOFF PASS is still run top-b5's (lane-b2's lane), whose flat clock
-  check missed the lane tree.
+  two registers 1.1 ps past the window. Run top-b9 signs off the top of
+  commit ``d090cac`` on run c5's build from the routed ECO, not from an
+  empty build folder, and without the release bars.
 - Seeded DRC draws on the top. Three seeded draws ran on lane-b3b's
   final lane (``runs/release2_lane_drc_windows.txt``): all pass, 74 of
   the lane's 120 windows checked at least once.

@@ -8,20 +8,20 @@ racc,bench_galois_pass_cycles,1024
 racc,bench_galois_ref_cycles,5147
 racc,bench_pass_cycles,1024
 racc,bench_ref_cycles,9249
-racc,cell_area_um2,7512.05
+racc,cell_area_um2,7510.93
 racc,core_area_um2,136063
 racc,cycles_over_reference,1
 racc,die_area_um2,139160
 racc,excepted_endpoints,4
 racc,exceptions,4
-racc,hold_slack_ns,0.007431
+racc,hold_slack_ns,0.004308
 racc,max_delays_ns,0.941
 racc,period_ns,0.941
-racc,power_mw,448
-racc,setup_slack_ns,0.005788
+racc,power_mw,447.442
+racc,setup_slack_ns,0.013911
 racc,synth_cells,29868
-racc,timed_endpoints,43112
-racc,wire_length_um,772161
+racc,timed_endpoints,43104
+racc,wire_length_um,769842
 racc_lane,bench_cycles,9249
 racc_lane,bench_drain_hazard_cycles,3093
 racc_lane,bench_drain_hazard_pass_cycles,1024
