@@ -774,6 +774,22 @@ buffer's delay at FF comes off the hop's hold. The next hold path is
 +14.2 ps (``u_regfile`` ``qinv_bits[17]`` of modulus 20 into
 ``qinv_bits[23]`` of modulus 19).
 
+Flat checks on the sign-off's parasitics (``make top-checks-after``,
+from 21:00): flat timing passes, with setup +21.2 ps at SS in the
+functional mode (column 2's ``mod_q[22]``) and hold +13.8 ps at SS and
++4.3 ps at FF in both modes, at the same scan input; the flat clock
+check passes: ``clk`` 510.2 to 582.3 ps over 19,699 sinks, the 7,443 top
+registers 512.8 to 582.3 ps, skew 72.1 ps; ``cfg_clk`` 521.0 to 577.4 ps,
+skew 56.4 ps; the top tree to the lane pins 346.7 to 356.9 ps and the
+lane tree 163.5 to 204.7 ps at SS. The worst paths pass at SS, TT and FF
+in both modes, and ``make top-checks-after`` ended at 21:23 with every
+check passing.
+
+Run top-b9 is therefore the top of release 2.0 signed off, with run c5's
+lane, at commit ``d090cac``. It is not a release run: its stages up to the
+routed ECO came from run c5's build folder by their stamps, and its
+sign-off applied ``--record``, not the release bars.
+
 What was not run
 ----------------
 

@@ -36,11 +36,13 @@ those of release 1.1. Its release run, run c5 (`make signoff RELEASE=1
 NUM_CORES=8` on a clean clone of commit `2ae152c` with an empty build
 folder, `runs/release2.rst`), signs off the lane with the release bars
 and fails the top by 1.3 ps of setup and, in the flat clock check, by two
-registers 1.1 ps past the window (Status, Open). Runs lane-b2 and top-b5
-are the last build signed off at both levels, with `--record`; the
-lane's recorded figures in `runs/signoff.csv` are lane-b3b's, which run
-c5's lane repeats byte for byte, and the top's are still top-b5's. The
-figures below name their run: run c5 is commit `2ae152c`, lane-b3b
+registers 1.1 ps past the window (Status, Open). Commit `d090cac` mends
+both in the routed ECO's patch session, and run top-b9, its patch session
+and final stage on run c5's build, gives SIGNOFF PASS at the top with its
+figures recorded in `runs/signoff.csv`, beside run c5's lane (lane-b3b's
+byte for byte, recorded too). The release run of that commit, from an
+empty build folder, is still to be made (Open). The
+figures below name their run: run c5 is commit `2ae152c`, top-b9 `d090cac`, lane-b3b
 `da08819`, lane-b2 `4e18575`, top-b5 `f98e0a7` with the patch session of
 `0dbab2a`, top-b8 `848efd7`; the last column is release 1.0's (run c2),
 the reference of this revision.
@@ -51,14 +53,14 @@ the reference of this revision.
 | lane setup slack, both modes, extracted | >= 0 at 941 ps | +30.3 ps | c5 | +26.4 ps |
 | lane hold slack at FF, 8 ps uncertainty | >= 0 | +12.6 ps | c5 | +14.2 ps |
 | lane static IR drop (share of 3%) | 0.5% | 0.26% VDD, 0.30% VSS | lane-b3b | 0.29% |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record` (`runs/release2_b5_top.txt`); 30 with `--release` and the record check 25 of 25 (`runs/release2_b5_top_release.txt`); run c5 with `--release`: **SIGNOFF FAIL**, 29 passed, failed slack (`runs/release2_c5.txt`) | top-b5, c5 | SIGNOFF PASS, 30 checks |
-| top setup slack, extracted, lanes by their views | >= 0 at 941 ps | +5.8 ps at SS (+167.8 ps at TT, +242.4 ps at FF); the worst path is lane 1's scan hop, timed by the lane view at the functional period; the worst functional path has +15.1 ps; run c5: **-1.3 ps** at SS at column 3's `mod_q[27]` (run top-b8 -2.4 ps at `mod_qinv[21]`), `runs/release2.rst` gives the path | top-b5, c5, top-b8 | +16.5 ps |
-| top hold slack | >= 0 | +17.6 ps at SS, +7.4 ps at FF; run c5: +22.0 ps at SS, +13.9 ps at FF | top-b5, c5 | +21.5 ps at SS, +14.1 ps at FF |
-| flat timing, both levels' netlists and parasitics | >= 0 | setup +15.1 ps at SS; hold +14.0 ps (functional) and +26.0 ps (shift) at SS, +6.0 ps in both modes at FF, at `u_lane6/ct_q[0]` SI (`make flat-timing`, PASS); run c5: **fails** at SS in the functional mode on the same -1.3 ps, passes the shift mode and FF | top-b5, c5 | setup +16.5 ps; hold +10.3 ps (functional) and +5.3 ps (shift) at FF |
-| clock insertion, flat, SS | <= 595 ps | 510.2 to 591.1 ps (`clk`, 19,699 sinks), 520.5 to 577.1 ps (`cfg_clk`) | c5 | 510.4 to 576.2 ps (`clk`), 502.1 to 571.7 ps (`cfg_clk`) |
-| top tree to the lane pins, lane tree, flat, SS | <= 380 ps, <= 210 ps | 346.7 to 357.0 ps; lane tree 163.5 to 204.7 ps over each lane's 1,532 sinks (run top-b5, on lane-b2: 212.5 to 215.8 ps, missed) | c5 | 349.5 to 357.6 ps, 164.2 to 207.1 ps |
-| clock skew, flat, SS | <= 100 ps | 80.9 ps, 56.6 ps | c5 | 65.8 ps, 69.6 ps |
-| top and `cfg_clk` registers, flat, SS, with the counter's flops and the new read data registers | 495 to 590 ps | run c5: 513.1 to **591.1 ps** (7,443; **missed**: `u_operand_dist/g_partition[3].residues[17]` and `[18]` past 590 ps behind the patch session's clock buffer), 520.5 to 577.1 ps (2,145); run top-b5: the 33 counter flops 547.0 to 558.5 ps, the read data registers of bits 29 to 31 525.9 to 528.5 ps | c5, top-b5 | 510.4 to 576.2 ps, 502.1 to 571.7 ps |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record` (`runs/release2_b9_top.txt`); run c5 with `--release`: **SIGNOFF FAIL**, 29 passed, failed slack (`runs/release2_c5.txt`) | top-b9, c5 | SIGNOFF PASS, 30 checks |
+| top setup slack, extracted, lanes by their views | >= 0 at 941 ps | +13.9 ps at SS (+205.2 ps at TT, +270.4 ps at FF), on lane 1's scan hop timed by the lane view at the functional period; run c5 **-1.3 ps** at column 3's `mod_q[27]`, run top-b8 -2.4 ps; `runs/release2.rst` gives the paths | top-b9, c5, top-b8 | +16.5 ps |
+| top hold slack | >= 0 | +13.8 ps at SS, +4.3 ps at FF on the scan hop into column 2's `mod_qinv[0]`, whose clock the settings delay moved (next path +14.2 ps); run c5 +22.0 ps at SS, +13.9 ps at FF | top-b9, c5 | +21.5 ps at SS, +14.1 ps at FF |
+| flat timing, both levels' netlists and parasitics | >= 0 | setup +21.2 ps at SS (column 2's `mod_q[22]`); hold +13.8 ps at SS and +4.3 ps at FF in both modes, at column 2's `mod_qinv[0]` SI (`make flat-timing`, PASS); run c5 **failed** at SS on -1.3 ps | top-b9, c5 | setup +16.5 ps; hold +10.3 ps (functional) and +5.3 ps (shift) at FF |
+| clock insertion, flat, SS | <= 595 ps | 510.2 to 582.3 ps (`clk`, 19,699 sinks), 521.0 to 577.4 ps (`cfg_clk`); run c5 to 591.1 ps | top-b9, c5 | 510.4 to 576.2 ps (`clk`), 502.1 to 571.7 ps (`cfg_clk`) |
+| top tree to the lane pins, lane tree, flat, SS | <= 380 ps, <= 210 ps | 346.7 to 356.9 ps; lane tree 163.5 to 204.7 ps over each lane's 1,532 sinks (run top-b5, on lane-b2: 212.5 to 215.8 ps, missed) | top-b9 | 349.5 to 357.6 ps, 164.2 to 207.1 ps |
+| clock skew, flat, SS | <= 100 ps | 72.1 ps, 56.4 ps | top-b9 | 65.8 ps, 69.6 ps |
+| top and `cfg_clk` registers, flat, SS, with the counter's flops and the new read data registers | 495 to 590 ps | 512.8 to 582.3 ps (7,443), 521.0 to 577.4 ps (2,145); run c5 **missed** with two residue registers at 591.1 ps; run top-b5: the 33 counter flops 547.0 to 558.5 ps, the read data registers of bits 29 to 31 525.9 to 528.5 ps | top-b9, c5, top-b5 | 510.4 to 576.2 ps, 502.1 to 571.7 ps |
 | hold buffers at global route and in the routed ECO | hundreds | 1,871 and 92 (1,963 in all); run top-b5 1,465 and 984 | c5 (= top-b7) | 1,867 and 566 (2,433) |
 | spare cells, lane | about 1% to 2% of the cells | 16 clusters, 240 cells, 0.94% of 25,557 cells, 26.6 um2, utilization +0.36%; every logic cell within 20.0 um of a full cluster (limit 30 um) | lane-b2 | none |
 | spare cells, top | about 1% to 2% of the cells | 57 clusters, 855 cells, 2.01% of 42,607 cells, 94.7 um2, utilization +0.19%; every logic cell within 33.4 um (limit 40 um) | top-b5 | none |
@@ -118,11 +120,14 @@ SIGNOFF PASS at both levels and its figures recorded (runs lane-b2 and
 top-b5), then SIGNOFF PASS with the release bars at both levels on the
 same databases (`runs/release2_b2_lane_release.txt`,
 `runs/release2_b5_top_release.txt`); its flat clock check failed on the
-lane tree, which run c5's lane now meets. On run c5's top every own check
-passes (scan shift, four-state reset, SLVT share, floorplan and scan
-targets, spares, hand-off views, extra testbench, CYCLES) but flat timing
-and the flat clock check (Open). Releases 1.0, 1.0.1 and 1.1 are closed
-at their commits (Earlier releases).
+lane tree, which run c5's lane now meets. Run top-b9, commit `d090cac`'s
+patch session and final stage on run c5's build, gives SIGNOFF PASS at
+the top with `--record`, and every own check passes on it: scan shift,
+four-state reset, SLVT share, floorplan and scan targets, spares,
+hand-off views, extra testbench, CYCLES, flat timing and the flat clock
+tree (`runs/release2_b9_top.txt`, `runs/release2.rst`). It is not the
+release run (Open). Releases 1.0, 1.0.1 and 1.1 are closed at their
+commits (Earlier releases).
 
 The flow closes the top with a routed ECO stage (`make top-eco`,
 `runs/top_eco.rst`) between the detailed route and the final stage: it
@@ -136,7 +141,12 @@ scan hops start at the band corners, the `clk` reset tree keeps off the
 lane columns, and the reset register stands beside the tree's inverter.
 
 Open:
-- the top of release 2.0. In its release run (run c5) the sign-off fails
+- the release run of release 2.0 at commit `d090cac` or later, `make
+  signoff RELEASE=1 NUM_CORES=8` on a clean checkout with an empty build
+  folder, to be started at the beginning of a session (run c5 took 4 h 32
+  min). Run top-b9 signs off that commit's top, but on run c5's build from
+  the routed ECO and without the release bars;
+- the top of release 2.0 as run c5 built it. In its release run the sign-off fails
   on setup: -1.3 ps at SS from the sequencer's `limb_select[1]` to column
   3's `mod_q[27]` (column 2's -1.1 ps), a path that read +6.7 ps before
   the routed ECO's patch session and lost 8.0 ps when the session laid
@@ -153,14 +163,11 @@ Open:
   column 2 and 3 settings registers a later clock (a `BUFx2` ahead of each
   of their ten clock gates; on a probe of run c5's final top, setup into
   them +17.2 ps, hold into them +4.5 ps, setup out of them +54.8 ps) and
-  makes the residue registers' clock buffer a `BUFx12f`; its run on run
-  c5's build (top-b9, the patch session onward) is not yet recorded here,
-  so the patch session as committed is unproven (`runs/release2.rst`).
-  Once a top passes, release 2.0 needs its release run again, from an
-  empty build folder, at the beginning of a session (run c5 took 4 h 32
-  min);
-- the top's recorded figures in `runs/signoff.csv` are still run top-b5's;
-  run c5's record check passed against them (25 of 25);
+  makes the residue registers' clock buffer a `BUFx12f`: run top-b9 on
+  run c5's build then gives SIGNOFF PASS (setup +13.9 ps, hold +4.3 ps at
+  FF, the worst hold on a scan hop whose capture clock the delay moved);
+- the top's hold at FF is +4.3 ps, 9.8 ps under release 1.0's, on the
+  scan hop from column 2's `parity_invert` into its `mod_qinv[0]`;
 - margins that are thin though met: top setup +5.8 ps at SS on lane 1's
   scan hop across the die (+15.1 ps on the worst functional path, +16.5
   ps in release 1.0), top hold +7.4 ps at FF at an operand port register
