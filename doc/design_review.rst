@@ -400,8 +400,10 @@ changed the plan. Runs lane-b2 and top-b5 are the first build of release
        recorded at the top), and lane-b2's ``--release`` sign-off with
        the record check 23 of 23; in the release run (run c5, from an
        empty build folder) the record check passes at both levels, 23 of
-       23 and 25 of 25, while the top's sign-off fails on setup (Open in
-       the README)
+       23 and 25 of 25, while the top's sign-off fails on setup; run
+       top-b9 (commit ``d090cac``) then signs off the top with
+       ``--record``, and its figures stand in ``runs/signoff.csv`` for the
+       next release run's record check
    * - S2
      - The sign-off testbench already has the twelve runs that the
        sign-off command allows. The extra testbench's scan cases hold only
