@@ -168,11 +168,9 @@ Open:
   FF, the worst hold on a scan hop whose capture clock the delay moved);
 - the top's hold at FF is +4.3 ps, 9.8 ps under release 1.0's, on the
   scan hop from column 2's `parity_invert` into its `mod_qinv[0]`;
-- margins that are thin though met: top setup +5.8 ps at SS on lane 1's
-  scan hop across the die (+15.1 ps on the worst functional path, +16.5
-  ps in release 1.0), top hold +7.4 ps at FF at an operand port register
-  (+14.1 ps in release 1.0; run c5 +13.9 ps), lane hold +12.6 ps at FF
-  in run c5 (+14.2 ps); `runs/release2.rst` gives the paths;
+- margins that are thin though met: top setup +13.9 ps at SS in run
+  top-b9 on lane 1's scan hop (+16.5 ps in release 1.0), lane hold +12.6
+  ps at FF in run c5 (+14.2 ps); `runs/release2.rst` gives the paths;
 - hold repair inserts 1,871 buffers at global route and 92 more in the
   routed ECO in run c5 (1,963 in all; 2,433 in release 1.0 and 2,449 in
   run top-b5), where the plan expected hundreds;
