@@ -1184,23 +1184,21 @@ a chip timed with the views accounts for the tree without these figures.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The budget below holds at SS on routed parasitics, for the tree alone,
-without OCV and without the generator's offset.
+The budget below holds at SS on routed parasitics with 5% OCV: each sink
+is read at its late arrival, with the functional SDC's late derate of 1.05
+on every cell and net of its clock path, and without the generator's
+offset on ``cfg_clk``. The skew is the spread of those arrivals.
 
 * ``clk`` insertion at most 595 ps from the pin to every sink, lanes
   included, with at most 100 ps of skew over all of them
-* at most 380 ps from the ``clk`` pin to every lane clock pin
-* the lane tree as signed off, at most 210 ps from the lane clock pin to
+* at most 370 ps from the ``clk`` pin to every lane clock pin
+* the lane tree as signed off, at most 220 ps from the lane clock pin to
   its registers and SRAMs
 * every top register of ``clk`` and every ``cfg_clk`` register balanced
-  into a window of 495 to 590 ps
-
-With 380 ps to the lane pins and the lane tree behind them, lane sinks
-fall between about 540 and 590 ps, and the top's registers share their
-window.
+  into a window of 500 to 590 ps
 
 ``make clock-flat`` gives these figures from the routed netlists and
-SPEF of both levels, without the SDC's derates, and judges every budget
+SPEF of both levels, with the SDC's derates, and judges every budget
 at SS. The FF column is given for the chip's hold analysis and is not
 judged. The check reads the late arrival at each sink, so its means lie 8
 to 10 ps after the clock points above, which take each register midway
@@ -1278,9 +1276,9 @@ other domain.
        RVALID that is already high stays high until taken.
    * - ``cfg_rst_n`` alone
      - the register file, the AXI state, status and tables, to the values
-       in the register map. A running group is aborted.
-     - drain beats already read from the lanes, which are still delivered
-       under the normal handshake
+       in the register map. A running group is aborted, and the drain drops
+       every beat read for it and not yet taken.
+     - the SRAM contents
    * - both
      - everything
      -
@@ -1296,11 +1294,17 @@ reset ends is answered normally. The interface specification (Clocks and
 resets) gives the full rules.
 
 After an abort by ``cfg_rst_n`` alone, no further operand beat is
-accepted and no further drain read is issued. The key-switch units and
-ModDown are then part-way through the old group, and nothing on the data
-ports marks where it ended. Both must be flushed or reset before the next
-START, because the drain carries no tag and an unflushed stream stays
-misaligned.
+accepted and no further drain read is issued. ``dr_valid`` and
+``dr_data`` are 0 from the first ``clk`` edge after the abort reaches the
+``clk`` logic, at most 8 ``clk`` cycles after ``cfg_rst_n`` falls, until
+the next group's first drain beat, and nothing read for the old group
+leaves the port after that edge. Until then ModDown can still take beats
+of the old group, one a cycle. The key-switch units and ModDown are then
+part-way through the old group, and nothing on the data ports marks where
+it ended. Both must be flushed or reset before the next START, because
+the drain carries no tag and an unflushed stream stays misaligned. A
+ModDown flushed or reset after ``dr_valid`` has fallen receives the next
+group's beat 0 first.
 
 Software
 --------

@@ -63,9 +63,13 @@ What each reset does:
        that completes during the reset is ignored and answered with SLVERR.
    * - ``cfg_rst_n`` alone
      - A running group is aborted. No further operand beat is accepted and
-       no further drain read is issued. Drain beats already read from the
-       lanes are still delivered on ``dr_data`` under the normal handshake,
-       then ``dr_valid`` stays low. The ``clk`` logic is idle from then on.
+       no further drain read is issued. The drain drops every beat read
+       for the aborted group that has not been taken: ``dr_valid`` and
+       ``dr_data`` are 0 from the first ``clk`` edge after the abort
+       reaches the ``clk`` logic until the first drain beat of the next
+       group. The abort reaches the ``clk`` logic at the first ``clk`` edge
+       after the second ``cfg_clk`` edge after ``cfg_rst_n`` falls. The
+       ``clk`` logic is idle from then on.
      - The register file, AXI state, status and tables are reset to the
        values in the register table. All AXI valid and ready outputs are low
        while the reset lasts.
@@ -77,7 +81,12 @@ After an abort (``cfg_rst_n`` alone during a group) the key-switch units and
 ModDown are still part-way through the old group, and nothing on the data
 ports shows where the old group ended. The integrator must flush or reset
 both neighbours before the next START. The drain carries no tag, so a
-stream that is not flushed stays misaligned.
+stream that is not flushed stays misaligned. Every drain beat of the old
+group is taken at or before the ``clk`` edge at which ``dr_valid`` falls,
+so a ModDown flushed or reset after that receives the next group's beat 0
+first. Between the fall of ``cfg_rst_n`` and that edge, which is at most
+8 ``clk`` cycles later, ModDown can still take beats of the old group, one
+a cycle.
 
 No port accepts a transfer while the logic behind it is in reset. The lanes
 leave reset before the operand and drain ports can accept anything:
@@ -461,13 +470,14 @@ below). While a limb drains, ``op_ready`` is low. The first beat of the
 next limb can be accepted while that drain is still being delivered.
 
 ``dr_valid``, once high, stays high with ``dr_data`` unchanged until the
-beat is taken. ``dr_ready`` may be low for any number of cycles. A stalled
-drain holds back only the drain: beats of the next limb are still accepted
+beat is taken, or until ``rst_n`` or an abort withdraws it. ``dr_ready``
+may be low for any number of cycles. A stalled drain holds back only the
+drain: beats of the next limb are still accepted
 until the drain is needed again.
 
 While ``dr_valid`` is low, ``dr_data`` shows the drain beat that was taken
 before the last one taken, counting only beats taken since the last
-``rst_n``, and 0 where there is no such beat. The port has two output
+``rst_n`` or abort, and 0 where there is no such beat. The port has two output
 registers that are filled and shown in turn, and a register keeps its beat
 after the beat is taken. For example, once beat 1,023 of the last limb of a
 group is taken, ``dr_data`` shows beat 1,022 of that limb until the first
@@ -475,9 +485,7 @@ drain beat of the next group.
 
 ``rst_n`` clears both registers, so ``dr_data`` is 0 from the second ``clk``
 edge after ``rst_n`` rises at the latest, and stays 0 until the first drain
-beat. ``cfg_rst_n`` alone does not change them. After an abort the beats
-already read are delivered, and from then until the first drain beat of the
-next group ``dr_data`` shows the beat taken before the last one, as above.
+beat. An abort clears them too, as the reset table gives.
 
 Issue rules and bank schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -724,33 +724,33 @@ early and 20 ps late source latency, and the sign-off configuration lists
 ordinary timed paths, with no synchronizer and no exception.
 
 Insertion delay of ``clk`` must stay within 595 ps from the pin to every
-sink, with 100 ps of skew. The first split gave the top tree 300 ps and the
-lane tree 250 ps. Run top-r3 needed 364 to 389 ps to the lane clock pins
-(Top clock tree, runs top-r5 and top-r6), and the signed-off lane tree
-takes up to about 207 ps in flat timing, so the budget was revised:
+sink, with 100 ps of skew, at SS with 5% OCV. Every figure of the budget
+is the late arrival with the functional SDC's late derate of 1.05 on each
+cell and net of the clock path, and without the generator's offset on
+``cfg_clk``. The skew is the spread of those arrivals over the sinks. The
+OCV between a launch and a capture clock path is carried by the setup and
+hold checks of sign-off, with common path pessimism removed. The signed-off
+lane tree takes up to about 215 ps with the derate, so the budget is:
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - target at SS
+     - target at SS, 5% OCV
    * - top tree, ``clk`` pin to each lane's clock pin
-     - at most 380 ps
+     - at most 370 ps
    * - lane tree, lane clock pin to its registers and SRAMs
-     - the signed-off tree, at most 210 ps
+     - the signed-off tree, at most 220 ps
    * - top registers and ``cfg_clk`` registers
-     - every one inside 495 to 590 ps on routed parasitics
+     - every one inside 500 to 590 ps on routed parasitics
    * - operand and drain port registers
      - within 47 ps of the mean arrival that the port budgets count from
 
-With the lane pins at 360 to 375 ps the lane sinks fall between about 505
-and 565 ps, the top registers are balanced to their middle, and the skew
+With the lane pins at 340 to 365 ps the lane sinks fall between about 510
+and 585 ps, the top registers are balanced to their middle, and the skew
 stays inside 100 ps and the latest sink inside 595 ps as long as every top
-register keeps to the window. In release 1.0 ``make clock-flat`` judges
-every row but the last, which the sign-off clocks check judges. Run top-c2
-gives 349.5 to 357.6 ps to the lane pins, 164.2 to 207.1 ps in the lane
-trees, 510.4 to 576.2 ps over every ``clk`` sink (skew 65.8 ps) and 502.1
-to 571.7 ps over the ``cfg_clk`` registers (skew 69.6 ps), all at SS.
+register keeps to the window. ``make clock-flat`` judges every row but the
+last, which the sign-off clocks check judges.
 
 The trunk runs from the corner east along the south band to the channel
 between columns 1 and 2, north up that channel to the middle channel, then

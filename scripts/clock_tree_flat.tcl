@@ -15,10 +15,9 @@ proc ps {value} { format %.1f $value }
 
 proc valid {arrival} { expr {$arrival ne "" && abs($arrival) < 1e20} }
 
-# Tree figures alone
-# The SDC's OCV derate belongs to the slack checks and the cfg_clk source latency models the
-# generator outside racc, so both are taken out before the arrivals are read.
-unset_timing_derate
+# Arrivals with the SDC's OCV derate
+# Each sink is read at its late arrival, with the late derate on every cell and net of its clock
+# path. The cfg_clk source latency models the generator outside racc, so it is taken out.
 foreach clock [all_clocks] { set_clock_latency -source 0 $clock }
 
 if {[llength $flat(bare)]} { fail "not annotated: $flat(bare) read without SPEF, so the arrivals leave out its wires" }

@@ -5,25 +5,25 @@
 # same tree extracted after detailed routing reached the top clk registers in 462 to 542 ps and the
 # lane pins in 294 to 306 ps. The cfg_clk tree, whose wires are short and whose port chain is all
 # cells, moved far less (482 to 618 ps), and 45 of its registers hang 80 um from their leaf behind
-# repair buffers (wire*) and twins. The window is 495 to 590 ps for every top register of both
+# repair buffers (wire*) and twins. The window is 500 to 590 ps for every top register of both
 # clocks, with at most 595 ps of insertion and 100 ps of skew over every sink, lanes included.
-# Arrivals are read as the flat clock check reads them (no derates, no generator offset), and each
-# edit updates an estimate of the arrivals behind it:
+# Arrivals are read as the flat clock check reads them, with the SDC's late derate of 1.05 and
+# without the generator offset, and each edit updates an estimate of the arrivals behind it:
 #
-# - Shift: a chain of BUFx4 (about 25 ps each) at the clk port brings the earliest top register to
-#   505 ps, as far as the lane pins may wait (372 ps, inside their 380 ps budget).
-# - Hoist: a late branch (after 578 ps; a buffer or a clock gate, never a register, whose clock pin
+# - Shift: a chain of BUFx4 (about 26 ps each) at the clk port brings the earliest top register to
+#   504 ps, as far as the lane pins may wait (364 ps, inside their 370 ps budget).
+# - Hoist: a late branch (after 576 ps; a buffer or a clock gate, never a register, whose clock pin
 #   would then see the slow slew of a net that feeds buffers) moves from the output of the tree
 #   buffer that drives it to that buffer's input, which takes the branch one buffer earlier. The
 #   buffer must be one of the tree builder's (clkbuf_*, delaybuf_*); the trunk, the spines, the taps
 #   and their chains are never bypassed. The topmost branch that can move is taken, so a whole late
-#   subtree moves at once, and only if its earliest register stays at or after 505 ps.
+#   subtree moves at once, and only if its earliest register stays at or after 504 ps.
 # - Reattach: a register still late whose leaf is far moves to the nearest leaf of the same clock
 #   behind the same clock gates (ungated if it is), whose registers arrive inside the window.
 # - New leaf: registers still late, with no such leaf near, get a leaf buffer of their own in their
-#   middle, fed from a net of the same tree that reaches its loads between 495 and 520 ps.
-# - Delay: the topmost branch whose registers all come before 505 ps gets a short chain in front of
-#   it, if its latest register stays before 575 ps.
+#   middle, fed from a net of the same tree that reaches its loads between 494 and 519 ps.
+# - Delay: the topmost branch whose registers all come before 504 ps gets a short chain in front of
+#   it, if its latest register stays before 573 ps.
 # - cfg_clk's chain at its port is lengthened or shortened to centre its registers in the window.
 # - A tree buffer left without loads goes.
 #
@@ -31,8 +31,11 @@
 
 source [file join [file dirname [info script]] clock_procs.tcl]
 
-set ::clock_eco(early) 505.0
-set ::clock_eco(late) 578.0
+# The late end leaves about 5 ps below the window's for the patch session's clock buffers, which come
+# after this.
+set ::clock_eco(early) 504.0
+set ::clock_eco(late) 576.0
+set ::clock_eco(lane_pins) 364.0
 set ::clock_eco(reach) 40.0
 set ::clock_eco(added_loads) 4
 
@@ -300,7 +303,7 @@ proc clock_eco_reattach {block tree estimate_name} {
 
 # Late registers still left, far from any leaf behind the same gates, get a new leaf: a buffer in the
 # middle of each group, fed from the nearest net of the tree behind those gates that reaches its
-# loads between 495 and 520 ps, so that the group lands at about 540 ps.
+# loads between 494 and 519 ps, so that the group lands at about 540 ps.
 proc clock_eco_new_leaves {block tree estimate_name inputs_name} {
   upvar $estimate_name estimate
   upvar $inputs_name inputs
@@ -324,7 +327,7 @@ proc clock_eco_new_leaves {block tree estimate_name inputs_name} {
     }
     if {[llength $arrivals]} {
       set arrival [tcl::mathfunc::max {*}$arrivals]
-      if {$arrival >= 495 && $arrival <= 520} {
+      if {$arrival >= $::clock_eco(early) - 10.0 && $arrival <= $::clock_eco(early) + 15.0} {
         lappend sources [list $name $net $arrival [lindex $node 3]]
       }
     }
@@ -396,7 +399,7 @@ proc clock_eco_new_leaves {block tree estimate_name inputs_name} {
 }
 
 # Delay chain of BUFx4 (about 25 ps each at SS) in front of a clock input pin
-set ::clock_eco(step) 25.0
+set ::clock_eco(step) 26.25
 proc clock_eco_chain {block name count iterm} {
   if {$count <= 0} {
     return
@@ -425,7 +428,7 @@ proc clock_eco_shift_clk {block tree estimate_name inputs_name} {
   }
   set earliest [tcl::mathfunc::min {*}$values]
   set count [expr {$earliest < $::clock_eco(early) ? int(ceil(($::clock_eco(early) - $earliest) / $::clock_eco(step))) : 0}]
-  while {$count > 0 && $lane_latest + $count * $::clock_eco(step) > 372.0} {
+  while {$count > 0 && $lane_latest + $count * $::clock_eco(step) > $::clock_eco(lane_pins)} {
     incr count -1
   }
   set root [[$block findInst clk_trunk_root] findITerm A]
@@ -569,7 +572,6 @@ proc clock_eco_prune {block} {
 # The whole clock ECO: measure, shift clk, two rounds of hoists, reattach, new leaves, early
 # branches delayed, cfg_clk's chain, prune
 proc clock_eco {block} {
-  unset_timing_derate
   foreach clock [all_clocks] {
     set_clock_latency -source 0 $clock
   }
@@ -608,9 +610,9 @@ proc clock_eco {block} {
   utl::report "ECO clock: $hoists branches hoisted, $moves registers reattached, $leaves new leaves, $chains early branches delayed, $removed tree buffers removed"
 }
 
-# Arrivals on the parasitics loaded, without the SDC's derates and offset, which the caller restores
+# Arrivals on the parasitics loaded, with the SDC's derates and without the offset, which the caller
+# restores
 proc clock_eco_report {block label} {
-  unset_timing_derate
   foreach clock [all_clocks] {
     set_clock_latency -source 0 $clock
   }

@@ -115,7 +115,7 @@ proc balance {name buffer measure target {rounding round}} {
   set load [$buffer findITerm A]
   lassign [centre_of $buffer] x y
   set x [expr {$x - 1.0}]
-  set step 22.0
+  set step 23.1
   set count [chain_length $name]
   set value [{*}$measure]
   for {set round 0} {$round < 6} {incr round} {

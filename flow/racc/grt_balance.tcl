@@ -14,8 +14,7 @@ source $::env(TOP_TREE_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Arrivals without derates and generator offset, as the tree step balanced them
-unset_timing_derate
+# Arrivals with the SDC's late derate and without the generator offset, as the tree step balanced them
 foreach clock [all_clocks] {
   set_clock_latency -source 0 $clock
 }
@@ -38,6 +37,10 @@ foreach kind {min max} {
   if {![regexp $pattern $clock_pin -> lane_path($kind)]} {
     utl::error FLW 972 "no $kind clock tree path on the lane clock pin in $::env(LANE_SLOW_LIB)"
   }
+}
+set late_derate 1.05
+foreach kind {min max} {
+  set lane_path($kind) [expr {$lane_path($kind) * $late_derate}]
 }
 set lane_middle [expr {($lane_path(min) + $lane_path(max)) / 2}]
 
@@ -85,9 +88,9 @@ proc chain_value {groups kind middle} {
 }
 
 # Rounds
-# A chain buffer moves its registers by 25 to 29 ps. Roots go first, so that the taps behind them
+# A chain buffer moves its registers by 26 to 30 ps. Roots go first, so that the taps behind them
 # are judged after the move.
-set step 26.0
+set step 27.3
 foreach kinds {{lane root} {tap} {tap}} {
   load_clock_parasitics
   sta::worst_slack_cmd max

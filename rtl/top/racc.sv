@@ -247,6 +247,7 @@ module racc
   racc_drain u_drain (
     .clk                    (clk),
     .clk_reset              (clk_reset),
+    .abort                  (cfg_reset_clk),
     .scan_en                (scan_en),
     .group_idle             (group_idle),
     .drain_enable           (drain_enable),

@@ -5,7 +5,8 @@
 // coming back from the lanes always finds room. Every slice keeps its own copy of the FIFO and
 // output control, run from its own lane's valid, so no control bit crosses the south band.
 // dr_ready reaches only the select registers of the slices and the take register, and the
-// credits, reads and sequencer work from the take one cycle later.
+// credits, reads and sequencer work from the take one cycle later. An abort clears the slices and
+// credits as rst_n does, so no beat read for the aborted group leaves the port after it.
 module racc_drain
   import racc_pkg::*;
 #(
@@ -13,6 +14,7 @@ module racc_drain
 ) (
   input  logic                                   clk,
   input  logic                                   clk_reset,
+  input  logic                                   abort,
   input  logic                                   scan_en,
   input  logic                                   group_idle,
   input  logic                                   drain_enable,
@@ -48,13 +50,35 @@ module racc_drain
   // channel beside the dr_valid pin
   localparam int PORT_SLICE = 5;
 
+  // Abort clear
+  //
+  // A read issued just before the abort still comes back from the lanes up to DRAIN_LATENCY+2
+  // edges later, so the clear is held that long after the abort ends and drops it too.
+  localparam int CLEAR_TAIL = DRAIN_LATENCY + 2;
+  localparam int TAIL_BITS = $clog2(CLEAR_TAIL + 1);
+
+  logic [TAIL_BITS-1:0] clear_tail;
+  logic                 drain_clear;
+
+  always_ff @(posedge clk) begin
+    if (clk_reset) begin
+      clear_tail <= '0;
+    end else if (abort) begin
+      clear_tail <= TAIL_BITS'(CLEAR_TAIL);
+    end else if (clear_tail != '0) begin
+      clear_tail <= clear_tail - 1'b1;
+    end
+  end
+
+  assign drain_clear = clk_reset | abort | (clear_tail != '0);
+
   // Port take
   wire [LANES-1:0] slice_valid;
 
   assign dr_valid = slice_valid[PORT_SLICE];
 
   always_ff @(posedge clk) begin
-    if (clk_reset) begin
+    if (drain_clear) begin
       beat_taken <= 1'b0;
     end else begin
       beat_taken <= dr_valid & dr_ready;
@@ -79,7 +103,7 @@ module racc_drain
 
   // read_done holds the reads until the sequencer leaves DRAIN
   always_ff @(posedge clk) begin
-    if (clk_reset) begin
+    if (drain_clear) begin
       outstanding <= '0;
       read_done <= 1'b0;
     end else begin
@@ -145,7 +169,7 @@ module racc_drain
     assign slice_valid[l] = |(shown & output_valid);
 
     always_ff @(posedge clk) begin
-      if (clk_reset) begin
+      if (drain_clear) begin
         shown <= 2'b01;
         shown_previous <= 1'b0;
       end else begin
@@ -164,10 +188,10 @@ module racc_drain
     assign fill_enable = {fill & fill_slot, fill & ~fill_slot};
     assign fifo_pop = fill & ~fifo_empty;
     assign fifo_push = arrival & ~(fill & fifo_empty);
-    assign head_select = read_slot & {FIFO_DEPTH{~fifo_empty}};
+    assign head_select = read_slot & {FIFO_DEPTH{~fifo_empty & ~drain_clear}};
 
     always_ff @(posedge clk) begin
-      if (clk_reset) begin
+      if (drain_clear) begin
         fill_slot <= 1'b0;
         output_valid <= '0;
         write_slot <= FIFO_DEPTH'(1);
@@ -206,9 +230,9 @@ module racc_drain
     end
 
     // The bypass from the lanes is one more term of the FIFO read, so the output registers
-    // need no separate 2:1 mux
+    // need no separate 2:1 mux. Both terms are off during a clear, which loads 0.
     always_comb begin
-      output_next = arrival_data & {SLICE_BITS{fifo_empty}};
+      output_next = arrival_data & {SLICE_BITS{fifo_empty & ~drain_clear}};
       for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
         output_next = output_next | (entries[slot] & {SLICE_BITS{head_select[slot]}});
       end
@@ -221,7 +245,7 @@ module racc_drain
 
       racc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (fill_enable[slot] | clk_reset),
+        .enable      (fill_enable[slot] | drain_clear),
         .test_enable (scan_en),
         .gated_clk   (output_clk)
       );
