@@ -1293,18 +1293,19 @@ rises no earlier than 4 ``clk`` cycles after the synchronizer sees
 reset ends is answered normally. The interface specification (Clocks and
 resets) gives the full rules.
 
-After an abort by ``cfg_rst_n`` alone, no further operand beat is
+After an abort (``cfg_rst_n`` alone during a group), or after ``rst_n``
+alone during a group, the key-switch units and ModDown are part-way
+through the old group. After an abort no further operand beat is
 accepted and no further drain read is issued. ``dr_valid`` and
 ``dr_data`` are 0 from the first ``clk`` edge after the abort reaches the
 ``clk`` logic, at most 8 ``clk`` cycles after ``cfg_rst_n`` falls, until
 the next group's first drain beat, and nothing read for the old group
 leaves the port after that edge. Until then ModDown can still take beats
-of the old group, one a cycle. The key-switch units and ModDown are then
-part-way through the old group, and nothing on the data ports marks where
-it ended. Both must be flushed or reset before the next START, because
-the drain carries no tag and an unflushed stream stays misaligned. A
-ModDown flushed or reset after ``dr_valid`` has fallen receives the next
-group's beat 0 first.
+of the old group, one a cycle. Nothing on the data ports marks where the
+old group ended, and both neighbours must be flushed or reset before the
+next START, because the drain carries no tag and an unflushed stream stays
+misaligned. A ModDown flushed or reset after ``dr_valid`` has fallen
+receives the next group's beat 0 first.
 
 Software
 --------

@@ -36,7 +36,15 @@ synchronous paths (no synchronizer). A signal that goes from ``clk`` to
 
 ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk``
 domain. Both are active low and asynchronous at the pins. Each passes a
-two-flop synchronizer and then acts as a synchronous reset. Each reset must
+two-flop synchronizer and then acts as a synchronous reset. ``rst_n`` acts
+in the ``clk`` logic from the third ``clk`` edge after its pin falls, so
+``op_ready`` and ``dr_valid`` are low from the fourth. The register file
+sees it at the first ``cfg_clk`` edge after that, and from then ARREADY,
+AWREADY and WREADY are low and START is refused. ``cfg_rst_n`` acts in the
+register file from the second ``cfg_clk`` edge after its pin falls, so
+every AXI valid and ready output is low from the third. The abort reaches
+the ``clk`` logic at the first ``clk`` edge after that second ``cfg_clk``
+edge. Each reset must
 be held low for at least **4 cycles of cfg_clk** (8 cycles of ``clk``).
 That covers the synchronizer, the reset pipeline to the lanes (two stages),
 and the one-stage crossing of each synchronized reset into the other domain.
@@ -67,33 +75,32 @@ What each reset does:
        for the aborted group that has not been taken: ``dr_valid`` and
        ``dr_data`` are 0 from the first ``clk`` edge after the abort
        reaches the ``clk`` logic until the first drain beat of the next
-       group. The abort reaches the ``clk`` logic at the first ``clk`` edge
-       after the second ``cfg_clk`` edge after ``cfg_rst_n`` falls. The
-       ``clk`` logic is idle from then on.
+       group. The ``clk`` logic is idle from then on.
      - The register file, AXI state, status and tables are reset to the
        values in the register table. All AXI valid and ready outputs are low
-       while the reset lasts.
+       while the reset lasts. An error flag of the aborted group that is on
+       its way when the reset begins may still be set after it ends.
    * - both
      - everything is reset
      - everything is reset
 
-After an abort (``cfg_rst_n`` alone during a group) the key-switch units and
-ModDown are still part-way through the old group, and nothing on the data
-ports shows where the old group ended. The integrator must flush or reset
-both neighbours before the next START. The drain carries no tag, so a
-stream that is not flushed stays misaligned. Every drain beat of the old
-group is taken at or before the ``clk`` edge at which ``dr_valid`` falls,
-so a ModDown flushed or reset after that receives the next group's beat 0
-first. Between the fall of ``cfg_rst_n`` and that edge, which is at most
-8 ``clk`` cycles later, ModDown can still take beats of the old group, one
-a cycle.
+After an abort (``cfg_rst_n`` alone during a group), or after ``rst_n``
+alone during a group, the key-switch units and ModDown are still part-way
+through the old group, and nothing on the data ports shows where the old
+group ended. The integrator must flush or reset both neighbours before the
+next START. The drain carries no tag, so a stream that is not flushed stays
+misaligned. Every drain beat of the old group is taken at or before the
+``clk`` edge at which ``dr_valid`` falls, so a ModDown flushed or reset
+after that receives the next group's beat 0 first. After an abort that
+edge comes at most 8 ``clk`` cycles after ``cfg_rst_n`` falls, and until
+then ModDown can still take beats of the old group, one a cycle.
 
 No port accepts a transfer while the logic behind it is in reset. The lanes
 leave reset before the operand and drain ports can accept anything:
 ``op_ready`` rises no earlier than 4 ``clk`` cycles after ``rst_n`` is seen
 high by the synchronizer. An AXI access in the first ``cfg_clk`` cycle after
-either reset ends is answered normally (ready may be low for a few cycles
-first; the access then completes).
+either reset ends is answered normally (ready may be low until the third
+``cfg_clk`` edge after the pin rises; the access then completes).
 
 Top ports
 ---------
@@ -312,7 +319,8 @@ write of an address that is not listed returns SLVERR; a read then returns
      - IRQ_ENABLE
      - RW
      - 0
-     - bits 15:1 enable the matching STATUS bit onto ``cfg_irq``
+     - bits 15:1 enable the matching STATUS bit onto ``cfg_irq``; bits 7:5
+       read back what was written and enable nothing
    * - 0x010
      - GROUP
      - RW
@@ -412,7 +420,9 @@ cycles, as in this example:
    * - START while BUSY, or while ``rst_n`` is in reset
      - START is ignored and START_ERR is set; the rest of the CTRL write
        (PARITY_INVERT) is performed, and the response is OKAY while BUSY,
-       SLVERR during ``rst_n``
+       SLVERR during ``rst_n``. A START performed before the register file
+       sees ``rst_n`` is answered OKAY. Its group is lost with the reset, and
+       BUSY clears.
    * - a W1C write to STATUS in the cycle in which the clock domain sets the
        same bit
      - the bit stays set
@@ -452,8 +462,10 @@ where MontMul(a, b) = a * b * 2^-28 mod q, fully reduced. Pass 0 of a limb
 writes the product, and later passes add to the stored sum with a modular
 adder (result below q). After the last pass of a limb the unit drains it:
 drain beat d carries positions 8d to 8d+7, for d = 0 to 1,023, and then the
-next limb starts. DONE is set, and BUSY cleared, in the cycle after the last
-drain beat of the last limb is taken.
+next limb starts. DONE is set, and BUSY cleared, in the first ``cfg_clk``
+cycle that starts at least one ``clk`` cycle after the ``clk`` edge at which
+the last drain beat of the last limb is taken. Every error bit that a group
+sets is set no later than its DONE.
 
 The address tag of beat a must equal a (its count within the pass) and the
 limb tag must equal the expected tag. The unit addresses by its own count.
@@ -468,6 +480,8 @@ still needs beats; the unit never accepts more than R * 1,024 beats for a
 limb. It can be low in any cycle, including within a pass (the issue rules
 below). While a limb drains, ``op_ready`` is low. The first beat of the
 next limb can be accepted while that drain is still being delivered.
+``op_valid`` may fall before its beat is accepted. A beat is taken only in
+a cycle in which ``op_valid`` and ``op_ready`` are both high.
 
 ``dr_valid``, once high, stays high with ``dr_data`` unchanged until the
 beat is taken, or until ``rst_n`` or an abort withdraws it. ``dr_ready``
@@ -518,7 +532,7 @@ Throughput
 ~~~~~~~~~~
 
 A pass with no gap on ``op_valid`` takes 1,024 cycles from its first to its
-last accepted beat. A limb takes about (R + 1) * 1,024 cycles plus the
+last accepted beat, and up to four more when it follows a change of g. A limb takes about (R + 1) * 1,024 cycles plus the
 flush and at most four cycles for each change of g.
 
 With ``MULTIPLIERS_PER_LANE`` = 1 and no gap on ``op_valid``, a beat is

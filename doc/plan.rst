@@ -24,7 +24,7 @@ key-switch side sends R passes of 1,024 beats in natural order. Beat a
 carries, for input lanes l = 0 to 7, the residues ``ct0``, ``ct1`` and
 ``pt`` of source position k = 8a + l, together with the limb tag and the
 address tag a. A beat covers eight of the 8,192 positions of the tile, so
-a pass with no gap takes exactly 1,024 cycles.
+a pass with no gap takes 1,024 cycles, plus the wait at a change of g.
 
 Each of the eight positions of a beat goes to a different lane. A lane
 multiplies ``ct0`` and ``ct1`` by ``pt`` in two Montgomery multipliers.
