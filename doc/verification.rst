@@ -84,10 +84,13 @@ stops at once if the two disagree, so ``drain.hex`` checks the bench as
 well as the design. Every drain beat taken is compared with these sums, and
 a beat that is offered must keep ``dr_data`` until it is taken. In every
 cycle in which ``dr_valid`` is low, ``dr_data`` must show the beat taken
-before the last one since ``rst_n``, or 0 where there is none, as the
-interface specification states. This is judged from the second ``clk``
-edge after ``rst_n`` rises, so after the power-on reset, after every later
-``rst_n`` and through every abort. Register
+before the last one since ``rst_n`` or an abort, or 0 where there is none,
+as the interface specification states. This is judged from the second
+``clk`` edge after ``rst_n`` rises, so after the power-on reset and after
+every later ``rst_n``. After an abort the bench finds the ``clk`` edge at
+which the drain is cleared (the first ``clk`` edge after the abort reaches
+the ``clk`` logic), and from that edge ``dr_valid`` and ``dr_data`` must be
+0 until the next group has sent its first limb. Register
 reads are compared with a copy of the register file kept by the bench.
 In every run the read channel is also judged cycle by cycle, on the values
 that each ``cfg_clk`` edge samples: ARREADY is high exactly in the cycles
@@ -190,13 +193,20 @@ which takes 10 to 15 s of CPU time on the RTL.
      - R5
    * - reset_cfg
      - ``+test=reset_cfg +seed=8``
-     - ``cfg_rst_n`` alone in mid-pass and in mid-drain, while the operand
-       and drain drivers and a STATUS poller keep going. No beat is
-       accepted afterwards, every AXI ready and valid and ``cfg_irq`` stay
-       low while the reset lasts, drain beats already read arrive in order
-       and then ``dr_valid`` stays low, and every register reads its reset
-       value. ID is read in the first cycle after. The bench then flushes
-       its streams and runs a new group to the end.
+     - First two aborts with the drain full. A group of one limb and one
+       rotation stops taking drain beats after beat 500, and 30 cycles
+       later ``cfg_rst_n`` is held low for 4 ``cfg_clk`` cycles. ModDown
+       then keeps ``dr_ready`` low until the next group's operands are all
+       in, or raises it before the next START. Either way the first beat
+       taken must be beat 0 of the new group, which must deliver 1,024
+       correct beats and end with DONE alone. Then ``cfg_rst_n`` alone in
+       mid-pass and in mid-drain, while the operand and drain drivers and
+       a STATUS poller keep going. No beat is accepted afterwards, every
+       AXI ready and valid and ``cfg_irq`` stay low while the reset lasts,
+       and every register reads its reset value. ID is read in the first
+       cycle after. Drain beats may still be taken, in order, up to the
+       edge at which the drain is cleared, and none after it. The bench
+       then flushes its streams and runs a new group to the end.
      - R5
    * - reset_both
      - ``+test=reset_both +seed=9``
@@ -1306,8 +1316,9 @@ edge falls on the ``clk`` edge, as in the runs whose seed is a multiple of
        through the cycle in which ``cfg_rst_n`` fell and the count through
        the cycle in which it rose, since the count stops when the abort
        reaches the ``clk`` domain and the minimum reset length covers that
-       crossing. The same value after the drain beats that follow the
-       abort and before the next START. Then 0 after START while the
+       crossing. The same holds after each abort with the drain full.
+       The value is read again 350 cycles after the abort in mid-drain
+       and before the next START, and must not have changed. Then 0 after START while the
        bench holds its operands back, and at the end a ``cfg_rst_n``
        between groups, after which CYCLES must still hold the last
        group's count in the first cycle.

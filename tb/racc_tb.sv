@@ -186,6 +186,13 @@ module racc_tb;
   int drain_count;
   longint drain_last;
 
+  // drain after an abort
+  longint abort_clear_edge;
+  bit drain_quiet;
+  int quiet_epoch;
+  int quiet_takes;
+  int stream_epoch;
+
   // AXI master
   localparam int FULL_ACCESS = 0;
   localparam int REQUEST_ONLY = 1;
@@ -347,6 +354,20 @@ module racc_tb;
     forever begin
       @(posedge rst_n);
       rst_n_rise_time = $realtime;
+    end
+  endtask
+
+  // cfg_rst_n alone reaches the clk logic at the first clk edge after the second cfg_clk edge
+  // after it falls, and the drain must be clear from the clk edge after that.
+  task automatic watch_aborts();
+    longint start;
+    forever begin
+      @(negedge cfg_rst_n);
+      if (!rst_n)
+        continue;
+      start = cfg_cycle;
+      wait (cfg_cycle == start + 2);
+      abort_clear_edge = cycle + 2;
     end
   endtask
 
@@ -661,6 +682,7 @@ module racc_tb;
     accept_last = -1;
     drain_last = -1;
     op_forbidden = 0;
+    stream_epoch++;
     op_enable = 1;
   endtask
 
@@ -822,8 +844,10 @@ module racc_tb;
     logic [447:0] taken_last;
     logic [447:0] taken_before;
     int edges_out_of_reset;
+    bit quiet_reported;
     fire = 0;
     held = 0;
+    quiet_reported = 0;
     seen = '0;
     taken_last = '0;
     taken_before = '0;
@@ -831,11 +855,14 @@ module racc_tb;
     forever begin
       @(posedge clk);
       #(drive_skew_ps * 1ps);
-      if (fire) begin
+      if (fire && drain_quiet)
+        quiet_takes++;
+      else if (fire) begin
         drain_taken(seen);
         taken_before = taken_last;
         taken_last = seen;
-      end else if (held && drain_stable_check && (!dr_valid || dr_data !== seen))
+      end else if (held && drain_stable_check && (!dr_valid || dr_data !== seen)
+                   && !(rst_n && cycle == abort_clear_edge && !dr_valid))
         fail("dr_valid fell or dr_data changed before the drain beat was taken");
 
       // dr_data while dr_valid is low
@@ -850,6 +877,28 @@ module racc_tb;
         edges_out_of_reset = rst_n_rise_time < last_edge_time ? 1 : 0;
       else if (edges_out_of_reset < 2)
         edges_out_of_reset++;
+
+      // An abort drops every beat held in the drain, and the port stays quiet until the next
+      // group has sent its first limb, because no drain can begin before that.
+      if (rst_n && cycle == abort_clear_edge) begin
+        taken_last = '0;
+        taken_before = '0;
+        drain_quiet = 1;
+        quiet_epoch = stream_epoch;
+        quiet_takes = 0;
+        quiet_reported = 0;
+      end else if (!rst_n)
+        drain_quiet = 0;
+      else if (drain_quiet && stream_epoch != quiet_epoch && stream_next >= group_rotations * PASS_BEATS) begin
+        drain_quiet = 0;
+        if (quiet_takes > 0)
+          fail($sformatf("%0d drain beats taken between an abort and the next group's drain", quiet_takes));
+      end
+      if (checking && drain_quiet && dr_valid && !quiet_reported) begin
+        fail($sformatf("dr_valid is high after an abort, before the next group's drain (clear edge %0d)",
+                       abort_clear_edge));
+        quiet_reported = 1;
+      end
       if (checking && edges_out_of_reset >= 2 && !dr_valid && dr_data !== taken_before)
         for (int lane = 0; lane < 8; lane++)
           if (dr_data[56 * lane +: 56] !== taken_before[56 * lane +: 56]) begin
@@ -2244,6 +2293,7 @@ module racc_tb;
     drain_total = group_limbs * PASS_BEATS;
     drain_count = 0;
     op_forbidden = 0;
+    stream_epoch++;
     op_restart = 1;
     op_enable = 1;
   endtask
@@ -2287,6 +2337,68 @@ module racc_tb;
     axi_abort = 0;
   endtask
 
+  // cfg_rst_n alone for exactly its minimum length, with no AXI access open.
+  task automatic pulse_cfg_reset();
+    wait_edge_phase(cycle, random_range(150, period_ps - 150));
+    assert_resets(0, 1);
+    #(8 * period_ps * 1ps);
+    release_resets();
+    axi_abort = 0;
+  endtask
+
+  // An abort while dr_ready is low and the drain is full, then a new group. The drain sink either
+  // keeps dr_ready low until the new group's operands are all in, or raises it before START.
+  // Either way the first beat taken must be beat 0 of the new group.
+  task automatic abort_full_drain(input bit ready_first, input logic [27:0] modulus, input string next_case,
+                                  input int next_rotations);
+    op_enable = 0;
+    case_rotations = 1;
+    case_limbs = 1;
+    case_q[0] = modulus;
+    for (int r = 0; r < 16; r++)
+      case_galois[r] = r == 0 ? 14'(2 * random_range(0, 8191) + 1) : 14'd1;
+    make_operands(0);
+    load_group(1, 1, random_range(0, 255));
+    dr_hold = 0;
+    dr_hold_at = 501;
+    begin_stream();
+    start_group(0);
+
+    // stall after beat 500
+    wait_until_drained(501, 8000);
+    clk_wait(30);
+    if (!dr_valid || drain_count != 501)
+      fail($sformatf("dr_valid is %0d with %0d drain beats taken before the abort", dr_valid, drain_count));
+    else if (dr_data !== expected_drain[501])
+      fail("dr_data does not show drain beat 501 while it waits for dr_ready");
+    dr_hold = 1;
+    dr_hold_at = -1;
+
+    // abort, then ModDown and the key-switch side flushed
+    pulse_cfg_reset();
+    op_enable = 0;
+    shadow_reset();
+    note($sformatf("cfg_rst_n fell in clk cycle %0d, the drain is judged clear from clk edge %0d",
+                   reset_assert_cycle, abort_clear_edge));
+    expect_cycles_aborted("after cfg_rst_n with the drain full");
+    if (ready_first) begin
+      dr_hold = 0;
+      clk_wait(40);
+    end
+
+    // next group
+    load_case(next_case);
+    load_group(next_rotations, 1, case_first_tag);
+    begin_stream();
+    start_group(0);
+    wait_until_accepted(stream_total, 10000);
+    if (!ready_first) begin
+      clk_wait(40);
+      dr_hold = 0;
+    end
+    finish_group(0, 10000);
+  endtask
+
   // cfg_rst_n alone, mid-pass and mid-drain, while the port drivers and a STATUS poller keep going.
   // CYCLES keeps what an abort left until the next START, and a cfg_rst_n between groups leaves it.
   task automatic test_reset_cfg();
@@ -2294,8 +2406,11 @@ module racc_tb;
     logic [1:0] response;
     int drained_at_abort;
 
-    load_case("basic");
     power_on_reset(random_range(4, 8), 0);
+    abort_full_drain(0, 28'h0fb_20001, "drain_hazard", 2);
+    abort_full_drain(1, 28'h0ff_c4001, "basic", 1);
+
+    load_case("basic");
     op_idle_percent = 10;
     dr_idle_percent = 10;
     load_group(2, 1, case_first_tag);
@@ -2346,22 +2461,17 @@ module racc_tb;
     if (data !== ID_VALUE)
       fail("ID read in the first cycle after cfg_rst_n is wrong");
     expect_cycles_aborted("after cfg_rst_n in mid-drain");
-    clk_wait(150);
-    note($sformatf("%0d drain beats delivered after cfg_rst_n", drain_count - drained_at_abort));
-    if (drain_count - drained_at_abort > 64)
-      fail($sformatf("%0d drain beats delivered after cfg_rst_n", drain_count - drained_at_abort));
-    dr_valid_forbidden = 1;
-    clk_wait(200);
+    clk_wait(350);
+    note($sformatf("%0d drain beats taken after cfg_rst_n fell, the last at clk edge %0d, clear from edge %0d",
+                   drain_count - drained_at_abort, drain_last, abort_clear_edge));
     poller_on = 0;
     clk_wait(20);
     shadow_reset();
     check_registers();
     expect_register(STATUS_ADDRESS, 32'h0, '1);
-    expect_cycles(held_cycles, "after the drain beats that followed the abort");
+    expect_cycles(held_cycles, "after cfg_rst_n in mid-drain");
 
     op_enable = 0;
-    dr_valid_forbidden = 0;
-    drain_stable_check = 1;
     load_group(2, 1, case_first_tag);
     begin_stream();
     start_group(0);
@@ -2725,6 +2835,11 @@ module racc_tb;
     drain_total = 0;
     drain_count = 0;
     drain_last = -1;
+    abort_clear_edge = -1;
+    drain_quiet = 0;
+    quiet_epoch = 0;
+    quiet_takes = 0;
+    stream_epoch = 0;
     axi_abort = 0;
     write_go = 0;
     read_go = 0;
@@ -2755,6 +2870,7 @@ module racc_tb;
     fork
       run_clocks();
       watch_reset_release();
+      watch_aborts();
       run_watchdog();
       stop_on_errors();
       drive_operands();
