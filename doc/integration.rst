@@ -55,6 +55,11 @@ session of the routed ECO also puts a repeater on any cell input over its
 slew limit and sizes up gates on paths under 10 ps of setup before its
 reroute.
 
+The figures below are those of the first layout of release 2.0, whose
+clock figures were read without the derate. The second layout, with the
+drain cleared by an abort and the tree built with the derate, is not yet
+signed off.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 18 30 24
@@ -1204,7 +1209,12 @@ judged. The check reads the late arrival at each sink, so its means lie 8
 to 10 ps after the clock points above, which take each register midway
 between its early and late arrival. The port register row comes from the
 sign-off clocks check, which works with OCV and counts from the clock
-point. All figures are run c2's.
+point. The figures below are those of release 1.0 (run c2), read before
+the check applied the derate and judged against the earlier split (380
+ps to the lane pins, 210 ps for the lane tree, a window of 495 to 590
+ps). With the derate each arrival reads about 5% later. The second
+layout of release 2.0, whose tree is built to the budget above, has not
+reached the check yet.
 
 .. list-table::
    :header-rows: 1

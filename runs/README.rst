@@ -664,6 +664,44 @@ fakeram model with its single typical view and are estimates.
      - passed (sign-off draw)
      - 29,868 synthesized, 7,510.9 um2; 447.4 mW; static drop 2.015%
      - `release2.rst`, `release2_b9_top.txt`
+   * - top-e1
+     - racc
+     - second layout of release 2.0 (the tree and drain of ``14af6ca``):
+       stopped at the global-route gate on setup at lane 7's
+       ``parity_seen[7]``, behind three placement repeaters left where
+       the drain cells stood before the drain band step
+     - -146.7 (global route)
+     -
+     - +5.1 at FF (global route)
+     - 0
+     - not run
+     -
+     - `release2.rst`
+   * - top-f2
+     - racc
+     - top-e1's build from global placement with ``f6e5760``: routed, clock
+       ECO (estimate 512.1 to 575.7 ps with the derate), two repair
+       rounds; stopped in the patch session (FLW-0989, 4 settings clock
+       gates found, 10 expected)
+     - -40.7 (round 2)
+     - -677.3 (round 2)
+     - +13.3 at FF (round 2)
+     - 0
+     - not run
+     -
+     - `release2.rst`
+   * - c6
+     - both
+     - ``make lane-final`` and ``make top-final`` on a clean clone of
+       ``f6e5760``, empty build folder: every database read byte for byte
+       as top-f2's; stopped in the patch session, no sign-off
+     -
+     -
+     -
+     -
+     - not run
+     -
+     - `release2.rst`
    * - top-g0 to top-g3
      - racc
      - run top-r3's routed database with its supply grid rebuilt, sign-off

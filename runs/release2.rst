@@ -790,10 +790,97 @@ lane, at commit ``d090cac``. It is not a release run: its stages up to the
 routed ECO came from run c5's build folder by their stamps, and its
 sign-off applied ``--record``, not the release bars.
 
+The second layout of release 2.0: runs top-e1 and top-f2
+--------------------------------------------------------
+
+Commit ``14af6ca`` clears the drain on an abort and builds and judges the
+clock tree with the functional SDC's 5% OCV derate (the plan's clock
+budget: 370 ps to the lane pins, 220 ps for the lane tree, a window of 500
+to 590 ps, all read at the late arrival with the derate). The lane does
+not change. Both runs below used a clean clone of ``ef16a01`` with the
+working tree of ``14af6ca`` (the same flow, RTL and constraints), an empty
+build folder under ``/var/cache`` and ``NUM_CORES=8``. The name top-e1 is
+also that of a release 1.0 run in the routed ECO record, and commit
+``f6e5760`` cites this one.
+
+Run top-e1 (``make lane-final``, then ``make top-final``, 2026-12-30 from
+07:50) stopped at the global-route gate. Setup at SS read -47.3 ps after
+the tree and -146.7 ps after global route, at lane 7's
+``u_drain/parity_seen[7]``. Its data ran from the gate of the sync clear
+(x = 252 um, south band) through three placement repeaters up to y = 227
+um and back to the register at x = 78 um, 785 ps of wire. The
+timing-driven global placer had buffered that net where both drain cells
+stood before ``drain_band.tcl`` moved them into the south band. Commit
+``f6e5760`` takes such chains out after the move (a chain driven by a
+drain cell, loading only drain cells and standing partly outside the
+band): two chains, four repeaters.
+
+Run top-f2 is the same build folder from global placement on, with
+``f6e5760``'s drain band step (14:23 onward, the other cores shared with
+run c6 below and CI).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, SS with the derate
+     - top-e1
+     - top-f2
+   * - setup after the tree
+     - -47.3 ps (``parity_seen[7]``)
+     - -13.1 ps (lane 1's scan hop at the functional period)
+   * - setup after global route
+     - -146.7 ps (stopped)
+     - -9.9 ps (column 3's ``mod_qinv[17]``)
+   * - hold after global route, SS and FF
+     - +19.4 ps, +5.1 ps
+     - +21.4 ps, +4.3 ps
+   * - top registers before the routed clock ECO
+     - not reached
+     - ``clk`` 485.8 to 579.9 ps, ``cfg_clk`` 535.7 to 595.2 ps
+   * - the clock ECO's estimate after its edits
+     - not reached
+     - ``clk`` 512.1 to 575.7 ps, ``cfg_clk`` 508.6 to 568.0 ps
+   * - setup, routed ECO round 1 before and after repair
+     - not reached
+     - -45.6 ps, -16.3 ps (hold at FF -21.7 ps, -0.6 ps)
+   * - setup, routed ECO round 2 after repair
+     - not reached
+     - -40.7 ps, 45 endpoints (hold +19.7 ps at SS, +13.3 ps at FF)
+
+The clock ECO put one ``BUFx4`` at the ``clk`` port, hoisted 12 late
+branches (the north band's taps 3 and 4, the west band, one ``cfg_clk``
+branch) and removed 6 tree buffers; its figures are the stage's own
+estimate, not the flat clock check, which needs the sign-off's
+parasitics. The patch session then stopped:
+
+::
+
+  [ERROR FLW-0989] the settings clock step found 4 clock gates and 112 registers, not 10 and 112
+
+The step that gives the settings registers of columns 2 and 3 a later
+clock (commit ``d090cac``) expects ten modulus clock gates, the original
+and its copies from ``gates_to_sinks.tcl``. This placement left two per
+column, so the step's count no longer holds. Setup after round 2 (-40.7
+ps, worse than round 1's -16.3 ps) has not been read path by path.
+
+Run c6 was ``make lane-final`` and then ``make top-final`` on a clean
+clone of ``f6e5760`` with an empty build folder, from 14:24. Its lane's
+final database and its top's global placement are byte for byte those of
+runs top-e1 and top-f2 (SHA-1 ``09e2a5c7`` and ``8d1c9adb``), and so is
+its routed ECO's database (``4f851ab7``). The first command ran
+``lane-final`` and ``top-final`` in one make, which cannot read the top's
+lane views before they exist, so the top started 40 minutes late (15:47).
+It was stopped at 20:04 in its patch session, which top-f2 had shown to
+fail. No sign-off ran on this layout. Report lines of both runs are in
+``runs/release2_f2_top.txt``.
+
 What was not run
 ----------------
 
-- A passing release run. Run c5 is the release run of commit ``2ae152c``
+- A passing release run of the second layout (runs top-e1, top-f2 and
+  c6 above): its top stops in the routed ECO's patch session, and neither
+  level was signed off on it.
+- A passing release run of the first layout. Run c5 is the release run of commit ``2ae152c``
   from an empty build folder: its lane passes with the release bars, its
   top fails its sign-off on 1.3 ps of setup and the flat clock check on
   two registers 1.1 ps past the window. Run top-b9 signs off the top of

@@ -40,11 +40,19 @@ registers 1.1 ps past the window (Status, Open). Commit `d090cac` mends
 both in the routed ECO's patch session, and run top-b9, its patch session
 and final stage on run c5's build, gives SIGNOFF PASS at the top with its
 figures recorded in `runs/signoff.csv`, beside run c5's lane (lane-b3b's
-byte for byte, recorded too). The release run of that commit, from an
-empty build folder, is still to be made (Open). The
+byte for byte, recorded too). Two faults of that layout then needed a
+second one: an abort by `cfg_rst_n` alone left drain beats of the aborted
+group to reach ModDown as the start of the next group, and the flow judged
+the `clk` insertion without the 5% OCV derate (about 611 ps with it on run
+top-b9, scaled, against 595 ps). Commit `14af6ca` clears the drain on an
+abort and builds and judges the tree with the derate, and commit `ab71d98`
+adds the abort to the testbench. The second layout (runs top-e1, top-f2
+and c6, `runs/release2.rst`) stops in the routed ECO's patch session and is
+not signed off (Open), so the table below still gives the first layout,
+whose RTL is the one before the mend. The
 figures below name their run: run c5 is commit `2ae152c`, top-b9 `d090cac`, lane-b3b
 `da08819`, lane-b2 `4e18575`, top-b5 `f98e0a7` with the patch session of
-`0dbab2a`, top-b8 `848efd7`; the last column is release 1.0's (run c2),
+`0dbab2a`, top-b8 `848efd7`, top-f2 and c6 `f6e5760`; the last column is release 1.0's (run c2),
 the reference of this revision.
 
 | target (SS 0.63 V 100 C, 5% OCV) | limit | release 2.0 | run | release 1.0 (run c2) |
@@ -57,10 +65,10 @@ the reference of this revision.
 | top setup slack, extracted, lanes by their views | >= 0 at 941 ps | +13.9 ps at SS (+205.2 ps at TT, +270.4 ps at FF), on lane 1's scan hop timed by the lane view at the functional period; run c5 **-1.3 ps** at column 3's `mod_q[27]`, run top-b8 -2.4 ps; `runs/release2.rst` gives the paths | top-b9, c5, top-b8 | +16.5 ps |
 | top hold slack | >= 0 | +13.8 ps at SS, +4.3 ps at FF on the scan hop into column 2's `mod_qinv[0]`, whose clock the settings delay moved (next path +14.2 ps); run c5 +22.0 ps at SS, +13.9 ps at FF | top-b9, c5 | +21.5 ps at SS, +14.1 ps at FF |
 | flat timing, both levels' netlists and parasitics | >= 0 | setup +21.2 ps at SS (column 2's `mod_q[22]`); hold +13.8 ps at SS and +4.3 ps at FF in both modes, at column 2's `mod_qinv[0]` SI (`make flat-timing`, PASS); run c5 **failed** at SS on -1.3 ps | top-b9, c5 | setup +16.5 ps; hold +10.3 ps (functional) and +5.3 ps (shift) at FF |
-| clock insertion, flat, SS | <= 595 ps | 510.2 to 582.3 ps (`clk`, 19,699 sinks), 521.0 to 577.4 ps (`cfg_clk`); run c5 to 591.1 ps | top-b9, c5 | 510.4 to 576.2 ps (`clk`), 502.1 to 571.7 ps (`cfg_clk`) |
-| top tree to the lane pins, lane tree, flat, SS | <= 380 ps, <= 210 ps | 346.7 to 356.9 ps; lane tree 163.5 to 204.7 ps over each lane's 1,532 sinks (run top-b5, on lane-b2: 212.5 to 215.8 ps, missed) | top-b9 | 349.5 to 357.6 ps, 164.2 to 207.1 ps |
-| clock skew, flat, SS | <= 100 ps | 72.1 ps, 56.4 ps | top-b9 | 65.8 ps, 69.6 ps |
-| top and `cfg_clk` registers, flat, SS, with the counter's flops and the new read data registers | 495 to 590 ps | 512.8 to 582.3 ps (7,443), 521.0 to 577.4 ps (2,145); run c5 **missed** with two residue registers at 591.1 ps; run top-b5: the 33 counter flops 547.0 to 558.5 ps, the read data registers of bits 29 to 31 525.9 to 528.5 ps | top-b9, c5, top-b5 | 510.4 to 576.2 ps, 502.1 to 571.7 ps |
+| clock insertion, flat, SS | <= 595 ps with the derate | measured without the derate: 510.2 to 582.3 ps (`clk`, 19,699 sinks), 521.0 to 577.4 ps (`cfg_clk`), run c5 to 591.1 ps; with the derate about 611 ps (scaled, not measured), **missed**. Second layout: the routed clock ECO's own estimate with the derate 512.1 to 575.7 ps (`clk` top registers), 508.6 to 568.0 ps (`cfg_clk`); the flat check has not run on it | top-b9, c5, top-f2 | 510.4 to 576.2 ps (`clk`), 502.1 to 571.7 ps (`cfg_clk`) |
+| top tree to the lane pins, lane tree, flat, SS | <= 370 ps, <= 220 ps with the derate (first layout: 380 ps, 210 ps without it) | without the derate: 346.7 to 356.9 ps; lane tree 163.5 to 204.7 ps over each lane's 1,532 sinks (run top-b5, on lane-b2: 212.5 to 215.8 ps, missed) | top-b9 | 349.5 to 357.6 ps, 164.2 to 207.1 ps |
+| clock skew, flat, SS | <= 100 ps with the derate | without the derate: 72.1 ps, 56.4 ps | top-b9 | 65.8 ps, 69.6 ps |
+| top and `cfg_clk` registers, flat, SS, with the counter's flops and the new read data registers | 500 to 590 ps with the derate (first layout: 495 to 590 ps without it) | without the derate: 512.8 to 582.3 ps (7,443), 521.0 to 577.4 ps (2,145); run c5 **missed** with two residue registers at 591.1 ps; run top-b5: the 33 counter flops 547.0 to 558.5 ps, the read data registers of bits 29 to 31 525.9 to 528.5 ps | top-b9, c5, top-b5 | 510.4 to 576.2 ps, 502.1 to 571.7 ps |
 | hold buffers at global route and in the routed ECO | hundreds | 1,871 and 92 (1,963 in all); run top-b5 1,465 and 984 | c5 (= top-b7) | 1,867 and 566 (2,433) |
 | spare cells, lane | about 1% to 2% of the cells | 16 clusters, 240 cells, 0.94% of 25,557 cells, 26.6 um2, utilization +0.36%; every logic cell within 20.0 um of a full cluster (limit 30 um) | lane-b2 | none |
 | spare cells, top | about 1% to 2% of the cells | 57 clusters, 855 cells, 2.01% of 42,607 cells, 94.7 um2, utilization +0.19%; every logic cell within 33.4 um (limit 40 um) | top-b5 | none |
@@ -108,7 +116,9 @@ with release 2.0. Their run records stay in `runs/` (`release.rst`,
 
 ## Status
 
-Closed: the specification (`doc/`), the reference model and its case
+Closed: the drain cleared by an abort, with the testbench's full-drain
+abort in both ModDown orders (`reset_cfg`, failing on the RTL before the
+mend, passing at both levels with CI), the specification (`doc/`), the reference model and its case
 files, the Murphi model of the lane pipeline, the RTL of both levels with
 CYCLES, the self-checking testbench (twelve runs, passing at both levels,
 with release 1.1's CYCLES checks), coverage and mutants in CI, the extra
@@ -141,7 +151,20 @@ scan hops start at the band corners, the `clk` reset tree keeps off the
 lane columns, and the reset register stands beside the tree's inverter.
 
 Open:
-- the release run of release 2.0 at commit `d090cac` or later, `make
+- the second layout of release 2.0 (commit `f6e5760` and later, runs
+  top-f2 and c6): it stops in the routed ECO's patch session, whose step
+  for a later clock on the settings registers of columns 2 and 3 expects
+  ten modulus clock gates and finds four (FLW-0989), after the second
+  repair round left setup at -40.7 ps on its own estimate. So neither level
+  is signed off on it, `make signoff RELEASE=1` has not passed, and the
+  flat clock check with the derate has not been measured on a routed top;
+- the testbench cannot see the drain's credits at the ports, so "every
+  credit in use" is judged as `dr_valid` high with the next beat shown;
+  its quiet window after an abort ends when the next group's first limb is
+  in, not at its first drain beat; and no run within the specification
+  (a reset of at least 8 `clk` cycles) can tell whether the drain's clear
+  held past the abort is needed;
+- the release run of the first layout at commit `d090cac`, `make
   signoff RELEASE=1 NUM_CORES=8` on a clean checkout with an empty build
   folder, to be started at the beginning of a session (run c5 took 4 h 32
   min). Run top-b9 signs off that commit's top, but on run c5's build from
