@@ -241,25 +241,32 @@ step_done clock_buffers
 # A later clock for the modulus settings registers of columns 2 and 3
 # Their setting paths start at the sequencer's limb select in the north band's register tree, run
 # through the register file's modulus tables and about 170 um along the north band, and end behind
-# each column's modulus clock gates, whose clock comes 87 ps before the launch clock with the
-# derates. The session's reroute moves those paths by 8 to 23 ps either way (runs c5 and top-b8), more
-# than sizing can hold. A probe of run c5's final top found room on the other side: hold into the
-# registers' data pins +118.6 ps and more, setup out of them +80.8 ps and more, the worst hold into
-# their scan inputs +14.3 ps on hops inside each column, whose clocks move together. A BUFx2 ahead
-# of each of those clock gates gives the columns' 112 registers about 20 ps at SS; the session stops
-# if it leaves less than 3 ps of hold into them or 20 ps of setup out of them.
+# each column's modulus clock gates, whose clock comes 60 to 90 ps before the launch clock with the
+# derates. The session's reroute moves those paths by 8 to 23 ps either way, more than sizing can
+# hold. The registers have room on the other side: hold into their data pins is over 100 ps, setup
+# out of them over 60 ps, and the scan hops into them run inside each column, whose clocks move
+# together. ECO_SETTINGS_DELAY BUFx2 in series ahead of each of those clock gates (about 20 ps each
+# at SS) give the columns' 112 registers a later clock; the session stops if any column has no gate,
+# or if the delay leaves less than 3 ps of hold into them or 20 ps of setup out of them.
+set stages [expr {[info exists ::env(ECO_SETTINGS_DELAY)] ? $::env(ECO_SETTINGS_DELAY) : 2}]
 set settings_regs {}
 set delayed 0
 foreach column {2 3} {
-  foreach gate [get_cells -hierarchical "u_sequencer/g_column\[$column\].u_settings/u_modulus_gate/u_icg*"] {
+  set gates [get_cells -hierarchical "u_sequencer/g_column\[$column\].u_settings/u_modulus_gate/u_icg*"]
+  if {[llength $gates] == 0} {
+    utl::error FLW 989 "the settings clock step found no modulus clock gate in column $column"
+  }
+  foreach gate $gates {
     incr delayed
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins -of_objects $gate -filter "name==CLK"] \
-      -buffer_name eco_patch_settings_delay_$delayed -net_name eco_patch_settings_clknet_$delayed
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins -of_objects $gate -filter "name==CLK"] \
+        -buffer_name eco_patch_settings_delay_${delayed}_$stage -net_name eco_patch_settings_clknet_${delayed}_$stage
+    }
   }
   set settings_regs [concat $settings_regs [get_cells -hierarchical "u_sequencer/g_column\[$column\].u_settings/mod_*"]]
 }
-if {$delayed != 10 || [llength $settings_regs] != 112} {
-  utl::error FLW 989 "the settings clock step found $delayed clock gates and [llength $settings_regs] registers, not 10 and 112"
+if {[llength $settings_regs] != 112} {
+  utl::error FLW 989 "the settings clock step found [llength $settings_regs] registers, not 112"
 }
 set inputs [get_pins -of_objects $settings_regs -filter "name==D || name==SI"]
 set outputs [get_pins -of_objects $settings_regs -filter "name==QN"]
@@ -280,12 +287,126 @@ proc worst_pin_slack {pins property} {
 lassign [worst_pin_slack $inputs slack_min] hold_slack hold_pin
 lassign [worst_pin_slack $outputs slack_max] setup_slack setup_pin
 lassign [worst_pin_slack $inputs slack_max] setup_in setup_in_pin
-utl::report [format "ECO patch: settings clock of columns 2 and 3 delayed at %d gates: hold into them %.1f ps at %s, setup through their outputs %.1f ps at %s, setup into them %.1f ps at %s" \
-  $delayed $hold_slack $hold_pin $setup_slack $setup_pin $setup_in $setup_in_pin]
+utl::report [format "ECO patch: settings clock of columns 2 and 3 delayed by %d BUFx2 at %d gates: hold into them %.1f ps at %s, setup through their outputs %.1f ps at %s, setup into them %.1f ps at %s" \
+  $stages $delayed $hold_slack $hold_pin $setup_slack $setup_pin $setup_in $setup_in_pin]
 if {$hold_slack < 3.0 || $setup_slack < 20.0} {
   utl::error FLW 990 "the settings clock delay leaves hold $hold_slack ps into the registers or setup $setup_slack ps out of them"
 }
 step_done settings_clock
+
+# Long wires on the setting paths: a repeater halfway
+# The setting paths cross the die from the register file on the west edge to columns 2 and 3 in the
+# north band, and on the second repair round's extraction four of their nets each carried 45 to 95 ps
+# of wire delay, with slews of 140 to 285 ps at their far pins (run top-f2): a wire's delay grows with
+# the square of its length, so a repeater halfway takes about half of it away. From the data pin of
+# each setting register under ECO_WIRE_SLACK of setup, the step walks back along the worst input of
+# each cell to the launching register, and every net on the way whose wire delay to the pin on the
+# path exceeds ECO_WIRE_DELAY gets a BUFx12f halfway between its driver and the far loads, those
+# within 30 um of that pin, outside every lane. Arrivals and slacks are the pins' own properties,
+# since a path search over these pins stopped a session before (signal 11).
+set wire_slack [expr {[info exists ::env(ECO_WIRE_SLACK)] ? $::env(ECO_WIRE_SLACK) : 15.0}]
+set wire_delay [expr {[info exists ::env(ECO_WIRE_DELAY)] ? $::env(ECO_WIRE_DELAY) : 35.0}]
+proc pin_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL"} {
+    utl::error FLW 993 "no database pin for [get_full_name $pin]"
+  }
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+proc pin_driver {pin} {
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  return [lindex $drivers 0]
+}
+proc wire_delay_to {pin driver} {
+  set worst -1e9
+  foreach edge {rise fall} {
+    set at_pin [get_property $pin arrival_max_$edge]
+    set at_driver [get_property $driver arrival_max_$edge]
+    if {$at_pin ne "" && $at_driver ne "" && $at_pin ne "INF" && $at_driver ne "INF"} {
+      set worst [expr {max($worst, $at_pin - $at_driver)}]
+    }
+  }
+  return $worst
+}
+set long_wires [dict create]
+foreach data [get_pins -of_objects $settings_regs -filter "name==D"] {
+  set slack [get_property $data slack_max]
+  if {$slack eq "" || $slack eq "INF" || $slack >= $wire_slack} {
+    continue
+  }
+  set pin $data
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [pin_driver $pin]
+    if {$driver eq ""} {
+      break
+    }
+    set delay [wire_delay_to $pin $driver]
+    if {$delay > $wire_delay} {
+      set key [get_full_name $pin]
+      if {![dict exists $long_wires $key] || [lindex [dict get $long_wires $key] 0] < $delay} {
+        dict set long_wires $key [list $delay $pin $driver]
+      }
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL|racc_lane|fakeram)} [get_property $cell ref_name]]} {
+      break
+    }
+    set next ""
+    set next_slack 1e9
+    foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+      set s [get_property $input slack_max]
+      if {$s ne "" && $s ne "INF" && $s < $next_slack} {
+        set next_slack $s
+        set next $input
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set pin $next
+  }
+}
+set wires 0
+set done_pins {}
+foreach entry [lsort -real -decreasing -index 0 [dict values $long_wires]] {
+  lassign $entry delay pin driver
+  set now [pin_driver $pin]
+  if {[get_full_name $pin] in $done_pins || $now eq "" || [get_full_name $now] ne [get_full_name $driver]} {
+    continue
+  }
+  lassign [pin_xy $pin] px py
+  set loads {}
+  set cx 0.0
+  set cy 0.0
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+    lassign [pin_xy $load] lx ly
+    if {abs($lx - $px) + abs($ly - $py) <= 30.0} {
+      lappend loads $load
+      lappend done_pins [get_full_name $load]
+      set cx [expr {$cx + $lx}]
+      set cy [expr {$cy + $ly}]
+    }
+  }
+  set cx [expr {$cx / [llength $loads]}]
+  set cy [expr {$cy / [llength $loads]}]
+  lassign [pin_xy $driver] dx dy
+  lassign [outside_lanes $block [expr {($dx + $cx) / 2.0}] [expr {($dy + $cy) / 2.0}]] bx by
+  incr wires
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads -location [list $bx $by] \
+    -buffer_name eco_patch_wire_$wires -net_name eco_patch_wire_net_$wires
+  utl::report [format "ECO patch: repeater at (%.1f, %.1f) between %s and %d loads by %s, wire delay %.1f ps" \
+    $bx $by [get_full_name $driver] [llength $loads] [get_full_name $pin] $delay]
+}
+lassign [worst_pin_slack [get_pins -of_objects $settings_regs -filter "name==D"] slack_max] setup_in setup_in_pin
+utl::report [format "ECO patch: %d long wires on the setting paths got a repeater; setup into the settings registers %.1f ps at %s" \
+  $wires $setup_in $setup_in_pin]
+step_done long_wires
+report_eco_timing patched
 
 # Setup margin for the reroute: gates sized up on paths under 10 ps, nothing inserted or removed. The
 # parasitics are the extraction's, with the placement estimate on the nets that the patches changed.
