@@ -38,6 +38,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 source [file join [file dirname [info script]] eco_procs.tcl]
+source [file join [file dirname [info script]] clock_procs.tcl]
 
 remove_fillers
 set spef $::env(RESULTS_DIR)/$::env(ECO_NAME)_before.spef
@@ -84,7 +85,7 @@ step_done snapshot
 # scan hop from +37 to -3.7 ps of setup at the functional period (the lane views time their scan
 # inputs in that mode too), and the route that it pushed aside took u_lane1/scan_in[1] from 114 to
 # 190 ps. Halfway, each half of the wire carries about a quarter of the whole wire's delay.
-proc outside_lanes {block x y} {
+proc outside_lanes {block x y {gap 1.0}} {
   set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "racc_lane"} {
@@ -95,11 +96,11 @@ proc outside_lanes {block x y} {
     set x1 [expr {[$lane xMax] / double($dbu)}]
     set y0 [expr {[$lane yMin] / double($dbu)}]
     set y1 [expr {[$lane yMax] / double($dbu)}]
-    if {$x < $x0 - 1.0 || $x > $x1 + 1.0 || $y < $y0 - 1.0 || $y > $y1 + 1.0} {
+    if {$x < $x0 - $gap || $x > $x1 + $gap || $y < $y0 - $gap || $y > $y1 + $gap} {
       continue
     }
-    set moves [list [list [expr {$x - $x0}] [expr {$x0 - 1.0}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 1.0}] $y] \
-      [list [expr {$y - $y0}] $x [expr {$y0 - 1.0}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 1.0}]]]
+    set moves [list [list [expr {$x - $x0}] [expr {$x0 - $gap}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $gap}] $y] \
+      [list [expr {$y - $y0}] $x [expr {$y0 - $gap}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $gap}]]]
     lassign [lindex [lsort -real -index 0 $moves] 0] gap x y
   }
   return [list $x $y]
@@ -129,10 +130,39 @@ foreach name [slew_violators 0.1] {
   set x [expr {([$box xMin] + [$box xMax] + [$driver xMin] + [$driver xMax]) / 4.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax] + [$driver yMin] + [$driver yMax]) / 4.0 / $dbu}]
   lassign [outside_lanes $block $x $y] bx by
+  # On a clock net the repeater takes away much of the slow edge's delay, which the tree was balanced
+  # with: in run top-f3 it brought the channel's lane reset registers 100 ps ahead of the other top
+  # registers, against 47 ps of port skew, and broke hold from them by 87 ps. BUFx4 stages beside the
+  # pin bring the mean arrival of the sinks below it back to within 12 ps of what it was.
+  set sinks {}
+  set load_inst [$iterm getInst]
+  if {[string match BUF* [[$load_inst getMaster] getName]] && [[$load_inst findITerm Y] getNet] ne "NULL"} {
+    set sinks [clock_sinks [[$load_inst findITerm Y] getNet]]
+  }
+  if {[llength $sinks] > 0} {
+    sta::worst_slack_cmd max
+    set sinks_before [mean_of $sinks]
+  }
   incr count
   insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $name] -location [list $bx $by] \
     -buffer_name eco_patch_repeater_$count -net_name eco_patch_repeater_net_$count
   utl::report "ECO patch: repeater at ([format %.1f $bx], [format %.1f $by]) for $name"
+  if {[llength $sinks] > 0} {
+    lassign [outside_lanes $block [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu - 2.0}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] cx cy
+    sta::worst_slack_cmd max
+    set sinks_after [mean_of $sinks]
+    set stages 0
+    while {$sinks_before - $sinks_after > 12.0 && $stages < 8} {
+      incr stages
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name] -location [list $cx $cy] \
+        -buffer_name eco_patch_clock_delay_${count}_$stages -net_name eco_patch_clock_delay_net_${count}_$stages
+      sta::worst_slack_cmd max
+      set sinks_after [mean_of $sinks]
+    }
+    utl::report [format "ECO patch: clock net at %s: %d sinks at %.1f ps before the repeater, %.1f ps after it and %d BUFx4" \
+      $name [llength $sinks] $sinks_before $sinks_after $stages]
+  }
 }
 utl::report "ECO patch: $count lane or cell inputs got a repeater"
 step_done lane_repeaters
@@ -302,7 +332,8 @@ step_done settings_clock
 # each setting register under ECO_WIRE_SLACK of setup, the step walks back along the worst input of
 # each cell to the launching register, and every net on the way whose wire delay to the pin on the
 # path exceeds ECO_WIRE_DELAY gets a BUFx12f halfway between its driver and the far loads, those
-# within 30 um of that pin, outside every lane. Arrivals and slacks are the pins' own properties,
+# within 30 um of that pin, 3 um outside every lane (at 1 um, one such repeater beside lane 1's edge
+# left a Metal4 spacing violation in run c7). Arrivals and slacks are the pins' own properties,
 # since a path search over these pins stopped a session before (signal 11).
 set wire_slack [expr {[info exists ::env(ECO_WIRE_SLACK)] ? $::env(ECO_WIRE_SLACK) : 15.0}]
 set wire_delay [expr {[info exists ::env(ECO_WIRE_DELAY)] ? $::env(ECO_WIRE_DELAY) : 35.0}]
@@ -395,7 +426,7 @@ foreach entry [lsort -real -decreasing -index 0 [dict values $long_wires]] {
   set cx [expr {$cx / [llength $loads]}]
   set cy [expr {$cy / [llength $loads]}]
   lassign [pin_xy $driver] dx dy
-  lassign [outside_lanes $block [expr {($dx + $cx) / 2.0}] [expr {($dy + $cy) / 2.0}]] bx by
+  lassign [outside_lanes $block [expr {($dx + $cx) / 2.0}] [expr {($dy + $cy) / 2.0}] 3.0] bx by
   incr wires
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads -location [list $bx $by] \
     -buffer_name eco_patch_wire_$wires -net_name eco_patch_wire_net_$wires
@@ -406,6 +437,57 @@ lassign [worst_pin_slack [get_pins -of_objects $settings_regs -filter "name==D"]
 utl::report [format "ECO patch: %d long wires on the setting paths got a repeater; setup into the settings registers %.1f ps at %s" \
   $wires $setup_in $setup_in_pin]
 step_done long_wires
+
+# Hold misses that the patches made: a hold buffer at the pin
+# The patches above add or take delay on a few clock and data paths, and the session has no hold
+# repair. Every endpoint under 5 ps of hold at either corner gets an HB4xp67 at its pin, up to three,
+# where it has over 150 ps of setup; one that it cannot mend that way is named in a warning.
+proc hold_misses {} {
+  set names {}
+  foreach scene [sta::scenes] {
+    sta::redirect_string_begin
+    report_checks -scenes $scene -path_delay min -group_path_count 100 -endpoint_path_count 1 -format end -slack_max 5
+    set report [sta::redirect_string_end]
+    foreach line [split $report "\n"] {
+      if {[regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((VIOLATED|MET)\)} $line -> name slack]
+          && $slack < 5.0 && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+set hold_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  sta::worst_slack_cmd min
+  set misses [hold_misses]
+  if {[llength $misses] == 0} {
+    break
+  }
+  foreach name $misses {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      utl::error FLW 994 "no single pin for the hold miss at $name"
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup eq "" || $setup eq "INF" || $setup < 150.0} {
+      utl::warn FLW 995 "the hold miss at $name has $setup ps of setup, too little for a hold buffer: left to the sign-off"
+      continue
+    }
+    lassign [pin_xy $pin] hx hy
+    lassign [outside_lanes $block [expr {$hx - 2.0}] $hy] hx hy
+    incr hold_buffers
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin -location [list $hx $hy] \
+      -buffer_name eco_patch_hold_$hold_buffers -net_name eco_patch_hold_net_$hold_buffers
+    utl::report [format "ECO patch: hold buffer %d at %s, round %d, setup there %.1f ps" $hold_buffers $name $round $setup]
+  }
+}
+sta::worst_slack_cmd min
+if {[llength [hold_misses]] > 0} {
+  utl::warn FLW 996 "hold misses left after the hold buffers, for the sign-off to judge: [hold_misses]"
+}
+utl::report "ECO patch: $hold_buffers hold buffers"
+step_done hold_buffers
 report_eco_timing patched
 
 # Setup margin for the reroute: gates sized up on paths under 10 ps, nothing inserted or removed. The
