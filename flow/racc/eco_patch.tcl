@@ -133,7 +133,8 @@ foreach name [slew_violators 0.1] {
   # On a clock net the repeater takes away much of the slow edge's delay, which the tree was balanced
   # with: in run top-f3 it brought the channel's lane reset registers 100 ps ahead of the other top
   # registers, against 47 ps of port skew, and broke hold from them by 87 ps. BUFx4 stages beside the
-  # pin bring the mean arrival of the sinks below it back to within 12 ps of what it was.
+  # pin bring the mean arrival of the sinks below it back to what it was or up to one stage later, since
+# the window of the top registers' insertion starts 500 ps after the clk pin.
   set sinks {}
   set load_inst [$iterm getInst]
   if {[string match BUF* [[$load_inst getMaster] getName]] && [[$load_inst findITerm Y] getNet] ne "NULL"} {
@@ -153,7 +154,7 @@ foreach name [slew_violators 0.1] {
     sta::worst_slack_cmd max
     set sinks_after [mean_of $sinks]
     set stages 0
-    while {$sinks_before - $sinks_after > 12.0 && $stages < 8} {
+    while {$sinks_after < $sinks_before && $stages < 8} {
       incr stages
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name] -location [list $cx $cy] \
         -buffer_name eco_patch_clock_delay_${count}_$stages -net_name eco_patch_clock_delay_net_${count}_$stages
