@@ -133,8 +133,9 @@ foreach name [slew_violators 0.1] {
   # On a clock net the repeater takes away much of the slow edge's delay, which the tree was balanced
   # with: in run top-f3 it brought the channel's lane reset registers 100 ps ahead of the other top
   # registers, against 47 ps of port skew, and broke hold from them by 87 ps. BUFx4 stages beside the
-  # pin bring the mean arrival of the sinks below it back to what it was or up to one stage later, since
-# the window of the top registers' insertion starts 500 ps after the clk pin.
+  # pin bring the mean arrival of the sinks below it back to what it was, and at least to 504 ps, where
+# the clock ECO puts the earliest top register (the window starts at 500 ps): run c8 found the lane 5
+# reset register behind clk_channel_delay_1 at 376.8 ps before its repeater.
   set sinks {}
   set load_inst [$iterm getInst]
   if {[string match BUF* [[$load_inst getMaster] getName]] && [[$load_inst findITerm Y] getNet] ne "NULL"} {
@@ -154,15 +155,16 @@ foreach name [slew_violators 0.1] {
     sta::worst_slack_cmd max
     set sinks_after [mean_of $sinks]
     set stages 0
-    while {$sinks_after < $sinks_before && $stages < 8} {
+    set target [expr {max($sinks_before, 504.0)}]
+    while {$sinks_after < $target && $stages < 8} {
       incr stages
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name] -location [list $cx $cy] \
         -buffer_name eco_patch_clock_delay_${count}_$stages -net_name eco_patch_clock_delay_net_${count}_$stages
       sta::worst_slack_cmd max
       set sinks_after [mean_of $sinks]
     }
-    utl::report [format "ECO patch: clock net at %s: %d sinks at %.1f ps before the repeater, %.1f ps after it and %d BUFx4" \
-      $name [llength $sinks] $sinks_before $sinks_after $stages]
+    utl::report [format "ECO patch: clock net at %s: %d sinks (%s) at %.1f ps before the repeater, %.1f ps after it and %d BUFx4" \
+      $name [llength $sinks] [join [lmap sink [lrange $sinks 0 3] {get_full_name $sink}] " "] $sinks_before $sinks_after $stages]
   }
 }
 utl::report "ECO patch: $count lane or cell inputs got a repeater"
