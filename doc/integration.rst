@@ -1200,7 +1200,11 @@ offset on ``cfg_clk``. The skew is the spread of those arrivals.
 * the lane tree as signed off, at most 220 ps from the lane clock pin to
   its registers and SRAMs
 * every top register of ``clk`` and every ``cfg_clk`` register balanced
-  into a window of 500 to 590 ps
+  into a window of 500 to 590 ps by the tree and the routed clock ECO,
+  and inside 500 to 595 ps once the routed ECO's patch session has given
+  the modulus settings registers of columns 2 and 3 their later clock
+  (two ``BUFx2`` ahead of each of their clock gates, about 40 ps); the
+  flat check judges the window at 500 to 595 ps
 
 ``make clock-flat`` gives these figures from the routed netlists and
 SPEF of both levels, with the SDC's derates, and judges every budget

@@ -702,6 +702,55 @@ fakeram model with its single typical view and are estimates.
      - not run
      -
      - `release2.rst`
+   * - top-f3
+     - racc
+     - top-f2's build, patch session of ``6da5079`` (settings clock gates
+       counted per column, two ``BUFx2`` each, 16 long-wire repeaters):
+       routed and signed off with the release bars, **SIGNOFF FAIL** on
+       hold, port skew and record; the session's slew repeaters on two
+       channel clock nets moved ``lane_rst_n[5]`` and ``[7]`` 100 ps early
+     - +13.8
+     - 0
+     - -89.3 at FF, -87.0 at SS
+     - 0
+     - passed (sign-off draw)
+     - 30,432 synthesized
+     - `release2.rst`
+   * - c7
+     - racc
+     - run c6's build, patch session of ``264317a`` (three ``BUFx2``):
+       stopped on one Metal4 spacing violation beside lane 1
+     -
+     -
+     -
+     - 0
+     - not run
+     -
+     - `release2.rst`
+   * - c8
+     - racc
+     - run c6's build, patch session of ``00d8306`` (clock repeaters with
+       their sinks kept, hold buffers): routed clean, -7.0 ps of setup on
+       the session's extraction; sign-off stopped
+     - -7.0 (session)
+     - -18.9 (session)
+     - +8.0 at FF (session)
+     - 0
+     - not run
+     -
+     - `release2.rst`
+   * - top-f4
+     - racc
+     - top-f2's build, patch session of ``5eb3c9d`` (clock repeaters'
+       sinks at 504 ps or later): routed clean; sign-off with the release
+       bars not finished at this record
+     - +11.8 (session)
+     - 0 (session)
+     - +13.2 at FF (session)
+     - 0
+     - not run
+     -
+     - `release2.rst`
    * - top-g0 to top-g3
      - racc
      - run top-r3's routed database with its supply grid rebuilt, sign-off

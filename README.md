@@ -47,12 +47,15 @@ the `clk` insertion without the 5% OCV derate (about 611 ps with it on run
 top-b9, scaled, against 595 ps). Commit `14af6ca` clears the drain on an
 abort and builds and judges the tree with the derate, and commit `ab71d98`
 adds the abort to the testbench. The second layout (runs top-e1, top-f2
-and c6, `runs/release2.rst`) stops in the routed ECO's patch session and is
-not signed off (Open), so the table below still gives the first layout,
-whose RTL is the one before the mend. The
+and c6, then the patch-session runs top-f3, c7, c8 and top-f4,
+`runs/release2.rst`) is not yet signed off at the top (Open), so the
+table below still gives the first layout, whose RTL is the one before
+the mend; run c6's lane, rebuilt from a clean clone, passes with the
+release bars (run c8's sign-off of it). The
 figures below name their run: run c5 is commit `2ae152c`, top-b9 `d090cac`, lane-b3b
 `da08819`, lane-b2 `4e18575`, top-b5 `f98e0a7` with the patch session of
-`0dbab2a`, top-b8 `848efd7`, top-f2 and c6 `f6e5760`; the last column is release 1.0's (run c2),
+`0dbab2a`, top-b8 `848efd7`, top-f2 and c6 `f6e5760`, top-f3 `6da5079`, c7 `264317a`, c8
+`00d8306`, top-f4 `5eb3c9d`; the last column is release 1.0's (run c2),
 the reference of this revision.
 
 | target (SS 0.63 V 100 C, 5% OCV) | limit | release 2.0 | run | release 1.0 (run c2) |
@@ -151,13 +154,22 @@ scan hops start at the band corners, the `clk` reset tree keeps off the
 lane columns, and the reset register stands beside the tree's inverter.
 
 Open:
-- the second layout of release 2.0 (commit `f6e5760` and later, runs
-  top-f2 and c6): it stops in the routed ECO's patch session, whose step
-  for a later clock on the settings registers of columns 2 and 3 expects
-  ten modulus clock gates and finds four (FLW-0989), after the second
-  repair round left setup at -40.7 ps on its own estimate. So neither level
-  is signed off on it, `make signoff RELEASE=1` has not passed, and the
-  flat clock check with the derate has not been measured on a routed top;
+- the second layout of release 2.0 at the top. The routed ECO's patch
+  session (commit `5eb3c9d`) now counts the settings clock gates that the
+  placement has, delays them by two `BUFx2`, puts repeaters on the long
+  wires of the modulus setting paths, keeps the sinks of a clock net that
+  gets a slew repeater no earlier than before and at least at 504 ps, and
+  puts hold buffers where the patches left a miss. Run top-f4 (that
+  commit on run top-f2's build, whose databases up to the patch session
+  are run c6's byte for byte) routes clean with setup +11.8 ps and hold
+  +13.2 ps at FF on the session's own extraction; its sign-off with the
+  release bars and the flat checks had not finished at this commit. Run
+  top-f3 measured the `clk` insertion with the derate at 345.3 to 590.3
+  ps (its two early registers are the ones that top-f4 moves), and run c8
+  (commit `00d8306` on run c6's build) read -7.0 ps of setup after its
+  reroute. So `make signoff RELEASE=1` has not passed on one uninterrupted
+  run from an empty build folder: run c6's build stands for that up to
+  the second repair round (`runs/release2.rst`);
 - the testbench cannot see the drain's credits at the ports, so "every
   credit in use" is judged as `dr_valid` high with the next beat shown;
   its quiet window after an abort ends when the next group's first limb is
