@@ -742,15 +742,16 @@ fakeram model with its single typical view and are estimates.
    * - top-f4
      - racc
      - top-f2's build, patch session of ``5eb3c9d`` (clock repeaters'
-       sinks at 504 ps or later): routed clean; sign-off with the release
-       bars not finished at this record
-     - +11.8 (session)
-     - 0 (session)
-     - +13.2 at FF (session)
+       sinks at 504 ps or later): **SIGNOFF PASS** with the release bars;
+       flat clock check with the derate fails on one register at 493.5 ps
+       against the 500 ps window (insertion 589.0 ps, skew 95.6 ps)
+     - +11.8
      - 0
-     - not run
-     -
-     - `release2.rst`
+     - +13.2 at FF, +23.0 at SS
+     - 0
+     - passed (sign-off draw)
+     - 30,432 synthesized, 7,576.0 um2; 447.6 mW; static drop 2.015%
+     - `release2.rst`, `release2_f4_top.txt`
    * - top-g0 to top-g3
      - racc
      - run top-r3's routed database with its supply grid rebuilt, sign-off

@@ -32,31 +32,25 @@ so that a later functional fix can be made in the metal layers alone
 (`doc/integration.rst`, Spare cells and metal-only fixes). Ports, pins,
 clocks, modes, the register map, constraints, outlines, the lane array,
 the SRAM places, the supply grid, the flow's stages and every target are
-those of release 1.1. Its release run, run c5 (`make signoff RELEASE=1
-NUM_CORES=8` on a clean clone of commit `2ae152c` with an empty build
-folder, `runs/release2.rst`), signs off the lane with the release bars
-and fails the top by 1.3 ps of setup and, in the flat clock check, by two
-registers 1.1 ps past the window (Status, Open). Commit `d090cac` mends
-both in the routed ECO's patch session, and run top-b9, its patch session
-and final stage on run c5's build, gives SIGNOFF PASS at the top with its
-figures recorded in `runs/signoff.csv`, beside run c5's lane (lane-b3b's
-byte for byte, recorded too). Two faults of that layout then needed a
-second one: an abort by `cfg_rst_n` alone left drain beats of the aborted
-group to reach ModDown as the start of the next group, and the flow judged
-the `clk` insertion without the 5% OCV derate (about 611 ps with it on run
-top-b9, scaled, against 595 ps). Commit `14af6ca` clears the drain on an
-abort and builds and judges the tree with the derate, and commit `ab71d98`
-adds the abort to the testbench. The second layout (runs top-e1, top-f2
-and c6, then the patch-session runs top-f3, c7, c8 and top-f4,
-`runs/release2.rst`) is not yet signed off at the top (Open), so the
-table below still gives the first layout, whose RTL is the one before
-the mend; run c6's lane, rebuilt from a clean clone, passes with the
-release bars (run c8's sign-off of it). The
-figures below name their run: run c5 is commit `2ae152c`, top-b9 `d090cac`, lane-b3b
-`da08819`, lane-b2 `4e18575`, top-b5 `f98e0a7` with the patch session of
-`0dbab2a`, top-b8 `848efd7`, top-f2 and c6 `f6e5760`, top-f3 `6da5079`, c7 `264317a`, c8
-`00d8306`, top-f4 `5eb3c9d`; the last column is release 1.0's (run c2),
-the reference of this revision.
+those of release 1.1. Its second layout clears the drain on an abort
+(commit `14af6ca`, with the testbench's abort case of commit `ab71d98`)
+and builds and judges the clock tree with the 5% OCV derate. At commit
+`5eb3c9d` run top-f4 gives **SIGNOFF PASS with the release bars** at the
+top, and run c8 at the lane (`runs/release2.rst`). Run top-f4 is that
+commit's patch session and final stage on run top-f2's build, whose
+databases up to the patch session are byte for byte those of run c6, a
+clean clone of `f6e5760` with an empty build folder; `make signoff
+RELEASE=1` has not run from an empty build folder in one go at that
+commit. Every own check passes on run top-f4 but the flat clock check,
+which measures the insertion with the derate inside the requirement
+(`clk` 493.5 to 589.0 ps, skew 95.6 ps) and fails on one register 6.5 ps
+before the plan's 500 ps window (Open). The figures below name their
+run: top-f4 is commit `5eb3c9d`, c8 `00d8306`, top-f3 `6da5079`, c7
+`264317a`, top-f2 and c6 `f6e5760`; the first layout's runs: c5 is commit
+`2ae152c`, top-b9 `d090cac`, lane-b3b `da08819`, lane-b2 `4e18575`,
+top-b5 `f98e0a7` with the patch session of `0dbab2a`, top-b8 `848efd7`;
+the last column is release 1.0's (run c2), the reference of this
+revision. Rows not named for the second layout are the first layout's.
 
 | target (SS 0.63 V 100 C, 5% OCV) | limit | release 2.0 | run | release 1.0 (run c2) |
 |---|---|---|---|---|
@@ -64,14 +58,14 @@ the reference of this revision.
 | lane setup slack, both modes, extracted | >= 0 at 941 ps | +30.3 ps | c5 | +26.4 ps |
 | lane hold slack at FF, 8 ps uncertainty | >= 0 | +12.6 ps | c5 | +14.2 ps |
 | lane static IR drop (share of 3%) | 0.5% | 0.26% VDD, 0.30% VSS | lane-b3b | 0.29% |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record` (`runs/release2_b9_top.txt`); run c5 with `--release`: **SIGNOFF FAIL**, 29 passed, failed slack (`runs/release2_c5.txt`) | top-b9, c5 | SIGNOFF PASS, 30 checks |
-| top setup slack, extracted, lanes by their views | >= 0 at 941 ps | +13.9 ps at SS (+205.2 ps at TT, +270.4 ps at FF), on lane 1's scan hop timed by the lane view at the functional period; run c5 **-1.3 ps** at column 3's `mod_q[27]`, run top-b8 -2.4 ps; `runs/release2.rst` gives the paths | top-b9, c5, top-b8 | +16.5 ps |
-| top hold slack | >= 0 | +13.8 ps at SS, +4.3 ps at FF on the scan hop into column 2's `mod_qinv[0]`, whose clock the settings delay moved (next path +14.2 ps); run c5 +22.0 ps at SS, +13.9 ps at FF | top-b9, c5 | +21.5 ps at SS, +14.1 ps at FF |
-| flat timing, both levels' netlists and parasitics | >= 0 | setup +21.2 ps at SS (column 2's `mod_q[22]`); hold +13.8 ps at SS and +4.3 ps at FF in both modes, at column 2's `mod_qinv[0]` SI (`make flat-timing`, PASS); run c5 **failed** at SS on -1.3 ps | top-b9, c5 | setup +16.5 ps; hold +10.3 ps (functional) and +5.3 ps (shift) at FF |
-| clock insertion, flat, SS | <= 595 ps with the derate | measured without the derate: 510.2 to 582.3 ps (`clk`, 19,699 sinks), 521.0 to 577.4 ps (`cfg_clk`), run c5 to 591.1 ps; with the derate about 611 ps (scaled, not measured), **missed**. Second layout: the routed clock ECO's own estimate with the derate 512.1 to 575.7 ps (`clk` top registers), 508.6 to 568.0 ps (`cfg_clk`); the flat check has not run on it | top-b9, c5, top-f2 | 510.4 to 576.2 ps (`clk`), 502.1 to 571.7 ps (`cfg_clk`) |
-| top tree to the lane pins, lane tree, flat, SS | <= 370 ps, <= 220 ps with the derate (first layout: 380 ps, 210 ps without it) | without the derate: 346.7 to 356.9 ps; lane tree 163.5 to 204.7 ps over each lane's 1,532 sinks (run top-b5, on lane-b2: 212.5 to 215.8 ps, missed) | top-b9 | 349.5 to 357.6 ps, 164.2 to 207.1 ps |
-| clock skew, flat, SS | <= 100 ps with the derate | without the derate: 72.1 ps, 56.4 ps | top-b9 | 65.8 ps, 69.6 ps |
-| top and `cfg_clk` registers, flat, SS, with the counter's flops and the new read data registers | 500 to 590 ps with the derate (first layout: 495 to 590 ps without it) | without the derate: 512.8 to 582.3 ps (7,443), 521.0 to 577.4 ps (2,145); run c5 **missed** with two residue registers at 591.1 ps; run top-b5: the 33 counter flops 547.0 to 558.5 ps, the read data registers of bits 29 to 31 525.9 to 528.5 ps | top-b9, c5, top-b5 | 510.4 to 576.2 ps, 502.1 to 571.7 ps |
+| top sign-off verdict | SIGNOFF PASS | second layout: **SIGNOFF PASS** with `--release`, 30 checks, the record check 25 of 25 (`runs/release2_f4_top.txt`); first layout: SIGNOFF PASS, 29 checks with `--record` (top-b9), run c5 with `--release` SIGNOFF FAIL on setup | top-f4; top-b9, c5 | SIGNOFF PASS, 30 checks |
+| top setup slack, extracted, lanes by their views | >= 0 at 941 ps | second layout: +11.8 ps at SS (+189.0 ps at TT, +282.9 ps at FF); first layout +13.9 ps at SS (top-b9), run c5 **-1.3 ps**; `runs/release2.rst` gives the paths | top-f4; top-b9, c5 | +16.5 ps |
+| top hold slack | >= 0 | second layout: +23.0 ps at SS, +13.2 ps at FF; first layout +13.8 ps at SS, +4.3 ps at FF (top-b9) | top-f4; top-b9 | +21.5 ps at SS, +14.1 ps at FF |
+| flat timing, both levels' netlists and parasitics | >= 0 | second layout: PASS at SS and FF in both modes (`make flat-timing`); first layout setup +21.2 ps, hold +4.3 ps at FF (top-b9) | top-f4; top-b9 | setup +16.5 ps; hold +10.3 ps (functional) and +5.3 ps (shift) at FF |
+| clock insertion, flat, SS | <= 595 ps with the derate | measured with the derate (`make clock-flat`): `clk` 493.5 to 589.0 ps over 19,702 sinks, mean 540.1 ps; `cfg_clk` 538.2 to 582.5 ps. First layout, measured without the derate: 510.2 to 582.3 ps (about 611 ps with it, scaled) | top-f4; top-b9 | 510.4 to 576.2 ps, 502.1 to 571.7 ps, without the derate |
+| top tree to the lane pins, lane tree, flat, SS | <= 370 ps, <= 220 ps with the derate | with the derate: 338.5 to 354.6 ps; lane tree 171.3 to 216.2 ps over each lane's 1,532 sinks | top-f4 | 349.5 to 357.6 ps, 164.2 to 207.1 ps, without the derate |
+| clock skew, flat, SS | <= 100 ps with the derate | with the derate: 95.6 ps (`clk`), 44.3 ps (`cfg_clk`) | top-f4 | 65.8 ps, 69.6 ps, without the derate |
+| top and `cfg_clk` registers, flat, SS | 500 to 595 ps with the derate (plan window) | `clk` 493.5 to 589.0 ps over 7,446 registers, **one register early**: `u_reset/lane_rst_n[5]` at 493.5 ps, 6.5 ps before the window (the check fails); `cfg_clk` 538.2 to 582.5 ps (2,145) | top-f4 | 510.4 to 576.2 ps, 502.1 to 571.7 ps, without the derate |
 | hold buffers at global route and in the routed ECO | hundreds | 1,871 and 92 (1,963 in all); run top-b5 1,465 and 984 | c5 (= top-b7) | 1,867 and 566 (2,433) |
 | spare cells, lane | about 1% to 2% of the cells | 16 clusters, 240 cells, 0.94% of 25,557 cells, 26.6 um2, utilization +0.36%; every logic cell within 20.0 um of a full cluster (limit 30 um) | lane-b2 | none |
 | spare cells, top | about 1% to 2% of the cells | 57 clusters, 855 cells, 2.01% of 42,607 cells, 94.7 um2, utilization +0.19%; every logic cell within 33.4 um (limit 40 um) | top-b5 | none |
@@ -121,7 +115,10 @@ with release 2.0. Their run records stay in `runs/` (`release.rst`,
 
 Closed: the drain cleared by an abort, with the testbench's full-drain
 abort in both ModDown orders (`reset_cfg`, failing on the RTL before the
-mend, passing at both levels with CI), the specification (`doc/`), the reference model and its case
+mend, passing at both levels with CI and on run top-f4's final netlist
+in its sign-off), SIGNOFF PASS with the release bars of the second
+layout's top (run top-f4) and lane (run c8) with the clock tree built
+and measured with the 5% OCV derate, the specification (`doc/`), the reference model and its case
 files, the Murphi model of the lane pipeline, the RTL of both levels with
 CYCLES, the self-checking testbench (twelve runs, passing at both levels,
 with release 1.1's CYCLES checks), coverage and mutants in CI, the extra
@@ -154,22 +151,22 @@ scan hops start at the band corners, the `clk` reset tree keeps off the
 lane columns, and the reset register stands beside the tree's inverter.
 
 Open:
-- the second layout of release 2.0 at the top. The routed ECO's patch
-  session (commit `5eb3c9d`) now counts the settings clock gates that the
-  placement has, delays them by two `BUFx2`, puts repeaters on the long
-  wires of the modulus setting paths, keeps the sinks of a clock net that
-  gets a slew repeater no earlier than before and at least at 504 ps, and
-  puts hold buffers where the patches left a miss. Run top-f4 (that
-  commit on run top-f2's build, whose databases up to the patch session
-  are run c6's byte for byte) routes clean with setup +11.8 ps and hold
-  +13.2 ps at FF on the session's own extraction; its sign-off with the
-  release bars and the flat checks had not finished at this commit. Run
-  top-f3 measured the `clk` insertion with the derate at 345.3 to 590.3
-  ps (its two early registers are the ones that top-f4 moves), and run c8
-  (commit `00d8306` on run c6's build) read -7.0 ps of setup after its
-  reroute. So `make signoff RELEASE=1` has not passed on one uninterrupted
-  run from an empty build folder: run c6's build stands for that up to
-  the second repair round (`runs/release2.rst`);
+- the flat clock check on run top-f4 fails the plan's window on one
+  register: `u_reset/lane_rst_n[5]` at 493.5 ps against 500 ps, where the
+  patch session, on its own extraction, had put it at 513.4 ps (five
+  `BUFx4` after the repeater that its clock net needed for slew). The
+  requirement's insertion (at most 595 ps) and skew (at most 100 ps) are
+  met as measured with the derate. Three patch sessions were tried on
+  this layout (runs top-f3, c8, top-f4; `runs/release2.rst`);
+- `make signoff RELEASE=1` from an empty build folder in one run at
+  commit `5eb3c9d` has not been made: run top-f4 continues run top-f2's
+  build from the patch session, and run c6 showed that a clean clone
+  rebuilds that build's databases byte for byte up to there. Run c8, the
+  same build as run c6, read -7.0 ps of setup after its reroute with the
+  patch session of `00d8306`;
+- the routed ECO's reroute of the whole top moves the modulus setting
+  paths by up to 20 ps either way, so their margin (+11.8 ps at SS) is
+  not held by construction;
 - the testbench cannot see the drain's credits at the ports, so "every
   credit in use" is judged as `dr_valid` high with the next beat shown;
   its quiet window after an abort ends when the next group's first limb is
