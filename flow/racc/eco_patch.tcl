@@ -133,9 +133,11 @@ foreach name [slew_violators 0.1] {
   # On a clock net the repeater takes away much of the slow edge's delay, which the tree was balanced
   # with: in run top-f3 it brought the channel's lane reset registers 100 ps ahead of the other top
   # registers, against 47 ps of port skew, and broke hold from them by 87 ps. BUFx4 stages beside the
-  # pin bring the mean arrival of the sinks below it back to what it was, and at least to 504 ps, where
-# the clock ECO puts the earliest top register (the window starts at 500 ps): run c8 found the lane 5
-# reset register behind clk_channel_delay_1 at 376.8 ps before its repeater.
+  # pin bring the mean arrival of the sinks below it back to what it was, and at least to 525 ps as this
+  # session estimates it. The window starts at 500 ps, and the routed arrival with the derate came 20 ps
+  # under this estimate in run top-f4 (lane 5's reset register behind clk_channel_delay_1: 513.4 ps
+  # estimated, 493.5 ps in the flat clock check). Run c8 found that register at 376.8 ps before its
+  # repeater.
   set sinks {}
   set load_inst [$iterm getInst]
   if {[string match BUF* [[$load_inst getMaster] getName]] && [[$load_inst findITerm Y] getNet] ne "NULL"} {
@@ -155,7 +157,7 @@ foreach name [slew_violators 0.1] {
     sta::worst_slack_cmd max
     set sinks_after [mean_of $sinks]
     set stages 0
-    set target [expr {max($sinks_before, 504.0)}]
+    set target [expr {max($sinks_before, 525.0)}]
     while {$sinks_after < $target && $stages < 8} {
       incr stages
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name] -location [list $cx $cy] \
