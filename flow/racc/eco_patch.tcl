@@ -78,6 +78,10 @@ proc slew_violators {{margin 0.0}} {
 
 eco_snapshot $block
 step_done snapshot
+# The global route is incremental from here: the nets that the patches change get new guides, and every
+# other net keeps the guides that the second repair round's route followed, so the setup that the
+# session estimates on its own extraction is not moved by a new route of nets it did not touch.
+global_route -start_incremental
 
 # Lane inputs over their limit: a repeater halfway along the net, outside every lane
 # The first try of this patch put it one micron outside the lane edge, as the repair rounds do: the
@@ -131,13 +135,10 @@ foreach name [slew_violators 0.1] {
   set y [expr {([$box yMin] + [$box yMax] + [$driver yMin] + [$driver yMax]) / 4.0 / $dbu}]
   lassign [outside_lanes $block $x $y] bx by
   # On a clock net the repeater takes away much of the slow edge's delay, which the tree was balanced
-  # with: in run top-f3 it brought the channel's lane reset registers 100 ps ahead of the other top
-  # registers, against 47 ps of port skew, and broke hold from them by 87 ps. BUFx4 stages beside the
-  # pin bring the mean arrival of the sinks below it back to what it was, and at least to 525 ps as this
-  # session estimates it. The window starts at 500 ps, and the routed arrival with the derate came 20 ps
-  # under this estimate in run top-f4 (lane 5's reset register behind clk_channel_delay_1: 513.4 ps
-  # estimated, 493.5 ps in the flat clock check). Run c8 found that register at 376.8 ps before its
-  # repeater.
+  # with, and so brings the sinks below it ahead of the other top registers. BUFx4 stages beside the
+  # pin bring the mean arrival of those sinks back to what it was before the repeater, and at least to
+  # 525 ps on this session's estimate: the plan's window for top registers starts at 500 ps, and the
+  # 25 ps cover the distance between this estimate and the sign-off extraction with the derate.
   set sinks {}
   set load_inst [$iterm getInst]
   if {[string match BUF* [[$load_inst getMaster] getName]] && [[$load_inst findITerm Y] getNet] ne "NULL"} {
@@ -513,10 +514,11 @@ step_done setup_sizing
 eco_legalize $block
 step_done legalization
 
-# Route as the second repair round does: the whole top globally, then every signal wire again along
-# the guides with the flow's router arguments, and antennas repaired with a route after each repair
+# Route the changed nets globally round the kept guides, then every signal wire again along the guides
+# with the flow's router arguments (the router can't route part of a routed database, eco.tcl), and
+# antennas repaired with a route after each repair
 eco_unroute_changed $block
-global_route -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_NAME)_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_NAME)_congestion.rpt
 step_done global_route
 foreach net [signal_nets $block] {
   set wire [$net getWire]
