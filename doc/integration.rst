@@ -1199,74 +1199,66 @@ offset on ``cfg_clk``. The skew is the spread of those arrivals.
 * at most 370 ps from the ``clk`` pin to every lane clock pin
 * the lane tree as signed off, at most 220 ps from the lane clock pin to
   its registers and SRAMs
-* every top register of ``clk`` and every ``cfg_clk`` register balanced
-  into a window of 500 to 590 ps by the tree and the routed clock ECO,
-  and inside 500 to 595 ps once the routed ECO's patch session has given
-  the modulus settings registers of columns 2 and 3 their later clock
-  (two ``BUFx2`` ahead of each of their clock gates, about 40 ps); the
-  flat check judges the window at 500 to 595 ps
+* every top register of ``clk`` and every ``cfg_clk`` register inside
+  the plan's window of 500 to 590 ps (Rotation accumulator plan, Clocks), which keeps
+  every sink within both limits above
 
 ``make clock-flat`` gives these figures from the routed netlists and
-SPEF of both levels, with the SDC's derates, and judges every budget
-at SS. The FF column is given for the chip's hold analysis and is not
-judged. The check reads the late arrival at each sink, so its means lie 8
-to 10 ps after the clock points above, which take each register midway
+SPEF of both levels, with the SDC's derates, and judges every budget at
+SS. The check reads the late arrival at each sink, so its means lie 8 to
+10 ps after the clock points above, which take each register midway
 between its early and late arrival. The port register row comes from the
 sign-off clocks check, which works with OCV and counts from the clock
-point. The figures below are those of release 1.0 (run c2), read before
-the check applied the derate and judged against the earlier split (380
-ps to the lane pins, 210 ps for the lane tree, a window of 495 to 590
-ps). With the derate each arrival reads about 5% later. On the second
-layout of release 2.0 (run top-f4), built to the budget above, the check
-reads with the derate at SS: ``clk`` 493.5 to 589.0 ps over 19,702
-sinks, mean 540.1 ps, skew 95.6 ps; the lane clock pins 338.5 to 354.6
-ps; the lane trees 171.3 to 216.2 ps; the top ``clk`` registers 493.5 to
-589.0 ps, one of them (``u_reset/lane_rst_n[5]``) 6.5 ps before the
-window, so the check fails there; ``cfg_clk`` 538.2 to 582.5 ps, skew
-44.3 ps. The sign-off clocks check, port skew included, passes on it.
+point.
+
+The figures below are those of the last finished layout of release 2.0
+whose flat clock check ran, run top-f4 (commit ``5eb3c9d``). At SS one
+top register, ``u_reset/lane_rst_n[5]``, lies 6.5 ps before the window,
+so the check fails on that layout, though the insertion and skew limits
+hold. The check's FF corner passed on that run, but its FF figures were
+not kept; the FF figures of release 1.0 (run c2, read without the
+derate: ``clk`` 318.4 to 380.3 ps, skew 61.9 ps, lane clock pins 235.4
+to 242.4 ps; ``cfg_clk`` registers 294.8 to 349.0 ps) are the latest
+recorded, for the chip's hold analysis.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - budget at SS
-     - SS
-     - FF
-   * - ``clk`` insertion over all 19,666 sinks
+     - SS, run top-f4
+   * - ``clk`` insertion over all 19,702 sinks
      - at most 595 ps
-     - 510.4 to 576.2 ps, mean 536.5 ps
-     - 318.4 to 380.3 ps, mean 348.9 ps
+     - 493.5 to 589.0 ps, mean 540.1 ps
    * - ``clk`` skew over all sinks
      - at most 100 ps
-     - 65.8 ps
-     - 61.9 ps
+     - 95.6 ps
    * - ``clk`` pin to the lane clock pins
-     - at most 380 ps
-     - 349.5 to 357.6 ps
-     - 235.4 to 242.4 ps
-   * - lane tree, lane clock pin to its sinks
-     - at most 210 ps
-     - 164.2 to 207.1 ps
-     - 103.0 to 137.9 ps
-   * - top ``clk`` registers (7,410)
-     - 495 to 590 ps
-     - 510.4 to 576.2 ps, mean 539.8 ps
-     - 318.4 to 370.8 ps, mean 342.1 ps
-   * - ``cfg_clk`` registers (2,142)
-     - 495 to 590 ps
-     - 502.1 to 571.7 ps, mean 542.4 ps, skew 69.6 ps
-     - 294.8 to 349.0 ps, mean 320.0 ps, skew 54.2 ps
+     - at most 370 ps
+     - 338.5 to 354.6 ps
+   * - lane tree, lane clock pin to its sinks (1,532 a lane)
+     - at most 220 ps
+     - 171.3 to 216.2 ps
+   * - top ``clk`` registers (7,446)
+     - 500 to 590 ps
+     - 493.5 to 589.0 ps, mean 542.1 ps; ``u_reset/lane_rst_n[5]`` at
+       493.5 ps, before the window
+   * - ``cfg_clk`` registers (2,145)
+     - 500 to 590 ps
+     - 538.2 to 582.5 ps, mean 556.7 ps, skew 44.3 ps
    * - port registers, distance from the clock point
      - at most 47 ps (``clk``), 94 ps (``cfg_clk``)
-     - all 1,704 of ``clk`` within 27.6 ps, all 2,138 of ``cfg_clk``
-       within 37.6 ps
-     - within 22.3 ps and 28.1 ps
+     - 35.3 ps (``clk``) and 24.8 ps (``cfg_clk``) at most
 
-At SS the earliest ``clk`` sink is a skid FIFO register of the drain
-pipeline and the latest a register of the index generator. ``clk`` enters
-the block through two buffers beside its pin (about 50 ps), which the
-routed ECO adds to bring the top registers into the window (Top routed
-ECO, runs top-e1, top-r8 and top-r9).
+``clk`` enters the block through a chain of buffers beside its pin, which
+the routed ECO's clock step sizes to bring the earliest top register to
+the window (Top routed ECO). The routed ECO's patch session puts a
+repeater on any clock net whose slew is over its limit, and then as many
+``BUFx4`` stages beside the repeater as bring the sinks below it back to
+their earlier mean arrival and to at least 525 ps on the session's own
+extraction. ``u_reset/lane_rst_n[5]`` is such a sink: on run top-f4,
+where the stages aimed at 504 ps, the session read it at 513.4 ps and the
+flat check at 493.5 ps.
 
 Resets
 ------

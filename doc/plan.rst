@@ -747,10 +747,13 @@ lane tree takes up to about 215 ps with the derate, so the budget is:
      - within 47 ps of the mean arrival that the port budgets count from
 
 With the lane pins at 340 to 365 ps the lane sinks fall between about 510
-and 585 ps, the top registers are balanced to their middle, and the skew
-stays inside 100 ps and the latest sink inside 595 ps as long as every top
-register keeps to the window. ``make clock-flat`` judges every row but the
-last, which the sign-off clocks check judges.
+and 585 ps, inside the window, and the top registers are balanced to their
+middle. The window ends 5 ps before the 595 ps limit and is 90 ps wide, so
+every sink inside it meets both the insertion limit and the 100 ps of
+skew, and the two hold as long as every top register keeps to it. The
+routed ECO's clock steps and ``make clock-flat`` use this window and no
+other. ``make clock-flat`` judges every row but the last, which the
+sign-off clocks check judges.
 
 The trunk runs from the corner east along the south band to the channel
 between columns 1 and 2, north up that channel to the middle channel, then

@@ -91,8 +91,8 @@ def main():
     parser.add_argument("--max-skew", type=float, default=100.0)
     parser.add_argument("--max-top-tree", type=float, default=370.0, help="clk pin to every lane clock pin (ps)")
     parser.add_argument("--max-lane-tree", type=float, default=220.0, help="lane clock pin to its latest sink (ps)")
-    parser.add_argument("--window", type=float, nargs=2, default=[500.0, 595.0], metavar=("MIN", "MAX"),
-                        help="insertion window of every top register and cfg_clk register (ps)")
+    parser.add_argument("--window", type=float, nargs=2, default=[500.0, 590.0], metavar=("MIN", "MAX"),
+                        help="insertion window of every top register and cfg_clk register (ps), the plan's (Clocks)")
     parser.add_argument("--judged-corner", default="SS", help="corner that the insertion and tree budgets apply to")
     args = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
