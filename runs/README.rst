@@ -752,6 +752,46 @@ fakeram model with its single typical view and are estimates.
      - passed (sign-off draw)
      - 30,432 synthesized, 7,576.0 um2; 447.6 mW; static drop 2.015%
      - `release2.rst`, `release2_f4_top.txt`
+   * - top-f5
+     - racc
+     - top-f2's build, patch session of ``a243625`` (clock repeaters'
+       sinks at 525 ps or later, full global route): routed clean;
+       **SIGNOFF FAIL** on setup with the release bars, the AXI write
+       inputs to the register file's clock gates; sign-off stopped after
+       the slack check, flat checks not run
+     - -4.4
+     - -9.3
+     - +13.3 at FF, +20.2 at SS
+     - 0
+     - not run (stopped)
+     - 
+     - `release2.rst`
+   * - top-f6
+     - racc
+     - top-f2's build, patch session with the global route incremental
+       round the patched nets (the code of ``fd14410``): global route of
+       69 changed nets in 3 s; its result was not read before its session
+       ended
+     -
+     -
+     -
+     - 0
+     - not run
+     -
+     - `release2.rst`
+   * - c9
+     - racc_lane, racc
+     - ``make signoff RELEASE=1`` on a clean clone of ``a243625`` with an
+       empty build folder: the lane gives **SIGNOFF PASS** with the release
+       bars and its own checks pass; the top flow did not finish within
+       the session
+     - +30.3 (lane)
+     - 0 (lane)
+     - +12.6 at FF (lane)
+     - 0
+     - passed (lane, sign-off draw)
+     - 
+     - `release2.rst`
    * - top-g0 to top-g3
      - racc
      - run top-r3's routed database with its supply grid rebuilt, sign-off
