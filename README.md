@@ -45,7 +45,8 @@ routed ECO's patch session and final stage of that commit on run top-f2's
 build, whose databases up to the patch session a clean clone rebuilds
 byte for byte (run c6). The lane's come from run c9, `make signoff
 RELEASE=1` on a clean clone of commit `a243625` with an empty build
-folder, whose lane is byte for byte that of runs c5, c6 and c8. The last
+folder, whose lane netlist and DEF are byte for byte those of run c6,
+the build on which run c8 signed the lane off. The last
 finished layout is run top-f5 at commit `a243625`, top-f2's build with
 that commit's patch session; its sign-off fails on setup (below). The
 current flow, commit `fd14410` and later, has not finished a layout.
