@@ -792,6 +792,18 @@ fakeram model with its single typical view and are estimates.
      - passed (lane, sign-off draw)
      - 
      - `release2.rst`
+   * - c10
+     - racc_lane, racc
+     - ``make signoff RELEASE=1`` on a clean clone of ``fd14410`` with an
+       empty build folder: the lane gives **SIGNOFF PASS** with the release
+       bars and its own checks pass; the top flow started at 16:32
+     - +30.3 (lane)
+     - 0 (lane)
+     - +12.6 at FF (lane)
+     - 0
+     - passed (lane, sign-off draw)
+     - 
+     - `release2.rst`, `release2_c10.txt`
    * - top-g0 to top-g3
      - racc
      - run top-r3's routed database with its supply grid rebuilt, sign-off
