@@ -796,7 +796,8 @@ fakeram model with its single typical view and are estimates.
      - racc_lane, racc
      - ``make signoff RELEASE=1`` on a clean clone of ``fd14410`` with an
        empty build folder: the lane gives **SIGNOFF PASS** with the release
-       bars and its own checks pass; the top flow started at 16:32
+       bars and its own checks pass; the top's routed ECO byte for byte
+       run top-f2's; the patch session's detailed route running at 21:10
      - +30.3 (lane)
      - 0 (lane)
      - +12.6 at FF (lane)

@@ -167,9 +167,12 @@ Open (`signoff/pending` lists the first three with their figures):
   `fd14410` routes only the patched nets globally, and has not finished a
   layout;
 - **no release run has finished**: `make signoff RELEASE=1` from a clean
-  checkout with an empty build folder takes about eight hours, and runs
-  c9 (`a243625`) and c10 (`fd14410`) did not finish within their
-  sessions; run top-f4 is a patch session on another build;
+  checkout with an empty build folder takes about eight hours. Run c9
+  (`a243625`) did not finish within its session. Run c10 (`fd14410`)
+  signed off the lane with the release bars, rebuilt the routed ECO's
+  database byte for byte, and was in the patch session's detailed route
+  when these figures were written (21:10); run top-f4 is a patch session
+  on another build;
 - the FF corner of run top-f4's flat clock check passed, but its figures
   were not kept; no layout picture of the second layout was drawn;
 - the testbench cannot see the drain's credits at the ports, so "every
