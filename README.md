@@ -171,7 +171,7 @@ Open (`signoff/pending` lists the first three with their figures):
   (`a243625`) did not finish within its session. Run c10 (`fd14410`)
   signed off the lane with the release bars, rebuilt the routed ECO's
   database byte for byte, and was in the patch session's detailed route
-  when these figures were written (21:10); run top-f4 is a patch session
+  when these figures were written (21:05); run top-f4 is a patch session
   on another build;
 - the FF corner of run top-f4's flat clock check passed, but its figures
   were not kept; no layout picture of the second layout was drawn;
