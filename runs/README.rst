@@ -797,7 +797,8 @@ fakeram model with its single typical view and are estimates.
      - ``make signoff RELEASE=1`` on a clean clone of ``fd14410`` with an
        empty build folder: the lane gives **SIGNOFF PASS** with the release
        bars and its own checks pass; the top's routed ECO byte for byte
-       run top-f2's; the patch session's detailed route running at 21:05
+       run top-f2's; patch session routed clean, +10.6 ps of setup on its
+       own extraction
      - +30.3 (lane)
      - 0 (lane)
      - +12.6 at FF (lane)

@@ -164,15 +164,18 @@ Open (`signoff/pending` lists the first three with their figures):
   sign-off on -4.4 ps at SS, on the AXI write inputs to the register
   file's clock gates, which its full global route of the patched top
   moved by 15 ps from the session's estimate (top-f4: +11.8 ps). Commit
-  `fd14410` routes only the patched nets globally, and has not finished a
-  layout;
+  `fd14410` routes only the patched nets globally: in run c10 the
+  session's own extraction then reads +10.6 ps, but no sign-off of that
+  layout has run;
 - **no release run has finished**: `make signoff RELEASE=1` from a clean
   checkout with an empty build folder takes about eight hours. Run c9
   (`a243625`) did not finish within its session. Run c10 (`fd14410`)
   signed off the lane with the release bars, rebuilt the routed ECO's
-  database byte for byte, and was in the patch session's detailed route
-  when these figures were written (21:05); run top-f4 is a patch session
-  on another build;
+  database byte for byte, and routed the patch session clean with +10.6
+  ps of setup on the session's own extraction, where run top-f5 read
+  -3.3 ps; its top was in the final stage when these figures were
+  written (21:59), and its sign-off had not run; run top-f4 is a patch
+  session on another build;
 - the FF corner of run top-f4's flat clock check passed, but its figures
   were not kept; no layout picture of the second layout was drawn;
 - the testbench cannot see the drain's credits at the ports, so "every
