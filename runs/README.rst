@@ -797,8 +797,9 @@ fakeram model with its single typical view and are estimates.
      - ``make signoff RELEASE=1`` on a clean clone of ``fd14410`` with an
        empty build folder: the lane gives **SIGNOFF PASS** with the release
        bars and its own checks pass; the top's routed ECO byte for byte
-       run top-f2's; patch session routed clean, +10.6 ps of setup on its
-       own extraction
+       run top-f2's; patch session routed clean; top sign-off passes slack
+       (run not ended); flat clock check by hand passes, earliest sink
+       500.2 ps
      - +30.3 (lane)
      - 0 (lane)
      - +12.6 at FF (lane)

@@ -26,9 +26,11 @@ drawn in `runs/release2_top_spares.png` and
 `runs/release2_lane_spares.png` (`make spare-pictures`).
 
 **Release 2.0 is not signed off.** No `make signoff RELEASE=1` run from a
-clean checkout with an empty build folder has finished at the current
-flow, and on the best finished layout the project's flat clock check
-fails. `signoff/pending` lists each miss with its figure and cause.
+clean checkout with an empty build folder has finished. The release run
+of the current flow (run c10) signed off the lane and had passed slack
+at the top when these figures were written, and the flat clock check
+passes on its layout when run by hand; its top sign-off, top checks and
+flat checks had not ended. `signoff/pending` lists what is open.
 
 Release 2.0 is the block's second base revision: it takes release 1.1's
 group cycle count CYCLES (0x014) into `rtl/`, clears the drain on an
@@ -47,9 +49,10 @@ byte for byte (run c6). The lane's come from run c9, `make signoff
 RELEASE=1` on a clean clone of commit `a243625` with an empty build
 folder, whose lane netlist and DEF are byte for byte those of run c6,
 the build on which run c8 signed the lane off. The last
-finished layout is run top-f5 at commit `a243625`, top-f2's build with
-that commit's patch session; its sign-off fails on setup (below). The
-current flow, commit `fd14410` and later, has not finished a layout.
+layout whose sign-off ended is run top-f5 at commit `a243625`, top-f2's
+build with that commit's patch session; it fails on setup (below). Run
+c10, the release run of commit `fd14410`, finished its top layout at
+22:00; its figures so far are in `runs/release2.rst`.
 Rows marked "first layout" come from release 2.0's first layout (run
 top-b5, commit `f98e0a7` with the patch session of `0dbab2a`; lane-b2,
 `4e18575`), where the second has no figure of its own. The last column
@@ -148,34 +151,30 @@ their earlier mean arrival and at least 525 ps on the session's own
 extraction, sizes up gates on paths under 10 ps of setup, and routes the
 changed nets globally round the kept guides and every signal wire again.
 
-Open (`signoff/pending` lists the first three with their figures):
-- **the flat clock check fails** on run top-f4: `u_reset/lane_rst_n[5]`
-  at 493.5 ps with the derate, 6.5 ps before the window. Its clock net
-  needed a slew repeater in the patch session, which took away the slow
-  edge the tree was balanced with; the session's `BUFx4` stages aimed at
-  504 ps on its own estimate, which read the register 19.9 ps later than
-  the sign-off extraction. The 525 ps target (commit `a243625`) put the
-  register at 539.0 ps on the session's estimate in run top-f5, but that
-  run's flat clock check did not run, so its effect on the sign-off
-  extraction is not known. The target rests on one run's estimate error.
-  The insertion (589.0 ps against 595 ps) and the skew (95.6 ps against
-  100 ps) meet the requirement;
-- **setup at the top**: run top-f5, the last finished layout, fails its
-  sign-off on -4.4 ps at SS, on the AXI write inputs to the register
-  file's clock gates, which its full global route of the patched top
-  moved by 15 ps from the session's estimate (top-f4: +11.8 ps). Commit
-  `fd14410` routes only the patched nets globally: in run c10 the
-  session's own extraction then reads +10.6 ps, but no sign-off of that
-  layout has run;
+Open (`signoff/pending` lists the first item):
 - **no release run has finished**: `make signoff RELEASE=1` from a clean
   checkout with an empty build folder takes about eight hours. Run c9
-  (`a243625`) did not finish within its session. Run c10 (`fd14410`)
-  signed off the lane with the release bars, rebuilt the routed ECO's
-  database byte for byte, and routed the patch session clean with +10.6
-  ps of setup on the session's own extraction, where run top-f5 read
-  -3.3 ps; its top was in the final stage when these figures were
-  written (21:59), and its sign-off had not run; run top-f4 is a patch
-  session on another build;
+  (`a243625`) did not finish within its session. Run c10 (`fd14410`, the
+  current flow; later commits change documents, the archive and the
+  flat clock check's window end from 595 to 590 ps) signed off the lane
+  with the release bars, rebuilt the routed ECO's database byte for byte,
+  and routed the patch session clean; its top sign-off had passed every
+  check up to IR, slack included, and was still running DRC and the
+  later checks at 22:25, and its top checks and flat checks had not
+  ended;
+- **the flat clock check** fails on run top-f4 (`u_reset/lane_rst_n[5]`
+  at 493.5 ps, 6.5 ps before the window) and passes at SS and FF on run
+  c10's layout, run by hand on the release run's sign-off extraction
+  (`clk` 500.2 to 588.8 ps, skew 88.6 ps). The patch session's `BUFx4`
+  stages behind a repeated clock net aim at 525 ps on the session's own
+  estimate, which reads 19.9 and 27.3 ps later than the sign-off
+  extraction on the two registers they serve: `u_reset/lane_rst_n[7]`
+  lies 0.2 ps inside the window, so the target has no margin;
+- setup at the top rests on the patch session's reroute: with a full
+  global route, run top-f5 failed its sign-off on -4.4 ps at SS, on the
+  AXI write inputs to the register file's clock gates; the incremental
+  global route of `fd14410` gave +10.6 ps on the session's extraction in
+  run c10, and its sign-off passes slack;
 - the FF corner of run top-f4's flat clock check passed, but its figures
   were not kept; no layout picture of the second layout was drawn;
 - the testbench cannot see the drain's credits at the ports, so "every
