@@ -27,11 +27,10 @@ drawn in `runs/release2_top_spares.png` and
 
 **Release 2.0 is not signed off.** No `make signoff RELEASE=1` run from a
 clean checkout with an empty build folder has finished. The release run
-of the current flow (run c10) signed off the lane; at the top, when
-these figures were written, its sign-off had passed every check but DRC
-and the three that follow it, its own top checks had passed, and the
-flat clock check passed on its layout when run by hand; its top sign-off
-and flat checks had not ended. `signoff/pending` lists what is open.
+of the current flow (run c10) gives SIGNOFF PASS with the release bars
+at both levels, and the own checks of both levels pass; the flat clock
+check passed on its layout when run by hand, but the run's own flat
+checks had not ended when these figures were written. `signoff/pending` lists what is open.
 
 Release 2.0 is the block's second base revision: it takes release 1.1's
 group cycle count CYCLES (0x014) into `rtl/`, clears the drain on an
@@ -159,10 +158,11 @@ Open (`signoff/pending` lists the first item):
   current flow; later commits change documents, the archive and the
   flat clock check's window end from 595 to 590 ps) signed off the lane
   with the release bars, rebuilt the routed ECO's database byte for byte,
-  and routed the patch session clean; at 22:50 its top sign-off had
-  passed every check but DRC, levels, goals and record, slack included,
-  and was running DRC, its top checks had passed, and its flat checks
-  had not started;
+  and routed the patch session clean; its top sign-off gives **SIGNOFF
+  PASS** with the release bars (setup +10.6 ps at SS, hold +13.2 ps at
+  FF) and its top checks pass, but its flat checks (flat timing, flat
+  clock tree, worst paths), started at 23:05, had not ended when these
+  figures were written, so the run has no verdict;
 - **the flat clock check** fails on run top-f4 (`u_reset/lane_rst_n[5]`
   at 493.5 ps, 6.5 ps before the window) and passes at SS and FF on run
   c10's layout, run by hand on the release run's sign-off extraction
