@@ -29,8 +29,8 @@ drawn in `runs/release2_top_spares.png` and
 clean checkout with an empty build folder has finished. The release run
 of the current flow (run c10) gives SIGNOFF PASS with the release bars
 at both levels, and the own checks of both levels pass; the flat clock
-check passed on its layout when run by hand, but the run's own flat
-checks had not ended when these figures were written. `signoff/pending` lists what is open.
+check and flat timing pass in it, but its last check, the worst paths,
+had not ended when these figures were written. `signoff/pending` lists what is open.
 
 Release 2.0 is the block's second base revision: it takes release 1.1's
 group cycle count CYCLES (0x014) into `rtl/`, clears the drain on an
@@ -160,9 +160,9 @@ Open (`signoff/pending` lists the first item):
   with the release bars, rebuilt the routed ECO's database byte for byte,
   and routed the patch session clean; its top sign-off gives **SIGNOFF
   PASS** with the release bars (setup +10.6 ps at SS, hold +13.2 ps at
-  FF) and its top checks pass, but its flat checks (flat timing, flat
-  clock tree, worst paths), started at 23:05, had not ended when these
-  figures were written, so the run has no verdict;
+  FF) and its top checks pass; of its flat checks, flat timing and the
+  flat clock check pass, and `make worst-paths` had not ended when these
+  figures were written (23:24), so the run has no verdict;
 - **the flat clock check** fails on run top-f4 (`u_reset/lane_rst_n[5]`
   at 493.5 ps, 6.5 ps before the window) and passes at SS and FF on run
   c10's layout, run by hand on the release run's sign-off extraction
